@@ -130,3 +130,8 @@ max = 1000
 [[goal]]
 figure = "bench_max_records_lost"
 max = 0
+
+# outline fixed at RTL freeze: 200.988 x 134.730 um at 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 27079.2
