@@ -9,6 +9,9 @@ include tools/tools.mk
 include tb/tb.mk
 include flow/flow.mk
 include flow/backend.mk
+include flow/views.mk
+include flow/reports.mk
+include formal/formal.mk
 
 .PHONY: help
 help:

@@ -23,6 +23,8 @@ shift mode at both corners, so that hold repair also covers the chains, which th
 by case analysis (``flow/scenes.tcl``). Stages run on eight threads pinned to their own cores
 (``BACKEND_CPUS``).
 
+.. include:: plan_constraints.rst
+
 Clock structure
 ---------------
 
@@ -89,13 +91,7 @@ routing, since their M1 can break spacing to the wires. The database and DEF are
 and the GDS is merged with the kit's cell layouts by KLayout (``flow/gds_merge.py``). The SRAM macros have
 no layout in the kit and stay black boxes in the GDS.
 
-Hand-off views
---------------
-
-``make views`` writes the LEF abstract, a Liberty timing model for each corner and the constraints of each
-mode. Each timing model is written in a session that has only its own corner loaded, because with several
-corners loaded the fast view takes the slow clock-to-output time. The models are timed from copies of the
-constraints without the input driving cells, which would otherwise be counted into every arc.
+.. include:: plan_views.rst
 
 Own checks
 ----------

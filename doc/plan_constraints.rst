@@ -1,0 +1,4 @@
+Constraints
+-----------
+
+The functional and scan shift constraints are ``constraints/func.sdc`` and ``constraints/shift.sdc``.

@@ -1,0 +1,1 @@
+# Timing reports of the signed-off layout
