@@ -11,11 +11,14 @@ unit, so the same scripts serve any netlist of the design. The figures below com
 Die size
 --------
 
-The core is sized so that the standard cells after the scan swap, plus the macros, fill 56% of it. The
-floorplan script sums the cell area of the synthesized netlist with every plain flip-flop counted at the
-area of the scan flip-flop that replaces it, adds the macro area, and divides by 0.56. The core width and
-height are then rounded to whole sites (0.054 um) and rows (0.27 um) at a ratio of 3:2. A margin of
-1.08 um separates the core from the die edge, for the pins.
+The outline was derived once, at the first synthesis of the frozen RTL, and is fixed from then on. The
+core was sized so that the standard cells after the scan swap, plus the macros, fill 56% of it: the cell
+area of the synthesized netlist, with every plain flip-flop counted at the area of the scan flip-flop that
+replaces it, plus the macro area, divided by 0.56. The core width and height were rounded to whole sites
+(0.054 um) and rows (0.27 um) at a ratio of 3:2, and a margin of 1.08 um separates the core from the die
+edge, for the pins. ``flow/settings.tcl`` holds the resulting die as fixed figures, and
+``flow/floorplan.tcl`` builds the core from them, so a later netlist changes the utilization, not the
+outline. The floorplan script stops if the core is not a whole number of sites and rows.
 
 .. list-table::
    :header-rows: 1
@@ -27,12 +30,12 @@ height are then rounded to whole sites (0.054 um) and rows (0.27 um) at a ratio 
    * - Macros (7 x 64x64, 5 x 32x46, 8 x 256x32)
      - 4,958.2 um2
    * - Core, at 56%
-     - 198.828 x 132.570 um (26,351 um2)
-   * - Die
-     - 200.988 x 134.730 um
+     - 198.828 x 132.570 um (26,358.6 um2)
+   * - Die, fixed
+     - 200.988 x 134.730 um (27,079.1 um2)
 
 Clock tree buffers, hold buffers and timing repair come on top of the 56%. At the end of placement
-the cells and macros fill 56.5% of the core, taps not counted.
+the cells and macros fill 56.5% of the core, taps not counted, and 59.9% after routing and the ECO.
 
 Regions
 -------
@@ -192,8 +195,36 @@ The kit's scan flip-flop has only an inverted output, so every chain inverts at 
 Checks
 ------
 
-``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the placed database. It fails when the
-utilization leaves the range from 55% to 60%, the die is not 3:2, a macro is turned or off its tracks, a
-cell lies in a halo, a full blockage or one in the decoder channel exists, a pin is on the wrong edge, a
-signal pin or wire is above M7 or a supply pin is not on M9, or a chain leaves its tree, differs in
-length from the others of its tree, misses its ports or ends on a synchronizer's first stage.
+``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the placed database. It fails when the die
+differs from the fixed outline, the utilization of the core or of a region leaves its band, a macro is
+turned or off its tracks, a cell lies in a halo, a full blockage or one in the decoder channel exists, a
+pin is on the wrong edge, a signal pin or wire is above M7 or a supply pin is not on M9, or a chain leaves
+its tree, differs in length from the others of its tree, misses its ports or ends on a synchronizer's
+first stage.
+
+The bands hold at placement, taps not counted, and a cell counts in the region where its centre lies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Band
+     - At placement
+   * - Core
+     - 55% to 60%
+     - 56.5%
+   * - West region (receiver)
+     - 45% to 65%
+     - 50.4%
+   * - Middle region (decoder)
+     - 45% to 65%
+     - 61.5%
+   * - East region (field unit, APB)
+     - 45% to 65%
+     - 55.1%
+
+The core band allows one point below the sizing target and four points of placement repair above it. A
+region above 65% would leave less than three points under the placer's target density of 68% for the
+repair that follows, and a region below 45% has lost logic to a neighbour. The clock trees, hold buffers
+and the ECO add cells after placement, so the bands are not applied to the routed database, where the
+middle region reaches 65.6%.

@@ -4,7 +4,7 @@ set stage_input netlist
 source flow/open.tcl
 set block [ord::get_db_block]
 
-# Sum the cell area as it will be after the scan swap
+# Sum the cell area as it will be after the scan swap, for the log
 set sync_prefixes [split [string trim [read [open $build_dir/synth/sync_instances.txt]]] "\n"]
 set cell_area 0.0
 set macro_area 0.0
@@ -22,22 +22,27 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-# Size the core for the target utilization at 3:2, on whole sites and rows
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width [expr {round(sqrt($core_area * $die_aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+# Take the core from the fixed die, on whole sites and rows
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+foreach {length step name} [list $core_width $site_width sites $core_height $row_height rows] {
+    if {abs($length / $step - round($length / $step)) > 1e-6} {
+        puts "floorplan: the core's [format %.3f $length] um is not a whole number of $name"
+        exit 1
+    }
+}
 set core_llx $core_margin
 set core_lly $core_margin
 set core_urx [expr {$core_margin + $core_width}]
 set core_ury [expr {$core_margin + $core_height}]
-puts [format "floorplan: cells after scan %.1f um2, macros %.1f um2, core %.1f um2" $cell_area $macro_area $core_area]
+puts [format "floorplan: cells after scan %.1f um2, macros %.1f um2" $cell_area $macro_area]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
-    $core_width $core_height [expr {$core_urx + $core_margin}] [expr {$core_ury + $core_margin}] \
+    $core_width $core_height $die_width $die_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Make the rows and tracks
 initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 [expr {$core_urx + $core_margin}] [expr {$core_ury + $core_margin}]] \
+    -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_llx $core_lly $core_urx $core_ury]
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal ${signal_layer_bottom}-${signal_layer_top}

@@ -5,12 +5,19 @@ set platform $::env(PLATFORM_DIR)
 set build_dir $::env(FLOW_BUILD)
 set flavours {L R SL}
 
-# Floorplan: die at 3:2, 56% of the core filled by scan-swapped cells and macros
-set target_utilization 0.56
-set die_aspect 1.5
+# Floorplan: the outline fixed at RTL freeze, 3:2, sized for 56% of the core
+# filled by scan-swapped cells and macros
+set die_width 200.988
+set die_height 134.730
 set core_margin 1.08
 set site_width 0.054
 set row_height 0.27
+set target_utilization 0.56
+set die_aspect 1.5
+
+# Utilization bands at placement, taps not counted: the core, and each region
+set core_band {0.55 0.60}
+set region_bands {west {0.45 0.65} middle {0.45 0.65} east {0.45 0.65}}
 
 # Receiver region, from the west edge, as a share of the core width
 set west_share 0.26

@@ -47,12 +47,51 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Check the utilization against the target and the die's 3:2 outline
+# Check the utilization of the core against its band, and the fixed 3:2 outline
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-verdict utilization [expr {$utilization >= $target_utilization - 0.01 && $utilization <= $target_utilization + 0.04}] \
-    [format "%.1f%% of the core (target %.0f%% at sizing, repair may add up to 4 points)" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+lassign $core_band low high
+verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
+    [format "%.1f%% of the core (band %.0f%% to %.0f%%, sized for %.0f%%)" [expr {100 * $utilization}] \
+        [expr {100 * $low}] [expr {100 * $high}] [expr {100 * $target_utilization}]]
 set aspect [expr {double([$die dx]) / [$die dy]}]
-verdict outline [expr {abs($aspect - $die_aspect) < 0.02}] [format "die %.3f x %.3f um, aspect %.3f" [um [$die dx]] [um [$die dy]] $aspect]
+set fixed [expr {[$die dx] == round($die_width * $dbu) && [$die dy] == round($die_height * $dbu)}]
+verdict outline [expr {$fixed && abs($aspect - $die_aspect) < 0.02}] \
+    [format "die %.3f x %.3f um (fixed at %.3f x %.3f), aspect %.3f" [um [$die dx]] [um [$die dy]] $die_width $die_height $aspect]
+
+# Check each region's utilization against its band. The west edge of the
+# decoder is a share of the core width, its east edge a pin channel west of
+# the log banks; a cell counts where its centre lies.
+set bank_west [$core xMax]
+foreach inst $macros {
+    if {[string match u_field.* [$inst getName]]} {
+        set bank_west [expr {min($bank_west, [[$inst getBBox] xMin])}]
+    }
+}
+set edges [list [$core xMin] [expr {round([$core xMin] + $west_share * [$core dx])}] \
+    [expr {$bank_west - round($pin_channel * $dbu)}] [$core xMax]]
+set region_names {west middle east}
+foreach region $region_names {
+    set filled($region) 0.0
+}
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set index [expr {$centre < [lindex $edges 1] ? 0 : ($centre < [lindex $edges 2] ? 1 : 2)}]
+    set region [lindex $region_names $index]
+    set filled($region) [expr {$filled($region) + [um [$box dx]] * [um [$box dy]]}]
+}
+foreach region $region_names index {0 1 2} {
+    set width [um [expr {[lindex $edges [expr {$index + 1}]] - [lindex $edges $index]}]]
+    set share [expr {$filled($region) / ($width * [um [$core dy]])}]
+    lassign [dict get $region_bands $region] low high
+    verdict region_$region [expr {$share >= $low && $share <= $high}] \
+        [format "%.1f%% of %.1f to %.1f um (band %.0f%% to %.0f%%)" [expr {100 * $share}] \
+            [um [lindex $edges $index]] [um [lindex $edges [expr {$index + 1}]]] [expr {100 * $low}] [expr {100 * $high}]]
+}
 
 # Check each macro: orientation, inside the core, fixed, pins on the M4 tracks
 set expected [dict create fakeregfile_64x64 7 fakeregfile_32x46 5 fakeram7_256x32 8]
@@ -165,12 +204,16 @@ foreach port [$block getBTerms] {
     }
 }
 foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        foreach shape [[$net getWire] getShapes] {
-            if {[[$shape getTechLayer] getRoutingLevel] > $top_number} {
-                lappend layer_faults "net [$net getName] on [[$shape getTechLayer] getName]"
-                break
-            }
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_number} {
+            lappend layer_faults "net [$net getName] on [$layer getName]"
+            break
         }
     }
 }
