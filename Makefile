@@ -26,8 +26,18 @@ help:
 
 # Checks run at every landing
 .PHONY: ci ci-function docs
-ci: docs ci-function place check-floorplan equiv early
-	@echo "ci: all checks passed"
+CI_CHECKS = docs ci-function place check-floorplan equiv early
+
+# Run every check even after one fails, and count the results
+ci:
+	@passed=0; failed=0; \
+	for check in $(CI_CHECKS); do \
+	    echo "ci: make $$check"; \
+	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	    else echo "ci: make $$check FAILED"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Build every document, failing on any warning
 docs:
