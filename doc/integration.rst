@@ -18,27 +18,120 @@ divide-by-4 clock, forwarded on the east edge. Sample ``rec_valid`` and
 chip control bus clock at 100 MHz and may have any phase and frequency
 relation to clk_samp. None of these clocks stops during a reset.
 
-Resets
-------
+Clock quality
+-------------
 
-``rst_n`` and ``presetn`` are asynchronous, active low, and may be asserted
-and released independently. Each must stay low for at least its minimum
-length (interface specification, Resets). The block synchronizes the release
-itself.
+The constraints reserve an uncertainty on every clock, and your clocks must
+stay inside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Setup / hold uncertainty
+     - What it must cover
+   * - ``clk_samp``
+     - 25 / 10 ps
+     - Cycle-to-cycle jitter of the AFE PLL at the west pin
+   * - clk_dec, clk_log
+     - 50 / 10 ps and 100 / 10 ps
+     - The divided clocks' jitter, which is clk_samp's over two and four
+       periods
+   * - ``rec_clk``
+     - 100 / 10 ps
+     - The MAC's sampling of the forwarded clock
+   * - ``pclk``
+     - 300 / 10 ps
+     - Jitter of the control bus clock
+
+The clock trees are built inside the block. Drive ``clk_samp`` with a slew
+no worse than the constraints' driving cell (a BUFx4 of the kit) into the
+pin, and keep its duty cycle near 50%, since the dividers and the tree are
+timed at a 50% duty cycle.
 
 Power
 -----
 
-The block's supply pins are VDD and VSS on M9. The static IR drop limit of 2%
-per rail covers the block and the chip grid above it together, since their
-drops add. The block's own share is given with the sign-off results.
+The block's supply pins are VDD and VSS on M9, one strap every 1.6 um across
+the die. The static IR drop limit of 2% per rail covers the block and the chip
+grid above it together, since their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What the block assumes
+   * - Bump array
+     - 16 um bumps on a 25 um checkerboard centred on the die, VDD and VSS
+       alternating, so that each net's bumps stand 50 um apart along x and y
+       and land on the M9 straps under them
+   * - Budget split
+     - 1.75% of the supply for the block's own grid, from the bump's landing
+       on M9 to the cells; 0.25% for the bump and its vias
+   * - Block's drop
+     - 1.42% on VDD and 0.96% on VSS at the workload (``runs/signoff_pass.rst``)
+   * - Power at the workload
+     - 60.6 mW, of which 42.6 mW is the macros' assumed power (same run)
+
+The power is an estimate. The macros have typical-only timing views and
+no power model of their own, so the block counts 3 mW for each delay-line and
+decoder macro and 0.5 mW for each sweep-log macro, at the values that the
+requirements give. The drop rests on the same assumption. If your bump array
+differs, rerun the drop from your bump positions, because the M9 straps are
+thin and most of the drop is where a bump's current spreads along them.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asynchronous, active low, and may be asserted
+and released independently. The block synchronizes the release itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clocks during reset
+   * - ``rst_n``
+     - 30 ns
+     - ``clk_samp`` and ``pclk`` running
+   * - ``presetn``
+     - 30 ns
+     - ``pclk`` and ``clk_samp`` running
+
+The minimum lengths come from the two handshakes between pclk and clk_log
+(interface specification, Resets). ``rec_clk`` keeps running through both.
 
 Test
 ----
 
 In scan shift, hold ``test_mode`` and ``scan_en`` at 1 and clock ``clk_samp``
-and ``pclk`` at 100 MHz. The 16 chains run from ``scan_in[n]`` to
-``scan_out[n]`` on the south edge. In capture, hold ``test_mode`` at 1 and
-``scan_en`` at 0.
+and ``pclk`` at 100 MHz. The bypass multiplexers then give ``clk_samp`` to all
+three trees, and the reset synchronizers are bypassed, so the tester drives
+``rst_n`` and ``presetn`` directly. In capture, hold ``test_mode`` at 1 and
+``scan_en`` at 0 for the capture pulses. The kit's scan flip-flop has only an
+inverted output, so every chain inverts at each stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock in shift
+     - Flops a chain
+   * - 0 to 3
+     - ``clk_samp`` (clk_samp tree)
+     - 1,162 or 1,163
+   * - 4 to 13
+     - ``clk_samp`` (clk_dec tree)
+     - 1,259 or 1,260
+   * - 14
+     - ``clk_samp`` (clk_log tree)
+     - 536
+   * - 15
+     - ``pclk``
+     - 173
+
+``scan_in[n]`` and ``scan_out[n]`` are on the south edge. A full load takes
+1,260 shift cycles. The two divider flops are the only flops off the chains.
 
 .. include:: integration_crossings.rst
