@@ -74,9 +74,12 @@ grid above it together, since their drops add.
      - 60.6 mW, of which 42.6 mW is the macros' assumed power (same run)
 
 The power is an estimate. The macros have typical-only timing views and
-no power model of their own, so the block counts 3 mW for each delay-line and
-decoder macro and 0.5 mW for each sweep-log macro, at the values that the
-requirements give. The drop rests on the same assumption. If your bump array
+no power model of their own, so each is counted at an assumed power. The
+requirements give 3 mW for a delay-line macro, 2 mW for a decoder macro and
+0.5 mW for a sweep-log macro. The sign-off limits set the power by macro
+type, and the delay lines and the decoder share both register-file types, so
+every register file is counted at 3 mW. The figure is therefore about 10 mW
+above the requirements' assumption, and the drop is pessimistic to match. If your bump array
 differs, rerun the drop from your bump positions, because the M9 straps are
 thin and most of the drop is where a bump's current spreads along them.
 
