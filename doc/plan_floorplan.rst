@@ -6,7 +6,8 @@ east edge. The units are placed in that order, and the macros stand where their 
 is built by ``flow/floorplan.tcl`` from the synthesized netlist, with its sizes and margins in
 ``flow/settings.tcl``, and ``flow/pdn.tcl`` adds the power grid. Both scripts find the macros by master and
 unit, so the same scripts serve any netlist of the design. The figures below come from the run recorded in
-``runs/placement_timing_repair.rst``.
+``runs/placement_timing_repair.rst``, and the region utilizations from ``runs/fixed_outline.rst``, on the
+same placement.
 
 Die size
 --------
