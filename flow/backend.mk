@@ -115,3 +115,10 @@ signoff:
 
 signoff-run: $(FLOW_BUILD)/final/sswd.gds macro-views
 	signoff run signoff/sswd.toml --out $(SIGNOFF_OUT)
+
+# Picture of the placed block by unit, with the macros named. It reads the DEF
+# that finish wrote and never starts the flow.
+.PHONY: unit-picture
+unit-picture: $(FLOW_BUILD)/final/sswd.def flow/unit_picture.py flow/settings.tcl
+	klayout -zz -r flow/unit_picture.py -rd def_file=$(FLOW_BUILD)/final/sswd.def -rd platform=$(PLATFORM_DIR) \
+	  -rd settings_file=flow/settings.tcl -rd out=doc/layout_units.png -rd width=900
