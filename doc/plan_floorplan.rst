@@ -44,7 +44,15 @@ Regions
 The regions follow demand, not equal thirds. The receiver (front end, correlator, despreader) takes the
 west 26% of the core width. The field unit's log banks are set back 12.96 um from the east edge, and the
 decoder takes everything between the receiver and the channel west of the log banks, about 82 um. The
-field unit and the APB fill the east band between the two log banks, next to their pins.
+field unit and the APB were planned for the east band between the two log banks, next to their pins.
+
+The regions fix where the macros stand. The cells are placed without fences, and the placer spreads
+them where the wires are shortest. In the signed-off layout the field unit and the APB sit at the east
+edge between the banks, and the decoder's logic fills the rest of that band: 7,278 of its 32,561 named
+cells (22%) lie east of the decoder region. The despreader lies mostly in the middle region (1,544 of
+its cells, 744 in the west region and 485 in the east), next to the decoder's input, and 1,343 of the
+correlator's cells lie in the middle region. These counts come from ``make unit-picture``
+(``flow/unit_picture.py``), which draws doc/layout_units.png from the final DEF.
 
 .. list-table::
    :header-rows: 1
