@@ -9,7 +9,7 @@ sweep, and hands one 64-bit record per frame to the MAC. It is one flat ASAP7
 block of 54,337 synthesized cells and 20 SRAM macros, on a die of
 200.988 x 134.730 um.
 
-![Routed block, signal metals M3 to M7](doc/layout.png)
+![The signed-off block by unit, with the 20 SRAM macros named (make unit-picture; the routed view is doc/layout.png)](doc/layout_units.png)
 
 ## Targets and results
 
