@@ -9,6 +9,7 @@ RUN_STAGE = $(STAGE_ENV) taskset -c $(BACKEND_CPUS) $(RUN_PNR)
 STAGE_SCRIPTS = flow/settings.tcl flow/scenes.tcl $(wildcard constraints/*.sdc)
 LOG_DIR = $(FLOW_BUILD)/logs
 SIGNOFF_OUT ?= $(BUILD)/signoff-full
+SIGNOFF_FLAGS ?=
 CHECK_DIR = $(BUILD)/backend
 CHECK_SPEF ?= $(FLOW_BUILD)/final/sswd.spef
 CHECK_CORNERS = slow typical fast
@@ -114,7 +115,7 @@ signoff:
 	  $(MAKE) --no-print-directory backend-checks || status=1; exit $$status
 
 signoff-run: $(FLOW_BUILD)/final/sswd.gds macro-views
-	signoff run signoff/sswd.toml --out $(SIGNOFF_OUT)
+	signoff run signoff/sswd.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 # Picture of the placed block by unit, with the macros named. It reads the DEF
 # that finish wrote and never starts the flow.
