@@ -16,7 +16,7 @@ CHECK_CORNERS = slow typical fast
 CHECK_MODES = func shift
 SLOW_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*
 
-.PHONY: cts route eco finish views picture signoff signoff-run backend-checks
+.PHONY: cts route eco finish picture signoff signoff-run backend-checks
 .PHONY: check-clocks check-vt check-scan
 
 # Run a stage script, keep its log, and show its own lines
@@ -49,24 +49,6 @@ finish: $(FLOW_BUILD)/final/sswd.gds
 
 $(FLOW_BUILD)/final/sswd.gds: $(FLOW_BUILD)/eco.odb flow/finish.tcl flow/gds_merge.py $(STAGE_SCRIPTS)
 	$(call run_stage,flow/finish.tcl,finish)
-
-# Hand-off views: LEF, Liberty at each corner in a session of its own, SDC of
-# each mode, with the GDS, netlist and parasitics beside them. The models are
-# timed from constraints without the input drivers, which would be counted
-# into every arc.
-views: $(FLOW_BUILD)/views/sswd_fast.lib
-
-$(FLOW_BUILD)/views/sswd_fast.lib: $(FLOW_BUILD)/final/sswd.gds flow/views.tcl $(STAGE_SCRIPTS)
-	mkdir -p $(FLOW_BUILD)/views/sdc
-	for sdc in constraints/*.sdc; do grep -v '^set_driving_cell' $$sdc > $(FLOW_BUILD)/views/sdc/$$(basename $$sdc); done
-	for corner in slow typical fast; do \
-	  VIEW_CORNER=$$corner VIEW_SDC_DIR=$(FLOW_BUILD)/views/sdc $(MAKE) --no-print-directory view-corner || exit 1; \
-	done
-	cp $(FLOW_BUILD)/final/sswd.gds $(FLOW_BUILD)/final/sswd.v $(FLOW_BUILD)/final/sswd.spef $(FLOW_BUILD)/final/sswd.def $(FLOW_BUILD)/views/
-
-.PHONY: view-corner
-view-corner:
-	$(call run_stage,flow/views.tcl,views_$(VIEW_CORNER))
 
 # Picture of the routed block
 picture: $(FLOW_BUILD)/final/sswd.gds
@@ -101,7 +83,7 @@ check-scan: $(FLOW_BUILD)/final/sswd.gds
 
 # The project's own checks on the final layout
 backend-checks:
-	status=0; for check in check-clocks check-vt check-scan check-reset; do \
+	status=0; for check in check-clocks check-vt check-scan check-reset check-views; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 # Rebuild from a clean checkout to GDS, then run sign-off and the own checks
