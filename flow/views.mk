@@ -51,17 +51,17 @@ check-views:
 	rm -rf $(VIEW_WORK)/check
 	mkdir -p $(VIEW_WORK)/check
 	$(CHECK_VIEW_ENV) CHECK_ROLE=abstract taskset -c $(VIEW_CPUS) sta -no_init -exit scripts/check_views.tcl \
-	  > $(VIEW_WORK)/check/abstract.log 2>&1; status=$$?; grep '^check_views:' $(VIEW_WORK)/check/abstract.log; \
-	  if [ $$status -ne 0 ]; then tail -5 $(VIEW_WORK)/check/abstract.log; exit 1; fi
+	  > $(VIEW_WORK)/check/abstract.log 2>&1; status=$$?; \
+	  grep -E '^(check_views:|Error)' $(VIEW_WORK)/check/abstract.log || tail -5 $(VIEW_WORK)/check/abstract.log; exit $$status
 	status=0; for mode in $(VIEW_MODES); do \
 	  $(CHECK_VIEW_ENV) CHECK_ROLE=constraints CHECK_MODE=$$mode CHECK_CORNER=slow taskset -c $(VIEW_CPUS) \
 	    sta -no_init -exit scripts/check_views.tcl > $(VIEW_WORK)/check/constraints_$$mode.log 2>&1 || status=1; \
-	  grep '^check_views:' $(VIEW_WORK)/check/constraints_$$mode.log || tail -5 $(VIEW_WORK)/check/constraints_$$mode.log; \
+	  grep -E '^(check_views:|Error)' $(VIEW_WORK)/check/constraints_$$mode.log || tail -5 $(VIEW_WORK)/check/constraints_$$mode.log; \
 	  for corner in $(VIEW_CORNERS); do \
 	    for role in flat model; do \
 	      $(CHECK_VIEW_ENV) CHECK_ROLE=$$role CHECK_MODE=$$mode CHECK_CORNER=$$corner taskset -c $(VIEW_CPUS) \
 	        sta -no_init -exit scripts/check_views.tcl > $(VIEW_WORK)/check/$${role}_$${mode}_$$corner.log 2>&1 || status=1; \
-	      grep '^check_views:' $(VIEW_WORK)/check/$${role}_$${mode}_$$corner.log || tail -5 $(VIEW_WORK)/check/$${role}_$${mode}_$$corner.log; \
+	      grep -E '^(check_views:|Error)' $(VIEW_WORK)/check/$${role}_$${mode}_$$corner.log || tail -5 $(VIEW_WORK)/check/$${role}_$${mode}_$$corner.log; \
 	    done; \
 	  done; \
 	done; \

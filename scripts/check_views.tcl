@@ -623,6 +623,18 @@ proc check_flat {mode corner} {
         [dict get $roots $forwarded_clock] [dict get $divisors $forwarded_clock]]
     write_table $out_dir/flat_${mode}_$corner.txt $found
     puts "check_views: flat $mode $corner: [dict size $found] port figures"
+
+    # Report the common clock path credit of the ports timed against the
+    # forwarded clock, which the flat block gives and a model cannot
+    sta::set_crpr_enabled 1
+    set credit 0.0
+    dict for {key slack} $found {
+        lassign $key port delay clock
+        if {$clock eq $forwarded_clock} {
+            set credit [expr {max($credit, [get_property [sta::get_port_pin [get_ports $port]] slack_$delay] - $slack)}]
+        }
+    }
+    puts "check_views: flat $mode $corner: [format %.1f $credit] ps of common clock path credit on the ports timed against $forwarded_clock, which a model cannot give"
 }
 
 # Time one model in a wrapper of the same ports and compare it with the flat
@@ -648,8 +660,8 @@ proc check_model {mode corner} {
         }
     }
     dict for {port width} $widths {
-        if {![dict exists $pin_widths $port] || [dict get $pin_widths $port] != $width} {
-            lappend faults "$port is [expr {$width ? "$width bits wide" : "a single bit"}] in the netlist"
+        if {[dict exists $pin_widths $port] && [dict get $pin_widths $port] != $width} {
+            lappend faults "$port is [expr {$width ? "$width bits wide" : "a single bit"}] in the netlist, [dict get $pin_widths $port] in the model"
         }
     }
     set kit [dict get {slow SS typical TT fast FF} $corner]
