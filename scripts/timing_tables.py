@@ -342,15 +342,19 @@ def main():
             lines.append(f"[{mode} {corner} {group}]")
             lines += excerpt(excerpts[(mode, corner)], group, paths[(mode, corner, group, 1)]["slack_ps"])
             lines.append("")
-    worst = {}
+    # One row in the columns of the run table
+    setup_worst = {}
+    hold_worst = {}
     for mode in MODES:
-        worst[mode] = (min(float(read_table(options.sessions / f"{mode}_{corner}" / "slack.tsv")[0]["slack_ps"])
-                           for corner in ("SS",)),
-                       min(float(read_table(options.sessions / f"{mode}_{corner}" / "slack.tsv")[1]["slack_ps"])
-                           for corner in CORNERS))
-    runs_line = [["Run", "Worst setup, SS (ps)", "Worst hold, any corner (ps)"]]
-    for mode in MODES:
-        runs_line.append([mode, ps(worst[mode][0]), ps(worst[mode][1])])
+        setup_worst[mode] = float(read_table(options.sessions / f"{mode}_SS" / "slack.tsv")[0]["slack_ps"])
+        hold_worst[mode] = min((float(read_table(options.sessions / f"{mode}_{corner}" / "slack.tsv")[1]["slack_ps"]),
+                                corner) for corner in CORNERS)
+    total = "0" if min(setup_worst.values()) >= 0 else "not summed"
+    runs_line = [["Run", "Stage reached", "WNS (ps)", "TNS (ps)", "Hold (ps)", "Overflow", "DRC", "Area (um2)"],
+                 ["``worst_paths.rst``", "routed layout timed again on sign-off's parasitics, both modes",
+                  ", ".join(f"{ps(setup_worst[mode])} ({mode})" for mode in MODES), total,
+                  ", ".join(f"{ps(hold_worst[mode][0])} ({mode} {hold_worst[mode][1]})" for mode in MODES),
+                  "n/a", "n/a", "n/a"]]
 
     replace_block(options.worst_paths, "reproduction", list_table(reproduction), origin)
     replace_block(options.worst_paths, "setup", list_table(setup_table, [14, 3, 24, 24, 6, 24, 8]), origin)
