@@ -166,7 +166,9 @@ its old value at the shared edge. These registers carry the suffix ``_xd``
 
 The clk_samp tree is balanced to the divided trees, which start one flip-flop
 later. Skew at the registers of every crossing stays within 80 ps at every
-corner. Clock buffers are LVT.
+corner. The clock buffers are SLVT rather than the planned LVT, because with
+LVT the clk_dec tree reached 424 ps against its 420 ps insertion limit
+(``runs/clock_trees.rst``).
 
 pclk is asynchronous. Its crossings are a configuration transfer and a read
 handshake, each four-phase with two-flop synchronizers, described with the

@@ -365,7 +365,7 @@ Outputs to the decoder
 
 A soft bit waits in a one-entry holding register and is loaded into ``sb_valid_xd``,
 ``sb_soft_xd``, ``sb_first_xd``, ``sb_last_xd`` and ``sb_snr_xd`` at the next edge that ends a cycle
-with ``samp_phase[0]`` = 1. Every such edge loads these registers (valid or not), and no other edge
+with ``samp_phase[0]`` = 0, which is never a clk_dec edge. Every such edge loads these registers (valid or not), and no other edge
 changes them, so each value lasts exactly one clk_dec cycle. The soft bits are at least 21 cycles
 apart, so the holding register never overflows.
 
