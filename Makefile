@@ -26,7 +26,7 @@ help:
 
 # Checks run at every landing
 .PHONY: ci ci-function docs
-CI_CHECKS = docs ci-function place check-floorplan equiv early
+CI_CHECKS = docs ci-function place check-floorplan equiv early proofs
 
 # Run every check even after one fails, and count the results
 ci:
