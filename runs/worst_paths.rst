@@ -14,7 +14,8 @@ The first starts eight timing sessions, two at a time on the cores of ``REPORT_C
 every table below, the exception and crossing tables of the back-end specification (Constraints) and the
 integration notes (Crossings), and the raw counts of run record ``exceptions``. The sessions took 10
 minutes on a loaded machine (7 minutes 50 seconds in the run before, with the same scripts but for the
-crossing search), the tables a few seconds.
+crossing search), the tables a few seconds. A whole ``make timing-reports`` into an empty folder then
+wrote the same four files byte for byte, in 10 minutes 21 seconds.
 
 Each session reads one mode at one corner, since several corners in one session mix their clock
 latencies. It reads the corner's cell Liberty as the clock check does, the SRAM views that sign-off uses
