@@ -21,7 +21,11 @@ help:
 	@echo "make synth      synthesize the block"
 	@echo "make place      floorplan, power grid, scan and placement"
 	@echo "make finish     clock trees, routing, ECO and the GDS"
-	@echo "make views      the hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC"
+	@echo "make views      the hand-off views: GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC"
+	@echo "make check-views  read the views back and hold them to the flat block"
+	@echo "make timing-reports  worst paths, exception counts and crossing tables from a sign-off run"
+	@echo "make proofs     the proofs of the surviving mutants"
+	@echo "make unit-picture  the placed block by unit, doc/layout_units.png"
 	@echo "make signoff    rebuild from RTL to GDS and run sign-off and the own checks"
 
 # Checks run at every landing

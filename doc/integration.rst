@@ -137,4 +137,12 @@ inverted output, so every chain inverts at each stage.
 ``scan_in[n]`` and ``scan_out[n]`` are on the south edge. A full load takes
 1,260 shift cycles. The two divider flops are the only flops off the chains.
 
+Strobe the scan outputs and ``det_strobe`` late in the shift cycle, not at
+the launching edge. Their output hold in shift passes sign-off by 6.8 ps at
+the fast corner, measured from the early arrival of the register that the
+port budget takes as its reference. Measured from that register's mean
+arrival, as the budget is written, it is about 7.7 ps short, because in shift
+the reference register can sit on any of the three bypassed trees and its
+early and late arrivals lie 29 ps apart (run record ``worst_paths``).
+
 .. include:: integration_crossings.rst
