@@ -1,29 +1,256 @@
 Views
 -----
 
-``make views`` writes the hand-off views from the final database:
+``make views`` writes the hand-off views of the final layout into ``build/sswd/views/``. Each timing model
+covers one mode at one corner and was written in a session that held only that mode and corner.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File in ``build/sswd/views/``
+     - File
+     - Mode
+     - Corner
    * - Layout
      - ``sswd.gds``
+     - both
+     -
    * - Abstract
      - ``sswd.lef``
-   * - Timing models, one a corner
-     - ``sswd_slow.lib``, ``sswd_typical.lib``, ``sswd_fast.lib``
-   * - Netlist
-     - ``sswd.v``
-   * - Parasitics
-     - ``sswd.spef``
-   * - Placed and routed design
-     - ``sswd.def``
-   * - Constraints, one a mode
-     - ``sswd_func.sdc``, ``sswd_shift.sdc`` (from ``constraints/func.sdc``
-       and ``constraints/shift.sdc``)
+     - both
+     -
+   * - Netlist, parasitics, placed and routed design
+     - ``sswd.v``, ``sswd.spef``, ``sswd.def``
+     - both
+     - one extraction
+   * - Constraints
+     - ``sswd_func.sdc``
+     - functional
+     -
+   * - Constraints
+     - ``sswd_shift.sdc``
+     - scan shift
+     -
+   * - Timing model
+     - ``sswd_func_slow.lib``
+     - functional
+     - SS, 0.63 V, 100 C
+   * - Timing model
+     - ``sswd_func_typical.lib``
+     - functional
+     - TT, 0.70 V, 25 C
+   * - Timing model
+     - ``sswd_func_fast.lib``
+     - functional
+     - FF, 0.77 V, 0 C
+   * - Timing model
+     - ``sswd_shift_slow.lib``
+     - scan shift
+     - SS, 0.63 V, 100 C
+   * - Timing model
+     - ``sswd_shift_typical.lib``
+     - scan shift
+     - TT, 0.70 V, 25 C
+   * - Timing model
+     - ``sswd_shift_fast.lib``
+     - scan shift
+     - FF, 0.77 V, 0 C
 
-The timing models are written one corner a session, from constraints without
-the driving-cell lines, so that a fast model never carries slow
-clock-to-output delays.
+The abstract blocks M1 to M9 over the whole outline, so nothing can be routed over the block. Signal pins
+are on M4 on the west and east edges and on M5 on the south edge, and VDD and VSS are M9 stripes. The
+abstract carries no antenna data. The SRAM macros have no layout in the kit and are empty in the GDS.
+
+Constraints
+~~~~~~~~~~~
+
+Each SDC stands alone. It sources no file, and every port budget is written out. The budgets count from
+the mean clock arrival at the registers, so each one names as ``-reference_pin`` the clock pin of the
+register nearest that mean at the slow corner. These pins exist in the netlist only, so use the SDC with
+``sswd.v`` and ``sswd.spef``, not with a timing model. The SDC sets no driving cell. The block was closed
+with ``BUFx4_ASAP7_75t_R`` at every input, and in your design your own cells drive the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraint
+     - ``sswd_func.sdc``
+     - ``sswd_shift.sdc``
+   * - Clocks
+     - ``clk_samp`` 852 ps and ``pclk`` 10 ns, on their ports
+     - ``clk_samp`` 10 ns (the shift clock) and ``pclk`` 10 ns
+   * - Generated clocks
+     - ``clk_dec`` (clk_samp / 2) and ``clk_log`` (clk_samp / 4) on the outputs of
+       ``u_clocks.u_dec_mux.u_mux`` and ``u_clocks.u_log_mux.u_mux``, and ``rec_clk``, which is clk_log
+       forwarded to its port
+     - ``rec_clk``, which is clk_samp forwarded to its port. The bypass multiplexers give clk_samp to all
+       three trees.
+   * - Setup / hold uncertainty
+     - 25, 50, 100, 100 and 300 ps (clk_samp, clk_dec, clk_log, rec_clk, pclk) / 10 ps
+     - 25, 100 and 300 ps (clk_samp, rec_clk, pclk) / 10 ps
+   * - Case analysis
+     - ``test_mode`` 0 and ``scan_en`` 0, so the dividers are in use and scan is off
+     - ``test_mode`` 1, so the dividers and reset synchronizers are bypassed. ``scan_en`` stays free, so
+       that shift and capture are both timed.
+   * - Derates
+     - 5% early and late on cells and nets, 10% on the SRAM macros, whose views are typical only
+     - the same
+   * - Output load
+     - 10 fF on every output
+     - the same
+   * - Port budgets (maximum delays, every minimum is 0)
+     - ``samp_*`` 340 ps in and ``det_strobe`` 430 ps out on clk_samp. ``rec_ready`` 1.50 ns in and
+       ``rec_valid``, ``rec_data`` 1.70 ns out on ``rec_clk`` at its pin. APB 4.5 ns in and out on pclk.
+       Scan ports 30% of their chain's clock period (chains 0 to 3 on clk_samp, 4 to 13 on clk_dec, 14 on
+       clk_log, 15 on pclk).
+     - 3 ns (30% of the shift period) on every port but APB, which keeps 4.5 ns. ``scan_en``, ``rst_n``
+       and ``presetn`` count from both clocks.
+   * - Exceptions
+     - ``set_max_delay 852 -ignore_clock_latency`` from ``rst_n`` and ``presetn``, with no hold check.
+       Their assertion is asynchronous and must reach every synchronizer within one clk_samp period, and
+       their release is synchronized in each domain. ``set_max_delay 3408 -ignore_clock_latency`` between
+       pclk and clk_log both ways, with no hold check. The APB handshakes pass through two-flop
+       synchronizers, and the data they qualify is held until the synchronized request arrives.
+     - ``set_max_delay 10000 -ignore_clock_latency`` between clk_samp and pclk both ways, with no hold
+       check, for the same handshakes
+
+The SDC written by the flow keeps no comments, so the reasons above are the record. With the flow's
+extraction at the slow corner it gives a worst setup slack of +51.1 ps (functional) and +4,492.9 ps
+(shift), and a worst hold slack of +19.8 ps in both (run record ``views``).
+
+Using the timing models
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The cell is ``sswd``, with the netlist's ports, buses as buses, and the supply pins VDD and VSS. Every
+port's arcs count from ``clk_samp`` or ``pclk``. Set up your timing as follows.
+
+- Derate the instance like your own cells, 5% early and late. The model's delay arcs are nominal, while its
+  setup and hold arcs already hold the block's derates, so apply no check derate to it.
+- Add your own clock uncertainty. The models hold none.
+- Name the forwarded clock on the instance pin. In the functional mode, with ``u_sswd`` as your instance::
+
+      create_generated_clock -name rec_clk -source [get_ports clk_samp] -divide_by 4 [get_pins u_sswd/rec_clk]
+
+  and in the shift mode ``-divide_by 1``. The functional model's ``rec_clk`` arc was measured by the views
+  step, because the model writer gives a clock behind the divider flop no arc.
+- In the functional mode, give the record port the multicycle paths of its divided relation. The model
+  relates ``rec_valid``, ``rec_data`` and ``rec_ready`` to ``clk_samp``, but in the block they are launched
+  and captured by clk_log registers, which change only at ``rec_clk`` edges, every fourth clk_samp edge.
+  Without these lines your timer allows them one clk_samp period::
+
+      set_multicycle_path 4 -setup -start -from [get_clocks clk_samp] -through [get_pins {u_sswd/rec_valid u_sswd/rec_data[*]}] -to [get_clocks rec_clk]
+      set_multicycle_path 3 -hold -start -from [get_clocks clk_samp] -through [get_pins {u_sswd/rec_valid u_sswd/rec_data[*]}] -to [get_clocks rec_clk]
+      set_multicycle_path 4 -setup -end -from [get_clocks rec_clk] -through [get_pins u_sswd/rec_ready] -to [get_clocks clk_samp]
+      set_multicycle_path 3 -hold -end -from [get_clocks rec_clk] -through [get_pins u_sswd/rec_ready] -to [get_clocks clk_samp]
+
+  The view check times the models with exactly these lines.
+- Expect the record port to read worse with the model than in the flat block, by the common clock path
+  credit of ``rec_clk`` and the registers behind the port, which a model cannot carry: 44.4 ps at SS and
+  25.6 ps at FF in the functional mode, 42.6 and 23.8 ps in the shift mode, on setup and hold alike (run
+  record ``views``).
+- Keep the load on ``rec_clk`` small, or buffer it at the pin. The net that drives the port also clocks the
+  eight sweep-log SRAMs through their clock buffers, which the model shows as the pin's own 34.2 fF. A
+  larger load at the pin delays those macros' clock too. The block was closed with 10 fF.
+- Time ``rst_n`` and ``presetn`` as asynchronous inputs in the functional mode. The models carry setup arcs
+  on them against clk_samp and pclk, from the reset synchronizers, which the block's own constraints do
+  not use. The view check does not compare them in that mode.
+- Do not copy the block's ``-ignore_clock_latency`` bounds onto the model's pins. The model's arcs count
+  the capturing clock's latency, which those bounds leave out, so the bound would read optimistic by the
+  insertion delay of the capturing tree. This concerns ``scan_en``, ``rst_n`` and ``presetn`` in the shift
+  mode, which reach both clocks.
+- In the functional mode the scan ports carry no data. The models relate chains 4 to 14, which run on
+  clk_dec and clk_log, to clk_samp, so leave these ports untimed in that mode.
+
+Port timing
+~~~~~~~~~~~
+
+The figures below are the flat block's, in the functional mode, at each port's worst bit, with the clock
+edge at the port, no clock uncertainty, no common path credit, no input slew and 10 fF on every output.
+They come from the view check (run record ``views``). A setup or hold time is counted from the clock edge
+at the clock port, and for the record port from the ``rec_clk`` edge at its pin. The timing models agree
+with each figure within the tolerance below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``samp_*``
+     - setup / hold against clk_samp
+     - -28.4 / 165.4
+     - -41.9 / 133.7
+     - -47.9 / 117.5
+   * - ``det_strobe``
+     - clock-to-output, latest / earliest
+     - 407.9 / 349.1
+     - 299.0 / 256.4
+     - 238.9 / 205.5
+   * - ``rec_clk``
+     - edge after clk_samp, latest / earliest
+     - 357.7 / 304.7
+     - 263.9 / 225.8
+     - 212.2 / 182.1
+   * - ``rec_ready``
+     - setup / hold against rec_clk
+     - 950.7 / -130.0
+     - 626.1 / -78.1
+     - 452.0 / -47.2
+   * - ``rec_valid``, ``rec_data``
+     - clock-to-output after rec_clk, latest / earliest
+     - 258.4 / 81.1
+     - 177.5 / 57.6
+     - 132.4 / 43.6
+   * - APB inputs
+     - setup / hold against pclk
+     - 607.3 / 29.9
+     - 388.8 / 32.5
+     - 269.5 / 34.8
+   * - ``prdata``, ``pready``, ``pslverr``
+     - clock-to-output, latest / earliest
+     - 347.5 / 226.4
+     - 239.5 / 162.9
+     - 179.8 / 127.3
+
+Checked agreement
+~~~~~~~~~~~~~~~~~
+
+``make check-views`` holds every model to the flat netlist and SPEF at its mode and corner, timed with the
+same SDC in the same kind of session (the specification, Hand-off views). A model figure may differ from
+the flat one by at most 8 ps plus 1% of the figure. The difference has three known sources.
+
+- The models come from the place-and-route tool's timer, and the check times the flat block in OpenSTA,
+  as sign-off does. On a few multi-input cells the two timers give different delays. The largest seen is
+  the OA33x2 from A2 on the path of ``pwdata[12]``: 75.3 ps against 68.1 ps at SS, which is that port's
+  whole 7.2 ps difference. 8 ps allows for a tenth of one cell of up to 80 ps on a port path.
+- A model is a table in input slew and load, read between its index points. The share of 1% covers the
+  interpolation. The clock-to-output times agreed within 0.8%.
+- The OCV derate is applied to each stage in the block and to a whole arc in the model. One derate holds
+  for every cell and net on the port paths, so the two agree. No port path passes through an SRAM, whose
+  derate differs, since no path runs from an input to an SRAM pin or from an SRAM to an output.
+
+The largest differences of the run in the run record ``views``, model less flat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SS
+     - TT
+     - FF
+   * - functional
+     - +7.2 ps (``pwdata[12]`` setup)
+     - +4.7 ps (``pwdata[12]`` setup)
+     - +3.5 ps (``pwdata[12]`` setup)
+   * - scan shift
+     - +7.2 ps (``pwdata[12]`` setup)
+     - +4.7 ps (``pwdata[12]`` setup)
+     - +3.5 ps (``pwdata[12]`` setup)
+
+Next come ``rst_n`` setup in the shift mode (+6.4 ps) and ``pstrb[1]`` hold in the functional mode
+(+5.7 ps), both at SS. A
+positive difference means that the model is the more pessimistic for a setup time, a hold time or a
+latest clock-to-output. The check compares each table at one point, no input
+slew and 10 fF, and reads neither the models' power, capacitance and pulse-width data, nor the GDS beyond
+its presence, nor the LEF's obstructions.
