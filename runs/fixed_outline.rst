@@ -39,3 +39,16 @@ buffers and ECO cells take the decoder's region past its band (``CHECK_DB=build/
 
 That run also showed that the layer check could not read a routed net's wires, so it now walks each
 wire by its decoder, layer by layer. On the routed database it passes (signals on M1 to M7).
+
+Pin sides of bus ports
+----------------------
+
+The pin check matched each port against its edge's patterns with Tcl's ``string match``, where
+``samp_i[*]`` is a bracket expression that matches only ``samp_i*``, so no bus port was checked. The
+brackets are now escaped, and the check counts what it checked::
+
+    check_floorplan: PASS pins: 232 signal pins, each on its edge
+
+With ``samp_i[*]`` moved to the east edge's list in a scratch copy of the settings, it fails::
+
+    check_floorplan: FAIL pins: samp_i[0] is not on the right edge; samp_i[10] is not on the right edge; ...

@@ -165,12 +165,14 @@ verdict blockages [expr {![llength $blockage_faults] && $partial == 3}] \
 
 # Check the pin sides
 set misplaced {}
+set pins_checked 0
 foreach {side patterns} [list left $west_pins right $east_pins bottom $south_pins] {
     foreach pattern $patterns {
         foreach port [$block getBTerms] {
-            if {![string match $pattern [$port getName]]} {
+            if {![string match [string map {[ \\[ ] \\]} $pattern] [$port getName]]} {
                 continue
             }
+            incr pins_checked
             set box [$port getBBox]
             set edge [dict get {left xMin right xMax bottom yMin} $side]
             set limit [expr {$side eq "left" ? [$die xMin] : ($side eq "right" ? [$die xMax] : [$die yMin])}]
@@ -180,7 +182,7 @@ foreach {side patterns} [list left $west_pins right $east_pins bottom $south_pin
         }
     }
 }
-verdict pins [expr {![llength $misplaced]}] [expr {[llength $misplaced] ? [join [lrange $misplaced 0 4] {; }] : "every signal pin on its edge"}]
+verdict pins [expr {![llength $misplaced]}] [expr {[llength $misplaced] ? [join [lrange $misplaced 0 4] {; }] : "$pins_checked signal pins, each on its edge"}]
 
 # Check the routing layers: signals on M1 to M7 in the settings, supply pins on M9
 set tech [ord::get_db_tech]
