@@ -14,7 +14,7 @@ Routing       ``flow/route.tcl``    ``global_route.odb``, ``detailed_route.odb``
 ECO           ``flow/eco.tcl``      ``eco.odb``
 Finish        ``flow/finish.tcl``   ``final.odb``, ``final.def``, ``final.v``, ``final.spef``,
                                     ``final.gds``
-Views         ``flow/views.tcl``    ``views/sswd.lef``, ``views/sswd_CORNER.lib``,
+Views         ``flow/views.tcl``    ``views/sswd.lef``, ``views/sswd_MODE_CORNER.lib``,
                                     ``views/sswd_MODE.sdc``
 ============  ====================  ==========================================================
 
