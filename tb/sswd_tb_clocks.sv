@@ -1,5 +1,7 @@
 // Clocks and clock checks
 real period_ns = 0.852;
+real pclk_phase_ns = PCLK_PHASE_NS;
+bit  plusargs_read = 1'b0;
 real clk_samp_rise_ns = -1.0;
 int  clk_samp_edges = 0;
 real rec_clk_rise_ns = -1.0;
@@ -14,6 +16,10 @@ initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
         period_ns = 0.852;
     end
+    if ($value$plusargs("pclk_phase_ns=%f", pclk_phase_ns)) begin
+        note($sformatf("pclk phase %.3f ns", pclk_phase_ns));
+    end
+    plusargs_read = 1'b1;
 end
 
 // Generate clk_samp at the run's period
@@ -29,9 +35,10 @@ initial begin
     end
 end
 
-// Generate pclk with an odd phase against clk_samp
+// Generate pclk with an odd phase against clk_samp, or the run's own
 initial begin
-    #(PCLK_PHASE_NS);
+    wait (plusargs_read);
+    #(pclk_phase_ns);
     forever begin
         pclk = 1'b1;
         #(PCLK_PERIOD_NS / 2.0);
