@@ -388,6 +388,11 @@ Resets
        record, ``rec_data`` shows the fields of an empty frame (bits 54:0
        decoded from an all-zero codeword), never those of a record from
        before the reset.
+       While ``rst_n`` is low, bits 59:55 are 0 from the first ``rec_clk``
+       edge after it falls. Bits 54:0 keep the value that they had when
+       ``rst_n`` fell through that edge, and show the empty frame from the
+       third. When ``rst_n`` falls between 0.9 ns and 1.5 ns before a
+       ``rec_clk`` edge, they keep that value through the second edge too.
      - 30 ns
      - Record port (``rec_valid`` low). APB reads of *core* registers and the
        log window end at once with ``pslverr``. APB writes complete.
