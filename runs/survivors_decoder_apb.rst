@@ -140,11 +140,16 @@ transfer therefore still waits for the acknowledge to be seen low, and starts
 in the first pclk cycle after that instead of the second. The sequence that
 shows it is two configuration or command writes, the second one landing while
 the first transfer is in flight. The second request rises one pclk cycle
-earlier, the core takes the values 10 ns earlier, and ``CONFIG_STATUS.HELD``
-and a core read queued behind the writes complete one cycle earlier. Nothing
-else changes at the ports. The interface specification states that a value
+earlier and the core takes the values 10 ns earlier, with ``CONFIG_STATUS.HELD``
+and a core read queued behind the writes one cycle earlier too. A write that
+lands in that very cycle misses the early transfer and goes with the next one,
+about 60 ns later. Only times change at the ports, and whether two writes
+travel in one transfer or in two: the core takes only written values, in the
+order of the writes, and the last value always arrives. Read from the RTL,
+the longest wait of a write is one whole transfer in both versions, the
+mutant's one cycle shorter. The interface specification states that a value
 reaches the core "about 40 ns" after its write and bounds no latency from
-below, so no run of the bench can fail on this.
+below, so no check of the specification can fail on this.
 
 ``proof-handshake`` checks the whole APB unit with its reset synchronizers,
 as designed and with the mutation, with pclk and clk_log as free clocks, so
