@@ -105,12 +105,13 @@ search time of ``prefetch_miter7`` makes the difference.
 The proofs run on ``abc pdr`` with ``aigsmt z3``. The covers reach the early
 reads, a reset that loads them and the zeroed old messages that hide them,
 and words that differ in the layer buffer after a reset. Each proof, and the
-witness, was seen to fail on a bad input. A control unit that reads groups 4 to 6 early and
-drops their window reads (compare ``next_cycle < START1 - 7'd4``) fails the
-old-message assertion at step 165, in the second iteration, and stops the
-witness at its first assertion (exit 1). With the first
-reset only three cycles long, ``prefetch_use`` fails at step 35, where row
-signs loaded in reset reach a snapshot write.
+witness, was seen to fail on a bad input. A control unit that reads groups 4
+to 6 early and drops their window reads (compare ``next_cycle < START1 -
+7'd4``) fails the old-message assertion at step 165, in the second iteration,
+when the read-address assertions are taken out of ``prefetch_miter``; with
+them, the witness stops at the first read-address assertion (exit 1). With
+the first reset only three cycles long, ``prefetch_use`` fails at step 35,
+where row signs loaded in reset reach a snapshot write.
 
 The sign-off's own proof of this mutant gave no answer within its time limit
 (``proof7.log`` is empty), so the mutant stays a survivor in the sign-off
