@@ -99,6 +99,12 @@ Minimum input and output delays are 0.
      - south
      - 30% of the period
 
+``pclk`` may run at any frequency up to 100 MHz and at any phase to
+``clk_samp``, because the APB side reaches the core only through four-phase
+handshakes. The latencies of the register map are given at 100 MHz and grow
+with the pclk period, and each reset must then stay low for at least three
+pclk periods as well as its minimum length.
+
 Samples
 -------
 

@@ -178,8 +178,8 @@ message signs would cost. The messages of a layer are read into the prefetch reg
 group a cycle, in the nine to three cycles before the layer starts, and are moved into the
 current-message register in the cycle before its first read. The new messages of a layer are
 written from the snapshot register, one row group a cycle, in the first seven cycles of the
-layer's writes. In the first iteration the old messages are taken as zero and the store is not
-read.
+layer's writes. In the first iteration the old messages are taken as zero. The store is still read
+then, and the words are discarded, which costs only power.
 
 The layer buffer keeps Q of each block from its read to its write. It is a delay line of 16
 stages of 378 bits that shifts in every cycle of a run, tapped at stage 13, 14 or 15 by layer,

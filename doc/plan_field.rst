@@ -137,7 +137,7 @@ direction:
      - acknowledge with two 32-bit words (the addressed one and, for the log
        window, the next)
 
-The hold register and the address are loaded one pclk edge before the
+The hold register and the address are loaded at the pclk edge at which the
 request rises and do not change until the acknowledge has fallen again, so
 the clk_log side samples stable data. The returned words are likewise stable
 while the acknowledge is high. A configuration transfer starts whenever
@@ -155,9 +155,13 @@ the configuration copies. The clk_log side only follows the request levels, so
 ``presetn`` reaches it as a falling request and it needs no reset of its own
 from the bus side, and the core keeps its configuration through ``presetn``. Note that a reset from the bus side
 would replay a request that the stopped pclk side had not yet dropped. The
-hold register loads only with a new transfer, even while its clock gate is
-open for ``rst_pclk``, because the clk_log side may be sampling it when
-``presetn`` falls.
+hold register is meant to load only with a new transfer, because the clk_log
+side may be sampling it when ``presetn`` falls. Its load is not masked by
+``rst_pclk``, however, so it reloads while ``presetn`` is low. This is safe
+while pclk runs at no more than half the clk_log frequency, because the
+clk_log side has then taken the transfer before the reload. At equal
+frequencies the core could take the reloaded word, which is why pclk is
+limited to 100 MHz (interface specification, Ports).
 
 A command reaches the field unit 11 to 12 clk_log cycles (about 40 ns) after
 the APB write starts, or about 30 cycles when it queues behind a transfer that
