@@ -12,6 +12,7 @@ include flow/backend.mk
 include flow/views.mk
 include flow/reports.mk
 include formal/formal.mk
+include formal/decoder_apb/decoder_apb.mk
 
 .PHONY: help
 help:
@@ -30,7 +31,7 @@ help:
 
 # Checks run at every landing
 .PHONY: ci ci-function docs
-CI_CHECKS = docs ci-function place check-floorplan equiv early proofs
+CI_CHECKS = docs ci-function place check-floorplan equiv early proofs proofs-decoder-apb
 
 # Run every check even after one fails, and count the results
 ci:

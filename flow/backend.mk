@@ -88,13 +88,15 @@ backend-checks:
 
 # Rebuild from a clean checkout to GDS, then run sign-off and the own checks
 signoff:
-	rm -rf $(FLOW_BUILD) $(CHECK_DIR)
+	rm -rf $(FLOW_BUILD) $(CHECK_DIR) $(REPORT_DIR)
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory unit-picture
 	status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
-	  $(MAKE) --no-print-directory backend-checks || status=1; exit $$status
+	  $(MAKE) --no-print-directory backend-checks || status=1; \
+	  $(MAKE) --no-print-directory timing-reports || status=1; exit $$status
 
 signoff-run: $(FLOW_BUILD)/final/sswd.gds macro-views
 	signoff run signoff/sswd.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)

@@ -38,7 +38,7 @@ may differ between the design and the mutant after the reset; the next run
 shifts them out of the buffer before its first write.
 
 The proof has two parts, both run by ``proof-prefetch`` in
-``formal/m1/m1.mk``:
+``formal/decoder_apb/decoder_apb.mk``:
 
 - ``prefetch_miter`` runs the control unit as designed and with the mutation
   from the same start of zeros on the same inputs. It proves that every
@@ -63,13 +63,13 @@ specification (section Resets) gives ``rst_n`` a minimum of 30 ns, which holds
 
 ::
 
-    make -f Makefile -f formal/m1/m1.mk proofs-m1 M1_JOBS=3
-    m1-mutants: sswd_decoder_control_m7 changes 2 lines
+    make proofs-decoder-apb DECODER_APB_JOBS=3
+    decoder-apb-mutants: sswd_decoder_control_m7 changes 2 lines
     SBY 10:35:21 [prefetch_miter91] DONE (PASS, rc=0)
     SBY 10:35:58 [prefetch_use] DONE (PASS, rc=0)
     SBY 10:38:52 [prefetch_miter7] DONE (PASS, rc=0)
     PREFETCH WITNESS PASS
-    proofs-m1: all proved
+    proofs-decoder-apb: all proved
 
 .. list-table::
    :header-rows: 1
