@@ -1,43 +1,43 @@
 # Proofs of mutants 7, 91 and 9: decoder prefetch and configuration handshake
 
-M1_FORMAL ?= $(BUILD)/m1/formal
-M1_MUTANTS = $(M1_FORMAL)/mutants
-M1_JOBS ?= 2
-M1_FILL = sed -e 's|@RTL@|$(abspath rtl)|g' -e 's|@FORMAL@|$(abspath formal/m1)|g' \
-              -e 's|@MUTANTS@|$(abspath $(M1_MUTANTS))|g'
+DECODER_APB_FORMAL ?= $(BUILD)/formal_decoder_apb
+DECODER_APB_MUTANTS = $(DECODER_APB_FORMAL)/mutants
+DECODER_APB_JOBS ?= 2
+DECODER_APB_FILL = sed -e 's|@RTL@|$(abspath rtl)|g' -e 's|@FORMAL@|$(abspath formal/decoder_apb)|g' \
+              -e 's|@MUTANTS@|$(abspath $(DECODER_APB_MUTANTS))|g'
 
-.PHONY: proofs-m1 proof-prefetch proof-handshake prefetch-witness m1-mutants
+.PHONY: proofs-decoder-apb proof-prefetch proof-handshake prefetch-witness decoder-apb-mutants
 
-proofs-m1: proof-prefetch prefetch-witness proof-handshake
-	@echo "proofs-m1: all proved"
+proofs-decoder-apb: proof-prefetch prefetch-witness proof-handshake
+	@echo "proofs-decoder-apb: all proved"
 
 # Write each mutant as the sign-off draws it, and fail unless exactly its line changed
-m1-mutants:
-	rm -rf $(M1_MUTANTS)
-	mkdir -p $(M1_MUTANTS)
+decoder-apb-mutants:
+	rm -rf $(DECODER_APB_MUTANTS)
+	mkdir -p $(DECODER_APB_MUTANTS)
 	sed -e "s/^module sswd_decoder_control #(/module sswd_decoder_control_m7 #(/" \
 	    -e "s/if (next_cycle >= START1 - 7'd8 \&\& /if ((next_cycle | 7'd4) >= START1 - 7'd8 \&\& /" \
-	    rtl/sswd_decoder_control.v > $(M1_MUTANTS)/sswd_decoder_control_m7.v
+	    rtl/sswd_decoder_control.v > $(DECODER_APB_MUTANTS)/sswd_decoder_control_m7.v
 	sed -e "s/^module sswd_decoder_control #(/module sswd_decoder_control_m91 #(/" \
 	    -e "s/if (next_cycle >= PERIOD - 7'd8 \&\& /if (1'b1 \&\& /" \
-	    rtl/sswd_decoder_control.v > $(M1_MUTANTS)/sswd_decoder_control_m91.v
+	    rtl/sswd_decoder_control.v > $(DECODER_APB_MUTANTS)/sswd_decoder_control_m91.v
 	sed -e "s/^module sswd_apb_bus (/module sswd_apb_bus_m9 (/" \
 	    -e "s/if (cfg_request \& (cfg_done | core_rst_pclk)) begin/if (1'b0) begin/" \
-	    rtl/sswd_apb_bus.v > $(M1_MUTANTS)/sswd_apb_bus_m9.v
+	    rtl/sswd_apb_bus.v > $(DECODER_APB_MUTANTS)/sswd_apb_bus_m9.v
 	sed -e "s/^module sswd_apb (/module sswd_apb_m9 (/" -e "s/sswd_apb_bus u_bus (/sswd_apb_bus_m9 u_bus (/" \
-	    rtl/sswd_apb.v > $(M1_MUTANTS)/sswd_apb_m9.v
+	    rtl/sswd_apb.v > $(DECODER_APB_MUTANTS)/sswd_apb_m9.v
 	@for pair in sswd_decoder_control:m7 sswd_decoder_control:m91 sswd_apb_bus:m9 sswd_apb:m9; do \
-	    name=$${pair%%:*}; changed=$$(diff rtl/$$name.v $(M1_MUTANTS)/$${name}_$${pair##*:}.v | grep -c '^<'); \
-	    echo "m1-mutants: $${name}_$${pair##*:} changes $$changed lines"; \
+	    name=$${pair%%:*}; changed=$$(diff rtl/$$name.v $(DECODER_APB_MUTANTS)/$${name}_$${pair##*:}.v | grep -c '^<'); \
+	    echo "decoder-apb-mutants: $${name}_$${pair##*:} changes $$changed lines"; \
 	    test $$changed -eq 2 || exit 1; \
 	done
 
 # Mutants 7 and 91 against the design, then where a differing word could go
-proof-prefetch: m1-mutants
-	rm -rf $(M1_FORMAL)/prefetch
-	mkdir -p $(M1_FORMAL)/prefetch
-	$(M1_FILL) formal/m1/prefetch.sby > $(M1_FORMAL)/prefetch/prefetch.sby
-	cd $(M1_FORMAL)/prefetch && sby -f -j $(M1_JOBS) prefetch.sby miter7 miter91 use miter7_reach use_reach \
+proof-prefetch: decoder-apb-mutants
+	rm -rf $(DECODER_APB_FORMAL)/prefetch
+	mkdir -p $(DECODER_APB_FORMAL)/prefetch
+	$(DECODER_APB_FILL) formal/decoder_apb/prefetch.sby > $(DECODER_APB_FORMAL)/prefetch/prefetch.sby
+	cd $(DECODER_APB_FORMAL)/prefetch && sby -f -j $(DECODER_APB_JOBS) prefetch.sby miter7 miter91 use miter7_reach use_reach \
 	    > prefetch.log 2>&1; \
 	    grep -E 'summary: +(successful|reached|unreached|failed)|DONE' prefetch.log; \
 	    test "$$(cat prefetch_miter7/status prefetch_miter91/status prefetch_use/status \
@@ -45,21 +45,21 @@ proof-prefetch: m1-mutants
 	        = "PASS PASS PASS PASS PASS "
 
 # Drive the prefetch monitors through a run and a reset in the window, in simulation
-prefetch-witness: m1-mutants
-	rm -rf $(M1_FORMAL)/witness
+prefetch-witness: decoder-apb-mutants
+	rm -rf $(DECODER_APB_FORMAL)/witness
 	verilator --binary --timing --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style --assert --top-module prefetch_witness \
-	    -Mdir $(M1_FORMAL)/witness formal/m1/prefetch_witness.sv formal/m1/prefetch_miter.sv \
-	    formal/m1/prefetch_use.sv rtl/sswd_decoder_control.v $(M1_MUTANTS)/sswd_decoder_control_m7.v \
-	    $(M1_MUTANTS)/sswd_decoder_control_m91.v > $(M1_FORMAL)/witness.log 2>&1
-	$(M1_FORMAL)/witness/Vprefetch_witness | grep -v '^- ' | tee -a $(M1_FORMAL)/witness.log
-	grep -q '^PREFETCH WITNESS PASS' $(M1_FORMAL)/witness.log
+	    -Mdir $(DECODER_APB_FORMAL)/witness formal/decoder_apb/prefetch_witness.sv formal/decoder_apb/prefetch_miter.sv \
+	    formal/decoder_apb/prefetch_use.sv rtl/sswd_decoder_control.v $(DECODER_APB_MUTANTS)/sswd_decoder_control_m7.v \
+	    $(DECODER_APB_MUTANTS)/sswd_decoder_control_m91.v > $(DECODER_APB_FORMAL)/witness.log 2>&1
+	$(DECODER_APB_FORMAL)/witness/Vprefetch_witness | grep -v '^- ' | tee -a $(DECODER_APB_FORMAL)/witness.log
+	grep -q '^PREFETCH WITNESS PASS' $(DECODER_APB_FORMAL)/witness.log
 
 # The configuration handshake as designed and with mutant 9, at any edge order
-proof-handshake: m1-mutants
-	rm -rf $(M1_FORMAL)/handshake
-	mkdir -p $(M1_FORMAL)/handshake
-	$(M1_FILL) formal/m1/config_handshake.sby > $(M1_FORMAL)/handshake/config_handshake.sby
-	cd $(M1_FORMAL)/handshake && sby -f -j $(M1_JOBS) config_handshake.sby design mutant design_cover mutant_cover \
+proof-handshake: decoder-apb-mutants
+	rm -rf $(DECODER_APB_FORMAL)/handshake
+	mkdir -p $(DECODER_APB_FORMAL)/handshake
+	$(DECODER_APB_FILL) formal/decoder_apb/config_handshake.sby > $(DECODER_APB_FORMAL)/handshake/config_handshake.sby
+	cd $(DECODER_APB_FORMAL)/handshake && sby -f -j $(DECODER_APB_JOBS) config_handshake.sby design mutant design_cover mutant_cover \
 	    > handshake.log 2>&1; \
 	    grep -E 'summary: +(successful|reached|unreached|failed)|DONE' handshake.log; \
 	    test "$$(cat config_handshake_design/status config_handshake_mutant/status \
