@@ -35,5 +35,6 @@ localparam int MARK_DECODE_STATUS = 5;
 `include "sswd_tb_apb.sv"
 `include "sswd_tb_player.sv"
 `include "sswd_tb_records.sv"
+`include "sswd_tb_reset_record.sv"
 `include "sswd_tb_resets.sv"
 `include "sswd_tb_run.sv"

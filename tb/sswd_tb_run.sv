@@ -62,6 +62,7 @@ initial begin
     note($sformatf("%0d PPDUs played, %0d detections, %0d records, %0d matched, %0d APB transfers, %0d rec_clk edges",
                    ppdus_played, detections, records_received, records_matched, apb_transfers, rec_clk_edges));
     note($sformatf("%0d core resets, %0d bus resets", core_resets, bus_resets));
+    judge_reset_record();
     if (print_figures) begin
         $display("FIGURE record_latency_ns %0d", int'($ceil(max_latency_ns)));
         $display("FIGURE decode_cycles %0d", max_decode_cycles);
