@@ -172,3 +172,112 @@ Second round
      - The decoder model and RTL load shortened bits as +128; the decoder
        unit bench compares every decode bit for bit with the model. No test
        drives check messages of -31 into a shortened column on purpose.
+
+Closure findings
+----------------
+
+These cases came up while the signed-off layout was checked for hand-off:
+from the mutants that survive the bench, from the timing reports of the
+signed-off run and from the views. Mutants are numbered as the sign-off's
+mutant check draws them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 16
+     - Mutants 7 and 91 widen the prefetch windows of the decoder's check
+       messages for layers 1 and 0, so their row groups are read early.
+     - none
+     - Equivalent. The early words are read again in the normal window before
+       the layer takes them, and a word taken in by a decoder reset is
+       shifted out before the next write. Only the macros' read pins change.
+       The sign-off's own proof gave no answer in its time, so both still
+       count as survivors.
+     - ``make proofs-decoder-apb`` (miters of the decoder control with and
+       without each mutant, and a proof that the early word is never used);
+       run record ``survivors_decoder_apb``.
+   * - 17
+     - Mutant 9 never sets ``cfg_returning``, so a queued configuration
+       transfer starts one pclk cycle earlier, and a write that lands in that
+       cycle goes with the next transfer.
+     - none
+     - Equivalent in function. The acknowledge guard alone keeps the
+       four-phase order, and a one-cycle shift lies within the one-cycle
+       uncertainty that the synchronizers give every transfer, so no
+       specified behaviour separates the two. Still a survivor in the
+       sign-off's count.
+     - ``make proofs-decoder-apb`` (both designs keep the handshake's
+       properties at any edge order with pclk at most half clk_log); bench
+       runs at eleven pclk phases.
+   * - 18
+     - Mutant 11 inverts bit 4 of the threshold in the detection compare.
+     - none
+     - Equivalent. The compare's other side has nine zero low bits, so bits
+       8:0 of the threshold never decide it.
+     - ``make proofs`` (an equivalence run of the detection unit with and
+       without the mutant); run record ``survivors_detect_clock``.
+   * - 19
+     - Mutant 20 holds the clk_dec bypass multiplexer's test input at 1. In
+       hardware it keeps every rising edge of clk_dec. In zero-delay
+       simulation clk_dec then rises before clk_log, and a core reset that
+       falls just before a common edge shows the empty frame at ``rec_data``
+       one edge early.
+     - minor
+     - The interface specification now states ``rec_data`` while ``rst_n``
+       is low, including the window in which the frame fields hold through
+       the second ``rec_clk`` edge.
+     - Bench check of ``rec_data`` at every ``rst_n`` fall, which catches
+       the mutant in run ``rst_core``; ``make proofs`` (same rising edges);
+       run records ``survivors_detect_clock`` and ``reset_record_check``.
+   * - 20
+     - The configuration hold register reloads while ``presetn`` is low,
+       since its load is not masked by the bus-side reset. With pclk as fast
+       as clk_log the core could take the reloaded word.
+     - minor
+     - None in the frozen RTL. pclk is limited to 100 MHz, at most half the
+       clk_log frequency, where the core always takes the transfer first
+       (interface specification, Ports).
+     - ``make proofs-decoder-apb`` (fails at equal frequencies, passes at
+       half).
+   * - 21
+     - The register behind the despreader's output ``sb_snr_xd`` is named
+       ``u_despreader.snr``, without the ``_xd`` suffix of the crossing rule,
+       so it does not show as a crossing register in the layout's names.
+     - minor
+     - None in the frozen RTL. It loads in the same branch as the other
+       despreader outputs, under the phase rule, and the crossing proof
+       covers it as the source of ``sb_snr_xd``.
+     - ``make proofs`` (crossing rule and structure report).
+   * - 22
+     - In scan shift the output hold of ``det_strobe`` passes sign-off by
+       6.8 ps from the early arrival of the port budget's reference
+       register, but is about 7.7 ps short of its mean arrival.
+     - minor
+     - The integration notes tell the tester to strobe the outputs late in
+       the shift cycle.
+     - Run record ``worst_paths``.
+   * - 23
+     - The net that drives the ``rec_clk`` port also clocks the eight
+       sweep-log macros, so a load that the chip adds on ``rec_clk`` delays
+       their clock.
+     - minor
+     - The integration notes ask for a buffer at the pin and state the 10 fF
+       that the block was closed with.
+     - Run record ``views``.
+   * - 24
+     - A core reset that falls while a decoded frame is on its way to the
+       port shows that frame at ``rec_data``: its whole record with sweep
+       flags at the first ``rec_clk`` edge and its fields at the second,
+       because the record and frame registers keep loading in reset.
+     - minor
+     - The interface specification now allows such a frame, or one dropped
+       because the port was full, in place of the held value at those
+       edges. The empty frame is never allowed there.
+     - Bench run ``rst_both`` (six falls show a frame on its way); no run
+       covers a dropped frame. Run record ``reset_record_check``.

@@ -393,6 +393,10 @@ Resets
        ``rst_n`` fell through that edge, and show the empty frame from the
        third. When ``rst_n`` falls between 0.9 ns and 1.5 ns before a
        ``rec_clk`` edge, they keep that value through the second edge too.
+       A frame that the field unit has decoded but not yet presented when
+       ``rst_n`` falls (on its way to the port, or dropped because the port
+       was full) can show in place of the held value at those edges, with
+       its sweep flags at the first.
      - 30 ns
      - Record port (``rec_valid`` low). APB reads of *core* registers and the
        log window end at once with ``pslverr``. APB writes complete.

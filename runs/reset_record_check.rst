@@ -70,8 +70,9 @@ sample by less than the 2.0 us record deadline with no record at the port since,
 (iterations 1 to 8) in place of the held fields, and its sweep flags at the first edge. The empty
 frame, which has 0 iterations, is never accepted there, so mutant 20 is still caught after such a
 fall (``rst_core``, script line 29). Every such fall is counted and each edge that uses the
-exception prints a note. This exception is not in the specification yet, so the row ``rst_n`` alone
-still needs a sentence for it.
+exception prints a note. The row ``rst_n`` alone of the specification now has a sentence for such a
+frame, which also names a frame dropped because the port was full. No run resets the core while the
+port holds a record and a newer one has been dropped, so that case is not exercised.
 
 Falls inside the window
 -----------------------

@@ -119,3 +119,43 @@ the clock tree it is with ideal clocks. Area is the cells, taps and macros.
      - 0
      - 0
      - 15,619
+   * - ``fixed_outline.rst``
+     - floorplan from the fixed outline, to GDS: the same layout byte for byte
+     - +57
+     - 0
+     - +7 (FF)
+     - 0
+     - 0
+     - 15,619
+   * - ``worst_paths.rst``
+     - routed layout timed again on sign-off's parasitics, both modes
+     - +56.8 (func), +4,493.8 (shift)
+     - 0
+     - +7.7 (func FF), +6.8 (shift FF)
+     - n/a
+     - n/a
+     - n/a
+   * - ``views.rst``
+     - hand-off views of the routed layout, each mode and corner, read back
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``survivors_detect_clock.rst``, ``survivors_decoder_apb.rst``
+     - proofs and bench runs on the surviving mutants (no layout)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``reset_record_check.rst``
+     - bench check of ``rec_data`` in core reset; mutant 20 caught, mutants 27 of 30 and 18 of 20 (no layout)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
