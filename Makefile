@@ -13,6 +13,7 @@ include flow/views.mk
 include flow/reports.mk
 include formal/formal.mk
 include formal/decoder_apb/decoder_apb.mk
+include formal/correlator/correlator.mk
 
 .PHONY: help
 help:
@@ -31,7 +32,7 @@ help:
 
 # Checks run at every landing
 .PHONY: ci ci-function docs
-CI_CHECKS = docs ci-function place check-floorplan equiv early proofs proofs-decoder-apb
+CI_CHECKS = docs ci-function place check-floorplan equiv early proofs proofs-decoder-apb proofs-correlator
 
 # Run every check even after one fails, and count the results
 ci:
