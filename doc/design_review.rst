@@ -281,3 +281,13 @@ mutant check draws them.
        edges. The empty frame is never allowed there.
      - Bench run ``rst_both`` (six falls show a frame on its way); no run
        covers a dropped frame. Run record ``reset_record_check``.
+   * - 25
+     - Mutant 95 of the control draw inverts the load condition of the
+       correlator's pair pass flag.
+     - none
+     - Equivalent. Only the flag's load is inverted, and the flag is read
+       only when the pair angle returns, 18 cycles after the load, when the
+       mutant has loaded the same value. A stale pair product, which would
+       matter, fails every bench run. The sign-off's own proof ran out of
+       time, so it still counts as a survivor.
+     - ``make proofs-correlator``; run record ``survivor_pair_product``.
