@@ -69,7 +69,7 @@ grid above it together, since their drops add.
      - 1.75% of the supply for the block's own grid, from the bump's landing
        on M9 to the cells; 0.25% for the bump and its vias
    * - Block's drop
-     - 1.42% on VDD and 0.96% on VSS at the workload (``runs/signoff_pass.rst``)
+     - 1.42% on VDD and 0.96% on VSS at the workload (``runs/closure_signoff.rst``)
    * - Power at the workload
      - 60.6 mW, of which 42.6 mW is the macros' assumed power (same run)
 

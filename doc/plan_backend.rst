@@ -146,8 +146,10 @@ The SDC sets no slew limit on clock paths, so no clock-slew check of the project
 Measured results
 ----------------
 
-The figures below come from the clean rebuild (``runs/clean_rebuild.rst``), on the routed layout with
-extracted parasitics, at the slow corner unless a corner is named.
+The figures below come from the clean sign-off run of the closure (``runs/closure_signoff.rst``), on the
+routed layout with the sign-off command's parasitics for the slack and the drop and the flow's extraction
+for the own checks, at the slow corner unless a corner is named. The release run
+(``runs/release_1_0.rst``) rebuilt the same layout and gave the same figures.
 
 =====================================  ==================  ==============================================
 Target                                 Limit               Measured
@@ -157,8 +159,10 @@ Insertion delay, clk_dec / clk_log     420 ps              369 / 343 ps
 Skew within a domain                   80 ps               29 ps (clk_dec), 11 ps (pclk)
 Skew at the registers of a crossing    80 ps               44 ps (clk_samp to clk_dec)
 SLVT share of cells                    25%                 5.0%
-Setup / hold slack (sign-off)          0                   +57 ps (SS) / +7 ps (FF)
-Static IR drop (sign-off)              2%                  0.50%
+Setup slack (sign-off)                 0                   +57 ps (functional), +4.49 ns (shift)
+Hold slack (sign-off)                  0                   +7.7 ps (functional, FF), +6.8 ps (shift, FF)
+Static IR drop (sign-off, from bumps)  2%                  1.42% VDD, 0.96% VSS
 Scan shift, 16 chains                  every bit           17,950 flops, no wrong bit
 Unknown control outputs after reset    none                none
+Views read back, ``make check-views``  8 ps + 1%           every model within its tolerance
 =====================================  ==================  ==============================================

@@ -167,3 +167,11 @@ the clock tree it is with ideal clocks. Area is the cells, taps and macros.
      - n/a
      - n/a
      - n/a
+   * - ``closure_signoff.rst``
+     - clean checkout to GDS, views, whole sign-off (SIGNOFF PASS), own checks and timing reports
+     - +56.8 (func), +4,493.8 (shift)
+     - 0
+     - +7.7 (func FF), +6.8 (shift FF)
+     - 0
+     - 0
+     - 15,619
