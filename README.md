@@ -6,23 +6,22 @@ the control-mode preamble with a Golay correlator, despreads the header and
 payload, decodes the rate-3/4 LDPC codeword with a 21-lane layered min-sum
 decoder at half rate, checks and parses the frame at quarter rate, logs each
 sweep, and hands one 64-bit record per frame to the MAC. It is one flat ASAP7
-block of 54,337 synthesized cells and 20 SRAM macros, on a die of
+block of 54,337 synthesized cells and 20 SRAM macros, on a die fixed at
 200.988 x 134.730 um.
 
 ![The signed-off block by unit, with the 20 SRAM macros named (make unit-picture; the routed view is doc/layout.png)](doc/layout_units.png)
 
 ## Targets and results
 
-Signed off: the whole sign-off run of runs/signoff_pass.rst gave SIGNOFF
-PASS on the third routed layout (flow of commit 565c1db, RTL frozen at
-commit 7bbc91e, sign-off on the tree of commit b12d75c). The figures below
-come from that run and runs/signoff.csv, and the project's own checks from the
-clean rebuild of the same layout (runs/clean_rebuild.rst).
+Signed off: `make signoff` from a clean checkout of commit c793d6a rebuilt the
+signed-off layout byte for byte and gave SIGNOFF PASS, with every own check,
+the view check and the timing reports passing (runs/closure_signoff.rst). The
+figures below come from that run.
 
 | Target | Limit | Measured | Judged by |
 |---|---|---|---|
-| Setup slack, SS 0.63 V 100 C, 5% OCV, functional / shift | >= 0 | +57 ps / +4.49 ns | sign-off `slack` |
-| Hold slack, SS and FF, both modes | >= 0 | +7 ps (worst, shift at FF) | sign-off `slack` |
+| Setup slack, SS 0.63 V 100 C, 5% OCV, functional / shift | >= 0 | +56.8 ps / +4.49 ns | sign-off `slack` |
+| Hold slack, SS and FF, functional / shift | >= 0 | +7.7 ps / +6.8 ps (both at FF) | sign-off `slack` |
 | Skew within a domain / at the registers of every crossing | <= 80 ps | 29 ps / 44 ps | own clock check |
 | Insertion delay clk_samp / clk_dec / clk_log (SS) | <= 350 / 420 / 420 ps | 315 / 369 / 343 ps | own clock check |
 | SLVT share of cells | <= 25% | 5.0% | own check |
@@ -32,32 +31,46 @@ clean rebuild of the same layout (runs/clean_rebuild.rst).
 | Back-to-back PPDUs, gap in the workload / records lost | <= 1 us / 0 | 999 ns / 0 | bench workload |
 | DRC markers beyond a stock block's | 0 | 0 | sign-off `drc` |
 | Lines / branches covered | >= 90% | 99.6% / 98.9% | sign-off `coverage` |
-| Mutants caught, all / control | >= 85% / 70% | 86.7% (26 of 30) / 90% | sign-off `mutants` |
+| Mutants caught, all / control | >= 85% / 70% | 90% (27 of 30) / 90% (18 of 20) | sign-off `mutants` |
+| Die area, outline fixed at RTL freeze | <= 27,079.2 um2 | 27,079.1 um2 | sign-off `goals` |
 | Cells, synthesized | planned 52,000 | 54,337 | synthesis |
-| Power at the workload | | 60.6 mW (macros 42.6 mW) | sign-off `power` |
+| Power at the workload (estimate) | | 60.6 mW (macros 42.6 mW) | sign-off `power` |
 
 ## Status
 
 Closed: every target above, and every check of the sign-off command that
 applies (29 passed; frozen, antenna, rebuilt, levels and faults print N/A
 with the command's reason). The pending list is empty. The RTL is frozen
-(runs/rtl_freeze.rst), with the outline that the floorplan reached: a die of
-200.988 x 134.730 um (27,079 um2) and 54,337 synthesized cells.
+(runs/rtl_freeze.rst), and the floorplan takes the outline of RTL freeze
+from fixed figures (runs/fixed_outline.rst).
 
 Open, and listed in the documents:
 
-- Four mutants survive the bench: a compare bit that can never decide the
-  detection, a clock-mux pin whose mutant keeps every rising edge, a
-  configuration return phase whose mutant only starts the next transfer one
-  pclk cycle earlier, and a decoder prefetch whose early reads are read again
-  before use. No honest test was found for them.
-- Margins are thin: hold slack is +7 ps and the clk_samp insertion delay is
-  315 ps against 350 ps.
+- Five mutants survive the bench: 7, 9 and 11 of the whole draw and 91 and
+  95 of the control draw. The project proves 7, 11, 91 and 95 equivalent
+  (`make proofs`, `make proofs-decoder-apb`, `make proofs-correlator`), but
+  the sign-off command's own proofs do not decide them in their time, so it
+  still counts them. Mutant 9 starts a queued configuration transfer one pclk
+  cycle early; a proof shows that the handshake keeps its order and content
+  either way, and no specified behaviour tells the two apart. Design review,
+  closure findings 16 to 19 and 25.
+- Margins are thin: hold slack is +6.8 ps, and in scan shift the output hold
+  of `det_strobe` is about 7.7 ps short when counted from the reference
+  register's mean arrival rather than its early one, so the tester must
+  strobe late in the cycle (integration notes, Test).
+- The net that drives `rec_clk` also clocks the eight sweep-log macros, so a
+  load that the chip adds there delays their clock; the block was closed at
+  10 fF (integration notes, Views).
+- The placer spreads the decoder's logic over the band between the log banks
+  (22% of its cells); there are no fences (specification, Floorplan).
 - The short SSW field layout and its 4-bit FCS rest on a public decode of the
-  task group's example, and the scrambler seed loading follows the project's reading of the
-  standard; neither was checked against the standard's own text.
+  task group's example, and the scrambler seed loading follows the project's
+  reading of the standard; neither was checked against the standard's own
+  text.
 - The macros have typical-only timing views and an assumed power, so timing
-  into them, power and IR drop are estimates.
+  into them, power and IR drop are estimates. The sign-off limits count
+  every register file at 3 mW, where the requirements give 2 mW for the
+  decoder's macros, so the power is about 10 mW pessimistic.
 
 Two departures from the plan are deliberate and recorded: the clock-tree
 buffers are SLVT rather than LVT, because with LVT clk_dec reached 424 ps
@@ -71,9 +84,10 @@ sign-off command is the project's sign-off: only its SIGNOFF PASS counts.
 ## Use
 
 The project needs the installed sign-off command `signoff`, Verilator,
-OpenROAD, Yosys, KLayout, Python 3 with NumPy and docutils, and the
-synthesis, place-and-route, simulation and equivalence tools that
-tools/README.rst lists with their versions and the steps they run.
+OpenROAD and its timer, Yosys with SymbiYosys and EQY, Z3, KLayout, Python 3
+with NumPy and docutils, and the synthesis, place-and-route, simulation and
+equivalence tools that tools/README.rst lists with their versions and the
+steps they run.
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -82,18 +96,24 @@ The test command, which CI runs through `.ci/run`, is:
 It builds the documents, runs the sign-off command's lock, design, bench,
 coverage and mutant checks, synthesizes and places the block, holds the
 placement to the floorplan and scan targets, proves the placed netlist equal
-to the RTL, and runs the early sign-off of the placed block in both modes.
+to the RTL, runs the early sign-off of the placed block in both modes, and
+runs the proofs of the surviving mutants. It prints one line for each check
+and the count of those that passed and failed, in about 20 minutes.
 
-`make signoff` rebuilds every result from a clean checkout to GDS and runs
-the sign-off command and the project's own checks (clock skew and insertion
-delay, SLVT share, scan shift, four-state reset). `make views` writes the
-hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode).
+`make signoff` rebuilds every result from a clean checkout to GDS, writes the
+views and the unit picture, runs the sign-off command, the project's own
+checks (clock skew and insertion delay, SLVT share, scan shift, four-state
+reset, the views read back) and the timing reports (worst paths, exception
+counts and the crossing tables), in about 50 minutes. `make help` lists the
+other targets.
 
 ## Documents
 
-- doc/plan.rst: the specification, with the floorplan and clocking.
+- doc/plan.rst: the specification, with the floorplan, clocking, constraints
+  and exceptions.
 - doc/interface.rst: ports, registers, record and log formats, resets.
-- doc/design_review.rst: the review of the plan.
-- doc/integration.rst: notes for the chip integrator, with the crossings.
+- doc/design_review.rst: the review of the plan and the closure findings.
+- doc/integration.rst: notes for the chip integrator: views, clock quality,
+  power and bumps, resets, test, and every crossing with its skew and slack.
 - runs/runs.rst: the run table and the record of each run that decided
   something.
