@@ -175,3 +175,11 @@ the clock tree it is with ideal clocks. Area is the cells, taps and macros.
      - 0
      - 0
      - 15,619
+   * - ``release_1_0.rst``
+     - release 1.0: clean checkout to GDS and views, whole sign-off with ``--release`` (SIGNOFF PASS)
+     - +56.8 (func), +4,493.8 (shift)
+     - 0
+     - +7.7 (func FF), +6.8 (shift FF)
+     - 0
+     - 0
+     - 15,619

@@ -11,12 +11,32 @@ block of 54,337 synthesized cells and 20 SRAM macros, on a die fixed at
 
 ![The signed-off block by unit, with the 20 SRAM macros named (make unit-picture; the routed view is doc/layout.png)](doc/layout_units.png)
 
+## Release 1.0
+
+Release 1.0 is commit b58709f. `make signoff SIGNOFF_FLAGS=--release` and
+`make views` were run once from a clean checkout of that commit
+(runs/release_1_0.rst). The sign-off command, in its release mode, gave
+SIGNOFF PASS with nothing open, and the own checks, the view check and the
+timing reports passed, on the same layout and views as the closure run. The
+commits after it add the run's record, this section and the documents' links
+to that record; no source, constraint, script or setting changed.
+
+Signed off is every target in the table below. What stays open, and why, is
+listed under Status.
+
+To build the views, run `make signoff` (or `make place finish views`) and
+take them from build/sswd/views/: sswd.gds, sswd.lef, a Liberty model for
+each mode and corner (sswd_func_slow.lib to sswd_shift_fast.lib), sswd.v,
+sswd.spef, sswd.def, sswd_func.sdc and sswd_shift.sdc. `make check-views`
+reads them back and holds each model to the flat block, and
+doc/integration.rst says how to use them.
+
 ## Targets and results
 
 Signed off: `make signoff` from a clean checkout of commit c793d6a rebuilt the
 signed-off layout byte for byte and gave SIGNOFF PASS, with every own check,
 the view check and the timing reports passing (runs/closure_signoff.rst). The
-figures below come from that run.
+figures below come from that run; the release run gave the same.
 
 | Target | Limit | Measured | Judged by |
 |---|---|---|---|
