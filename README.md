@@ -18,8 +18,9 @@ Release 1.0 is commit b58709f. `make signoff SIGNOFF_FLAGS=--release` and
 (runs/release_1_0.rst). The sign-off command, in its release mode, gave
 SIGNOFF PASS with nothing open, and the own checks, the view check and the
 timing reports passed, on the same layout and views as the closure run. The
-commits after it add the run's record, this section and the documents' links
-to that record; no source, constraint, script or setting changed.
+commits after it add the run's record, this section, the documents' links
+to that record and the tools page, and build that page with the documents;
+nothing that the layout, the views or the checks read changed.
 
 Signed off is every target in the table below. What stays open, and why, is
 listed under Status.
