@@ -64,7 +64,7 @@ proc arrivals_at {pin} {
 
 # Collect the arrival at every register clock pin by clock. The divider
 # counter sits on the bare port net at the root, and clock gates drive a
-# clock themselves, so both are no sinks; SRAM clock pins are reported apart.
+# clock themselves, so both are no sinks; SRAM clock pins are judged apart.
 set arrival [dict create]
 set macro_arrival [dict create]
 set missing {}
@@ -98,14 +98,28 @@ dict for {clock times} $arrival {
 
 set failures 0
 
-# Report the SRAM clock pins against their registers, not judged
+# Judge the SRAM clock pins as sinks of their tree: against the insertion
+# limit, with the registers' mean beside them
 dict for {clock times} $macro_arrival {
     if {![dict exists $arrival $clock]} continue
     set registers [dict values [dict get $arrival $clock]]
     set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
     set values [dict values $times]
-    puts [format "check_clocks: %s macro clock pins %d, %.1f to %.1f ps, register mean %.1f ps (reported only)" \
-        $clock [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
+    set latest [tcl::mathfunc::max {*}$values]
+    set verdict ok
+    set limit ""
+    if {[dict exists $insertion_limit $clock]} {
+        set limit [dict get $insertion_limit $clock]
+        if {$latest > $limit} {
+            set verdict FAIL
+            incr failures
+        }
+    }
+    puts [format "check_clocks: %s macro clock pins %d, %.1f to %.1f ps, register mean %.1f ps, insertion limit %s ps %s" \
+        $clock [llength $values] [tcl::mathfunc::min {*}$values] $latest $mean [expr {$limit eq "" ? "none" : [format %.0f $limit]}] $verdict]
+    if {$verdict ne "ok"} {
+        puts "  latest [lindex [lsort -real -stride 2 -index 1 $times] end-1]"
+    }
 }
 
 # Judge skew within each domain and insertion delay from the clk_samp port
