@@ -11,7 +11,7 @@ LOG_DIR = $(FLOW_BUILD)/logs
 SIGNOFF_OUT ?= $(BUILD)/signoff-full
 SIGNOFF_FLAGS ?=
 CHECK_DIR = $(BUILD)/backend
-CHECK_SPEF ?= $(FLOW_BUILD)/final/sswd.spef
+CHECK_SPEF ?= $(LAYOUT)/final/sswd.spef
 CHECK_CORNERS = slow typical fast
 CHECK_MODES = func shift
 SLOW_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*
@@ -26,58 +26,64 @@ define run_stage
 	grep -E '^$(firstword $(subst _, ,$(2))):|^worst slack|^tns' $(LOG_DIR)/$(2).log || true
 endef
 
+# Record each stage's inputs by content, like the placement stages
+$(eval $(call content_stamp,cts,flow/cts.tcl $(STAGE_SCRIPTS),$(STAMPS)/place_repair.sha))
+$(eval $(call content_stamp,route,flow/route.tcl $(STAGE_SCRIPTS),$(STAMPS)/cts.sha))
+$(eval $(call content_stamp,eco,flow/eco.tcl $(STAGE_SCRIPTS),$(STAMPS)/route.sha))
+$(eval $(call content_stamp,finish,flow/finish.tcl flow/gds_merge.py $(STAGE_SCRIPTS),$(STAMPS)/eco.sha))
+
 # Clock trees
 cts: $(FLOW_BUILD)/cts.odb
 
-$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place_repair.odb flow/cts.tcl $(STAGE_SCRIPTS)
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place_repair.odb $(STAMPS)/cts.sha
 	$(call run_stage,flow/cts.tcl,cts)
 
 # Global and detailed routing with timing repair
 route: $(FLOW_BUILD)/route.odb
 
-$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/cts.odb flow/route.tcl $(STAGE_SCRIPTS)
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/cts.odb $(STAMPS)/route.sha
 	$(call run_stage,flow/route.tcl,route)
 
 # ECO on the routed design for the last violations
 eco: $(FLOW_BUILD)/eco.odb
 
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb flow/eco.tcl $(STAGE_SCRIPTS)
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(STAMPS)/eco.sha
 	$(call run_stage,flow/eco.tcl,eco)
 
 # Fill, final database, DEF, netlist, parasitics and GDS
 finish: $(FLOW_BUILD)/final/sswd.gds
 
-$(FLOW_BUILD)/final/sswd.gds: $(FLOW_BUILD)/eco.odb flow/finish.tcl flow/gds_merge.py $(STAGE_SCRIPTS)
+$(FLOW_BUILD)/final/sswd.gds: $(FLOW_BUILD)/eco.odb $(STAMPS)/finish.sha
 	$(call run_stage,flow/finish.tcl,finish)
 
 # Picture of the routed block
-picture: $(FLOW_BUILD)/final/sswd.gds
-	klayout -zz -r flow/layout_picture.py -rd gds=$(FLOW_BUILD)/final/sswd.gds \
+picture: $(LAYOUT)/final/sswd.gds
+	klayout -zz -r flow/layout_picture.py -rd gds=$(LAYOUT)/final/sswd.gds \
 	  -rd out=doc/layout.png -rd width=900 -rd height=620
 
 # Clock skew and insertion delay at every mode and corner, one session each
-check-clocks: $(FLOW_BUILD)/final/sswd.gds
+check-clocks: $(LAYOUT)/final/sswd.gds
 	mkdir -p $(CHECK_DIR)
 	status=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
-	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_NETLIST=$(FLOW_BUILD)/final/sswd.v CHECK_SPEF=$(CHECK_SPEF) \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_NETLIST=$(LAYOUT)/final/sswd.v CHECK_SPEF=$(CHECK_SPEF) \
 	    PLATFORM_DIR=$(PLATFORM_DIR) sta -no_init -exit scripts/check_clocks.tcl \
 	    > $(CHECK_DIR)/clocks_$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(check_clocks|clk_|pclk|crossing)' $(CHECK_DIR)/clocks_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
 # SLVT share of the logic cells
-check-vt: $(FLOW_BUILD)/final/sswd.gds
-	$(PYTHON) scripts/check_vt_share.py $(FLOW_BUILD)/final/sswd.def
+check-vt: $(LAYOUT)/final/sswd.gds
+	$(PYTHON) scripts/check_vt_share.py $(LAYOUT)/final/sswd.def
 
 # Scan shift through every chain of the routed netlist in Verilator
-check-scan: $(FLOW_BUILD)/final/sswd.gds
+check-scan: $(LAYOUT)/final/sswd.gds
 	mkdir -p $(CHECK_DIR)/scan
 	$(PYTHON) scripts/cell_models.py --libs "$(SLOW_LIBS)" --out $(CHECK_DIR)/scan/cells.v
-	$(PYTHON) scripts/scan_chains.py $(FLOW_BUILD)/final/sswd.v --libs "$(SLOW_LIBS)" --out $(CHECK_DIR)/scan/scan_chains.svh
+	$(PYTHON) scripts/scan_chains.py $(LAYOUT)/final/sswd.v --libs "$(SLOW_LIBS)" --out $(CHECK_DIR)/scan/scan_chains.svh
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module scan_shift_tb -I$(CHECK_DIR)/scan --Mdir $(CHECK_DIR)/scan/obj -j 2 --build-jobs 2 \
 	  $(CHECK_DIR)/scan/cells.v tb/macros/fakeregfile_64x64.v tb/macros/fakeregfile_32x46.v \
-	  tb/macros/fakeram7_256x32.v $(FLOW_BUILD)/final/sswd.v scripts/scan_shift_tb.sv > $(CHECK_DIR)/scan/build.log 2>&1 \
+	  tb/macros/fakeram7_256x32.v $(LAYOUT)/final/sswd.v scripts/scan_shift_tb.sv > $(CHECK_DIR)/scan/build.log 2>&1 \
 	  || (tail -20 $(CHECK_DIR)/scan/build.log; exit 1)
 	$(CHECK_DIR)/scan/obj/Vscan_shift_tb
 
@@ -86,15 +92,22 @@ backend-checks:
 	status=0; for check in check-clocks check-vt check-scan check-reset check-views; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
-# Rebuild from a clean checkout to GDS, then run sign-off and the own checks
+# Rebuild release 1.0 from a clean checkout to GDS, apply the ECO of release
+# 1.1, then run sign-off on both layouts, the ECO's own checks, the own checks
+# and the reports on the 1.1 layout, and record the load steps on the 1.0 one
 signoff:
-	rm -rf $(FLOW_BUILD) $(CHECK_DIR) $(REPORT_DIR)
+	rm -rf $(FLOW_BUILD) $(ECO_BUILD) $(CHECK_DIR) $(REPORT_DIR) $(LOAD_DIR)
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory eco-rec-clk
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory unit-picture
 	status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
+	  $(MAKE) --no-print-directory signoff-eco-run || status=1; \
+	  $(MAKE) --no-print-directory check-rec-clk || status=1; \
+	  $(MAKE) --no-print-directory rec-clk-before; \
+	  $(MAKE) --no-print-directory equiv-eco || status=1; \
 	  $(MAKE) --no-print-directory backend-checks || status=1; \
 	  $(MAKE) --no-print-directory timing-reports || status=1; exit $$status
 
@@ -104,6 +117,6 @@ signoff-run: $(FLOW_BUILD)/final/sswd.gds macro-views
 # Picture of the placed block by unit, with the macros named. It reads the DEF
 # that finish wrote and never starts the flow.
 .PHONY: unit-picture
-unit-picture: $(FLOW_BUILD)/final/sswd.def flow/unit_picture.py flow/settings.tcl
-	klayout -zz -r flow/unit_picture.py -rd def_file=$(FLOW_BUILD)/final/sswd.def -rd platform=$(PLATFORM_DIR) \
+unit-picture: $(LAYOUT)/final/sswd.def flow/unit_picture.py flow/settings.tcl
+	klayout -zz -r flow/unit_picture.py -rd def_file=$(LAYOUT)/final/sswd.def -rd platform=$(PLATFORM_DIR) \
 	  -rd settings_file=flow/settings.tcl -rd out=doc/layout_units.png -rd width=900

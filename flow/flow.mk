@@ -29,8 +29,8 @@ STAMPS = $(FLOW_BUILD)/stamps
 FORCE:
 
 define content_stamp
-$(STAMPS)/$(1).sha: FORCE $(3)
-	@mkdir -p $(STAMPS)
+$(or $(4),$(STAMPS))/$(1).sha: FORCE $(3)
+	@mkdir -p $(or $(4),$(STAMPS))
 	@sha256sum $(2) $(3) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef

@@ -1,7 +1,8 @@
 # Timing reports of the signed-off layout
 
-# Inputs: the sign-off output folder (SIGNOFF_OUT) and the routed netlist
-REPORT_NETLIST ?= $(FLOW_BUILD)/final/sswd.v
+# Inputs: the released layout's sign-off output folder and its routed netlist
+REPORT_SIGNOFF ?= $(ECO_SIGNOFF_OUT)
+REPORT_NETLIST ?= $(LAYOUT)/final/sswd.v
 REPORT_MACRO_VIEWS ?= $(FLOW_BUILD)/macro_views
 REPORT_DIR ?= $(BUILD)/timing-reports
 REPORT_CPUS ?= 5-6
@@ -18,8 +19,8 @@ REPORT_SESSIONS = $(REPORT_SLACKS) $(REPORT_DIR)/func_SS_bare/census.tsv $(REPOR
 
 # Stop at once on a missing input
 report-inputs:
-	@for input in $(SIGNOFF_OUT)/report.json $(REPORT_NETLIST) $(SIGNOFF_OUT)/parasitics/SS.spef \
-	    $(SIGNOFF_OUT)/parasitics/TT.spef $(SIGNOFF_OUT)/parasitics/FF.spef; do \
+	@for input in $(REPORT_SIGNOFF)/report.json $(REPORT_NETLIST) $(REPORT_SIGNOFF)/parasitics/SS.spef \
+	    $(REPORT_SIGNOFF)/parasitics/TT.spef $(REPORT_SIGNOFF)/parasitics/FF.spef; do \
 	  test -s $$input || { echo "timing-reports: missing $$input"; exit 1; }; done
 	@test $$(ls $(REPORT_MACRO_VIEWS)/*.lib 2>/dev/null | wc -l) -eq 3 || \
 	  { echo "timing-reports: expected three SRAM views in $(REPORT_MACRO_VIEWS)"; exit 1; }
@@ -30,12 +31,12 @@ session_tasks = $(if $(REPORT_SLACK_ONLY),slack,$(if $(findstring _bare,$(1)),ce
 
 # Run one timing session, pinned to the report cores
 define report_session
-$(REPORT_DIR)/$(1)/$(2): $(3) scripts/timing_paths.tcl $(REPORT_NETLIST) $(SIGNOFF_OUT)/parasitics/$(word 2,$(subst _, ,$(1))).spef | report-inputs
+$(REPORT_DIR)/$(1)/$(2): $(3) scripts/timing_paths.tcl $(REPORT_NETLIST) $(REPORT_SIGNOFF)/parasitics/$(word 2,$(subst _, ,$(1))).spef | report-inputs
 	@rm -rf $(REPORT_DIR)/$(1)
 	@mkdir -p $(REPORT_DIR)/$(1)
 	@echo "timing-reports: session $(1) ($(call session_tasks,$(1)))"
 	TIMING_MODE=$(word 1,$(subst _, ,$(1))) TIMING_CORNER=$(word 2,$(subst _, ,$(1))) \
-	  TIMING_NETLIST=$(REPORT_NETLIST) TIMING_SPEF=$(SIGNOFF_OUT)/parasitics/$(word 2,$(subst _, ,$(1))).spef \
+	  TIMING_NETLIST=$(REPORT_NETLIST) TIMING_SPEF=$(REPORT_SIGNOFF)/parasitics/$(word 2,$(subst _, ,$(1))).spef \
 	  TIMING_SDC=$(3) TIMING_MACRO_VIEWS=$(REPORT_MACRO_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  TIMING_OUT=$(REPORT_DIR)/$(1) TIMING_TASKS="$(call session_tasks,$(1))" \
 	  taskset -c $(REPORT_CPUS) $(REPORT_TIMER) scripts/timing_paths.tcl > $(REPORT_DIR)/$(1).log 2>&1 \
@@ -59,7 +60,7 @@ timing-sessions: report-inputs
 
 # Tables and excerpts from the sessions, into the documents and run records
 timing-tables: report-inputs
-	$(PYTHON) scripts/timing_tables.py --sessions $(REPORT_DIR) --signoff $(SIGNOFF_OUT) \
+	$(PYTHON) scripts/timing_tables.py --sessions $(REPORT_DIR) --signoff $(REPORT_SIGNOFF) \
 	  --netlist $(REPORT_NETLIST) --timer "$(firstword $(REPORT_TIMER))" \
 	  --worst-paths runs/worst_paths.rst --exceptions runs/exceptions.rst \
 	  --constraints doc/plan_constraints.rst --crossings doc/integration_crossings.rst
@@ -77,7 +78,7 @@ timing-check: report-inputs
 	rm -rf $(REPORT_CHECK_DIR)
 	$(MAKE) --no-print-directory -j2 REPORT_SLACK_ONLY=1 REPORT_DIR=$(REPORT_CHECK_DIR) \
 	  $(subst $(REPORT_DIR)/,$(REPORT_CHECK_DIR)/,$(REPORT_SLACKS))
-	$(PYTHON) scripts/timing_tables.py --check-only --sessions $(REPORT_CHECK_DIR) --signoff $(SIGNOFF_OUT) \
+	$(PYTHON) scripts/timing_tables.py --check-only --sessions $(REPORT_CHECK_DIR) --signoff $(REPORT_SIGNOFF) \
 	  --netlist $(REPORT_NETLIST) --timer "$(firstword $(REPORT_TIMER))" \
 	  --worst-paths runs/worst_paths.rst --exceptions runs/exceptions.rst \
 	  --constraints doc/plan_constraints.rst --crossings doc/integration_crossings.rst

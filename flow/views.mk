@@ -1,14 +1,14 @@
 # Hand-off views and their check
 
-VIEW_DIR ?= $(FLOW_BUILD)/views
+VIEW_DIR ?= $(LAYOUT)/views
 VIEW_WORK ?= $(VIEW_DIR)_work
 VIEW_CPUS ?= $(BACKEND_CPUS)
 VIEW_MODES = func shift
 VIEW_CORNERS = slow typical fast
 VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/sswd_$(mode)_$(corner).lib))
 VIEW_COPIES = $(addprefix $(VIEW_DIR)/sswd.,gds v spef def)
-VIEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) VIEW_DIR=$(VIEW_DIR) VIEW_SDC_DIR=$(VIEW_WORK)/sdc
-CHECK_VIEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) VIEW_DIR=$(VIEW_DIR) CHECK_OUT=$(VIEW_WORK)/check
+VIEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(LAYOUT) VIEW_DIR=$(VIEW_DIR) VIEW_SDC_DIR=$(VIEW_WORK)/sdc
+CHECK_VIEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(LAYOUT) VIEW_DIR=$(VIEW_DIR) CHECK_OUT=$(VIEW_WORK)/check
 
 .PHONY: views view-corner check-views
 
@@ -27,7 +27,7 @@ $(VIEW_WORK)/sdc/%.sdc: constraints/%.sdc
 
 # The slow session of a mode also writes its SDC, and the functional one the LEF
 define view_model
-$(VIEW_DIR)/sswd_$(1)_$(2).lib: $(FLOW_BUILD)/final/sswd.gds flow/views.tcl $(STAGE_SCRIPTS) $(VIEW_WORK)/sdc/func.sdc $(VIEW_WORK)/sdc/shift.sdc
+$(VIEW_DIR)/sswd_$(1)_$(2).lib: $(LAYOUT)/final/sswd.gds flow/views.tcl $(STAGE_SCRIPTS) $(VIEW_WORK)/sdc/func.sdc $(VIEW_WORK)/sdc/shift.sdc
 	$$(MAKE) --no-print-directory view-corner VIEW_MODE=$(1) VIEW_CORNER=$(2)
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
@@ -39,7 +39,7 @@ view-corner:
 	  || (tail -40 $(VIEW_WORK)/logs/views_$(VIEW_MODE)_$(VIEW_CORNER).log; exit 1)
 	grep -E '^views:' $(VIEW_WORK)/logs/views_$(VIEW_MODE)_$(VIEW_CORNER).log
 
-$(VIEW_DIR)/sswd.%: $(FLOW_BUILD)/final/sswd.%
+$(VIEW_DIR)/sswd.%: $(LAYOUT)/final/sswd.%
 	mkdir -p $(VIEW_DIR)
 	cp $< $@
 
