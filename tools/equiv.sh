@@ -1,17 +1,20 @@
 #!/bin/bash
-# Equivalence of the placed netlist with the RTL, by eqcheck
+# Equivalence of the placed or a routed netlist with the RTL, by eqcheck
 set -euo pipefail
 
-# Arguments: platform folder, build folder of the flow, RTL files
+# Arguments: platform folder, build folder of the flow, RTL files. EQUIV_NETLIST
+# names a routed netlist to prove in place of the placed database's, and
+# EQUIV_WORK its own working folder.
 platform=$1
 flow_build=$2
 shift 2
 rtl=("$@")
+netlist=${EQUIV_NETLIST:-}
 
 # Run in the real folder, with the inputs one folder below: eqcheck refuses
 # paths through a link and inputs in its working folder
 root=$(pwd -P)
-work=$(realpath -m "$flow_build/equiv")
+work=$(realpath -m "${EQUIV_WORK:-$flow_build/equiv}")
 rm -rf "$work"
 mkdir -p "$work/in" "$work/out"
 
@@ -36,15 +39,21 @@ echo "equiv: reference from ${#rtl[@]} RTL files"
 (cd "$root" && gatesyn ref --top sswd "${lib_args[@]}" --remove-port scan_out \
     -o "$work/in/ref.v" --findings "$work/out/findings.txt" "${rtl[@]}") > "$work/out/ref.log" 2>&1
 
-# Write the placed netlist, then drop its scan outputs and the taps, which have no function
-echo "equiv: placed netlist from place_repair.odb"
-cat > "$work/out/write_netlist.tcl" <<TCL
+# Write the placed netlist, or copy the routed one, then drop its scan outputs
+# and the taps, which have no function
+if [ -n "$netlist" ]; then
+    echo "equiv: routed netlist $netlist"
+    cp "$netlist" "$work/out/placed.v"
+else
+    echo "equiv: placed netlist from place_repair.odb"
+    cat > "$work/out/write_netlist.tcl" <<TCL
 set stage_input place_repair
 source flow/open.tcl
 write_verilog $work/out/placed.v
 TCL
-(cd "$root" && PLATFORM_DIR="$platform" FLOW_BUILD="$flow_build" \
-    laypnr -threads 8 -no_init -exit "$work/out/write_netlist.tcl") > "$work/out/write_netlist.log" 2>&1
+    (cd "$root" && PLATFORM_DIR="$platform" FLOW_BUILD="$flow_build" \
+        laypnr -threads 8 -no_init -exit "$work/out/write_netlist.tcl") > "$work/out/write_netlist.log" 2>&1
+fi
 python3 - "$work/out/placed.v" "$work/in/net.v" <<'PY'
 import re
 import sys
@@ -63,8 +72,15 @@ PY
 cp -r "$flow_build/synth/stages" "$work/in/stages"
 
 # Prove with scan_en held low, both clocks listed and the pulse rule off,
-# since the design has several clocks and the scan muxes only in the netlist
+# since the design has several clocks and the scan muxes only in the netlist.
+# The clock-tree step copies the large clock gates, each copy with the same
+# clock, enable and test inputs, so a routed netlist pairs registers with
+# copies of their gates.
 lib_list=$(printf "'%s', " "${libs[@]}")
+cloned=""
+if [ -n "$netlist" ]; then
+    cloned="cloned_gates: allow"
+fi
 cat > "$work/job.yaml" <<YAML
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -78,6 +94,7 @@ coarse_cells: true
 clock: ['clk_samp', 'pclk']
 constants: {scan_en: 0}
 control_rule: off
+${cloned}
 hints: ['in/stages']
 budget_wall_s: 2400
 threads: 4
