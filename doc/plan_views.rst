@@ -4,8 +4,9 @@ Hand-off views
 ``make views`` writes what the chip integrator receives from the final database: the GDS, a LEF abstract,
 the routed netlist with its SPEF and DEF, one SDC for each mode and one Liberty timing model for each mode
 (func, shift) at each corner (slow, typical, fast). ``flow/views.mk`` holds the rules and ``flow/views.tcl``
-the session. The views go to ``build/sswd/views/`` unless ``VIEW_DIR`` names another folder, and the logs
-and working copies go beside it in ``VIEW_DIR_work``.
+the session. The views are written from the layout in ``LAYOUT``, by default release 1.1's, and go to
+``build/sswd-eco/views/`` unless ``VIEW_DIR`` names another folder. The logs and working copies go beside
+it in ``VIEW_DIR_work``.
 
 Each model is written in a session of its own, with only its mode and its corner loaded. With several
 corners loaded, the fast model took the slow corner's clock-to-output times, which would hide hold misses
@@ -19,7 +20,9 @@ The model writer leaves two faults that ``flow/views.tcl`` mends before it saves
   register no arc, so a top could not place the forwarded clock's edges. The script measures the arc from
   the ``clk_samp`` edge that starts each ``rec_clk`` edge, at six ``clk_samp`` slews and seven loads, at
   nominal delay like the writer's own arcs, and adds it as a late and an early ``rising_edge`` arc. Its load
-  axis counts the pin's own 34.2 fF, as the writer does, because a top's timer adds the pin to the net.
+  axis runs from 0.5 to 160 fF beyond the pin and counts the pin's own capacitance (0.2 fF in release
+  1.1, 34.2 fF in 1.0, whose port net also fed the sweep-log SRAMs), as the writer does, because a top's
+  timer adds the pin to the net.
 - In the shift mode the writer labels every corner with the typical conditions, although it times the right
   corner. The script copies ``nom_process``, ``nom_temperature``, ``nom_voltage`` and the VDD voltage from
   the kit's Liberty of the corner into every model.
@@ -51,7 +54,10 @@ builds nothing, so that a missing view fails it. It runs in four parts:
 
 From the slack at each port the check takes the setup and hold time of each input, the latest and
 earliest clock-to-output time of each output, against each clock that its delays count from, and the
-edge of ``rec_clk`` after ``clk_samp``. A setup time or latest clock-to-output is the period less the
+edge of ``rec_clk`` after ``clk_samp``, at 10 fF and again with 10, 25, 50 and 100 fF on ``rec_clk``. The
+flat session reads the SPEF again after each load, and both sessions set the forwarded clock again,
+because the timer keeps a generated clock's edge at its own pin until then. Each model's ``rec_clk`` arcs
+must also be characterized over the whole range, from at most 10 fF to at least 100 fF beyond the pin. A setup time or latest clock-to-output is the period less the
 slack, a hold time the negative slack. Each model figure must lie within the tolerance that the
 integration notes give (Views, Checked agreement) of the flat figure. Each group of ports (``samp_*``,
 ``det_strobe``, ``rec_ready``, ``rec_valid`` with ``rec_data``, ``rec_clk``, the APB inputs, the APB

@@ -17,6 +17,9 @@ file mkdir $out_dir
 set tolerance_ps 8.0
 set tolerance_share 0.01
 
+# Loads on rec_clk that a chip may add, over the range that the models cover
+set forwarded_loads {10 25 50 100}
+
 proc verdict {name ok text} {
     global failures
     if {$ok} {
@@ -607,6 +610,68 @@ proc check_constraints {mode} {
         "worst setup slack $worst(max) ps, hold $worst(min) ps at the slow corner with the hand-off SDC and the flow's extraction"
 }
 
+# The forwarded clock's edge at its pin under each load of the range, as
+# further figures of the port. The timer keeps a generated clock's edge at
+# its own pin until the clock is set again, so each load sets it again; the
+# flat session also reads its parasitics again, since an annotated net takes
+# a new port load only then.
+proc forwarded_edges {found spef} {
+    global forwarded_clock forwarded_loads
+    set port [get_ports $forwarded_clock]
+    set pin [sta::get_port_pin $port]
+    foreach load $forwarded_loads {
+        set_load $load $port
+        set_propagated_clock [get_clocks $forwarded_clock]
+        if {$spef ne ""} {
+            read_spef $spef
+        }
+        foreach delay {max min} {
+            set arrival [get_property $pin arrival_${delay}_rise]
+            if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+                dict set found [list $forwarded_clock $delay arrival_${load}fF] $arrival
+            }
+        }
+    }
+    return $found
+}
+
+# Capacitance index of the forwarded clock's arcs in a model, the pin's own
+# capacitance taken off, as the smallest and the largest load
+proc forwarded_range {text} {
+    global forwarded_clock
+    set pin_start [string first "pin(\"$forwarded_clock\")" $text]
+    if {$pin_start < 0} {
+        return {}
+    }
+    set pin_end [string first "\n    \}\n" $text $pin_start]
+    set block [string range $text $pin_start $pin_end]
+    if {![regexp {capacitance : ([0-9.]+);} $block -> pin_load]} {
+        return {}
+    }
+    set loads {}
+    foreach template [lsort -unique [regexp -all -inline {cell_(?:rise|fall)\((\w+)\)} $block]] {
+        if {[string match cell_* $template]} continue
+        set start [string first "lu_table_template($template)" $text]
+        if {$start < 0} continue
+        set body [string range $text $start [string first "\}" $text $start]]
+        set index 0
+        foreach {all number variable} [regexp -all -inline {variable_(\d) : (\w+);} $body] {
+            if {$variable eq "total_output_net_capacitance"} {
+                set index $number
+            }
+        }
+        if {$index && [regexp "index_$index\\(\"(\[^\"\]+)\"\\)" $body -> values]} {
+            foreach value [split $values ,] {
+                lappend loads [expr {$value - $pin_load}]
+            }
+        }
+    }
+    if {![llength $loads]} {
+        return {}
+    }
+    return [list [tcl::mathfunc::min {*}$loads] [tcl::mathfunc::max {*}$loads]]
+}
+
 # Time one mode and corner of the flat layout with the zero port delays
 proc check_flat {mode corner} {
     global view_dir out_dir forwarded_clock
@@ -621,8 +686,6 @@ proc check_flat {mode corner} {
     lassign [delay_clocks $statements $roots] delays forwarded
     set found [port_timing $bits $delays [constant_ports $statements] $forwarded \
         [dict get $roots $forwarded_clock] [dict get $divisors $forwarded_clock]]
-    write_table $out_dir/flat_${mode}_$corner.txt $found
-    puts "check_views: flat $mode $corner: [dict size $found] port figures"
 
     # Report the common clock path credit of the ports timed against the
     # forwarded clock, which the flat block gives and a model cannot
@@ -635,11 +698,14 @@ proc check_flat {mode corner} {
         }
     }
     puts "check_views: flat $mode $corner: [format %.1f $credit] ps of common clock path credit on the ports timed against $forwarded_clock, which a model cannot give"
+    set found [forwarded_edges $found $view_dir/sswd.spef]
+    write_table $out_dir/flat_${mode}_$corner.txt $found
+    puts "check_views: flat $mode $corner: [dict size $found] port figures"
 }
 
 # Time one model in a wrapper of the same ports and compare it with the flat
 proc check_model {mode corner} {
-    global view_dir out_dir tolerance_ps tolerance_share forwarded_clock
+    global view_dir out_dir tolerance_ps tolerance_share forwarded_clock forwarded_loads
     lassign [netlist_ports $view_dir/sswd.v] widths bits
     set model $view_dir/sswd_${mode}_$corner.lib
     lassign [liberty_pins $model] cell pin_widths pin_bits
@@ -693,7 +759,16 @@ proc check_model {mode corner} {
     lassign [delay_clocks $statements $roots] delays forwarded
     set found [port_timing $bits $delays [constant_ports $statements] $forwarded \
         [dict get $roots $forwarded_clock] [dict get $divisors $forwarded_clock]]
+    set found [forwarded_edges $found ""]
     set flat [read_table $out_dir/flat_${mode}_$corner.txt]
+
+    # The forwarded clock's arcs must cover the loads of the range
+    set range [forwarded_range [read_text $model]]
+    set low [tcl::mathfunc::min {*}$forwarded_loads]
+    set high [tcl::mathfunc::max {*}$forwarded_loads]
+    verdict "$forwarded_clock load range $mode $corner" \
+        [expr {[llength $range] == 2 && [lindex $range 0] <= $low && [lindex $range 1] >= $high}] \
+        [expr {[llength $range] == 2 ? [format "arcs characterized from %.1f to %.1f fF beyond the pin, %s to %s fF wanted" {*}$range $low $high] : "no capacitance index on the $forwarded_clock arcs"}]
 
     # Compare every figure by group of ports, each group in the modes that
     # time it. A setup time or a clock-to-output is the period less the
@@ -729,7 +804,7 @@ proc check_model {mode corner} {
                 lappend faults "$port $figure from $clock: [expr {[dict exists $flat $key] ? "the flat block times it, the model does not" : "the model times it, the flat block does not"}]"
                 continue
             }
-            set period [expr {$clock in {none arrival} ? 0.0 : [get_property [get_clocks $clock] period]}]
+            set period [expr {$clock eq "none" || [string match arrival* $clock] ? 0.0 : [get_property [get_clocks $clock] period]}]
             set values {}
             foreach table [list $flat $found] {
                 set slack [dict get $table $key]
