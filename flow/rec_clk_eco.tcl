@@ -14,9 +14,9 @@ file mkdir $eco_dir/reports
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# The port's driver: the strongest SLVT buffer of the tree's list. At 100 fF
-# on the pin it still gives the port a slew of about 65 ps at the slow corner,
-# where BUFx16f gives about 95.
+# The port's driver: the strongest SLVT buffer of the tree's list. Its slow
+# table gives 62 ps of slew into 92 fF from a 10 ps input, where BUFx16f's
+# gives 74 ps.
 set driver_master BUFx24_ASAP7_75t_SL
 set driver_name rec_clk_driver
 set filler_prefix ECO_FILLER_
