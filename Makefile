@@ -9,6 +9,7 @@ PYTHON ?= python3
 # writes its layout to ECO_BUILD, and the checks, views and reports read the
 # layout in LAYOUT
 ECO_BUILD ?= $(BUILD)/sswd-eco
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff-eco-full
 LAYOUT ?= $(ECO_BUILD)
 
 include tools/tools.mk

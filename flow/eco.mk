@@ -2,7 +2,6 @@
 
 ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) ECO_BUILD=$(ECO_BUILD)
 ECO_LOGS = $(ECO_BUILD)/logs
-ECO_SIGNOFF_OUT ?= $(BUILD)/signoff-eco-full
 ECO_STAMPS = $(ECO_BUILD)/stamps
 LOAD_DIR = $(BUILD)/rec-clk-load
 LOAD_MODES = func shift
