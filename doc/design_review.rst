@@ -178,7 +178,7 @@ Closure findings
 
 These cases came up while the signed-off layout was checked for hand-off:
 from the mutants that survive the bench, from the timing reports of the
-signed-off run and from the views. Mutants are numbered as the sign-off's
+signed-off run, from the views and from the load at the ``rec_clk`` pin. Mutants are numbered as the sign-off's
 mutant check draws them.
 
 .. list-table::
@@ -291,3 +291,18 @@ mutant check draws them.
        matter, fails every bench run. The sign-off's own proof ran out of
        time, so it still counts as a survivor.
      - ``make proofs-correlator``; run record ``survivor_pair_product``.
+   * - 26
+     - A load at the ``rec_clk`` pin delays the sweep-log SRAMs' clock,
+       because the released layout drives the port and their eight leaf
+       buffers from one net. At SS their clock pins reach 423.5 ps with
+       25 fF on the pin and 499.3 ps with 100 fF, over clk_log's 420 ps
+       insertion limit, and the pin's slew is 101.5 ps at 10 fF.
+     - high
+     - Release 1.1 gives the port its own driver by ECO on the routed
+       layout. Over 10 to 100 fF no clk_log sink moves, the SRAMs stay at
+       395.2 ps and the record port keeps its slack at the pin. The slew
+       at the pin stays over the trees' 33.4 ps above 25 fF at SS, and is
+       listed open. The clock check now holds SRAM clock pins to the
+       insertion limit.
+     - ``make check-rec-clk``, ``make check-clocks``; run record
+       ``rec_clk_eco``.

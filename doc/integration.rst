@@ -13,7 +13,8 @@ Clocks
 
 Drive ``clk_samp`` from the AFE sampling PLL at 1173.3 MHz on the west edge.
 The block divides it by two and by four itself. ``rec_clk`` is the
-divide-by-4 clock, forwarded on the east edge. Sample ``rec_valid`` and
+divide-by-4 clock, forwarded on the east edge by a buffer of its own, and
+characterized for 10 to 100 fF on the pin (Views). Sample ``rec_valid`` and
 ``rec_data`` on its rising edge and return ``rec_ready`` on it. ``pclk`` is the
 chip control bus clock at 100 MHz and may have any phase and frequency
 relation to clk_samp. None of these clocks stops during a reset.

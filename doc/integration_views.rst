@@ -1,7 +1,7 @@
 Views
 -----
 
-``make views`` writes the hand-off views of the final layout into ``build/sswd/views/``. Each timing model
+``make views`` writes the hand-off views of the release 1.1 layout into ``build/sswd-eco/views/``. Each timing model
 covers one mode at one corner and was written in a session that held only that mode and corner.
 
 .. list-table::
@@ -147,9 +147,15 @@ port's arcs count from ``clk_samp`` or ``pclk``. Set up your timing as follows.
   credit of ``rec_clk`` and the registers behind the port, which a model cannot carry: 44.4 ps at SS and
   25.6 ps at FF in the functional mode, 42.6 and 23.8 ps in the shift mode, on setup and hold alike (run
   record ``views``).
-- Keep the load on ``rec_clk`` small, or buffer it at the pin. The net that drives the port also clocks the
-  eight sweep-log SRAMs through their clock buffers, which the model shows as the pin's own 34.2 fF. A
-  larger load at the pin delays those macros' clock too. The block was closed with 10 fF.
+- ``rec_clk`` has a driver of its own, a BUFx24 beside the pin, and the block's clocks do not depend on
+  the load at the pin. The port is characterized for 10 to 100 fF beyond its own 0.2 fF: the models'
+  ``rec_clk`` arcs cover 0.5 to 160 fF, and the view check holds them to the flat block at 10, 25, 50 and
+  100 fF. Over that range no clk_log register or SRAM moves by more than 1 ps, and the record port keeps
+  positive setup and hold at the pin (run record ``rec_clk_eco``). The edge at the pin moves with the
+  load, from 330.7 ps at 10 fF to 361.9 ps at 100 fF after the ``clk_samp`` edge at SS (late arc).
+- The slew at the ``rec_clk`` pin exceeds the 33.4 ps that the block's trees are built to above 25 fF at SS
+  and above 50 fF at FF. It is 43.3 ps at SS with 50 fF and 85.1 ps at SS with 100 fF. Buffer the clock at
+  the pin if your tree needs the sharper edge.
 - Time ``rst_n`` and ``presetn`` as asynchronous inputs in the functional mode. The models carry setup arcs
   on them against clk_samp and pclk, from the reset synchronizers, which the block's own constraints do
   not use. The view check does not compare them in that mode.
@@ -165,7 +171,8 @@ Port timing
 
 The figures below are the flat block's, in the functional mode, at each port's worst bit, with the clock
 edge at the port, no clock uncertainty, no common path credit, no input slew and 10 fF on every output.
-They come from the view check (run record ``views``). A setup or hold time is counted from the clock edge
+They come from the view check of release 1.1 (run record ``rec_clk_eco``); the second ``rec_clk`` row has
+100 fF on that pin. A setup or hold time is counted from the clock edge
 at the clock port, and for the record port from the ``rec_clk`` edge at its pin. The timing models agree
 with each figure within the tolerance below.
 
@@ -189,24 +196,29 @@ with each figure within the tolerance below.
      - 238.9 / 205.5
    * - ``rec_clk``
      - edge after clk_samp, latest / earliest
-     - 357.7 / 304.7
-     - 263.9 / 225.8
-     - 212.2 / 182.1
+     - 330.7 / 281.0
+     - 249.5 / 213.1
+     - 204.7 / 175.5
+   * - ``rec_clk``, 100 fF
+     - edge after clk_samp, latest / earliest
+     - 361.9 / 309.3
+     - 275.0 / 236.2
+     - 226.9 / 195.5
    * - ``rec_ready``
      - setup / hold against rec_clk
-     - 950.7 / -130.0
-     - 626.1 / -78.1
-     - 452.0 / -47.2
+     - 922.4 / -104.7
+     - 610.6 / -64.2
+     - 443.6 / -39.5
    * - ``rec_valid``, ``rec_data``
      - clock-to-output after rec_clk, latest / earliest
-     - 258.4 / 81.1
-     - 177.5 / 57.6
-     - 132.4 / 43.6
+     - 283.7 / 109.3
+     - 191.6 / 73.1
+     - 140.2 / 52.0
    * - APB inputs
      - setup / hold against pclk
-     - 607.3 / 29.9
-     - 388.8 / 32.5
-     - 269.5 / 34.8
+     - 607.9 / 29.8
+     - 389.1 / 32.5
+     - 269.7 / 34.8
    * - ``prdata``, ``pready``, ``pslverr``
      - clock-to-output, latest / earliest
      - 347.5 / 226.4
@@ -230,7 +242,7 @@ the flat one by at most 8 ps plus 1% of the figure. The difference has three kno
   for every cell and net on the port paths, so the two agree. No port path passes through an SRAM, whose
   derate differs, since no path runs from an input to an SRAM pin or from an SRAM to an output.
 
-The largest differences of the run in the run record ``views``, model less flat:
+The largest differences of the release 1.1 run (run record ``rec_clk_eco``), model less flat:
 
 .. list-table::
    :header-rows: 1
@@ -242,15 +254,15 @@ The largest differences of the run in the run record ``views``, model less flat:
    * - functional
      - +7.2 ps (``pwdata[12]`` setup)
      - +4.7 ps (``pwdata[12]`` setup)
-     - +3.5 ps (``pwdata[12]`` setup)
+     - -4.0 ps (``rec_clk`` earliest edge at 100 fF)
    * - scan shift
      - +7.2 ps (``pwdata[12]`` setup)
      - +4.7 ps (``pwdata[12]`` setup)
-     - +3.5 ps (``pwdata[12]`` setup)
+     - -4.4 ps (``rec_clk`` latest edge at 100 fF)
 
 Next come ``rst_n`` setup in the shift mode (+6.4 ps) and ``pstrb[1]`` hold in the functional mode
-(+5.7 ps), both at SS. A
-positive difference means that the model is the more pessimistic for a setup time, a hold time or a
+(+5.7 ps), both at SS. The ``rec_clk`` edge at 100 fF reads up to 4.4 ps earlier in the models at every
+corner. A positive difference means that the model is the more pessimistic for a setup time, a hold time or a
 latest clock-to-output. The check compares each table at one point, no input
-slew and 10 fF, and reads neither the models' power, capacitance and pulse-width data, nor the GDS beyond
+slew and 10 fF (and the ``rec_clk`` edge at 10, 25, 50 and 100 fF), and reads neither the models' power, capacitance and pulse-width data, nor the GDS beyond
 its presence, nor the LEF's obstructions.

@@ -66,7 +66,9 @@ and ``clk_log`` are defined on the multiplexer outputs. ``flow/cts.tcl`` builds 
     leaf buffer of that tree, so it is clocked with its registers. ``rec_clk`` is driven by a leaf buffer at
     the east edge, fed from the ``clk_log`` tree in the same way, so the forwarded clock leaves the block at
     about the arrival of the record registers. Both feeds are taken from ungated nets only, because
-    ``rec_clk`` fed behind a clock gate would stop while that gate's registers are idle.
+    ``rec_clk`` fed behind a clock gate would stop while that gate's registers are idle. In the 1.0 layout
+    the sweep-log SRAMs' buffers ended on the port's net instead, because the script finds each SRAM's
+    net by a name that the port's new net takes over. Release 1.1 mends this by ECO (below).
 12. The three synchronous trees are balanced at their registers. The mean arrival of each tree is measured
     at the slow corner over an even sample of about 600 registers, and delay cells are added at the root of
     the earliest tree until the means lie within 8 ps. ``clk_samp`` has the tighter insertion limit, so it
@@ -91,6 +93,27 @@ routing, since their M1 can break spacing to the wires. The database and DEF are
 and the GDS is merged with the kit's cell layouts by KLayout (``flow/gds_merge.py``). The SRAM macros have
 no layout in the kit and stay black boxes in the GDS.
 
+Release 1.1 ECO
+---------------
+
+Release 1.1 is the 1.0 layout with one cell added: ``rec_clk_driver``, a BUFx24 SLVT that drives the
+``rec_clk`` port alone. The frozen flow still rebuilds the 1.0 database, and ``flow/rec_clk_eco.tcl``
+(``make eco-rec-clk``) edits that database. It renames the net that 1.0 shares between the port and the
+eight sweep-log SRAM leaf buffers to ``rec_clk_log_macros``, gives the port a new net, and hangs the driver
+on the clk_log leaf net that feeds ``rec_clk_buffer``, one stage from the same point. The driver takes the
+nearest run of fillers beside the pin that fits it, with every other cell locked, and only the three nets
+whose pins changed are routed again. The frozen ``flow/finish.tcl`` then fills, extracts and streams the
+result into ``build/sswd-eco/``, which the checks, views and reports read (``LAYOUT``).
+
+The ECO changes no RTL. Its bench change, which the gate-level runs of its netlist needed, is a patch in
+``eco/`` that make applies to a copy of the bench (``make eco-source``), and the ECO has its own sign-off
+configuration, ``signoff/sswd-eco.toml``, with the same locked limits and a ``[frozen]`` table that starts
+from the 1.0 DEF. Its own targets, judged by ``scripts/rec_clk_load.tcl`` (``make check-rec-clk``) at SS
+and FF in both modes with 10, 25, 50 and 100 fF on ``rec_clk``, are: no clk_log register or SRAM clock
+pin moves by more than 1 ps over the range, no SRAM clock pin exceeds 420 ps, the slew at the pin stays
+within the 33.4 ps that the tree builder aims its leaves at, and every record check at the pin has
+positive slack. The run record ``rec_clk_eco`` gives the figures before and after.
+
 .. include:: plan_views.rst
 
 Own checks
@@ -112,6 +135,8 @@ chain                       ``scripts/scan_shift_tb.sv``,
                             ``make check-scan``
 No unknown control output   ``scripts/reset_check_tb.v``,           final netlist, the kit's cell models, the
 after reset                 ``make check-reset``                    macro models in ``tb/macros``
+ECO targets under 10 to     ``scripts/rec_clk_load.tcl``,           final netlist, the flow's extraction, the
+100 fF on ``rec_clk``       ``make check-rec-clk``                  mode's SDC, the corner's Liberty
 ==========================  ======================================  ===============================================
 
 The clock check runs once for each mode (func, shift) and corner (slow, typical, fast), one corner a
@@ -120,9 +145,10 @@ over all registers of a domain, which is stricter than skew between registers jo
 registers of a crossing are the start and end points of the worst path to each endpoint of that clock
 pair. The divider flops sit at the root and are no sinks of the tree. The check frees ``scan_en`` for the clock
 paths, because the timer passes no rising edge through a kit clock gate whose SE is held at 1, and would
-lose every gated register in shift mode; the clock network itself depends on ``test_mode`` alone. SRAM clock pins are reported
-beside their registers' mean but not judged. Insertion delay is the latest register arrival from the
-``clk_samp`` port.
+lose every gated register in shift mode; the clock network itself depends on ``test_mode`` alone. Insertion
+delay is the latest register arrival from the ``clk_samp`` port. SRAM clock pins are sinks of their tree
+too: from release 1.1 the latest of them is held to the same insertion limit, and reported beside the
+registers' mean.
 
 The SLVT share counts logic cells of the final DEF by their flavour suffix, without taps, fillers, decaps
 and macros.
