@@ -65,6 +65,47 @@ text = re.sub(r"\n\s*scan_out,", "\n", text, count=1)
 text = re.sub(r"\n\s*output \[15:0\] scan_out;", "", text)
 text = re.sub(r"\n\s*assign scan_out\[\d+\] = [^;]*;", "", text)
 text = re.sub(r"\n\s*TAPCELL_ASAP7_75t_\w+ \S+ \(\);", "", text)
+
+# Merge each copy of a clock gate back into its original. The clock-tree step
+# copies the large gates, each copy fed from the same clock, enable and test
+# signals through buffers and inverters of the tree and of repair; a copy whose
+# inputs trace to other nets or polarities than the original's stops the proof.
+cell = re.compile(r"\n\s*(\w+)\s+(\\\S+ |\S+)\s*\((.*?)\);", re.S)
+pin = re.compile(r"\.(\w+)\(\s*(\\\S+ |[^()\s]+)\s*\)")
+buffered = {}
+gates = {}
+for match in cell.finditer(text):
+    master, name, body = match.group(1), match.group(2).strip(), match.group(3)
+    pins = {key: net.strip() for key, net in pin.findall(body)}
+    if re.match(r"(BUF|HB|INV)", master) and "A" in pins and "Y" in pins:
+        buffered[pins["Y"]] = (pins["A"], master.startswith("INV"))
+    elif master.startswith("ICG"):
+        gates[name] = (pins, match.group(0))
+
+def source(net):
+    inverted = False
+    while net in buffered:
+        net, inverting = buffered[net]
+        inverted ^= inverting
+    return (net, inverted)
+
+merged = 0
+for name, (pins, statement) in sorted(gates.items()):
+    base = re.sub(r"_copy\d+$", "", name)
+    if base == name:
+        continue
+    if base not in gates:
+        sys.exit("equiv: clock gate copy %s has no original" % name)
+    original = gates[base][0]
+    for key in ("CLK", "ENA", "SE"):
+        if source(pins[key]) != source(original[key]):
+            sys.exit("equiv: clock gate copy %s takes %s from %s, its original from %s"
+                     % (name, key, source(pins[key]), source(original[key])))
+    text = text.replace(statement, "", 1)
+    copy_net = re.compile(r"\(\s*" + re.escape(pins["GCLK"]) + r"\s*\)")
+    text = copy_net.sub(lambda found: "(" + original["GCLK"] + " )", text)
+    merged += 1
+print("equiv: %d clock gate copies merged into their originals" % merged)
 open(sys.argv[2], "w").write(text)
 PY
 
@@ -72,15 +113,8 @@ PY
 cp -r "$flow_build/synth/stages" "$work/in/stages"
 
 # Prove with scan_en held low, both clocks listed and the pulse rule off,
-# since the design has several clocks and the scan muxes only in the netlist.
-# The clock-tree step copies the large clock gates, each copy with the same
-# clock, enable and test inputs, so a routed netlist pairs registers with
-# copies of their gates.
+# since the design has several clocks and the scan muxes only in the netlist
 lib_list=$(printf "'%s', " "${libs[@]}")
-cloned=""
-if [ -n "$netlist" ]; then
-    cloned="cloned_gates: allow"
-fi
 cat > "$work/job.yaml" <<YAML
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -94,7 +128,6 @@ coarse_cells: true
 clock: ['clk_samp', 'pclk']
 constants: {scan_en: 0}
 control_rule: off
-${cloned}
 hints: ['in/stages']
 budget_wall_s: 2400
 threads: 4
