@@ -148,9 +148,9 @@ port's arcs count from ``clk_samp`` or ``pclk``. Set up your timing as follows.
   25.6 ps at FF in the functional mode, 42.6 and 23.8 ps in the shift mode, on setup and hold alike (run
   record ``views``).
 - ``rec_clk`` has a driver of its own, a BUFx24 beside the pin, and the block's clocks do not depend on
-  the load at the pin. The port is characterized for 10 to 100 fF beyond its own 0.2 fF: the models'
-  ``rec_clk`` arcs cover 0.5 to 160 fF, and the view check holds them to the flat block at 10, 25, 50 and
-  100 fF. Over that range no clk_log register or SRAM moves by more than 1 ps, and the record port keeps
+  the load at the pin. The port is characterized for 10 to 100 fF beyond its own 0.2 fF: the functional
+  models' ``rec_clk`` arcs cover 0.5 to 160 fF and the shift models' 0 to 1,474 fF, and the view check
+  holds them to the flat block at 10, 25, 50 and 100 fF. Over that range no clk_log register or SRAM moves by more than 1 ps, and the record port keeps
   positive setup and hold at the pin (run record ``rec_clk_eco``). The edge at the pin moves with the
   load, from 330.7 ps at 10 fF to 361.9 ps at 100 fF after the ``clk_samp`` edge at SS (late arc).
 - The slew at the ``rec_clk`` pin exceeds the 33.4 ps that the block's trees are built to above 25 fF at SS
