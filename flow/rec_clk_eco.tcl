@@ -23,8 +23,8 @@ set filler_prefix ECO_FILLER_
 set search_width 40.0
 
 # Find the net that the port shares with the sweep-log SRAMs' leaf buffers,
-# and the clk_log trunk net that feeds it. Stop on any other layout, since the
-# edit is written for the released one.
+# and the clk_log leaf net that feeds its buffer. Stop on any other layout,
+# since the edit is written for the released one.
 set port [$block findBTerm rec_clk]
 set shared [$port getNet]
 set forward_buffer [$block findInst rec_clk_buffer]
@@ -45,8 +45,7 @@ puts "rec_clk_eco: the port's buffer hangs on [$trunk getName]"
 global_route -start_incremental
 
 # Find the run of fillers nearest the pin that is wide enough for the driver,
-# within a few rows of it, and clear only the fillers that the driver covers.
-# Their names go to the frozen check.
+# within 30 rows of it, and clear only the fillers that the driver covers
 set port_box [$port getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
@@ -104,7 +103,7 @@ foreach inst [$block getInsts] {
 }
 
 # Take the port off the shared net, which keeps the SRAM leaf buffers under a
-# name of its own, and give the port its driver off the same trunk net
+# name of its own, and give the port its driver off the same leaf net
 $shared rename rec_clk_log_macros
 $port disconnect
 set port_net [odb::dbNet_create $block rec_clk]
@@ -126,7 +125,7 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 
-# Fill what the driver left free in the window, with the fillers of finish
+# Fill the sites that the driver left free, with the fillers of finish
 set fillers {}
 foreach flavour $flavours {
     lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
@@ -162,7 +161,7 @@ puts "rec_clk_eco: $violations router violations"
 set antennas [check_antennas -report_file $eco_dir/reports/eco_antenna.rpt]
 puts "rec_clk_eco: $antennas antenna violations"
 
-# Write the cells that the frozen check will find changed
+# List the cells that the ECO added and removed
 set file [open $eco_dir/reports/eco_cells.txt w]
 puts $file "added $driver_name"
 foreach name [lsort $added] {

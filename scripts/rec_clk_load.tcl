@@ -17,8 +17,8 @@ foreach input [list $netlist $spef constraints/$mode.sdc] {
     }
 }
 
-# The tree builder aims every leaf at this slew at the slow corner (its log
-# at the clock tree stage), so a clock pin of the block gets no more
+# Hold the pin to the slew that the tree builder aims every leaf at, at the
+# slow corner (its log of the clock-tree stage)
 set slew_limit 33.4
 
 # Read the corner's Liberty, cells first so that times are in ps
