@@ -183,3 +183,12 @@ the clock tree it is with ideal clocks. Area is the cells, taps and macros.
      - 0
      - 0
      - 15,619
+   * - ``rec_clk_eco.rst``
+     - release 1.1: ECO on the 1.0 layout (one driver added, 3 nets rerouted), whole sign-off of both
+       layouts, load steps on ``rec_clk``
+     - +56.8 (func), +4,493.8 (shift)
+     - 0
+     - +7.7 (func FF), +6.8 (shift FF)
+     - 0
+     - 0
+     - 15,619

@@ -11,33 +11,62 @@ block of 54,337 synthesized cells and 20 SRAM macros, on a die fixed at
 
 ![The signed-off block by unit, with the 20 SRAM macros named (make unit-picture; the routed view is doc/layout.png)](doc/layout_units.png)
 
+## Release 1.1
+
+Release 1.1 is the 1.0 layout with one cell added by ECO: `rec_clk_driver`,
+a BUFx24 beside the `rec_clk` pin that drives the port alone. In 1.0 the
+port's net also clocked the eight sweep-log SRAMs, so a load on the pin
+delayed their clock: at SS they reached 423.5 ps with 25 fF and 499.3 ps
+with 100 fF, over clk_log's 420 ps insertion limit. The RTL and the frozen
+flow are unchanged and rebuild 1.0 byte for byte; `flow/rec_clk_eco.tcl`
+edits the routed 1.0 database, and a bench change that the ECO's gate-level
+runs needed is a patch in eco/ applied to a copy of the bench
+(runs/rec_clk_eco.rst).
+
+Over 10 to 100 fF on `rec_clk`, no clk_log register or SRAM clock moves
+(0.00 ps at SS and FF in both modes), the SRAMs stay at 395.2 ps at SS, and
+the record port keeps positive setup and hold at the pin (the least is the
+output hold at FF with 100 fF, +45.5 ps). The slew at the pin exceeds the
+33.4 ps that the trees are built to above 25 fF at SS and 50 fF at FF (85.1
+ps at SS with 100 fF); no cell of the kit drives 100 fF that fast, and the
+item stays in signoff/pending as `rec_clk_slew`.
+
+`make signoff` from a clean checkout of commit 8cbe9da rebuilt 1.0 (its DEF
+byte for byte), applied the ECO and gave SIGNOFF PASS on both layouts: 29
+checks passed on 1.0 and 30 on 1.1, whose frozen check found nothing
+changed but the one cell added. The equivalence checker proved the 1.1
+netlist equal to the RTL, and the own checks and the view check passed on
+1.1. The load check failed on the slew alone, so that run ended with exit
+code 1 for that open item. The commits after 8cbe9da add the run's figures
+to the documents and the README.
+
+The views come from the 1.1 layout, in build/sswd-eco/views/: sswd.gds,
+sswd.lef, a Liberty model for each mode and corner (sswd_func_slow.lib to
+sswd_shift_fast.lib), sswd.v, sswd.spef, sswd.def, sswd_func.sdc and
+sswd_shift.sdc. `make check-views` reads them back and holds each model to
+the flat block, the `rec_clk` arc at 10 to 100 fF included, and
+doc/integration.rst says how to use them.
+
 ## Release 1.0
 
 Release 1.0 is commit b58709f. `make signoff SIGNOFF_FLAGS=--release` and
 `make views` were run once from a clean checkout of that commit
 (runs/release_1_0.rst). The sign-off command, in its release mode, gave
 SIGNOFF PASS with nothing open, and the own checks, the view check and the
-timing reports passed, on the same layout and views as the closure run. The
-commits after it add the run's record, this section, the documents' links
-to that record and the tools page, and build that page with the documents;
-nothing that the layout, the views or the checks read changed.
-
-Signed off is every target in the table below. What stays open, and why, is
-listed under Status.
-
-To build the views, run `make signoff` (or `make place finish views`) and
-take them from build/sswd/views/: sswd.gds, sswd.lef, a Liberty model for
-each mode and corner (sswd_func_slow.lib to sswd_shift_fast.lib), sswd.v,
-sswd.spef, sswd.def, sswd_func.sdc and sswd_shift.sdc. `make check-views`
-reads them back and holds each model to the flat block, and
-doc/integration.rst says how to use them.
+timing reports passed, on the same layout and views as the closure run
+(runs/closure_signoff.rst). Its figures equal those in the table below but
+for the SRAM clock rows, which the clock check did not judge then, and the
+`rec_clk` load rows, which it failed: at SS its sweep-log SRAMs reach
+423.5 ps with 25 fF on the pin. Its integration notes closed the block
+with 10 fF on `rec_clk`. The 1.0 views are written by
+`make views LAYOUT=build/sswd` into build/sswd/views/.
 
 ## Targets and results
 
-Signed off: `make signoff` from a clean checkout of commit c793d6a rebuilt the
-signed-off layout byte for byte and gave SIGNOFF PASS, with every own check,
-the view check and the timing reports passing (runs/closure_signoff.rst). The
-figures below come from that run; the release run gave the same.
+The figures below are release 1.1's, from `make signoff` in a clean checkout
+of commit 8cbe9da (runs/rec_clk_eco.rst). The sign-off command passed both
+layouts; every own check passed but the load check's slew item, which is
+open.
 
 | Target | Limit | Measured | Judged by |
 |---|---|---|---|
@@ -45,6 +74,10 @@ figures below come from that run; the release run gave the same.
 | Hold slack, SS and FF, functional / shift | >= 0 | +7.7 ps / +6.8 ps (both at FF) | sign-off `slack` |
 | Skew within a domain / at the registers of every crossing | <= 80 ps | 29 ps / 44 ps | own clock check |
 | Insertion delay clk_samp / clk_dec / clk_log (SS) | <= 350 / 420 / 420 ps | 315 / 369 / 343 ps | own clock check |
+| Insertion delay at the SRAM clock pins, clk_samp / clk_dec / clk_log (SS) | <= 350 / 420 / 420 ps | 349.5 / 394.5 / 395.2 ps | own clock check |
+| 10 to 100 fF on `rec_clk`: move of any clk_log register or SRAM clock (SS, FF, both modes) | <= 1 ps | 0.00 ps | own load check |
+| 10 to 100 fF on `rec_clk`: record port setup and hold at the pin | > 0 | +45.5 ps least (output hold, FF, 100 fF) | own load check |
+| 10 to 100 fF on `rec_clk`: slew at the pin | <= 33.4 ps (the trees' aim) | 26.6 ps at 25 fF, 85.1 ps at 100 fF (SS): **open** | own load check |
 | SLVT share of cells | <= 25% | 5.0% | own check |
 | Static IR drop per rail, fed from the chip's bumps | <= 2% (block's share 1.75%) | 1.42% VDD, 0.96% VSS | sign-off `ir`, feed points from scripts/power_sources.py |
 | Record latency after a PPDU's last sample | <= 2.0 us | 943 ns | bench workload |
@@ -59,9 +92,11 @@ figures below come from that run; the release run gave the same.
 
 ## Status
 
-Closed: every target above, and every check of the sign-off command that
-applies (29 passed; frozen, antenna, rebuilt, levels and faults print N/A
-with the command's reason). The pending list is empty. The RTL is frozen
+Closed: every target above but the slew at the `rec_clk` pin, and every
+check of the sign-off command that applies, on both layouts (29 passed on
+1.0 and 30 on 1.1; antenna, rebuilt, levels and faults print N/A with the
+command's reason, and frozen on 1.0). signoff/pending holds one row,
+`rec_clk_slew`, a target of the project's own load check. The RTL is frozen
 (runs/rtl_freeze.rst), and the floorplan takes the outline of RTL freeze
 from fixed figures (runs/fixed_outline.rst).
 
@@ -79,9 +114,21 @@ Open, and listed in the documents:
   of `det_strobe` is about 7.7 ps short when counted from the reference
   register's mean arrival rather than its early one, so the tester must
   strobe late in the cycle (integration notes, Test).
-- The net that drives `rec_clk` also clocks the eight sweep-log macros, so a
-  load that the chip adds there delays their clock; the block was closed at
-  10 fF (integration notes, Views).
+- The slew at the `rec_clk` pin is over the trees' 33.4 ps above 25 fF at SS
+  and 50 fF at FF (signoff/pending, `rec_clk_slew`; integration notes,
+  Views).
+- The SRAM clock pins get slower edges than the registers: a one-off timing
+  session on the 1.0 layout read up to 88.5 ps of slew at SS and 61.0 ps at
+  TT at the delay-line macros' clock pins, behind their BUFx6f leaf
+  buffers, against the trees' 33.4 ps aim and the sign-off's 60 ps bar at
+  TT, which it applies to register clock pins. No check judges SRAM clock
+  slew. The delay-line macros' insertion delay, 349.5 ps at SS, leaves
+  0.5 ps to clk_samp's limit.
+- The 1.1 bench change (eco/rec_clk_bench.patch) lives only in the ECO's
+  copy of the bench; the frozen tests of 1.0 still let rst_core reach the
+  record check's window only from some divider phases. The next layout also
+  needs the tree script to note each SRAM's net as an object rather than by
+  name, which is how the sweep-log SRAMs ended on the port's net in 1.0.
 - The placer spreads the decoder's logic over the band between the log banks
   (22% of its cells); there are no fences (specification, Floorplan).
 - The short SSW field layout and its 4-bit FCS rest on a public decode of the
@@ -106,7 +153,7 @@ sign-off command is the project's sign-off: only its SIGNOFF PASS counts.
 
 The project needs the installed sign-off command `signoff`, Verilator,
 OpenROAD and its timer, Yosys with SymbiYosys and EQY, Z3, KLayout, Python 3
-with NumPy and docutils, and the synthesis, place-and-route, simulation and
+with NumPy and docutils, GNU patch (for the ECO's bench copy), and the synthesis, place-and-route, simulation and
 equivalence tools that tools/README.rst lists with their versions and the
 steps they run.
 
@@ -121,12 +168,14 @@ to the RTL, runs the early sign-off of the placed block in both modes, and
 runs the proofs of the surviving mutants. It prints one line for each check
 and the count of those that passed and failed, in about 20 minutes.
 
-`make signoff` rebuilds every result from a clean checkout to GDS, writes the
-views and the unit picture, runs the sign-off command, the project's own
-checks (clock skew and insertion delay, SLVT share, scan shift, four-state
-reset, the views read back) and the timing reports (worst paths, exception
-counts and the crossing tables), in about 50 minutes. `make help` lists the
-other targets.
+`make signoff` rebuilds release 1.0 from a clean checkout to GDS, applies the
+ECO of release 1.1, writes the views and the unit picture of 1.1, runs the
+sign-off command on both layouts, the load check on 1.1 (and on 1.0,
+recorded only), the equivalence of the 1.1 netlist with the RTL, the
+project's own checks on 1.1 (clock skew and insertion delay, SLVT share,
+scan shift, four-state reset, the views read back) and the timing reports
+(worst paths, exception counts and the crossing tables), in about 70
+minutes. `make help` lists the other targets.
 
 ## Documents
 
