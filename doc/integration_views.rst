@@ -145,8 +145,8 @@ port's arcs count from ``clk_samp`` or ``pclk``. Set up your timing as follows.
   The view check times the models with exactly these lines.
 - Expect the record port to read worse with the model than in the flat block, by the common clock path
   credit of ``rec_clk`` and the registers behind the port, which a model cannot carry: 44.4 ps at SS and
-  25.6 ps at FF in the functional mode, 42.6 and 23.8 ps in the shift mode, on setup and hold alike (run
-  record ``views``).
+  25.6 ps at FF in the functional mode, 42.6 and 23.7 ps in the shift mode, on setup and hold alike (view
+  check of release 1.1, run record ``rec_clk_eco``; 23.8 ps in the shift mode at FF on 1.0).
 - ``rec_clk`` has a driver of its own, a BUFx24 beside the pin, and the block's clocks do not depend on
   the load at the pin. The port is characterized for 10 to 100 fF beyond its own 0.2 fF: the functional
   models' ``rec_clk`` arcs cover 0.5 to 160 fF and the shift models' 0 to 1,474 fF, and the view check
