@@ -175,7 +175,9 @@ Measured results
 The figures below come from the clean sign-off run of the closure (``runs/closure_signoff.rst``), on the
 routed layout with the sign-off command's parasitics for the slack and the drop and the flow's extraction
 for the own checks, at the slow corner unless a corner is named. The release run
-(``runs/release_1_0.rst``) rebuilt the same layout and gave the same figures.
+(``runs/release_1_0.rst``) rebuilt the same layout and gave the same figures, and so did the clean run of
+release 1.1 on its layout (``runs/rec_clk_eco.rst``), with the SRAM clock pins and the load on
+``rec_clk`` judged as well.
 
 =====================================  ==================  ==============================================
 Target                                 Limit               Measured
@@ -191,4 +193,8 @@ Static IR drop (sign-off, from bumps)  2%                  1.42% VDD, 0.96% VSS
 Scan shift, 16 chains                  every bit           17,950 flops, no wrong bit
 Unknown control outputs after reset    none                none
 Views read back, ``make check-views``  8 ps + 1%           every model within its tolerance
+SRAM clock pins, 1.1                   350 / 420 / 420 ps  349.5 / 394.5 / 395.2 ps (clk_samp, clk_dec,
+                                                           clk_log)
+Load on ``rec_clk``, 10 to 100 fF,     1 ps move, slack    no move, least slack +45.5 ps; slew 85.1 ps at
+1.1                                    > 0, slew 33.4 ps   100 fF, over the aim above 25 fF (open)
 =====================================  ==================  ==============================================
