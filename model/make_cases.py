@@ -179,6 +179,8 @@ class Run:
         """
         which = (1 if core else 0) | (2 if bus else 0)
         length_ps = int(round(length_ns * 1000))
+        if not 0 <= delay_ps < 1 << 16:
+            raise ValueError("%s: a reset delay of %d ps does not fit its 16-bit field" % (self.name, delay_ps))
         self.words.append(OP_RESET << 56 | delay_ps << 40 | (1 if after_bus else 0) << 35
                           | (1 if access_after else 0) << 34 | which << 32 | length_ps)
         self.events.append(("reset", self.position, core, bus, length_ns, delay_ps, access_after,
@@ -461,10 +463,13 @@ def rst_core(frames):
     settle(run)
 
     # Sweep rst_n alone over the clk_log cycles of a configuration transfer; the bus side
-    # keeps the value and must get it to the core once it leaves reset
-    for step in range(10):
+    # keeps the value and must get it to the core once it leaves reset. The falls drift by
+    # about 245 ps a step against rec_clk, so fourteen steps cover a whole clk_log cycle and
+    # reach the record check's window from any start phase of the divider. The delay field
+    # holds 16 bits, so the cycle count starts again after ten steps.
+    for step in range(14):
         run.write(DET_THRESHOLD, 0x1100 + step)
-        run.reset(True, False, RESET_MIN_NS, delay_ps=2 * 3408 * step + 53 * step, after_bus=True)
+        run.reset(True, False, RESET_MIN_NS, delay_ps=2 * 3408 * (step % 10) + 53 * step, after_bus=True)
         run.gap_ns(450)
         run.poll(CONFIG_STATUS, HELD, HELD | CORE_RESET, 40)
         run.read(DET_THRESHOLD, 0x1100 + step)
