@@ -24,6 +24,9 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 300 [get_clocks pclk]
 set_clock_uncertainty -hold 10 [get_clocks pclk]
 
+# Clock slew on every pin of the trees, derived in the backend plan
+set_max_transition 60 -clock_path [all_clocks]
+
 # Hold the functional mode: dividers in use, scan shift off
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]

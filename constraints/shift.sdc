@@ -17,6 +17,9 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 300 [get_clocks pclk]
 set_clock_uncertainty -hold 10 [get_clocks pclk]
 
+# Clock slew on every pin of the trees, derived in the backend plan
+set_max_transition 60 -clock_path [all_clocks]
+
 # Hold the test mode: dividers and reset synchronizers bypassed. scan_en stays
 # free, so that both shift and capture paths are timed; in capture the bypass
 # takes the divider flop out of the clk_dec and clk_log paths, which can break hold.

@@ -1,4 +1,4 @@
-# Clock skew and insertion delay on the final layout
+# Clock slew, skew and insertion delay on the final layout
 
 # Read the inputs from the environment
 set mode $::env(CHECK_MODE)
@@ -10,6 +10,26 @@ set skew_limit 80.0
 set insertion_limit {clk_samp 350.0 clk_dec 420.0 clk_log 420.0}
 set synchronous {clk_samp clk_dec clk_log}
 puts "check_clocks: mode $mode, corner $corner, netlist $netlist, parasitics $spef"
+foreach input [list $netlist $spef constraints/$mode.sdc] {
+    if {![file readable $input]} {
+        puts "check_clocks: FAIL, cannot read $input"
+        exit 1
+    }
+}
+
+# Keep every sink 10 ps inside its insertion limit at the slow corner, the
+# margin of the backend plan for the typical-only SRAM views
+set insertion_margin [expr {$corner eq "slow" ? 10.0 : 0.0}]
+
+# Take the clock slew limit from the mode's constraints
+set handle [open constraints/$mode.sdc]
+set sdc_text [read $handle]
+close $handle
+if {![regexp -line {^\s*set_max_transition\s+([0-9.]+)\s+-clock_path\M} $sdc_text -> slew_limit]} {
+    puts "check_clocks: FAIL, constraints/$mode.sdc sets no set_max_transition -clock_path"
+    exit 1
+}
+puts "check_clocks: clock slew limit $slew_limit ps from constraints/$mode.sdc"
 
 # Read the corner's Liberty, cells first so that times are in ps
 set kit [dict get {slow SS typical TT fast FF} $corner]
@@ -22,12 +42,64 @@ foreach macro {fakeregfile_64x64 fakeregfile_32x46 fakeram7_256x32} {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
 
-# Read the routed netlist, the mode's constraints and the parasitics
+# Read the routed netlist, the parasitics and the mode's constraints
 read_verilog $netlist
 link_design sswd
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
+
+set failures 0
+
+# Judge output hold from the mean arrival of the port budget's reference
+# register, before the divided trees get names of their own in scan shift.
+# The timer counts from that register's early arrival, where the budget is
+# written from its mean, midway between early and late.
+proc hold_from_mean {port} {
+    with_output_to_variable text [list report_checks -path_delay min -to [get_ports $port] -format full -digits 3]
+    if {![regexp {output port clocked by (\S+)\)} $text -> clock]} {
+        return ""
+    }
+    set capture [string range $text [string first "data arrival time" $text] end]
+    if {![regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock network delay \(propagated\)} $capture -> used]
+            || ![regexp {(-?[0-9.]+)\s+slack} $capture -> slack]} {
+        error "cannot read the hold path to $port"
+    }
+    set reference [at_mean_arrival $clock]
+    if {[set at [lsearch $reference -reference_pin]] < 0} {
+        error "the budget of $port on $clock has no reference register"
+    }
+    set pin [lindex $reference $at+1]
+    set mean [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+    return [list $clock [get_full_name $pin] $used $mean $slack [expr {$slack - ($mean - $used)}]]
+}
+set hold_ports [concat det_strobe [lmap port [get_ports {scan_out[*]}] { get_full_name $port }]]
+set worst_hold ""
+foreach port $hold_ports {
+    if {[catch {hold_from_mean $port} result]} {
+        puts "check_clocks: FAIL, $result"
+        incr failures
+        continue
+    }
+    if {$result eq ""} {
+        puts "check_clocks: $port has no hold check in mode $mode"
+        continue
+    }
+    lassign $result clock pin used mean slack from_mean
+    if {$worst_hold eq "" || $from_mean < [lindex $worst_hold end]} {
+        set worst_hold [list $port $clock $pin $used $mean $slack $from_mean]
+    }
+    if {$from_mean < 0} {
+        puts [format "check_clocks: FAIL, %s output hold %.1f ps from the mean arrival of %s (timer %.1f ps)" \
+            $port $from_mean $pin $slack]
+        incr failures
+    }
+}
+if {$worst_hold ne ""} {
+    puts [format "output hold %s on %s: reference %s at %.1f ps early, %.1f ps mean; slack %.1f ps, from the mean %.1f ps" \
+        {*}$worst_hold]
+}
 
 # Name the divided trees where the mode leaves them to clk_samp (scan shift),
 # so that each register is judged by its own tree's limit
@@ -46,7 +118,6 @@ set_propagated_clock [all_clocks]
 if {[llength [get_ports -quiet scan_en]]} {
     unset_case_analysis [get_ports scan_en]
 }
-read_spef $spef
 
 # Return the midway arrival of the rising clock edge at a pin, by clock
 proc arrivals_at {pin} {
@@ -96,27 +167,35 @@ dict for {clock times} $arrival {
     puts [format "check_clocks: %s reaches %d registers" $clock [dict size $times]]
 }
 
-set failures 0
-
-# Judge the SRAM clock pins as sinks of their tree: against the insertion
-# limit, with the registers' mean beside them
+# Judge the SRAM clock pins as sinks of their domain: insertion delay, and
+# skew against the domain's registers
 dict for {clock times} $macro_arrival {
-    if {![dict exists $arrival $clock]} continue
+    if {![dict exists $arrival $clock]} {
+        puts "check_clocks: FAIL, $clock reaches SRAM clock pins but no register"
+        incr failures
+        continue
+    }
     set registers [dict values [dict get $arrival $clock]]
-    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
     set values [dict values $times]
     set latest [tcl::mathfunc::max {*}$values]
+    set earliest [tcl::mathfunc::min {*}$values]
+    set skew [expr {max($latest, [tcl::mathfunc::max {*}$registers]) - min($earliest, [tcl::mathfunc::min {*}$registers])}]
     set verdict ok
-    set limit ""
+    if {$skew > $skew_limit} {
+        set verdict FAIL
+        incr failures
+    }
+    puts [format "check_clocks: %s SRAM clock pins %d, %.1f to %.1f ps, skew with the registers %.1f ps, limit %.0f ps %s" \
+        $clock [llength $values] $earliest $latest $skew $skew_limit $verdict]
     if {[dict exists $insertion_limit $clock]} {
-        set limit [dict get $insertion_limit $clock]
+        set limit [expr {[dict get $insertion_limit $clock] - $insertion_margin}]
+        set verdict ok
         if {$latest > $limit} {
             set verdict FAIL
             incr failures
         }
+        puts [format "check_clocks: %s SRAM insertion %.1f ps, limit %.1f ps %s" $clock $latest $limit $verdict]
     }
-    puts [format "check_clocks: %s macro clock pins %d, %.1f to %.1f ps, register mean %.1f ps, insertion limit %s ps %s" \
-        $clock [llength $values] [tcl::mathfunc::min {*}$values] $latest $mean [expr {$limit eq "" ? "none" : [format %.0f $limit]}] $verdict]
     if {$verdict ne "ok"} {
         puts "  latest [lindex [lsort -real -stride 2 -index 1 $times] end-1]"
     }
@@ -140,14 +219,98 @@ dict for {clock times} $arrival {
         puts "  earliest [lindex $order 0], latest [lindex $order end-1]"
     }
     if {[dict exists $insertion_limit $clock]} {
-        set limit [dict get $insertion_limit $clock]
+        set limit [expr {[dict get $insertion_limit $clock] - $insertion_margin}]
         set verdict ok
         if {$latest > $limit} {
             set verdict FAIL
             incr failures
         }
-        puts [format "%-10s insertion %.1f ps, limit %.0f ps %s" $clock $latest $limit $verdict]
+        puts [format "%-10s insertion %.1f ps, limit %.1f ps %s" $clock $latest $limit $verdict]
     }
+}
+
+# Name the part of the clock network that a pin belongs to
+proc clock_pin_kind {pin} {
+    if {[get_property $pin is_port]} {
+        return port
+    }
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match "fake*" $master]} {
+        return "SRAM clock pin"
+    }
+    if {[string match "u_clocks.*" [get_name $cell]]} {
+        return "root and divider"
+    }
+    if {[string match "ICG*" $master]} {
+        return "clock gate"
+    }
+    if {[dict exists $::register_clock_pins [get_full_name $pin]]} {
+        return "register clock pin"
+    }
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        if {[llength [get_ports -quiet -of_objects [get_nets -quiet -of_objects $output]]]} {
+            return "rec_clk driver"
+        }
+    }
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+        return "tree buffer"
+    }
+    return other
+}
+
+# Judge the slew at every pin of the clock network
+set register_clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+    dict set register_clock_pins [get_full_name $pin] 1
+}
+set slew_worst [dict create]
+set slew_over [dict create]
+set clock_cells [dict create]
+set pins [get_pins -hierarchical *]
+foreach port [get_ports *] {
+    lappend pins [sta::get_port_pin $port]
+}
+foreach pin $pins {
+    if {![sta::is_clock $pin]} continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set kind [clock_pin_kind $pin]
+    if {![dict exists $slew_worst $kind] || $slew > [lindex [dict get $slew_worst $kind] 0]} {
+        dict set slew_worst $kind [list $slew [get_full_name $pin]]
+    }
+    dict incr slew_count $kind
+    if {$slew > $slew_limit} {
+        dict lappend slew_over $kind [list [get_full_name $pin] $slew]
+    }
+    if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+        dict set clock_cells [get_full_name [get_cells -of_objects $pin]] [get_property [get_cells -of_objects $pin] ref_name]
+    }
+}
+dict for {kind worst} $slew_worst {
+    set over [expr {[dict exists $slew_over $kind] ? [llength [dict get $slew_over $kind]] : 0}]
+    set verdict [expr {$over ? "FAIL" : "ok"}]
+    puts [format "clock slew %-20s %6d pins, worst %6.1f ps at %s, %d over %.1f ps %s" \
+        $kind [dict get $slew_count $kind] {*}$worst $over $slew_limit $verdict]
+    if {$over} {
+        incr failures
+        foreach entry [lrange [lsort -real -decreasing -index 1 [dict get $slew_over $kind]] 0 39] {
+            puts [format "  %s %.1f ps" {*}$entry]
+        }
+    }
+}
+if {![dict size $slew_worst]} {
+    puts "check_clocks: FAIL, no pin of the clock network found"
+    incr failures
+}
+
+# Count the cells that drive the clock network, by master
+set masters [dict create]
+dict for {cell master} $clock_cells {
+    dict incr masters $master
+}
+puts "check_clocks: [dict size $clock_cells] cells drive the clock network"
+dict for {master count} [lsort -stride 2 -index 0 $masters] {
+    puts [format "clock cells %-24s %5d" $master $count]
 }
 
 # Find the registers at each end of every crossing among the synchronous clocks
