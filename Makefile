@@ -5,12 +5,8 @@
 BUILD ?= build
 PYTHON ?= python3
 
-# The frozen flow rebuilds release 1.0 in FLOW_BUILD; the ECO of release 1.1
-# writes its layout to ECO_BUILD, and the checks, views and reports read the
-# layout in LAYOUT
-ECO_BUILD ?= $(BUILD)/sswd-eco
-ECO_SIGNOFF_OUT ?= $(BUILD)/signoff-eco-full
-LAYOUT ?= $(ECO_BUILD)
+# The checks, views and reports read the layout in LAYOUT
+LAYOUT ?= $(FLOW_BUILD)
 
 include tools/tools.mk
 include tb/tb.mk
@@ -18,7 +14,6 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/views.mk
 include flow/reports.mk
-include flow/eco.mk
 include formal/formal.mk
 include formal/decoder_apb/decoder_apb.mk
 include formal/correlator/correlator.mk
@@ -30,18 +25,17 @@ help:
 	@echo "make cases      regenerate tests/cases from the reference model"
 	@echo "make synth      synthesize the block"
 	@echo "make place      floorplan, power grid, scan and placement"
-	@echo "make finish     clock trees, routing, ECO and the GDS of release 1.0"
-	@echo "make eco-rec-clk  release 1.1: rec_clk's own driver on the 1.0 layout, filled, extracted, streamed"
-	@echo "make check-rec-clk  the 1.1 layout under 10 to 100 fF on rec_clk, against the ECO's targets"
-	@echo "make rec-clk-before  the same steps on the 1.0 layout, recorded only"
-	@echo "make equiv-eco  equivalence of the 1.1 routed netlist with the RTL"
+	@echo "make finish     clock trees, routing, ECO and the GDS"
+	@echo "make check-clocks  clock slew, skew and insertion, and shift output hold, on the final layout"
+	@echo "make check-rec-clk  the layout under 10 to 100 fF on rec_clk"
+	@echo "make equiv-final  equivalence of the routed netlist with the RTL"
 	@echo "make views      the hand-off views: GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC"
 	@echo "make check-views  read the views back and hold them to the flat block"
 	@echo "make timing-reports  worst paths, exception counts and crossing tables from a sign-off run"
 	@echo "make proofs     the proofs of the surviving mutants"
 	@echo "make unit-picture  the placed block by unit, doc/layout_units.png"
-	@echo "make signoff    rebuild 1.0 and 1.1 from RTL to GDS and run sign-off on both and the own checks"
-	@echo "                (checks, views and reports read LAYOUT, by default the 1.1 layout)"
+	@echo "make clock-picture  the routed clock trees, doc/layout_clocks.png"
+	@echo "make signoff    rebuild from RTL to GDS, run sign-off, the own checks, the views and the reports"
 
 # Checks run at every landing
 .PHONY: ci ci-function docs

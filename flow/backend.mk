@@ -17,7 +17,7 @@ CHECK_MODES = func shift
 SLOW_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*
 
 .PHONY: cts route eco finish picture signoff signoff-run backend-checks
-.PHONY: check-clocks check-vt check-scan
+.PHONY: check-clocks check-vt check-scan check-rec-clk equiv-final clock-picture
 
 # Run a stage script, keep its log, and show its own lines
 define run_stage
@@ -68,7 +68,7 @@ check-clocks: $(LAYOUT)/final/sswd.gds
 	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_NETLIST=$(LAYOUT)/final/sswd.v CHECK_SPEF=$(CHECK_SPEF) \
 	    PLATFORM_DIR=$(PLATFORM_DIR) sta -no_init -exit scripts/check_clocks.tcl \
 	    > $(CHECK_DIR)/clocks_$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(check_clocks|clk_|pclk|crossing)' $(CHECK_DIR)/clocks_$${mode}_$$corner.log; \
+	  grep -E '^(check_clocks|clk_|pclk|crossing|clock |output hold)' $(CHECK_DIR)/clocks_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
 # SLVT share of the logic cells
@@ -92,22 +92,20 @@ backend-checks:
 	status=0; for check in check-clocks check-vt check-scan check-reset check-views; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
-# Rebuild release 1.0 from a clean checkout to GDS, apply the ECO of release
-# 1.1, then run sign-off on both layouts, the ECO's own checks, the own checks
-# and the reports on the 1.1 layout, and record the load steps on the 1.0 one
+# Rebuild from a clean checkout to GDS, then run sign-off, the own checks,
+# the load steps on rec_clk, the equivalence of the routed netlist and the
+# reports
 signoff:
-	rm -rf $(FLOW_BUILD) $(ECO_BUILD) $(CHECK_DIR) $(REPORT_DIR) $(LOAD_DIR)
+	rm -rf $(FLOW_BUILD) $(CHECK_DIR) $(REPORT_DIR) $(LOAD_DIR)
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory finish
-	$(MAKE) --no-print-directory eco-rec-clk
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory unit-picture
+	$(MAKE) --no-print-directory clock-picture
 	status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
-	  $(MAKE) --no-print-directory signoff-eco-run || status=1; \
 	  $(MAKE) --no-print-directory check-rec-clk || status=1; \
-	  $(MAKE) --no-print-directory rec-clk-before; \
-	  $(MAKE) --no-print-directory equiv-eco || status=1; \
+	  $(MAKE) --no-print-directory equiv-final || status=1; \
 	  $(MAKE) --no-print-directory backend-checks || status=1; \
 	  $(MAKE) --no-print-directory timing-reports || status=1; exit $$status
 
@@ -120,3 +118,30 @@ signoff-run: $(FLOW_BUILD)/final/sswd.gds macro-views
 unit-picture: $(LAYOUT)/final/sswd.def flow/unit_picture.py flow/settings.tcl
 	klayout -zz -r flow/unit_picture.py -rd def_file=$(LAYOUT)/final/sswd.def -rd platform=$(PLATFORM_DIR) \
 	  -rd settings_file=flow/settings.tcl -rd out=doc/layout_units.png -rd width=900
+
+# Picture of the routed clock trees, coloured by tree. It reads the DEF that
+# finish wrote and never starts the flow.
+clock-picture: $(LAYOUT)/final/sswd.def flow/clock_picture.py
+	klayout -zz -r flow/clock_picture.py -rd def_file=$(LAYOUT)/final/sswd.def -rd platform=$(PLATFORM_DIR) \
+	  -rd out=doc/layout_clocks.png -rd width=900
+
+# Step the load on rec_clk from 10 to 100 fF, each mode and corner in a
+# timing session of its own, four side by side
+LOAD_DIR = $(BUILD)/rec-clk-load
+LOAD_MODES = func shift
+LOAD_CORNERS = slow fast
+check-rec-clk: $(LAYOUT)/final/sswd.gds
+	mkdir -p $(LOAD_DIR)
+	for mode in $(LOAD_MODES); do for corner in $(LOAD_CORNERS); do \
+	  LOAD_MODE=$$mode LOAD_CORNER=$$corner LOAD_NETLIST=$(LAYOUT)/final/sswd.v LOAD_SPEF=$(CHECK_SPEF) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) sta -no_init -exit scripts/rec_clk_load.tcl \
+	    > $(LOAD_DIR)/$${mode}_$$corner.log 2>&1 & \
+	done; done; wait; \
+	status=0; for mode in $(LOAD_MODES); do for corner in $(LOAD_CORNERS); do \
+	  grep -E '^(rec_clk_load|load|[0-9]+ )' $(LOAD_DIR)/$${mode}_$$corner.log; \
+	  grep -q '^rec_clk_load: PASS' $(LOAD_DIR)/$${mode}_$$corner.log || status=1; \
+	done; done; exit $$status
+
+# Equivalence of the routed netlist with the RTL
+equiv-final: $(LAYOUT)/final/sswd.gds
+	EQUIV_NETLIST=$(LAYOUT)/final/sswd.v EQUIV_WORK=$(LAYOUT)/equiv $(RUN_EQUIV)

@@ -1,7 +1,7 @@
 # Timing reports of the signed-off layout
 
 # Inputs: the released layout's sign-off output folder and its routed netlist
-REPORT_SIGNOFF ?= $(ECO_SIGNOFF_OUT)
+REPORT_SIGNOFF ?= $(SIGNOFF_OUT)
 REPORT_NETLIST ?= $(LAYOUT)/final/sswd.v
 REPORT_MACRO_VIEWS ?= $(FLOW_BUILD)/macro_views
 REPORT_DIR ?= $(BUILD)/timing-reports
