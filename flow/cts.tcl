@@ -12,7 +12,6 @@ set clock_buffers [lmap size {BUFx24 BUFx16f BUFx12f BUFx8 BUFx6f BUFx4f} { stri
 set root_buffer BUFx24_ASAP7_75t_SL
 set port_buffer BUFx6f_ASAP7_75t_L
 set split_buffer BUFx12f_ASAP7_75t_L
-set leaf_buffer BUFx6f_ASAP7_75t_L
 set clock_gate ICGx4_ASAP7_75t_L
 set delay_cells [lmap size {BUFx2 BUFx3 BUFx4 HB1xp67 HB2xp67 HB3xp67 HB4xp67} { string cat $size _ASAP7_75t_L }]
 set tree_skew 30
@@ -186,6 +185,41 @@ set samp_tree_net [[$samp_tree_buffer findITerm Y] getNet]
 puts "cts: [llength $tree_loads] clk_samp loads behind [$samp_tree_buffer getName], the divider on the mux output"
 detailed_placement
 
+# Return the worst slow-corner slew, in ps, at the loads of a net
+proc net_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    return $worst
+}
+
+# Size a clock driver up its ladder until the slew at its loads is within
+# the aim; return the slew reached
+proc size_for_slew {inst ladder aim} {
+    set net [[lindex [lmap term [$inst getITerms] { expr {[$term getIoType] eq "OUTPUT" ? $term : [continue]} }] 0] getNet]
+    estimate_parasitics -placement
+    set slew [net_slew $net]
+    set step [lsearch $ladder [[$inst getMaster] getName]]
+    while {$slew > $aim && $step < [llength $ladder] - 1} {
+        incr step
+        $inst swapMaster [[ord::get_db] findMaster [lindex $ladder $step]]
+        estimate_parasitics -placement
+        set slew [net_slew $net]
+    }
+    return $slew
+}
+
+# Aim the clock slew 15 ps inside the 60 ps limit of the constraints, which
+# leaves room for the routed wires. The tree builder takes its own leaf aim
+# from that limit (46.2 ps, in its log).
+set slew_aim 45.0
+set buffer_ladder [lmap size {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24} { string cat $size _ASAP7_75t_SL }]
+set gate_ladder {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_SL}
+set macro_buffer BUFx16f_ASAP7_75t_SL
+
 # Delay the test branch into the clk_dec and clk_log muxes by the clk_samp mux
 # and the divider's clock-to-output, so that each tree starts alike in both
 # modes. Cells are added while they bring the two inputs closer.
@@ -205,8 +239,9 @@ for {set stage 0} {$stage < 6} {incr stage} {
         insert_buffer -buffer_cell $cell -load_pins $test_inputs -buffer_name clock_match -net_name clock_matched \
             -location $root_location
         set trial [divider_mismatch]
+        set slew [net_slew [net_of u_clocks.u_dec_mux.u_mux B1]]
         end_trial -undo
-        if {abs($trial) < abs($best_mismatch)} {
+        if {abs($trial) < abs($best_mismatch) && $slew <= $slew_aim} {
             set best_cell $cell
             set best_mismatch $trial
         }
@@ -220,13 +255,15 @@ for {set stage 0} {$stage < 6} {incr stage} {
 detailed_placement
 
 # Take the macros' clock pins off the nets: the tree builder would put them on
-# a macro tree of their own, clocked well ahead of the registers
+# a macro tree of their own, clocked well ahead of the registers. Each pin
+# keeps its net as an object, since the clk_log root is renamed below and
+# rec_clk becomes a new net.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
-            lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
+            lappend macro_clocks [list $iterm [$iterm getNet]]
             $iterm disconnect
         }
     }
@@ -312,6 +349,121 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+# Return the nets of a tree, root first, as pairs of net and the count of
+# register clock pins on it. The walk passes buffers and inverters but no
+# clock gate, so a macro or rec_clk fed from one of these nets is never gated:
+# rec_clk stopped in the gate-level workload when it was fed behind a gate of
+# the field unit.
+proc tree_nets {root} {
+    set nets {}
+    set queue [list $root]
+    set seen {}
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set name [[[$iterm getInst] getMaster] getName]
+            if {[regexp {^(BUF|INV|HB)} $name]} {
+                foreach term [[$iterm getInst] getITerms] {
+                    if {[$term getIoType] eq "OUTPUT" && [$term getNet] ne "NULL"} {
+                        lappend queue [$term getNet]
+                    }
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                incr registers
+            }
+        }
+        lappend nets [list $net $registers]
+    }
+    return $nets
+}
+
+# Return the input net of the leaf driver nearest to a point
+proc nearest_feed {root x y} {
+    set best ""
+    set best_distance 1e18
+    foreach entry [tree_nets $root] {
+        lassign $entry net registers
+        if {!$registers} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [location_of $driver] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance < $best_distance} {
+            foreach input [[$driver getInst] getITerms] {
+                if {[$input getIoType] eq "INPUT" && [$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    set best [$input getNet]
+                    set best_distance $distance
+                }
+            }
+        }
+    }
+    return $best
+}
+
+# Size up the driver of every net of the trees below the roots whose loads
+# see more slew than the aim at the slow corner. A net that the strongest
+# cell cannot drive within the aim has its loads split between two new
+# buffers, each placed amid its half.
+proc tighten_slews {roots} {
+    set db [ord::get_db]
+    estimate_parasitics -placement
+    set changes 0
+    foreach root $roots {
+        foreach entry [tree_nets $root] {
+            set net [lindex $entry 0]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [net_slew $net] <= $::slew_aim} continue
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match "u_clocks.*" [$inst getName]]} continue
+            if {[string match "ICG*" $master]} {
+                set ladder $::gate_ladder
+            } elseif {[string match "BUF*" $master]} {
+                set ladder $::buffer_ladder
+                set flavoured [regsub {_ASAP7_75t_(L|R)$} $master _ASAP7_75t_SL]
+                if {[lsearch $ladder $master] < 0 && [lsearch $ladder $flavoured] >= 0} {
+                    $inst swapMaster [$db findMaster $flavoured]
+                }
+            } else {
+                continue
+            }
+            if {[lsearch $ladder [[$inst getMaster] getName]] < 0} continue
+            set before [net_slew $net]
+            set after [size_for_slew $inst $ladder $::slew_aim]
+            incr changes
+            if {$after > $::slew_aim} {
+                set pins {}
+                foreach iterm [$net getITerms] {
+                    if {[$iterm getIoType] eq "INPUT"} {
+                        lappend pins [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {*}[location_of $iterm]]
+                    }
+                }
+                foreach group [split_by_place $pins 1] {
+                    set xs [lmap pin $group { lindex $pin 1 }]
+                    set ys [lmap pin $group { lindex $pin 2 }]
+                    set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}] \
+                        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]]
+                    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [lmap pin $group { lindex $pin 0 }] \
+                        -buffer_name slew_split -net_name slew_split -location $location
+                }
+                estimate_parasitics -placement
+                set after [net_slew $net]
+                puts [format "cts: %s %s, slew %.1f ps, loads split over two buffers, %.1f ps" \
+                    [$inst getName] [[$inst getMaster] getName] $before $after]
+            } else {
+                puts [format "cts: %s %s to %s, slew %.1f to %.1f ps" [$inst getName] $master \
+                    [[$inst getMaster] getName] $before $after]
+            }
+        }
+    }
+    return $changes
+}
+
 # Build the trees behind the clock gates first, on ICGx4 LVT gates, which
 # cut about 15 ps from every gated branch. The trees from the three mux
 # outputs and the pclk port then take each gate as a sink with the delay of
@@ -332,81 +484,65 @@ if {[llength $gated_nets]} {
 }
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $root_buffer \
     -max_skew $tree_skew -apply_ndr half
+set tree_roots [lmap name [concat $tree_nets $gated_nets] { $block findNet $name }]
 set ::clock_tree_built 1
 
-# Return the nets of a tree that drive register clock pins. The walk passes
-# buffers and inverters but no clock gate, so a macro or rec_clk fed from one
-# of these nets is never gated: rec_clk stopped in the gate-level workload
-# when it was fed behind a gate of the field unit.
-proc leaf_nets {root} {
-    set leaves {}
-    set queue [list $root]
-    set seen {}
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        if {[dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
-        set registers 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} continue
-            set name [[[$iterm getInst] getMaster] getName]
-            if {[regexp {^(BUF|INV|HB)} $name]} {
-                foreach term [[$iterm getInst] getITerms] {
-                    if {[$term getIoType] eq "OUTPUT" && [$term getNet] ne "NULL"} {
-                        lappend queue [$term getNet]
-                    }
-                }
-            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-                incr registers
-            }
-        }
-        if {$registers} {
-            lappend leaves $net
-        }
-    }
-    return $leaves
-}
-
-# Return the input net of the leaf driver nearest to a point
-proc nearest_feed {root x y} {
-    set best ""
-    set best_distance 1e18
-    foreach net [leaf_nets $root] {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        lassign [location_of $driver] driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$distance < $best_distance} {
-            foreach input [[$driver getInst] getITerms] {
-                if {[$input getIoType] eq "INPUT" && [$input isInputSignal] && [$input getNet] ne "NULL"} {
-                    set best [$input getNet]
-                    set best_distance $distance
-                }
-            }
-        }
-    }
-    return $best
-}
-
-# Hang each macro on its register tree: a leaf buffer of its own, fed like the
-# nearest leaf of that tree, so the macro is clocked with its registers
+# Hang each SRAM on its register tree: a leaf buffer of its own beside its
+# clock pins, fed from the net of that tree whose arrival, with the buffer's
+# delay, comes nearest the mean of the tree's registers. Nets far from the pin
+# cost 0.3 ps a micron, for the wire that the feed adds to them.
+set means [tree_means]
+set buffer_delay 30.0
+set feed_reach 80000
+set feed_cost 0.0003
+set macro_leaves {}
 set macro_index 0
 set macro_groups {}
 foreach entry $macro_clocks {
-    lassign $entry iterm net_name
-    dict lappend macro_groups [list [[$iterm getInst] getName] $net_name] $iterm
+    lassign $entry iterm net
+    dict lappend macro_groups [list [[$iterm getInst] getName] $net] $iterm
 }
 dict for {key iterms} $macro_groups {
-    lassign $key inst_name net_name
-    set root [$block findNet $net_name]
+    lassign $key inst_name root
     lassign [location_of [lindex $iterms 0]] x y
-    set feed [nearest_feed $root $x $y]
+    set root_driver [$root getFirstOutput]
+    set clock ""
+    foreach name {clk_log clk_dec clk_samp} {
+        if {[arrival_at [[$root_driver getInst] getName]/[[$root_driver getMTerm] getName] $name slow] ne ""} {
+            set clock $name
+            break
+        }
+    }
+    if {$clock eq ""} {
+        error "cts: no synchronous clock reaches the clock net of $inst_name"
+    }
+    set target [expr {[dict get $means $clock] - $buffer_delay}]
+    set feed ""
+    set best_score 1e18
+    foreach candidate [tree_nets $root] {
+        set net [lindex $candidate 0]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [lsearch $macro_leaves $net] >= 0} continue
+        lassign [location_of $driver] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance > $feed_reach && $net ne $root} continue
+        set arrival [arrival_at [[$driver getInst] getName]/[[$driver getMTerm] getName] $clock slow]
+        if {$arrival eq ""} continue
+        set score [expr {abs($arrival - $target) + $feed_cost * $distance}]
+        if {$score < $best_score} {
+            set feed $net
+            set best_score $score
+            set feed_arrival $arrival
+        }
+    }
     if {$feed eq ""} {
         set feed $root
+        set feed_arrival ""
     }
-    set buffer [odb::dbInst_create $block [$db findMaster $leaf_buffer] macro_clock_buffer_$macro_index]
+    set buffer [odb::dbInst_create $block [$db findMaster $macro_buffer] macro_clock_buffer_$macro_index]
     set leaf [odb::dbNet_create $block macro_clock_$macro_index]
+    $leaf setSigType CLOCK
+    lappend macro_leaves $leaf
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $leaf
     foreach iterm $iterms {
@@ -422,19 +558,30 @@ dict for {key iterms} $macro_groups {
     }
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
+    set slew [size_for_slew $buffer $buffer_ladder $slew_aim]
+    puts [format "cts: %s on %s, fed from %s (%s ps, aim %.1f ps), %s, %.1f ps of slew" $inst_name $clock \
+        [$feed getName] $feed_arrival $target [[$buffer getMaster] getName] $slew]
     incr macro_index
 }
 puts "cts: $macro_index macros hung on their register trees"
 
-# Drive rec_clk from the clk_log tree near the east edge, like a register leaf
+# Drive rec_clk from the clk_log tree near the east edge, as a branch of the
+# leaf net nearest the pin, by a buffer of its own that no other sink shares
 set port_box [$forward_port getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-set forward_buffer [odb::dbInst_create $block [$db findMaster $leaf_buffer] rec_clk_buffer]
-[$forward_buffer findITerm A] connect [nearest_feed $log_root $port_x $port_y]
+set forward_buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] rec_clk_driver]
+set forward_feed [nearest_feed $log_root $port_x $port_y]
+[$forward_buffer findITerm A] connect $forward_feed
 [$forward_buffer findITerm Y] connect $forward_net
 $forward_buffer setLocation [expr {$port_x - 3000}] $port_y
 $forward_buffer setPlacementStatus PLACED
+puts "cts: rec_clk driven by [$forward_buffer getName], fed from [$forward_feed getName]"
+detailed_placement
+
+# Hold the slew of the trees to the aim, the gated branches included. This
+# waits for the trees from the roots, which set the input slew of every gate.
+tighten_slews $tree_roots
 detailed_placement
 
 # Balance the three synchronous trees at the registers: delay the root of the
@@ -467,9 +614,16 @@ for {set round 0} {$round < 12} {incr round} {
         begin_trial
         insert_buffer -buffer_cell $cell -net $root_net -buffer_name ${earliest}_balance -net_name ${earliest}_balanced
         set trial [dict get [tree_means] $earliest]
+        set slew [net_slew $root_net]
+        foreach load [$root_net getITerms] {
+            set balance [$load getInst]
+            if {[string match "${earliest}_balance*" [$balance getName]]} {
+                set slew [expr {max($slew, [net_slew [[$balance findITerm Y] getNet]])}]
+            }
+        }
         end_trial -undo
         set error [expr {abs($target - $trial)}]
-        if {$error < $best_error && $trial <= $target + $balance_tolerance / 2} {
+        if {$error < $best_error && $trial <= $target + $balance_tolerance / 2 && $slew <= $slew_aim} {
             set best_cell $cell
             set best_error $error
         }
@@ -492,6 +646,61 @@ repair_clock_tree -max_skew $tree_skew
 # Repair setup, then hold, in every scene
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 15
+detailed_placement
+
+# Delay the scan outputs and det_strobe until their output hold in scan shift
+# at the fast corner is met from the mean arrival of the shift clock's
+# registers, which the port budget takes as its reference. The timer counts
+# from one reference register's early or late arrival instead, and its
+# common-path credit differs from sign-off's, so its own hold slack here
+# cannot be trusted for these ports.
+set port_hold_margin 15.0
+set hold_uncertainty 10.0
+set_mode shift
+set shift_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks clk_samp] shift_fast]]
+proc port_hold {port mean} {
+    with_output_to_variable text [list report_arrival -scene shift_fast -digits 3 [get_ports $port]]
+    set early {}
+    foreach {match time} [regexp -all -inline {\(clk_samp \^\) [rf] (-?[0-9.]+):} $text] {
+        lappend early $time
+    }
+    if {![llength $early]} {
+        return ""
+    }
+    return [expr {[tcl::mathfunc::min {*}$early] - $mean - $::hold_uncertainty}]
+}
+set hold_ports [concat det_strobe [lmap port [get_ports {scan_out[*]}] { get_full_name $port }]]
+foreach port $hold_ports {
+    set slack [port_hold $port $shift_mean]
+    if {$slack eq ""} {
+        puts "cts: $port is not timed on clk_samp in scan shift"
+        continue
+    }
+    set port_buffer [[[$block findBTerm $port] getNet] getFirstOutput]
+    set added {}
+    while {$slack < $port_hold_margin && [llength $added] < 4} {
+        set best_cell [lindex $delay_cells end]
+        foreach cell $delay_cells {
+            begin_trial
+            insert_buffer -buffer_cell $cell -load_pins [list [[$port_buffer getInst] getName]/A] \
+                -buffer_name port_hold -net_name port_held
+            set trial [port_hold $port $shift_mean]
+            end_trial -undo
+            if {$trial >= $port_hold_margin} {
+                set best_cell $cell
+                break
+            }
+        }
+        insert_buffer -buffer_cell $best_cell -load_pins [list [[$port_buffer getInst] getName]/A] \
+            -buffer_name port_hold -net_name port_held
+        lappend added $best_cell
+        set slack [port_hold $port $shift_mean]
+    }
+    if {[llength $added]} {
+        puts [format "cts: %s shift hold %.1f ps from the mean %.1f ps after %s" $port $slack $shift_mean $added]
+    }
+}
+set_mode func
 detailed_placement
 if {[catch {check_placement} message]} {
     puts "cts: check_placement failed: $message"
