@@ -87,6 +87,7 @@ foreach port $hold_ports {
         continue
     }
     lassign $result clock pin used mean slack from_mean
+    puts [format "  %s on %s: slack %.1f ps, from the mean %.1f ps" $port $clock $slack $from_mean]
     if {$worst_hold eq "" || $from_mean < [lindex $worst_hold end]} {
         set worst_hold [list $port $clock $pin $used $mean $slack $from_mean]
     }
