@@ -259,9 +259,13 @@ mutant check draws them.
        6.8 ps from the early arrival of the port budget's reference
        register, but is about 7.7 ps short of its mean arrival.
      - minor
-     - The integration notes tell the tester to strobe the outputs late in
-       the shift cycle.
-     - Run record ``worst_paths``.
+     - Closed in release 1.2. The tree script delays ``det_strobe`` and the
+       scan outputs ahead of their port buffers until their shift hold at
+       FF is clear of the mean arrival, and the clock check judges that
+       hold from the mean: ``det_strobe`` +19.5 ps, the worst scan output
+       +18.2 ps. The late-strobe instruction is withdrawn.
+     - ``make check-clocks``; run record *Release 1.2: clock trees rebuilt
+       to a clock slew limit*.
    * - 23
      - The net that drives the ``rec_clk`` port also clocks the eight
        sweep-log macros, so a load that the chip adds on ``rec_clk`` delays
@@ -303,6 +307,22 @@ mutant check draws them.
        395.2 ps and the record port keeps its slack at the pin. The slew
        at the pin stays over the trees' 33.4 ps above 25 fF at SS, and is
        listed open. The clock check now holds SRAM clock pins to the
-       insertion limit.
-     - ``make check-rec-clk``, ``make check-clocks``; run record
-       ``rec_clk_eco``.
+       insertion limit. Release 1.2 builds the driver in the tree script
+       and holds each SRAM's net as an object there, which removes the
+       cause; the sweep-log SRAMs sit at 346.4 ps at SS.
+     - ``make check-rec-clk``, ``make check-clocks``; run records
+       ``rec_clk_eco`` and *Release 1.2: clock trees rebuilt to a clock
+       slew limit*.
+   * - 27
+     - The SRAM clock pins get up to 88.5 ps of slew at SS behind BUFx6f
+       leaf buffers that drive two 25 fF pins, the delay-line SRAMs sit
+       0.5 ps inside clk_samp's insertion limit, and nothing judges clock
+       slew.
+     - high
+     - Release 1.2. Both modes limit clock-path slew to 60 ps; the SRAM
+       leaves are sized and fed for their load and their tree's mean; the
+       trees are sized to 45 ps at SS; the clock check reads every clock
+       pin and holds every sink 10 ps inside its insertion limit. Worst
+       SRAM pin 39.1 ps, delay-line SRAMs at 327.9 ps.
+     - ``make check-clocks``; run record *Release 1.2: clock trees rebuilt
+       to a clock slew limit*.

@@ -48,7 +48,12 @@ stay inside it.
 The clock trees are built inside the block. Drive ``clk_samp`` with a slew
 no worse than the constraints' driving cell (a BUFx4 of the kit) into the
 pin, and keep its duty cycle near 50%, since the dividers and the tree are
-timed at a 50% duty cycle.
+timed at a 50% duty cycle. Both modes' constraints limit the slew on clock
+paths to 60 ps, and every pin of the block's trees meets it at every corner:
+at SS the worst register clock pin sees 48.8 ps and the worst SRAM clock pin
+39.1 ps (release 1.2, same run record). A load on ``rec_clk`` above about
+70 fF at SS, a linear reading between the load check's 50 and 100 fF steps,
+takes the pin itself over that limit (Views).
 
 Power
 -----
@@ -70,9 +75,10 @@ grid above it together, since their drops add.
      - 1.75% of the supply for the block's own grid, from the bump's landing
        on M9 to the cells; 0.25% for the bump and its vias
    * - Block's drop
-     - 1.42% on VDD and 0.96% on VSS at the workload (``runs/closure_signoff.rst``)
+     - 1.42% on VDD and 0.96% on VSS at the workload (release 1.2 sign-off)
    * - Power at the workload
-     - 60.6 mW, of which 42.6 mW is the macros' assumed power (same run)
+     - 60.5 mW, of which 42.6 mW is the macros' assumed power and 4.0 mW the
+       clock trees' (same run)
 
 The power is an estimate. The macros have typical-only timing views and
 no power model of their own, so each is counted at an assumed power. The
@@ -138,12 +144,11 @@ inverted output, so every chain inverts at each stage.
 ``scan_in[n]`` and ``scan_out[n]`` are on the south edge. A full load takes
 1,260 shift cycles. The two divider flops are the only flops off the chains.
 
-Strobe the scan outputs and ``det_strobe`` late in the shift cycle, not at
-the launching edge. Their output hold in shift passes sign-off by 6.8 ps at
-the fast corner, measured from the early arrival of the register that the
-port budget takes as its reference. Measured from that register's mean
-arrival, as the budget is written, it is about 7.7 ps short, because in shift
-the reference register can sit on any of the three bypassed trees and its
-early and late arrivals lie 29 ps apart (run record ``worst_paths``).
+The scan outputs and ``det_strobe`` may be strobed from the launching edge as
+the port budget is written. Counted from the mean clock arrival of the shift
+clock's registers, their output hold in scan shift is at least +18.2 ps at
+the fast corner (``scan_out[0]``; ``det_strobe`` +19.5 ps), from the clock
+check of release 1.2 (run record *Release 1.2: clock trees rebuilt to a clock
+slew limit*).
 
 .. include:: integration_crossings.rst

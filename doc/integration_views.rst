@@ -1,7 +1,7 @@
 Views
 -----
 
-``make views`` writes the hand-off views of the release 1.1 layout into ``build/sswd-eco/views/``. Each timing model
+``make views`` writes the hand-off views of the release 1.2 layout into ``build/sswd/views/``. Each timing model
 covers one mode at one corner and was written in a session that held only that mode and corner.
 
 .. list-table::
@@ -94,6 +94,9 @@ with ``BUFx4_ASAP7_75t_R`` at every input, and in your design your own cells dri
    * - Derates
      - 5% early and late on cells and nets, 10% on the SRAM macros, whose views are typical only
      - the same
+   * - Clock slew
+     - 60 ps on the clock paths of every clock (``set_max_transition -clock_path``)
+     - the same
    * - Output load
      - 10 fF on every output
      - the same
@@ -114,8 +117,9 @@ with ``BUFx4_ASAP7_75t_R`` at every input, and in your design your own cells dri
        check, for the same handshakes
 
 The SDC written by the flow keeps no comments, so the reasons above are the record. With the flow's
-extraction at the slow corner it gives a worst setup slack of +51.1 ps (functional) and +4,492.9 ps
-(shift), and a worst hold slack of +19.8 ps in both (run record ``views``).
+extraction at the slow corner it gives a worst setup slack of +62.3 ps (functional) and +4,477.4 ps
+(shift), and a worst hold slack of +19.6 ps in both (view check of release 1.2, run record *Release 1.2:
+clock trees rebuilt to a clock slew limit*).
 
 Using the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -144,18 +148,44 @@ port's arcs count from ``clk_samp`` or ``pclk``. Set up your timing as follows.
 
   The view check times the models with exactly these lines.
 - Expect the record port to read worse with the model than in the flat block, by the common clock path
-  credit of ``rec_clk`` and the registers behind the port, which a model cannot carry: 44.4 ps at SS and
-  25.6 ps at FF in the functional mode, 42.6 and 23.7 ps in the shift mode, on setup and hold alike (view
-  check of release 1.1, run record ``rec_clk_eco``; 23.8 ps in the shift mode at FF on 1.0).
-- ``rec_clk`` has a driver of its own, a BUFx24 beside the pin, and the block's clocks do not depend on
-  the load at the pin. The port is characterized for 10 to 100 fF beyond its own 0.2 fF: the functional
-  models' ``rec_clk`` arcs cover 0.5 to 160 fF and the shift models' 0 to 1,474 fF, and the view check
-  holds them to the flat block at 10, 25, 50 and 100 fF. Over that range no clk_log register or SRAM moves by more than 1 ps, and the record port keeps
-  positive setup and hold at the pin (run record ``rec_clk_eco``). The edge at the pin moves with the
-  load, from 330.7 ps at 10 fF to 361.9 ps at 100 fF after the ``clk_samp`` edge at SS (late arc).
-- The slew at the ``rec_clk`` pin exceeds the 33.4 ps that the block's trees are built to above 25 fF at SS
-  and above 50 fF at FF. It is 43.3 ps at SS with 50 fF and 85.1 ps at SS with 100 fF. Buffer the clock at
-  the pin if your tree needs the sharper edge.
+  credit of ``rec_clk`` and the registers behind the port, which a model cannot carry: 46.2 ps at SS and
+  27.0 ps at FF in the functional mode, 43.9 and 25.1 ps in the shift mode, on setup and hold alike (view
+  check of release 1.2, run record *Release 1.2: clock trees rebuilt to a clock slew limit*).
+- ``rec_clk`` has a driver of its own, ``rec_clk_driver``, a BUFx24 SLVT beside the pin that the tree
+  script builds, and the block's clocks do not depend on the load at the pin. The port is characterized
+  for 10 to 100 fF beyond its own 0.15 fF: the functional models' ``rec_clk`` arcs cover 0.5 to 160 fF and
+  the shift models' 0 to 1,474 fF, and the view check holds them to the flat block at 10, 25, 50 and
+  100 fF. Over that range no clk_log register or SRAM clock moves (0.00 ps at SS and FF in both modes),
+  and the record port keeps positive setup and hold at the pin. The least of its checks is the output hold
+  at FF with 100 fF, +43.5 ps (load check of release 1.2, run record *Release 1.2: clock trees rebuilt to
+  a clock slew limit*). The edge at the pin moves with the load, from 327.5 ps at 10 fF to 357.5 ps at
+  100 fF after the ``clk_samp`` edge at SS (late arc, view check of release 1.2).
+- The slew at the ``rec_clk`` pin grows with the load, as the load check of release 1.2 gives it:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Load on ``rec_clk``
+       - 10 fF
+       - 25 fF
+       - 50 fF
+       - 100 fF
+     * - Slew at SS (ps)
+       - 17.4
+       - 25.9
+       - 42.0
+       - 81.8
+     * - Slew at FF (ps)
+       - 11.5
+       - 17.9
+       - 29.4
+       - 58.9
+
+  It exceeds 33.4 ps, the aim of the block's leaves before the clock slew limit, above 25 fF at SS and
+  above 50 fF at FF. The 60 ps limit that both modes' constraints set on clock paths is met up to 50 fF at
+  SS and up to 100 fF at FF. At SS the pin crosses it between 50 and 100 fF, at about 70 fF when read
+  linearly between those two loads. That figure is an interpolation, and no load between them was
+  measured. Buffer the clock at the pin if your tree needs the sharper edge.
 - Time ``rst_n`` and ``presetn`` as asynchronous inputs in the functional mode. The models carry setup arcs
   on them against clk_samp and pclk, from the reset synchronizers, which the block's own constraints do
   not use. The view check does not compare them in that mode.
@@ -171,10 +201,10 @@ Port timing
 
 The figures below are the flat block's, in the functional mode, at each port's worst bit, with the clock
 edge at the port, no clock uncertainty, no common path credit, no input slew and 10 fF on every output.
-They come from the view check of release 1.1 (run record ``rec_clk_eco``); the second ``rec_clk`` row has
-100 fF on that pin. A setup or hold time is counted from the clock edge
-at the clock port, and for the record port from the ``rec_clk`` edge at its pin. The timing models agree
-with each figure within the tolerance below.
+They come from the view check of release 1.2 (run record *Release 1.2: clock trees rebuilt to a clock slew
+limit*), and the second ``rec_clk`` row has 100 fF on that pin. A setup or hold time is counted from the
+clock edge at the clock port, and for the record port from the ``rec_clk`` edge at its pin. The timing
+models agree with each figure within the tolerance below.
 
 .. list-table::
    :header-rows: 1
@@ -186,44 +216,44 @@ with each figure within the tolerance below.
      - FF (ps)
    * - ``samp_*``
      - setup / hold against clk_samp
-     - -28.4 / 165.4
-     - -41.9 / 133.7
-     - -47.9 / 117.5
+     - -90.1 / 218.8
+     - -86.2 / 170.2
+     - -79.1 / 144.9
    * - ``det_strobe``
      - clock-to-output, latest / earliest
-     - 407.9 / 349.1
-     - 299.0 / 256.4
-     - 238.9 / 205.5
+     - 471.0 / 393.2
+     - 344.9 / 290.0
+     - 275.7 / 233.5
    * - ``rec_clk``
      - edge after clk_samp, latest / earliest
-     - 330.7 / 281.0
-     - 249.5 / 213.1
-     - 204.7 / 175.5
+     - 327.5 / 277.4
+     - 246.6 / 209.8
+     - 202.3 / 172.7
    * - ``rec_clk``, 100 fF
      - edge after clk_samp, latest / earliest
-     - 361.9 / 309.3
-     - 275.0 / 236.2
-     - 226.9 / 195.5
+     - 357.5 / 304.5
+     - 270.9 / 231.8
+     - 223.2 / 191.7
    * - ``rec_ready``
      - setup / hold against rec_clk
-     - 922.4 / -104.7
-     - 610.6 / -64.2
-     - 443.6 / -39.5
+     - 918.3 / -135.6
+     - 607.6 / -84.3
+     - 441.4 / -51.6
    * - ``rec_valid``, ``rec_data``
      - clock-to-output after rec_clk, latest / earliest
-     - 283.7 / 109.3
-     - 191.6 / 73.1
-     - 140.2 / 52.0
+     - 287.3 / 108.3
+     - 193.9 / 73.1
+     - 142.7 / 52.7
    * - APB inputs
      - setup / hold against pclk
-     - 607.9 / 29.8
-     - 389.1 / 32.5
-     - 269.7 / 34.8
+     - 597.2 / 41.0
+     - 380.2 / 43.1
+     - 261.6 / 44.3
    * - ``prdata``, ``pready``, ``pslverr``
      - clock-to-output, latest / earliest
-     - 347.5 / 226.4
-     - 239.5 / 162.9
-     - 179.8 / 127.3
+     - 361.0 / 234.5
+     - 251.6 / 170.1
+     - 190.6 / 133.8
 
 Checked agreement
 ~~~~~~~~~~~~~~~~~
@@ -233,16 +263,19 @@ same SDC in the same kind of session (the specification, Hand-off views). A mode
 the flat one by at most 8 ps plus 1% of the figure. The difference has three known sources.
 
 - The models come from the place-and-route tool's timer, and the check times the flat block in OpenSTA,
-  as sign-off does. On a few multi-input cells the two timers give different delays. The largest seen is
-  the OA33x2 from A2 on the path of ``pwdata[12]``: 75.3 ps against 68.1 ps at SS, which is that port's
-  whole 7.2 ps difference. 8 ps allows for a tenth of one cell of up to 80 ps on a port path.
+  as sign-off does. On a few multi-input cells the two timers give different delays. The largest seen,
+  on release 1.0, is the OA33x2 from A2 on the path of ``pwdata[12]``, 75.3 ps against 68.1 ps at SS,
+  which was that port's whole 7.2 ps difference then. On release 1.2 the port differs by 7.0 ps at SS,
+  and the cell's two delays were not measured again. 8 ps allows for a tenth of one cell of up to 80 ps
+  on a port path.
 - A model is a table in input slew and load, read between its index points. The share of 1% covers the
-  interpolation. The clock-to-output times agreed within 0.8%.
+  interpolation. The clock-to-output times against clk_samp and pclk agreed within 0.7% on release 1.2.
 - The OCV derate is applied to each stage in the block and to a whole arc in the model. One derate holds
   for every cell and net on the port paths, so the two agree. No port path passes through an SRAM, whose
   derate differs, since no path runs from an input to an SRAM pin or from an SRAM to an output.
 
-The largest differences of the release 1.1 run (run record ``rec_clk_eco``), model less flat:
+The largest differences of the release 1.2 run (run record *Release 1.2: clock trees rebuilt to a clock slew
+limit*), model less flat:
 
 .. list-table::
    :header-rows: 1
@@ -252,17 +285,17 @@ The largest differences of the release 1.1 run (run record ``rec_clk_eco``), mod
      - TT
      - FF
    * - functional
-     - +7.2 ps (``pwdata[12]`` setup)
-     - +4.7 ps (``pwdata[12]`` setup)
-     - -4.0 ps (``rec_clk`` earliest edge at 100 fF)
+     - +7.0 ps (``pwdata[12]`` setup)
+     - +4.7 ps (``pwdata[1]`` setup)
+     - +3.5 ps (``pwdata[0]`` setup)
    * - scan shift
-     - +7.2 ps (``pwdata[12]`` setup)
-     - +4.7 ps (``pwdata[12]`` setup)
-     - -4.4 ps (``rec_clk`` latest edge at 100 fF)
+     - +7.0 ps (``pwdata[12]`` setup)
+     - +4.7 ps (``pwdata[1]`` setup)
+     - -3.8 ps (``rec_clk`` latest edge at 100 fF)
 
-Next come ``rst_n`` setup in the shift mode (+6.4 ps) and ``pstrb[1]`` hold in the functional mode
-(+5.7 ps), both at SS. The ``rec_clk`` edge at 100 fF reads up to 4.4 ps earlier in the models at every
-corner. A positive difference means that the model is the more pessimistic for a setup time, a hold time or a
+Next come ``pwdata[0]`` and ``pwdata[1]`` setup in both modes (+5.8 ps) and ``pstrb[1]`` hold in the
+functional mode (+5.7 ps), all at SS. The ``rec_clk`` edge at 100 fF reads up to 4.6 ps earlier in the
+models at every corner. A positive difference means that the model is the more pessimistic for a setup time, a hold time or a
 latest clock-to-output. The check compares each table at one point, no input
 slew and 10 fF (and the ``rec_clk`` edge at 10, 25, 50 and 100 fF), and reads neither the models' power, capacitance and pulse-width data, nor the GDS beyond
 its presence, nor the LEF's obstructions.

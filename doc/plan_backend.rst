@@ -60,22 +60,53 @@ and ``clk_log`` are defined on the multiplexer outputs. ``flow/cts.tcl`` builds 
    so gated and free branches are balanced. Built in one pass, the gated branches came about 120 ps later
    than the free ones.
 10. All trees use SLVT buffers (BUFx4f to BUFx24), bounded by a skew of 30 ps, with the trunks on M5 to M7.
-    With LVT buffers the ``clk_dec`` tree ended 424 ps after the port, over its 420 ps limit. The clock
-    buffers are under 1% of the cells.
-11. Each SRAM is hung on its register tree by a leaf buffer of its own, fed from the same net as the nearest
-    leaf buffer of that tree, so it is clocked with its registers. ``rec_clk`` is driven by a leaf buffer at
-    the east edge, fed from the ``clk_log`` tree in the same way, so the forwarded clock leaves the block at
-    about the arrival of the record registers. Both feeds are taken from ungated nets only, because
-    ``rec_clk`` fed behind a clock gate would stop while that gate's registers are idle. In the 1.0 layout
-    the sweep-log SRAMs' buffers ended on the port's net instead, because the script finds each SRAM's
-    net by a name that the port's new net takes over. Release 1.1 mends this by ECO (below).
-12. The three synchronous trees are balanced at their registers. The mean arrival of each tree is measured
-    at the slow corner over an even sample of about 600 registers, and delay cells are added at the root of
-    the earliest tree until the means lie within 8 ps. ``clk_samp`` has the tighter insertion limit, so it
-    is raised no further than 350 ps less its own spread and a margin of 15 ps.
+    With LVT buffers the ``clk_dec`` tree ended 424 ps after the port, over its 420 ps limit. The tree
+    builder takes its leaf aim from the constraints' clock slew limit (below): 46.2 ps at the registers.
+11. Each SRAM is hung on its register tree by a leaf buffer of its own beside its clock pins. The script
+    holds each SRAM's clock net as an object from the moment it takes the pin off, since the ``clk_log``
+    root is renamed and ``rec_clk`` becomes a new net in between (in release 1.0 a lookup by name put the
+    sweep-log SRAMs on the port's net). The buffer is sized from BUFx16f SLVT up until the slew at the
+    macro's pins is within 45 ps at SS, and fed from the net of its tree, within 80 um, whose arrival plus
+    30 ps comes nearest the mean arrival of the tree's registers. Feeds are taken from ungated nets only.
+12. ``rec_clk`` is driven by ``rec_clk_driver``, a BUFx24 SLVT beside the pin, hung as a branch on the
+    ``clk_log`` leaf net nearest the pin, and nothing else hangs on the port's net. A feed behind a clock
+    gate would stop ``rec_clk`` while that gate's registers are idle.
+13. Every buffer and clock gate of the trees whose loads see more than 45 ps at SS is sized up its ladder
+    (BUFx4f to BUFx24 SLVT, ICGx4 to ICGx8DC), and a net that the strongest cell cannot drive within that
+    aim has its loads split between two BUFx16f buffers placed amid each half. This waits for the trees from
+    the roots, which set the input slew of every gate.
+14. The three synchronous trees are balanced at their registers. The mean arrival of each tree is measured
+    at the slow corner over an even sample of about 600 registers, and cells are added at the root of the
+    earliest tree until the means lie within 8 ps, each one only if every net at the root stays within
+    45 ps. ``clk_samp`` has the tighter insertion limit, so it is raised no further than 350 ps less its own
+    spread and a margin of 15 ps.
 
 The constraints are then read again against the built tree, so that the port budgets count from the mean
-register arrival, and setup and hold are repaired in all four scenes.
+register arrival, and setup and hold are repaired in all four scenes. Last, ``det_strobe`` and the scan
+outputs on ``clk_samp`` get delay cells ahead of their port buffers until their output hold in scan shift at
+FF is 15 ps clear of the mean arrival of the shift clock's registers. The script counts that hold itself,
+because the router's timer takes the reference register's arrival with a common-path credit of its own and
+reads these ports about 15 ps better than sign-off does.
+
+Clock slew and insertion margin
+-------------------------------
+
+The kit's register clock pins are characterized for input slews of 5 to 320 ps, and the SRAM models for
+9 to 227 ps, so neither bounds the slew of a tree, which lies at the low end of both ranges. The bound is
+set by the edges the block hands to its sinks. The sign-off command holds register clock pins to 60 ps at
+the typical corner, and on these trees the slews at SS are 1.1 to 1.35 times those at TT. Both modes'
+constraints therefore set ``set_max_transition 60 -clock_path [all_clocks]``, and the trees are built to
+meet it at every corner, SS included, which keeps every clock pin under 45 ps at TT. The tree builder reads that limit and aims its leaves
+at 46.2 ps, where without it it aimed at 33.4 ps from the libraries' pace. The flow's own sizing aims every
+net of the trees at 45 ps, 15 ps inside the limit, since in release 1.1 routing added about 10 ps to the
+register pins over the tree builder's aim (33.4 ps aimed, 43.0 ps routed at SS).
+
+Every register and SRAM clock pin is held 10 ps inside its clock's insertion limit at SS (340 ps for
+``clk_samp``, 410 ps for ``clk_dec`` and ``clk_log``). The SRAMs' timing views are typical only, and the
+clock check reads the flow's extraction, where the sign-off reads its own parasitics. On the 1.2 layout
+the sign-off's SS parasitics moved the latest register arrivals by up to 5.0 ps (``pclk``) and 2.6 ps
+(``clk_log``) against the flow's; the margin covers twice that. In release 1.1 the delay-line SRAMs sat
+0.5 ps inside the ``clk_samp`` limit.
 
 Routing and finish
 ------------------
@@ -93,26 +124,12 @@ routing, since their M1 can break spacing to the wires. The database and DEF are
 and the GDS is merged with the kit's cell layouts by KLayout (``flow/gds_merge.py``). The SRAM macros have
 no layout in the kit and stay black boxes in the GDS.
 
-Release 1.1 ECO
----------------
+Earlier releases
+----------------
 
-Release 1.1 is the 1.0 layout with one cell added: ``rec_clk_driver``, a BUFx24 SLVT that drives the
-``rec_clk`` port alone. The frozen flow still rebuilds the 1.0 database, and ``flow/rec_clk_eco.tcl``
-(``make eco-rec-clk``) edits that database. It renames the net that 1.0 shares between the port and the
-eight sweep-log SRAM leaf buffers to ``rec_clk_log_macros``, gives the port a new net, and hangs the driver
-on the clk_log leaf net that feeds ``rec_clk_buffer``, one stage from the same point. The driver takes the
-nearest run of fillers beside the pin that fits it, with every other cell locked, and only the three nets
-whose pins changed are routed again. The frozen ``flow/finish.tcl`` then fills, extracts and streams the
-result into ``build/sswd-eco/``, which the checks, views and reports read (``LAYOUT``).
-
-The ECO changes no RTL. Its bench change, which the gate-level runs of its netlist needed, is a patch in
-``eco/`` that make applies to a copy of the bench (``make eco-source``), and the ECO has its own sign-off
-configuration, ``signoff/sswd-eco.toml``, with the same locked limits and a ``[frozen]`` table that starts
-from the 1.0 DEF. Its own targets, judged by ``scripts/rec_clk_load.tcl`` (``make check-rec-clk``) at SS
-and FF in both modes with 10, 25, 50 and 100 fF on ``rec_clk``, are: no clk_log register or SRAM clock
-pin moves by more than 1 ps over the range, no SRAM clock pin exceeds 420 ps, the slew at the pin stays
-within the 33.4 ps that the tree builder aims its leaves at, and every record check at the pin has
-positive slack. The run record ``rec_clk_eco`` gives the figures before and after.
+Release 1.1 added ``rec_clk_driver`` to the routed 1.0 layout by ECO, and its bench change lived in a patch
+applied to a copy of the bench. The head builds neither: the tree script now creates the driver itself
+and the bench holds the change. Each earlier release is rebuilt from its own commit (README, Releases).
 
 .. include:: plan_views.rst
 
@@ -125,9 +142,13 @@ Each fails when its figure is over the limit, and ``make backend-checks`` runs t
 ==========================  ======================================  ===============================================
 Target                      Script and make target                  What it reads
 ==========================  ======================================  ===============================================
-Skew within each domain     ``scripts/check_clocks.tcl``,           final netlist, SPEF (``CHECK_SPEF``, default the
-and at crossings, 80 ps;    ``make check-clocks``                   flow's extraction; sign-off's may be given), the
-insertion 350 / 420 ps                                              mode's SDC, the corner's Liberty
+Clock slew at every pin,    ``scripts/check_clocks.tcl``,           final netlist, SPEF (``CHECK_SPEF``, default the
+60 ps; skew within each     ``make check-clocks``                   flow's extraction; sign-off's may be given), the
+domain and at crossings,                                            mode's SDC, the corner's Liberty
+80 ps; insertion 350 / 420
+ps, 10 ps inside at SS;
+shift output hold from the
+mean arrival
 SLVT share, 25%             ``scripts/check_vt_share.py``,          final DEF
                             ``make check-vt``
 Scan shift through every    ``scripts/scan_chains.py``,             final netlist, cell Liberty
@@ -135,8 +156,8 @@ chain                       ``scripts/scan_shift_tb.sv``,
                             ``make check-scan``
 No unknown control output   ``scripts/reset_check_tb.v``,           final netlist, the kit's cell models, the
 after reset                 ``make check-reset``                    macro models in ``tb/macros``
-ECO targets under 10 to     ``scripts/rec_clk_load.tcl``,           final netlist, the flow's extraction, the
-100 fF on ``rec_clk``       ``make check-rec-clk``                  mode's SDC, the corner's Liberty
+Load steps of 10 to 100 fF  ``scripts/rec_clk_load.tcl``,           final netlist, the flow's extraction, the
+on ``rec_clk``              ``make check-rec-clk``                  mode's SDC, the corner's Liberty
 ==========================  ======================================  ===============================================
 
 The clock check runs once for each mode (func, shift) and corner (slow, typical, fast), one corner a
@@ -146,9 +167,19 @@ registers of a crossing are the start and end points of the worst path to each e
 pair. The divider flops sit at the root and are no sinks of the tree. The check frees ``scan_en`` for the clock
 paths, because the timer passes no rising edge through a kit clock gate whose SE is held at 1, and would
 lose every gated register in shift mode; the clock network itself depends on ``test_mode`` alone. Insertion
-delay is the latest register arrival from the ``clk_samp`` port. SRAM clock pins are sinks of their tree
-too: from release 1.1 the latest of them is held to the same insertion limit, and reported beside the
-registers' mean.
+delay is the latest register arrival from the ``clk_samp`` port, held 10 ps inside the limit at SS. Each
+SRAM clock pin is a sink of its domain: its insertion is held to the same limit and margin, and the spread
+of the domain's registers and SRAM pins together to the skew limit.
+
+The clock slew limit is read from the mode's constraints, and the check fails if they set none. Every pin
+that the timer counts in the clock network is read at its worst rise or fall slew: the root and divider
+cells, the tree buffers and clock gates, ``rec_clk_driver``, the register and SRAM clock pins and the clock
+ports. The log gives the worst pin of each kind and the count of cells that drive the clock network.
+
+Output hold of ``det_strobe`` and the scan outputs is judged from the mean arrival of the port budget's
+reference register, as the budget is written: the sign-off's slack, less the difference between that
+register's mean and early arrival. It is read before the divided trees get names of their own in scan
+shift, and it must not be negative in any mode or corner.
 
 The SLVT share counts logic cells of the final DEF by their flavour suffix, without taps, fillers, decaps
 and macros.
@@ -167,34 +198,31 @@ and from the 32nd cycle on ``det_strobe``, ``rec_clk``, ``rec_valid``, ``pready`
 unknown. Unknown bits of ``rec_data`` and ``prdata`` are counted and reported but not judged, since they are
 data qualified by ``rec_valid`` and ``pready``.
 
-The SDC sets no slew limit on clock paths, so no clock-slew check of the project's own is run.
-
 Measured results
 ----------------
 
-The figures below come from the clean sign-off run of the closure (``runs/closure_signoff.rst``), on the
-routed layout with the sign-off command's parasitics for the slack and the drop and the flow's extraction
-for the own checks, at the slow corner unless a corner is named. The release run
-(``runs/release_1_0.rst``) rebuilt the same layout and gave the same figures, and so did the clean run of
-release 1.1 on its layout (``runs/rec_clk_eco.rst``), with the SRAM clock pins and the load on
-``rec_clk`` judged as well.
+The figures below come from the clean sign-off run of release 1.2 (run record *Release 1.2: clock trees
+rebuilt to a clock slew limit*), on the routed layout with the sign-off command's parasitics for the slack
+and the drop and the flow's extraction for the own checks, at the slow corner unless a corner is named.
 
 =====================================  ==================  ==============================================
 Target                                 Limit               Measured
 =====================================  ==================  ==============================================
-Insertion delay, clk_samp              350 ps              315 ps (functional), 314 ps (shift)
-Insertion delay, clk_dec / clk_log     420 ps              369 / 343 ps
-Skew within a domain                   80 ps               29 ps (clk_dec), 11 ps (pclk)
-Skew at the registers of a crossing    80 ps               44 ps (clk_samp to clk_dec)
-SLVT share of cells                    25%                 5.0%
-Setup slack (sign-off)                 0                   +57 ps (functional), +4.49 ns (shift)
-Hold slack (sign-off)                  0                   +7.7 ps (functional, FF), +6.8 ps (shift, FF)
+Clock slew, every pin, every corner    60 ps               48.8 ps (register pin, SS); 39.1 ps (SRAM pin)
+Insertion delay, clk_samp              340 ps at SS        323 ps (functional), 322 ps (shift)
+Insertion delay, clk_dec / clk_log     410 ps at SS        374 / 362 ps
+SRAM clock pins, insertion             340 / 410 / 410 ps  327.9 / 380.8 / 346.4 ps (clk_samp, clk_dec,
+                                                           clk_log)
+Skew within a domain                   80 ps               38 ps (clk_dec), 45 ps with its SRAM pins
+Skew at the registers of a crossing    80 ps               51 ps (clk_log to clk_samp, shift)
+Shift output hold from the mean, FF    0                   +19.5 ps (``det_strobe``), +18.2 ps (scan)
+SLVT share of cells                    25%                 7.0%
+Setup slack (sign-off)                 0                   +69 ps (functional), +4.49 ns (shift)
+Hold slack (sign-off)                  0                   +7.6 ps (functional and shift, FF)
 Static IR drop (sign-off, from bumps)  2%                  1.42% VDD, 0.96% VSS
 Scan shift, 16 chains                  every bit           17,950 flops, no wrong bit
 Unknown control outputs after reset    none                none
 Views read back, ``make check-views``  8 ps + 1%           every model within its tolerance
-SRAM clock pins, 1.1                   350 / 420 / 420 ps  349.5 / 394.5 / 395.2 ps (clk_samp, clk_dec,
-                                                           clk_log)
-Load on ``rec_clk``, 10 to 100 fF,     1 ps move, slack    no move, least slack +45.5 ps; slew 85.1 ps at
-1.1                                    > 0, slew 33.4 ps   100 fF, over the aim above 25 fF (open)
+Load on ``rec_clk``, 10 to 100 fF      1 ps move, slack    no move, least slack +43.5 ps; slew 81.8 ps at
+                                       > 0, slew 33.4 ps   100 fF, over the aim above 25 fF (open)
 =====================================  ==================  ==============================================

@@ -4,9 +4,9 @@ Hand-off views
 ``make views`` writes what the chip integrator receives from the final database: the GDS, a LEF abstract,
 the routed netlist with its SPEF and DEF, one SDC for each mode and one Liberty timing model for each mode
 (func, shift) at each corner (slow, typical, fast). ``flow/views.mk`` holds the rules and ``flow/views.tcl``
-the session. The views are written from the layout in ``LAYOUT``, by default release 1.1's, and go to
-``build/sswd-eco/views/`` unless ``VIEW_DIR`` names another folder. The logs and working copies go beside
-it in ``VIEW_DIR_work``.
+the session. The views are written from the layout in ``LAYOUT``, by default the flow's build of release
+1.2 in ``build/sswd``, and go to ``build/sswd/views/`` unless ``VIEW_DIR`` names another folder. The logs
+and working copies go beside it in ``VIEW_DIR_work``.
 
 Each model is written in a session of its own, with only its mode and its corner loaded. With several
 corners loaded, the fast model took the slow corner's clock-to-output times, which would hide hold misses
@@ -20,9 +20,9 @@ The model writer leaves two faults that ``flow/views.tcl`` mends before it saves
   register no arc, so a top could not place the forwarded clock's edges. The script measures the arc from
   the ``clk_samp`` edge that starts each ``rec_clk`` edge, at six ``clk_samp`` slews and seven loads, at
   nominal delay like the writer's own arcs, and adds it as a late and an early ``rising_edge`` arc. Its load
-  axis runs from 0.5 to 160 fF beyond the pin and counts the pin's own capacitance (0.2 fF in release
-  1.1, 34.2 fF in 1.0, whose port net also fed the sweep-log SRAMs), as the writer does, because a top's
-  timer adds the pin to the net.
+  axis runs from 0.5 to 160 fF beyond the pin and counts the pin's own capacitance (0.15 fF in the
+  models of release 1.2, 34.2 fF in 1.0, whose port net also fed the sweep-log SRAMs), as the writer
+  does, because a top's timer adds the pin to the net.
 - In the shift mode the writer labels every corner with the typical conditions, although it times the right
   corner. The script copies ``nom_process``, ``nom_temperature``, ``nom_voltage`` and the VDD voltage from
   the kit's Liberty of the corner into every model.
@@ -62,5 +62,6 @@ slack, a hold time the negative slack. Each model figure must lie within the tol
 integration notes give (Views, Checked agreement) of the flat figure. Each group of ports (``samp_*``,
 ``det_strobe``, ``rec_ready``, ``rec_valid`` with ``rec_data``, ``rec_clk``, the APB inputs, the APB
 outputs, the scan ports, and in the shift mode ``scan_en`` with the resets) must have figures of both
-kinds in every mode that times it, and every timed port must fall in a group. The check's runs are in
-the run record ``views``.
+kinds in every mode that times it, and every timed port must fall in a group. The check's first runs are
+in the run record *Hand-off views and their check*, and its run on release 1.2 in the run record
+*Release 1.2: clock trees rebuilt to a clock slew limit*.

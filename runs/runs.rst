@@ -192,3 +192,12 @@ the clock tree it is with ideal clocks. Area is the cells, taps and macros.
      - 0
      - 0
      - 15,619
+   * - *Release 1.2: clock trees rebuilt to a clock slew limit*
+     - release 1.2: trees rebuilt on the frozen netlist to a 60 ps clock slew limit, clean checkout to GDS and
+       views, whole sign-off (SIGNOFF PASS), own checks, load steps on ``rec_clk``
+     - +68.7 (func), +4,488.6 (shift)
+     - 0
+     - +7.6 (func FF), +7.6 (shift FF)
+     - 0
+     - 0
+     - 15,662

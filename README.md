@@ -11,74 +11,82 @@ block of 54,337 synthesized cells and 20 SRAM macros, on a die fixed at
 
 ![The signed-off block by unit, with the 20 SRAM macros named (make unit-picture; the routed view is doc/layout.png)](doc/layout_units.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the 1.0 layout with one cell added by ECO: `rec_clk_driver`,
-a BUFx24 beside the `rec_clk` pin that drives the port alone. In 1.0 the
-port's net also clocked the eight sweep-log SRAMs, so a load on the pin
-delayed their clock: at SS they reached 423.5 ps with 25 fF and 499.3 ps
-with 100 fF, over clk_log's 420 ps insertion limit. The RTL and the frozen
-flow are unchanged and rebuild 1.0 byte for byte; `flow/rec_clk_eco.tcl`
-edits the routed 1.0 database, and a bench change that the ECO's gate-level
-runs needed is a patch in eco/ applied to a copy of the bench
-(runs/rec_clk_eco.rst).
+Release 1.2 is a new layout of the frozen netlist, with the clock trees
+rebuilt at their cause in the flow. Both modes' constraints now limit the
+slew on clock paths to 60 ps, and the trees are built to meet it at SS: each
+SRAM gets a leaf buffer sized for its two clock pins and fed near its tree's
+mean arrival, every tree buffer and clock gate is sized for 45 ps at SS, and
+the tree script holds each SRAM's clock net as an object and builds
+`rec_clk_driver` itself, so no ECO is needed. `det_strobe` gets a delay cell
+that gives it positive output hold in scan shift counted from the mean
+arrival of the shift clock's registers, as the port budget is written. The
+own clock check reads the slew at every pin of the clock network at every
+corner and mode, judges each SRAM clock pin as a sink of its domain, holds
+every register and SRAM pin 10 ps inside its insertion limit at SS, and
+judges that output hold; on the 1.1 layout it fails in all six sessions.
+The bench now sweeps `rst_n` over the whole clk_log cycle in the rst_core
+run, which 1.1 did only in the ECO's copy of the bench. The synthesized
+netlist and the floorplan are 1.1's; the placement differs, because its
+timing-driven repair reads the new clock slew limit. The run record
+*Release 1.2: clock trees rebuilt to a clock slew limit* (runs/) gives the
+causes, the fixes and a before-and-after table.
 
-Over 10 to 100 fF on `rec_clk`, no clk_log register or SRAM clock moves
-(0.00 ps at SS and FF in both modes), the SRAMs stay at 395.2 ps at SS, and
-the record port keeps positive setup and hold at the pin (the least is the
-output hold at FF with 100 fF, +45.5 ps). The slew at the pin exceeds the
-33.4 ps that the trees are built to above 25 fF at SS and 50 fF at FF (85.1
-ps at SS with 100 fF); no cell of the kit drives 100 fF that fast, and the
-item stays in signoff/pending as `rec_clk_slew`.
+`make signoff` from a clean checkout of commit 9b32315 rebuilt the
+layout byte for byte against the development run and gave SIGNOFF PASS (29
+checks passed, the record of the sign-off figures among them). The own
+checks, the view check and the equivalence of the routed netlist with the
+RTL passed. The load check failed on the slew at the `rec_clk` pin alone,
+which stays open, so that run ended with make's error status. The commits
+after 9b32315 add the run's figures, reports and pictures to the documents.
 
-`make signoff` from a clean checkout of commit 8cbe9da rebuilt 1.0 (its DEF
-byte for byte), applied the ECO and gave SIGNOFF PASS on both layouts: 29
-checks passed on 1.0 and 30 on 1.1, whose frozen check found nothing
-changed but the one cell added. The equivalence checker proved the 1.1
-netlist equal to the RTL, and the own checks and the view check passed on
-1.1. The load check failed on the slew alone, so that run ended with exit
-code 1 for that open item. The commits after 8cbe9da add the run's figures
-to the documents and the README.
-
-The views come from the 1.1 layout, in build/sswd-eco/views/: sswd.gds,
+The views come from the 1.2 layout, in build/sswd/views/: sswd.gds,
 sswd.lef, a Liberty model for each mode and corner (sswd_func_slow.lib to
 sswd_shift_fast.lib), sswd.v, sswd.spef, sswd.def, sswd_func.sdc and
 sswd_shift.sdc. `make check-views` reads them back and holds each model to
 the flat block, the `rec_clk` arc at 10 to 100 fF included, and
 doc/integration.rst says how to use them.
 
-## Release 1.0
+![The routed clock trees of release 1.2 by tree, with the SRAM leaves and the rec_clk net in colours of their own (make clock-picture)](doc/layout_clocks.png)
 
-Release 1.0 is commit b58709f. `make signoff SIGNOFF_FLAGS=--release` and
-`make views` were run once from a clean checkout of that commit
-(runs/release_1_0.rst). The sign-off command, in its release mode, gave
-SIGNOFF PASS with nothing open, and the own checks, the view check and the
-timing reports passed, on the same layout and views as the closure run
-(runs/closure_signoff.rst). Its figures equal those in the table below but
-for the SRAM clock rows, which the clock check did not judge then, and the
-`rec_clk` load rows, which it failed: at SS its sweep-log SRAMs reach
-423.5 ps with 25 fF on the pin. Its integration notes closed the block
-with 10 fF on `rec_clk`. The 1.0 views are written by
-`make views LAYOUT=build/sswd` into build/sswd/views/.
+## Releases 1.0 and 1.1
+
+The head builds release 1.2 only. Each earlier release is rebuilt from its
+own commit, in a worktree of its own with an empty build folder:
+
+    git worktree add ../sswd-1.0 b58709f && make -C ../sswd-1.0 signoff SIGNOFF_FLAGS=--release
+    git worktree add ../sswd-1.1 095f27d && make -C ../sswd-1.1 signoff
+
+Release 1.0 is commit b58709f; its release run gave SIGNOFF PASS with
+nothing open, and its integration notes close the block with 10 fF on
+`rec_clk` (run record *Release 1.0*). Release 1.1 is the 1.0 layout with
+`rec_clk_driver` added by ECO; at commit 095f27d `make signoff` rebuilds
+1.0 byte for byte, applies the ECO and signs off both layouts, and needs
+GNU patch for the bench copy (run record *Release 1.1: a driver of its own
+for rec_clk*). Both commands are those of the runs that made the releases;
+at the head they were read by make's dry run only.
 
 ## Targets and results
 
-The figures below are release 1.1's, from `make signoff` in a clean checkout
-of commit 8cbe9da (runs/rec_clk_eco.rst). The sign-off command passed both
-layouts; every own check passed but the load check's slew item, which is
-open.
+The figures below are release 1.2's, from `make signoff` in a clean
+checkout of commit 9b32315 (run record *Release 1.2: clock trees rebuilt to
+a clock slew limit*), with the flow's extraction for the own checks.
 
 | Target | Limit | Measured | Judged by |
 |---|---|---|---|
-| Setup slack, SS 0.63 V 100 C, 5% OCV, functional / shift | >= 0 | +56.8 ps / +4.49 ns | sign-off `slack` |
-| Hold slack, SS and FF, functional / shift | >= 0 | +7.7 ps / +6.8 ps (both at FF) | sign-off `slack` |
-| Skew within a domain / at the registers of every crossing | <= 80 ps | 29 ps / 44 ps | own clock check |
-| Insertion delay clk_samp / clk_dec / clk_log (SS) | <= 350 / 420 / 420 ps | 315 / 369 / 343 ps | own clock check |
-| Insertion delay at the SRAM clock pins, clk_samp / clk_dec / clk_log (SS) | <= 350 / 420 / 420 ps | 349.5 / 394.5 / 395.2 ps | own clock check |
+| Setup slack, SS 0.63 V 100 C, 5% OCV, functional / shift | >= 0 | +68.7 ps / +4.49 ns | sign-off `slack` |
+| Hold slack, SS and FF, functional / shift | >= 0 | +7.6 ps / +7.6 ps (both at FF) | sign-off `slack` |
+| Clock slew at every pin of the trees, every corner and mode | <= 60 ps | 48.8 ps (register pin, SS); SRAM pins 39.1 ps | own clock check |
+| Skew within a domain / at the registers of every crossing | <= 80 ps | 38 ps / 51 ps | own clock check |
+| Insertion delay clk_samp / clk_dec / clk_log (SS), 10 ps inside | <= 340 / 410 / 410 ps | 323 / 374 / 362 ps | own clock check |
+| Insertion delay at the SRAM clock pins (SS), 10 ps inside | <= 340 / 410 / 410 ps | 327.9 / 380.8 / 346.4 ps | own clock check |
+| Skew of the SRAM clock pins with their domain's registers | <= 80 ps | 16.5 / 44.8 / 29.1 ps | own clock check |
+| Shift output hold at FF from the mean arrival, `det_strobe` / scan outputs | >= 0 | +19.5 ps / +18.2 ps | own clock check |
 | 10 to 100 fF on `rec_clk`: move of any clk_log register or SRAM clock (SS, FF, both modes) | <= 1 ps | 0.00 ps | own load check |
-| 10 to 100 fF on `rec_clk`: record port setup and hold at the pin | > 0 | +45.5 ps least (output hold, FF, 100 fF) | own load check |
-| 10 to 100 fF on `rec_clk`: slew at the pin | <= 33.4 ps (the trees' aim) | 26.6 ps at 25 fF, 85.1 ps at 100 fF (SS): **open** | own load check |
-| SLVT share of cells | <= 25% | 5.0% | own check |
+| 10 to 100 fF on `rec_clk`: record port setup and hold at the pin | > 0 | +43.5 ps least (output hold, FF, 100 fF) | own load check |
+| 10 to 100 fF on `rec_clk`: slew at the pin | <= 33.4 ps (the trees' former aim) | 25.9 ps at 25 fF, 81.8 ps at 100 fF (SS): **open** | own load check |
+| SLVT share of cells | <= 25% | 7.0% | own check |
 | Static IR drop per rail, fed from the chip's bumps | <= 2% (block's share 1.75%) | 1.42% VDD, 0.96% VSS | sign-off `ir`, feed points from scripts/power_sources.py |
 | Record latency after a PPDU's last sample | <= 2.0 us | 943 ns | bench workload |
 | Decode cycles at the iteration cap | <= 560 | 539 (port measure, upper bound) | bench workload |
@@ -88,17 +96,17 @@ open.
 | Mutants caught, all / control | >= 85% / 70% | 90% (27 of 30) / 90% (18 of 20) | sign-off `mutants` |
 | Die area, outline fixed at RTL freeze | <= 27,079.2 um2 | 27,079.1 um2 | sign-off `goals` |
 | Cells, synthesized | planned 52,000 | 54,337 | synthesis |
-| Power at the workload (estimate) | | 60.6 mW (macros 42.6 mW) | sign-off `power` |
+| Clock network: cells / power at the workload (estimate) | | 1,092 / 3.99 mW (1.1: 1,129 / 4.20 mW) | own clock check / sign-off `power` |
+| Power at the workload (estimate) | | 60.5 mW (macros 42.6 mW) | sign-off `power` |
 
 ## Status
 
 Closed: every target above but the slew at the `rec_clk` pin, and every
-check of the sign-off command that applies, on both layouts (29 passed on
-1.0 and 30 on 1.1; antenna, rebuilt, levels and faults print N/A with the
-command's reason, and frozen on 1.0). signoff/pending holds one row,
-`rec_clk_slew`, a target of the project's own load check. The RTL is frozen
-(runs/rtl_freeze.rst), and the floorplan takes the outline of RTL freeze
-from fixed figures (runs/fixed_outline.rst).
+check of the sign-off command that applies (28 passed; frozen, antenna,
+rebuilt, levels and faults print N/A with the command's reason).
+signoff/pending holds one row, `rec_clk_slew`, a target of the project's
+own load check. The RTL is frozen (runs/rtl_freeze.rst), and the floorplan
+takes the outline of RTL freeze from fixed figures (runs/fixed_outline.rst).
 
 Open, and listed in the documents:
 
@@ -110,25 +118,20 @@ Open, and listed in the documents:
   cycle early; a proof shows that the handshake keeps its order and content
   either way, and no specified behaviour tells the two apart. Design review,
   closure findings 16 to 19 and 25.
-- Margins are thin: hold slack is +6.8 ps, and in scan shift the output hold
-  of `det_strobe` is about 7.7 ps short when counted from the reference
-  register's mean arrival rather than its early one, so the tester must
-  strobe late in the cycle (integration notes, Test).
-- The slew at the `rec_clk` pin is over the trees' 33.4 ps above 25 fF at SS
-  and 50 fF at FF (signoff/pending, `rec_clk_slew`; integration notes,
-  Views).
-- The SRAM clock pins get slower edges than the registers: a one-off timing
-  session on the 1.0 layout read up to 88.5 ps of slew at SS and 61.0 ps at
-  TT at the delay-line macros' clock pins, behind their BUFx6f leaf
-  buffers, against the trees' 33.4 ps aim and the sign-off's 60 ps bar at
-  TT, which it applies to register clock pins. No check judges SRAM clock
-  slew. The delay-line macros' insertion delay, 349.5 ps at SS, leaves
-  0.5 ps to clk_samp's limit.
-- The 1.1 bench change (eco/rec_clk_bench.patch) lives only in the ECO's
-  copy of the bench; the frozen tests of 1.0 still let rst_core reach the
-  record check's window only from some divider phases. The next layout also
-  needs the tree script to note each SRAM's net as an object rather than by
-  name, which is how the sweep-log SRAMs ended on the port's net in 1.0.
+- Hold margins are thin: +7.6 ps at FF in both modes.
+- The slew at the `rec_clk` pin is over 33.4 ps above 25 fF at SS and 50 fF
+  at FF (signoff/pending, `rec_clk_slew`; integration notes, Views), and
+  with more than about 70 fF at SS (a linear reading between the 50 and
+  100 fF steps) it is over the constraints' own 60 ps clock slew limit, which sign-off judges at the 10 fF of the port budget.
+- The clock check reads the flow's extraction, one SPEF for all corners;
+  a session on the sign-off's SS parasitics moved the latest arrivals by up
+  to 5 ps and the worst tree slew to 51.8 ps. The step that delays
+  `det_strobe` counts from the placement estimate, and only the clock
+  check looks at the routed figure.
+- The trees' leaves now aim at 46.2 ps, which the tree builder takes from
+  the 60 ps limit; against 1.1 the registers see slower edges (48.8 ps at
+  SS against 43.0) and more skew (clk_log 29.1 ps against 8.1), within the
+  limits.
 - The placer spreads the decoder's logic over the band between the log banks
   (22% of its cells); there are no fences (specification, Floorplan).
 - The short SSW field layout and its 4-bit FCS rest on a public decode of the
@@ -153,7 +156,7 @@ sign-off command is the project's sign-off: only its SIGNOFF PASS counts.
 
 The project needs the installed sign-off command `signoff`, Verilator,
 OpenROAD and its timer, Yosys with SymbiYosys and EQY, Z3, KLayout, Python 3
-with NumPy and docutils, GNU patch (for the ECO's bench copy), and the synthesis, place-and-route, simulation and
+with NumPy and docutils, and the synthesis, place-and-route, simulation and
 equivalence tools that tools/README.rst lists with their versions and the
 steps they run.
 
@@ -168,14 +171,14 @@ to the RTL, runs the early sign-off of the placed block in both modes, and
 runs the proofs of the surviving mutants. It prints one line for each check
 and the count of those that passed and failed, in about 20 minutes.
 
-`make signoff` rebuilds release 1.0 from a clean checkout to GDS, applies the
-ECO of release 1.1, writes the views and the unit picture of 1.1, runs the
-sign-off command on both layouts, the load check on 1.1 (and on 1.0,
-recorded only), the equivalence of the 1.1 netlist with the RTL, the
-project's own checks on 1.1 (clock skew and insertion delay, SLVT share,
-scan shift, four-state reset, the views read back) and the timing reports
-(worst paths, exception counts and the crossing tables), in about 70
-minutes. `make help` lists the other targets.
+`make signoff` rebuilds the block from a clean checkout to GDS, writes the
+views and the pictures, runs the sign-off command, the load steps on
+`rec_clk`, the equivalence of the routed netlist with the RTL, the
+project's own checks (clock slew, skew and insertion delay with the SRAM
+pins and the shift output hold, SLVT share, scan shift, four-state reset,
+the views read back) and the timing reports (worst paths, exception counts
+and the crossing tables), in about 55 minutes. `make help` lists the
+other targets.
 
 ## Documents
 
