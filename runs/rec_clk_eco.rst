@@ -3,7 +3,10 @@ Release 1.1: a driver of its own for rec_clk
 
 Release 1.0 clocks the eight sweep-log SRAMs from the net that drives the ``rec_clk`` port. Any load that
 the chip puts on the pin therefore delays those macros' clock. This record measures the hazard on the 1.0
-layout, describes the ECO that gives the port its own driver, and compares the two layouts.
+layout, describes the ECO that gives the port its own driver, and compares the two layouts. The scripts,
+make targets and build folders named here are those of commit 095f27d, from which release 1.1 is rebuilt;
+release 1.2 retired them from the head (run record *Release 1.2: clock trees rebuilt to a clock slew
+limit*).
 
 Cause
 -----
