@@ -382,24 +382,20 @@ proc tree_nets {root} {
     return $nets
 }
 
-# Return the input net of the leaf driver nearest to a point
-proc nearest_feed {root x y} {
+# Return the leaf net, one that clocks registers, whose driver is nearest to a
+# point
+proc nearest_leaf {root x y} {
     set best ""
     set best_distance 1e18
     foreach entry [tree_nets $root] {
         lassign $entry net registers
-        if {!$registers} continue
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
+        if {!$registers || $driver eq "NULL"} continue
         lassign [location_of $driver] driver_x driver_y
         set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
         if {$distance < $best_distance} {
-            foreach input [[$driver getInst] getITerms] {
-                if {[$input getIoType] eq "INPUT" && [$input isInputSignal] && [$input getNet] ne "NULL"} {
-                    set best [$input getNet]
-                    set best_distance $distance
-                }
-            }
+            set best $net
+            set best_distance $distance
         }
     }
     return $best
@@ -571,7 +567,7 @@ set port_box [$forward_port getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 set forward_buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] rec_clk_driver]
-set forward_feed [nearest_feed $log_root $port_x $port_y]
+set forward_feed [nearest_leaf $log_root $port_x $port_y]
 [$forward_buffer findITerm A] connect $forward_feed
 [$forward_buffer findITerm Y] connect $forward_net
 $forward_buffer setLocation [expr {$port_x - 3000}] $port_y
