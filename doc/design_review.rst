@@ -262,8 +262,8 @@ mutant check draws them.
      - Closed in release 1.2. The tree script delays ``det_strobe`` and the
        scan outputs ahead of their port buffers until their shift hold at
        FF is clear of the mean arrival, and the clock check judges that
-       hold from the mean: ``det_strobe`` +19.5 ps, the worst scan output
-       +18.2 ps. The late-strobe instruction is withdrawn.
+       hold from the mean: ``det_strobe`` +17.4 ps, the worst scan output
+       +9.7 ps. The late-strobe instruction is withdrawn.
      - ``make check-clocks``; run record *Release 1.2: clock trees rebuilt
        to a clock slew limit*.
    * - 23
@@ -309,7 +309,7 @@ mutant check draws them.
        listed open. The clock check now holds SRAM clock pins to the
        insertion limit. Release 1.2 builds the driver in the tree script
        and holds each SRAM's net as an object there, which removes the
-       cause; the sweep-log SRAMs sit at 346.4 ps at SS.
+       cause; the sweep-log SRAMs sit at 344.6 ps at SS.
      - ``make check-rec-clk``, ``make check-clocks``; run records
        ``rec_clk_eco`` and *Release 1.2: clock trees rebuilt to a clock
        slew limit*.
@@ -323,6 +323,6 @@ mutant check draws them.
        leaves are sized and fed for their load and their tree's mean; the
        trees are sized to 45 ps at SS; the clock check reads every clock
        pin and holds every sink 10 ps inside its insertion limit. Worst
-       SRAM pin 39.1 ps, delay-line SRAMs at 327.9 ps.
+       SRAM pin 39.2 ps, delay-line SRAMs at 327.7 ps.
      - ``make check-clocks``; run record *Release 1.2: clock trees rebuilt
        to a clock slew limit*.

@@ -50,9 +50,9 @@ no worse than the constraints' driving cell (a BUFx4 of the kit) into the
 pin, and keep its duty cycle near 50%, since the dividers and the tree are
 timed at a 50% duty cycle. Both modes' constraints limit the slew on clock
 paths to 60 ps, and every pin of the block's trees meets it at every corner:
-at SS the worst register clock pin sees 48.8 ps and the worst SRAM clock pin
-39.1 ps (release 1.2, same run record). A load on ``rec_clk`` above about
-70 fF at SS, a linear reading between the load check's 50 and 100 fF steps,
+at SS the worst register clock pin sees 47.1 ps and the worst SRAM clock pin
+39.2 ps (release 1.2, same run record). A load on ``rec_clk`` above about
+73 fF at SS, a linear reading between the load check's 50 and 100 fF steps,
 takes the pin itself over that limit (Views).
 
 Power
@@ -77,7 +77,7 @@ grid above it together, since their drops add.
    * - Block's drop
      - 1.42% on VDD and 0.96% on VSS at the workload (release 1.2 sign-off)
    * - Power at the workload
-     - 60.5 mW, of which 42.6 mW is the macros' assumed power and 4.0 mW the
+     - 60.4 mW, of which 42.6 mW is the macros' assumed power and 4.0 mW the
        clock trees' (same run)
 
 The power is an estimate. The macros have typical-only timing views and
@@ -146,8 +146,8 @@ inverted output, so every chain inverts at each stage.
 
 The scan outputs and ``det_strobe`` may be strobed from the launching edge as
 the port budget is written. Counted from the mean clock arrival of the shift
-clock's registers, their output hold in scan shift is at least +18.2 ps at
-the fast corner (``scan_out[0]``; ``det_strobe`` +19.5 ps), from the clock
+clock's registers, their output hold in scan shift is at least +9.7 ps at
+the fast corner (``scan_out[0]``; ``det_strobe`` +17.4 ps), from the clock
 check of release 1.2 (run record *Release 1.2: clock trees rebuilt to a clock
 slew limit*).
 

@@ -117,8 +117,8 @@ with ``BUFx4_ASAP7_75t_R`` at every input, and in your design your own cells dri
        check, for the same handshakes
 
 The SDC written by the flow keeps no comments, so the reasons above are the record. With the flow's
-extraction at the slow corner it gives a worst setup slack of +62.3 ps (functional) and +4,477.4 ps
-(shift), and a worst hold slack of +19.6 ps in both (view check of release 1.2, run record *Release 1.2:
+extraction at the slow corner it gives a worst setup slack of +39.2 ps (functional) and +4,484.1 ps
+(shift), and a worst hold slack of +19.3 ps in both (view check of release 1.2, run record *Release 1.2:
 clock trees rebuilt to a clock slew limit*).
 
 Using the timing models
@@ -148,8 +148,8 @@ port's arcs count from ``clk_samp`` or ``pclk``. Set up your timing as follows.
 
   The view check times the models with exactly these lines.
 - Expect the record port to read worse with the model than in the flat block, by the common clock path
-  credit of ``rec_clk`` and the registers behind the port, which a model cannot carry: 46.2 ps at SS and
-  27.0 ps at FF in the functional mode, 43.9 and 25.1 ps in the shift mode, on setup and hold alike (view
+  credit of ``rec_clk`` and the registers behind the port, which a model cannot carry: 45.4 ps at SS and
+  26.6 ps at FF in the functional mode, 43.1 and 24.8 ps in the shift mode, on setup and hold alike (view
   check of release 1.2, run record *Release 1.2: clock trees rebuilt to a clock slew limit*).
 - ``rec_clk`` has a driver of its own, ``rec_clk_driver``, a BUFx24 SLVT beside the pin that the tree
   script builds, and the block's clocks do not depend on the load at the pin. The port is characterized
@@ -157,8 +157,8 @@ port's arcs count from ``clk_samp`` or ``pclk``. Set up your timing as follows.
   the shift models' 0 to 1,474 fF, and the view check holds them to the flat block at 10, 25, 50 and
   100 fF. Over that range no clk_log register or SRAM clock moves (0.00 ps at SS and FF in both modes),
   and the record port keeps positive setup and hold at the pin. The least of its checks is the output hold
-  at FF with 100 fF, +43.5 ps (load check of release 1.2, run record *Release 1.2: clock trees rebuilt to
-  a clock slew limit*). The edge at the pin moves with the load, from 327.5 ps at 10 fF to 357.5 ps at
+  at FF with 100 fF, +33.3 ps (load check of release 1.2, run record *Release 1.2: clock trees rebuilt to
+  a clock slew limit*). The edge at the pin moves with the load, from 340.2 ps at 10 fF to 370.3 ps at
   100 fF after the ``clk_samp`` edge at SS (late arc, view check of release 1.2).
 - The slew at the ``rec_clk`` pin grows with the load, as the load check of release 1.2 gives it:
 
@@ -171,19 +171,19 @@ port's arcs count from ``clk_samp`` or ``pclk``. Set up your timing as follows.
        - 50 fF
        - 100 fF
      * - Slew at SS (ps)
-       - 17.4
-       - 25.9
-       - 42.0
-       - 81.8
+       - 17.0
+       - 25.3
+       - 41.6
+       - 81.7
      * - Slew at FF (ps)
-       - 11.5
-       - 17.9
-       - 29.4
-       - 58.9
+       - 11.1
+       - 17.6
+       - 29.2
+       - 58.8
 
   It exceeds 33.4 ps, the aim of the block's leaves before the clock slew limit, above 25 fF at SS and
   above 50 fF at FF. The 60 ps limit that both modes' constraints set on clock paths is met up to 50 fF at
-  SS and up to 100 fF at FF. At SS the pin crosses it between 50 and 100 fF, at about 70 fF when read
+  SS and up to 100 fF at FF. At SS the pin crosses it between 50 and 100 fF, at about 73 fF when read
   linearly between those two loads. That figure is an interpolation, and no load between them was
   measured. Buffer the clock at the pin if your tree needs the sharper edge.
 - Time ``rst_n`` and ``presetn`` as asynchronous inputs in the functional mode. The models carry setup arcs
@@ -216,44 +216,44 @@ models agree with each figure within the tolerance below.
      - FF (ps)
    * - ``samp_*``
      - setup / hold against clk_samp
-     - -90.1 / 218.8
-     - -86.2 / 170.2
-     - -79.1 / 144.9
+     - -73.1 / 217.2
+     - -76.7 / 170.6
+     - -73.6 / 145.3
    * - ``det_strobe``
      - clock-to-output, latest / earliest
-     - 471.0 / 393.2
-     - 344.9 / 290.0
-     - 275.7 / 233.5
+     - 470.2 / 392.5
+     - 344.3 / 289.5
+     - 275.3 / 233.1
    * - ``rec_clk``
      - edge after clk_samp, latest / earliest
-     - 327.5 / 277.4
-     - 246.6 / 209.8
-     - 202.3 / 172.7
+     - 340.2 / 287.8
+     - 256.5 / 217.9
+     - 210.8 / 179.8
    * - ``rec_clk``, 100 fF
      - edge after clk_samp, latest / earliest
-     - 357.5 / 304.5
-     - 270.9 / 231.8
-     - 223.2 / 191.7
+     - 370.3 / 315.0
+     - 280.9 / 240.0
+     - 231.9 / 198.8
    * - ``rec_ready``
      - setup / hold against rec_clk
-     - 918.3 / -135.6
-     - 607.6 / -84.3
-     - 441.4 / -51.6
+     - 846.8 / -97.4
+     - 563.6 / -58.6
+     - 412.3 / -34.8
    * - ``rec_valid``, ``rec_data``
      - clock-to-output after rec_clk, latest / earliest
-     - 287.3 / 108.3
-     - 193.9 / 73.1
-     - 142.7 / 52.7
+     - 270.5 / 93.6
+     - 182.5 / 61.6
+     - 133.5 / 42.8
    * - APB inputs
      - setup / hold against pclk
-     - 597.2 / 41.0
-     - 380.2 / 43.1
-     - 261.6 / 44.3
+     - 590.1 / 40.2
+     - 375.9 / 42.5
+     - 259.1 / 46.2
    * - ``prdata``, ``pready``, ``pslverr``
      - clock-to-output, latest / earliest
-     - 361.0 / 234.5
-     - 251.6 / 170.1
-     - 190.6 / 133.8
+     - 358.1 / 233.9
+     - 249.4 / 169.6
+     - 189.1 / 133.4
 
 Checked agreement
 ~~~~~~~~~~~~~~~~~
@@ -286,15 +286,15 @@ limit*), model less flat:
      - FF
    * - functional
      - +7.0 ps (``pwdata[12]`` setup)
-     - +4.7 ps (``pwdata[1]`` setup)
-     - +3.5 ps (``pwdata[0]`` setup)
+     - +4.6 ps (``pwdata[12]`` setup)
+     - +3.4 ps (``pwdata[0]`` setup)
    * - scan shift
      - +7.0 ps (``pwdata[12]`` setup)
-     - +4.7 ps (``pwdata[1]`` setup)
-     - -3.8 ps (``rec_clk`` latest edge at 100 fF)
+     - +4.6 ps (``pwdata[12]`` setup)
+     - -3.7 ps (``rec_clk`` latest edge at 100 fF)
 
-Next come ``pwdata[0]`` and ``pwdata[1]`` setup in both modes (+5.8 ps) and ``pstrb[1]`` hold in the
-functional mode (+5.7 ps), all at SS. The ``rec_clk`` edge at 100 fF reads up to 4.6 ps earlier in the
+Next come ``pstrb[1]`` hold in the functional mode (+5.7 ps) and ``pwdata[0]`` and ``pwdata[1]`` setup
+in both modes (+4.8 ps), all at SS. The ``rec_clk`` edge at 100 fF reads up to 4.6 ps earlier in the
 models at every corner. A positive difference means that the model is the more pessimistic for a setup time, a hold time or a
 latest clock-to-output. The check compares each table at one point, no input
 slew and 10 fF (and the ``rec_clk`` edge at 10, 25, 50 and 100 fF), and reads neither the models' power, capacitance and pulse-width data, nor the GDS beyond

@@ -96,7 +96,7 @@ The kit's register clock pins are characterized for input slews of 5 to 320 ps, 
 set by the edges the block hands to its sinks. The sign-off command holds register clock pins to 60 ps at
 the typical corner, and on these trees the slews at SS are 1.1 to 1.35 times those at TT. Both modes'
 constraints therefore set ``set_max_transition 60 -clock_path [all_clocks]``, and the trees are built to
-meet it at every corner, SS included, which keeps every clock pin under 45 ps at TT. The tree builder reads that limit and aims its leaves
+meet it at every corner, SS included, which keeps every clock pin at 46 ps or less at TT. The tree builder reads that limit and aims its leaves
 at 46.2 ps, where without it it aimed at 33.4 ps from the libraries' pace. The flow's own sizing aims every
 net of the trees at 45 ps, 15 ps inside the limit, since in release 1.1 routing added about 10 ps to the
 register pins over the tree builder's aim (33.4 ps aimed, 43.0 ps routed at SS).
@@ -104,8 +104,9 @@ register pins over the tree builder's aim (33.4 ps aimed, 43.0 ps routed at SS).
 Every register and SRAM clock pin is held 10 ps inside its clock's insertion limit at SS (340 ps for
 ``clk_samp``, 410 ps for ``clk_dec`` and ``clk_log``). The SRAMs' timing views are typical only, and the
 clock check reads the flow's extraction, where the sign-off reads its own parasitics. On the 1.2 layout
-the sign-off's SS parasitics moved the latest register arrivals by up to 5.0 ps (``pclk``) and 2.6 ps
-(``clk_log``) against the flow's; the margin covers twice that. In release 1.1 the delay-line SRAMs sat
+the sign-off's SS parasitics moved the latest register arrivals by up to 6.3 ps (``pclk``) and 2.9 ps
+(``clk_log``) against the flow's; the margin covers that, and it equals the hold uncertainty that the
+constraints reserve on every clock. In release 1.1 the delay-line SRAMs sat
 0.5 ps inside the ``clk_samp`` limit.
 
 Routing and finish
@@ -208,21 +209,22 @@ and the drop and the flow's extraction for the own checks, at the slow corner un
 =====================================  ==================  ==============================================
 Target                                 Limit               Measured
 =====================================  ==================  ==============================================
-Clock slew, every pin, every corner    60 ps               48.8 ps (register pin, SS); 39.1 ps (SRAM pin)
-Insertion delay, clk_samp              340 ps at SS        323 ps (functional), 322 ps (shift)
-Insertion delay, clk_dec / clk_log     410 ps at SS        374 / 362 ps
-SRAM clock pins, insertion             340 / 410 / 410 ps  327.9 / 380.8 / 346.4 ps (clk_samp, clk_dec,
+Clock slew, every pin, every corner    60 ps               52.1 ps (tree, SS); 47.1 ps (register pin),
+                                                           39.2 ps (SRAM pin)
+Insertion delay, clk_samp              340 ps at SS        322 ps (functional), 321 ps (shift)
+Insertion delay, clk_dec / clk_log     410 ps at SS        375 / 358 ps
+SRAM clock pins, insertion             340 / 410 / 410 ps  327.7 / 381.8 / 344.6 ps (clk_samp, clk_dec,
                                                            clk_log)
 Skew within a domain                   80 ps               38 ps (clk_dec), 45 ps with its SRAM pins
-Skew at the registers of a crossing    80 ps               51 ps (clk_log to clk_samp, shift)
-Shift output hold from the mean, FF    0                   +19.5 ps (``det_strobe``), +18.2 ps (scan)
-SLVT share of cells                    25%                 7.0%
-Setup slack (sign-off)                 0                   +69 ps (functional), +4.49 ns (shift)
-Hold slack (sign-off)                  0                   +7.6 ps (functional and shift, FF)
+Skew at the registers of a crossing    80 ps               49 ps (clk_log to clk_samp, shift)
+Shift output hold from the mean, FF    0                   +17.4 ps (``det_strobe``), +9.7 ps (scan)
+SLVT share of cells                    25%                 5.4%
+Setup slack (sign-off)                 0                   +45 ps (functional), +4.49 ns (shift)
+Hold slack (sign-off)                  0                   +7.5 ps (functional and shift, FF)
 Static IR drop (sign-off, from bumps)  2%                  1.42% VDD, 0.96% VSS
 Scan shift, 16 chains                  every bit           17,950 flops, no wrong bit
 Unknown control outputs after reset    none                none
 Views read back, ``make check-views``  8 ps + 1%           every model within its tolerance
-Load on ``rec_clk``, 10 to 100 fF      1 ps move, slack    no move, least slack +43.5 ps; slew 81.8 ps at
+Load on ``rec_clk``, 10 to 100 fF      1 ps move, slack    no move, least slack +33.3 ps; slew 81.7 ps at
                                        > 0, slew 33.4 ps   100 fF, over the aim above 25 fF (open)
 =====================================  ==================  ==============================================

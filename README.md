@@ -33,13 +33,13 @@ timing-driven repair reads the new clock slew limit. The run record
 *Release 1.2: clock trees rebuilt to a clock slew limit* (runs/) gives the
 causes, the fixes and a before-and-after table.
 
-`make signoff` from a clean checkout of commit 9b32315 rebuilt the
+`make signoff` from a clean checkout of commit 3ce92f3 rebuilt the
 layout byte for byte against the development run and gave SIGNOFF PASS (29
 checks passed, the record of the sign-off figures among them). The own
 checks, the view check and the equivalence of the routed netlist with the
 RTL passed. The load check failed on the slew at the `rec_clk` pin alone,
 which stays open, so that run ended with make's error status. The commits
-after 9b32315 add the run's figures, reports and pictures to the documents.
+after 3ce92f3 add the run's figures, reports and pictures to the documents.
 
 The views come from the 1.2 layout, in build/sswd/views/: sswd.gds,
 sswd.lef, a Liberty model for each mode and corner (sswd_func_slow.lib to
@@ -70,23 +70,23 @@ at the head they were read by make's dry run only.
 ## Targets and results
 
 The figures below are release 1.2's, from `make signoff` in a clean
-checkout of commit 9b32315 (run record *Release 1.2: clock trees rebuilt to
+checkout of commit 3ce92f3 (run record *Release 1.2: clock trees rebuilt to
 a clock slew limit*), with the flow's extraction for the own checks.
 
 | Target | Limit | Measured | Judged by |
 |---|---|---|---|
-| Setup slack, SS 0.63 V 100 C, 5% OCV, functional / shift | >= 0 | +68.7 ps / +4.49 ns | sign-off `slack` |
-| Hold slack, SS and FF, functional / shift | >= 0 | +7.6 ps / +7.6 ps (both at FF) | sign-off `slack` |
-| Clock slew at every pin of the trees, every corner and mode | <= 60 ps | 48.8 ps (register pin, SS); SRAM pins 39.1 ps | own clock check |
-| Skew within a domain / at the registers of every crossing | <= 80 ps | 38 ps / 51 ps | own clock check |
-| Insertion delay clk_samp / clk_dec / clk_log (SS), 10 ps inside | <= 340 / 410 / 410 ps | 323 / 374 / 362 ps | own clock check |
-| Insertion delay at the SRAM clock pins (SS), 10 ps inside | <= 340 / 410 / 410 ps | 327.9 / 380.8 / 346.4 ps | own clock check |
-| Skew of the SRAM clock pins with their domain's registers | <= 80 ps | 16.5 / 44.8 / 29.1 ps | own clock check |
-| Shift output hold at FF from the mean arrival, `det_strobe` / scan outputs | >= 0 | +19.5 ps / +18.2 ps | own clock check |
+| Setup slack, SS 0.63 V 100 C, 5% OCV, functional / shift | >= 0 | +45.0 ps / +4.49 ns | sign-off `slack` |
+| Hold slack, SS and FF, functional / shift | >= 0 | +7.5 ps / +7.5 ps (both at FF) | sign-off `slack` |
+| Clock slew at every pin of the trees, every corner and mode | <= 60 ps | 52.1 ps (a tree buffer input, SS); register pins 47.1 ps, SRAM pins 39.2 ps | own clock check |
+| Skew within a domain / at the registers of every crossing | <= 80 ps | 38 ps / 49 ps | own clock check |
+| Insertion delay clk_samp / clk_dec / clk_log (SS), 10 ps inside | <= 340 / 410 / 410 ps | 322 / 375 / 358 ps | own clock check |
+| Insertion delay at the SRAM clock pins (SS), 10 ps inside | <= 340 / 410 / 410 ps | 327.7 / 381.8 / 344.6 ps | own clock check |
+| Skew of the SRAM clock pins with their domain's registers | <= 80 ps | 16.9 / 44.8 / 27.1 ps | own clock check |
+| Shift output hold at FF from the mean arrival, `det_strobe` / scan outputs | >= 0 | +17.4 ps / +9.7 ps | own clock check |
 | 10 to 100 fF on `rec_clk`: move of any clk_log register or SRAM clock (SS, FF, both modes) | <= 1 ps | 0.00 ps | own load check |
-| 10 to 100 fF on `rec_clk`: record port setup and hold at the pin | > 0 | +43.5 ps least (output hold, FF, 100 fF) | own load check |
-| 10 to 100 fF on `rec_clk`: slew at the pin | <= 33.4 ps (the trees' former aim) | 25.9 ps at 25 fF, 81.8 ps at 100 fF (SS): **open** | own load check |
-| SLVT share of cells | <= 25% | 7.0% | own check |
+| 10 to 100 fF on `rec_clk`: record port setup and hold at the pin | > 0 | +33.3 ps least (output hold, FF, 100 fF) | own load check |
+| 10 to 100 fF on `rec_clk`: slew at the pin | <= 33.4 ps (the trees' former aim) | 25.3 ps at 25 fF, 81.7 ps at 100 fF (SS): **open** | own load check |
+| SLVT share of cells | <= 25% | 5.4% | own check |
 | Static IR drop per rail, fed from the chip's bumps | <= 2% (block's share 1.75%) | 1.42% VDD, 0.96% VSS | sign-off `ir`, feed points from scripts/power_sources.py |
 | Record latency after a PPDU's last sample | <= 2.0 us | 943 ns | bench workload |
 | Decode cycles at the iteration cap | <= 560 | 539 (port measure, upper bound) | bench workload |
@@ -96,8 +96,8 @@ a clock slew limit*), with the flow's extraction for the own checks.
 | Mutants caught, all / control | >= 85% / 70% | 90% (27 of 30) / 90% (18 of 20) | sign-off `mutants` |
 | Die area, outline fixed at RTL freeze | <= 27,079.2 um2 | 27,079.1 um2 | sign-off `goals` |
 | Cells, synthesized | planned 52,000 | 54,337 | synthesis |
-| Clock network: cells / power at the workload (estimate) | | 1,092 / 3.99 mW (1.1: 1,129 / 4.20 mW) | own clock check / sign-off `power` |
-| Power at the workload (estimate) | | 60.5 mW (macros 42.6 mW) | sign-off `power` |
+| Clock network: cells / power at the workload (estimate) | | 1,092 / 3.98 mW (1.1: 1,129 / 4.20 mW) | own clock check / sign-off `power` |
+| Power at the workload (estimate) | | 60.4 mW (macros 42.6 mW) | sign-off `power` |
 
 ## Status
 
@@ -118,19 +118,21 @@ Open, and listed in the documents:
   cycle early; a proof shows that the handshake keeps its order and content
   either way, and no specified behaviour tells the two apart. Design review,
   closure findings 16 to 19 and 25.
-- Hold margins are thin: +7.6 ps at FF in both modes.
+- Margins are thin: hold slack is +7.5 ps at FF in both modes, and setup
+  slack at SS fell from +56.8 ps in 1.1 to +45.0 ps on the rebuilt trees.
 - The slew at the `rec_clk` pin is over 33.4 ps above 25 fF at SS and 50 fF
   at FF (signoff/pending, `rec_clk_slew`; integration notes, Views), and
-  with more than about 70 fF at SS (a linear reading between the 50 and
+  with more than about 73 fF at SS (a linear reading between the 50 and
   100 fF steps) it is over the constraints' own 60 ps clock slew limit, which sign-off judges at the 10 fF of the port budget.
 - The clock check reads the flow's extraction, one SPEF for all corners;
   a session on the sign-off's SS parasitics moved the latest arrivals by up
-  to 5 ps and the worst tree slew to 51.8 ps. The step that delays
+  to 6.3 ps and the worst tree slew from 52.1 to 56.3 ps, 3.7 ps under the
+  limit. The step that delays
   `det_strobe` counts from the placement estimate, and only the clock
   check looks at the routed figure.
 - The trees' leaves now aim at 46.2 ps, which the tree builder takes from
-  the 60 ps limit; against 1.1 the registers see slower edges (48.8 ps at
-  SS against 43.0) and more skew (clk_log 29.1 ps against 8.1), within the
+  the 60 ps limit; against 1.1 the registers see slower edges (47.1 ps at
+  SS against 43.0) and more skew (clk_log 27.1 ps against 8.1), within the
   limits.
 - The placer spreads the decoder's logic over the band between the log banks
   (22% of its cells); there are no fences (specification, Floorplan).
