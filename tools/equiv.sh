@@ -36,7 +36,11 @@ done
 
 # Write the reference from the RTL without the scan outputs, which only the netlist drives
 echo "equiv: reference from ${#rtl[@]} RTL files"
-(cd "$root" && gatesyn ref --top sswd "${lib_args[@]}" --remove-port scan_out \
+define_args=()
+for define in ${EQUIV_DEFINES:-}; do
+    define_args+=(-D "$define")
+done
+(cd "$root" && gatesyn ref --top sswd "${lib_args[@]}" "${define_args[@]}" --remove-port scan_out \
     -o "$work/in/ref.v" --findings "$work/out/findings.txt" "${rtl[@]}") > "$work/out/ref.log" 2>&1
 
 # Write the placed netlist, or copy the routed one, then drop its scan outputs

@@ -37,7 +37,12 @@ set_design_rules -same_polarity
 # Keep the units apart so that cells carry their unit's name
 set_keep_hierarchy {sswd_frontend sswd_correlator sswd_despreader sswd_decoder sswd_field sswd_apb sswd_resets}
 
-# Read the RTL
+# Read the RTL, with the build's defines
+foreach define [split [expr {[info exists option(defines)] ? $option(defines) : ""}] ,] {
+    if {$define ne ""} {
+        read_rtl -define $define
+    }
+}
 read_rtl -top sswd {*}[split $option(rtl) ,]
 
 # Read the functional constraints
