@@ -5,6 +5,10 @@
 BUILD ?= build
 PYTHON ?= python3
 
+# Build configuration: sswd (21 lanes, the released block) or sswd42
+CONFIG ?= sswd
+CONFIGS = sswd sswd42
+
 # The checks, views and reports read the layout in LAYOUT
 LAYOUT ?= $(FLOW_BUILD)
 

@@ -4,13 +4,13 @@ include tools/sim.mk
 
 # Run each stage on eight threads, pinned to its own cores
 BACKEND_CPUS ?= 7-14
-STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD)
+STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) FLOW_CONFIG=$(CONFIG)
 RUN_STAGE = $(STAGE_ENV) taskset -c $(BACKEND_CPUS) $(RUN_PNR)
-STAGE_SCRIPTS = flow/settings.tcl flow/scenes.tcl $(wildcard constraints/*.sdc)
+STAGE_SCRIPTS = $(FLOW_SETTINGS) flow/scenes.tcl $(wildcard constraints/*.sdc)
 LOG_DIR = $(FLOW_BUILD)/logs
-SIGNOFF_OUT ?= $(BUILD)/signoff-full
+SIGNOFF_OUT ?= $(BUILD)/signoff-full$(CONFIG_SUFFIX)
 SIGNOFF_FLAGS ?=
-CHECK_DIR = $(BUILD)/backend
+CHECK_DIR = $(BUILD)/backend$(CONFIG_SUFFIX)
 CHECK_SPEF ?= $(LAYOUT)/final/sswd.spef
 CHECK_CORNERS = slow typical fast
 CHECK_MODES = func shift
@@ -92,10 +92,17 @@ backend-checks:
 	status=0; for check in check-clocks check-vt check-scan check-reset check-views; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
-# Rebuild from a clean checkout to GDS, then run sign-off, the own checks,
-# the load steps on rec_clk, the equivalence of the routed netlist and the
-# reports
+# Rebuild both configurations from a clean checkout, one after the other,
+# and go on to the second when the first fails
 signoff:
+	status=0; for config in $(CONFIGS); do \
+	  $(MAKE) --no-print-directory signoff-config CONFIG=$$config || status=1; \
+	done; exit $$status
+
+# Rebuild one configuration to GDS, then run sign-off, the own checks, the
+# load steps on rec_clk, the equivalence of the routed netlist and, for the
+# released block, the reports
+signoff-config:
 	rm -rf $(FLOW_BUILD) $(CHECK_DIR) $(REPORT_DIR) $(LOAD_DIR)
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory place
@@ -104,30 +111,32 @@ signoff:
 	$(MAKE) --no-print-directory unit-picture
 	$(MAKE) --no-print-directory clock-picture
 	status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
+	  $(MAKE) --no-print-directory check-floorplan || status=1; \
 	  $(MAKE) --no-print-directory check-rec-clk || status=1; \
 	  $(MAKE) --no-print-directory equiv-final || status=1; \
 	  $(MAKE) --no-print-directory backend-checks || status=1; \
-	  $(MAKE) --no-print-directory timing-reports || status=1; exit $$status
+	  $(if $(CONFIG_SUFFIX),,$(MAKE) --no-print-directory timing-reports || status=1;) exit $$status
 
 signoff-run: $(FLOW_BUILD)/final/sswd.gds macro-views
-	signoff run signoff/sswd.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 # Picture of the placed block by unit, with the macros named. It reads the DEF
 # that finish wrote and never starts the flow.
 .PHONY: unit-picture
-unit-picture: $(LAYOUT)/final/sswd.def flow/unit_picture.py flow/settings.tcl
+PICTURE_SUFFIX = $(subst -,_,$(CONFIG_SUFFIX))
+unit-picture: $(LAYOUT)/final/sswd.def flow/unit_picture.py $(FLOW_SETTINGS)
 	klayout -zz -r flow/unit_picture.py -rd def_file=$(LAYOUT)/final/sswd.def -rd platform=$(PLATFORM_DIR) \
-	  -rd settings_file=flow/settings.tcl -rd out=doc/layout_units.png -rd width=900
+	  -rd settings_file=$(subst $(space),$(comma),$(FLOW_SETTINGS)) -rd out=doc/layout_units$(PICTURE_SUFFIX).png -rd width=900
 
 # Picture of the routed clock trees, coloured by tree. It reads the DEF that
 # finish wrote and never starts the flow.
 clock-picture: $(LAYOUT)/final/sswd.def flow/clock_picture.py
 	klayout -zz -r flow/clock_picture.py -rd def_file=$(LAYOUT)/final/sswd.def -rd platform=$(PLATFORM_DIR) \
-	  -rd out=doc/layout_clocks.png -rd width=900
+	  -rd out=doc/layout_clocks$(PICTURE_SUFFIX).png -rd width=900
 
 # Step the load on rec_clk from 10 to 100 fF, each mode and corner in a
 # timing session of its own, four side by side
-LOAD_DIR = $(BUILD)/rec-clk-load
+LOAD_DIR = $(BUILD)/rec-clk-load$(CONFIG_SUFFIX)
 LOAD_MODES = func shift
 LOAD_CORNERS = slow fast
 check-rec-clk: $(LAYOUT)/final/sswd.gds

@@ -1,11 +1,16 @@
 # SSWD flow through placement
 
-FLOW_BUILD = $(BUILD)/sswd
+FLOW_BUILD = $(BUILD)/$(CONFIG)
+SIGNOFF_CONFIG = signoff/$(CONFIG).toml
+CONFIG_SUFFIX = $(if $(filter sswd,$(CONFIG)),,-$(CONFIG))
+FLOW_SETTINGS = flow/settings.tcl $(wildcard flow/settings_$(CONFIG).tcl)
+DESIGN_JSON = $(if $(filter sswd,$(CONFIG)),design.json,designs/$(CONFIG).json)
+DESIGN_DEFINES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines") or []))' $(DESIGN_JSON))
 RTL_FILES = $(sort $(wildcard rtl/*.v))
 FUNC_SDC = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
-PLACE_SCRIPTS = flow/settings.tcl flow/open.tcl $(FUNC_SDC) $(SHIFT_SDC)
-PLACE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD)
+PLACE_SCRIPTS = $(FLOW_SETTINGS) flow/open.tcl $(FUNC_SDC) $(SHIFT_SDC)
+PLACE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) FLOW_CONFIG=$(CONFIG)
 PLACE_LOGS = $(FLOW_BUILD)/logs
 comma := ,
 empty :=
@@ -35,7 +40,7 @@ $(or $(4),$(STAMPS))/$(1).sha: FORCE $(3)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call content_stamp,synth,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk scripts/unit_cells.py scripts/sync_registers.py,))
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(DESIGN_JSON) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk scripts/unit_cells.py scripts/sync_registers.py,))
 $(eval $(call content_stamp,floorplan,flow/floorplan.tcl $(PLACE_SCRIPTS),$(STAMPS)/synth.sha))
 $(eval $(call content_stamp,pdn,flow/pdn.tcl $(PLACE_SCRIPTS),$(STAMPS)/floorplan.sha))
 $(eval $(call content_stamp,scan_swap,flow/scan_swap.tcl $(PLACE_SCRIPTS),$(STAMPS)/pdn.sha))
@@ -113,4 +118,4 @@ $(MACRO_VIEWS) &: scripts/strip_internal_power.py
 
 # Constraints and taps of the placed DEF in both modes
 early: $(FLOW_BUILD)/place_repair.odb $(MACRO_VIEWS)
-	signoff run signoff/sswd.toml --early $(FLOW_BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/placed.def

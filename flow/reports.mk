@@ -4,7 +4,7 @@
 REPORT_SIGNOFF ?= $(SIGNOFF_OUT)
 REPORT_NETLIST ?= $(LAYOUT)/final/sswd.v
 REPORT_MACRO_VIEWS ?= $(FLOW_BUILD)/macro_views
-REPORT_DIR ?= $(BUILD)/timing-reports
+REPORT_DIR ?= $(BUILD)/timing-reports$(CONFIG_SUFFIX)
 REPORT_CPUS ?= 5-6
 
 # The sign-off's own timer. The router's timer reads the port budgets'

@@ -64,3 +64,8 @@ set scan_chains {clk_samp 4 clk_dec 10 clk_log 1 pclk 1}
 # Placement
 set place_density 0.68
 set place_seed 1
+
+# A derivative's own outline, floorplan and regions
+if {[info exists ::env(FLOW_CONFIG)] && $::env(FLOW_CONFIG) ne "sswd"} {
+    source flow/settings_$::env(FLOW_CONFIG).tcl
+}

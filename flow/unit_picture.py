@@ -30,13 +30,14 @@ legend_rows = [
 ]
 unit_names = [unit[0] for unit in units]
 
-# Read the floorplan settings
+# Read the floorplan settings, a derivative's own file last
 settings = {}
-with open(settings_file) as text:
-    for line in text:
-        match = re.match(r"set\s+(\w+)\s+(.*\S)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip("{}")
+for name in settings_file.split(","):
+    with open(name) as text:
+        for line in text:
+            match = re.match(r"set\s+(\w+)\s+(.*\S)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip("{}")
 flavours = settings["flavours"].split()
 west_share = float(settings["west_share"])
 pin_channel = float(settings["pin_channel"])

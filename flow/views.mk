@@ -5,10 +5,11 @@ VIEW_WORK ?= $(VIEW_DIR)_work
 VIEW_CPUS ?= $(BACKEND_CPUS)
 VIEW_MODES = func shift
 VIEW_CORNERS = slow typical fast
-VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/sswd_$(mode)_$(corner).lib))
-VIEW_COPIES = $(addprefix $(VIEW_DIR)/sswd.,gds v spef def)
-VIEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(LAYOUT) VIEW_DIR=$(VIEW_DIR) VIEW_SDC_DIR=$(VIEW_WORK)/sdc
-CHECK_VIEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(LAYOUT) VIEW_DIR=$(VIEW_DIR) CHECK_OUT=$(VIEW_WORK)/check
+VIEW_NAME = $(CONFIG)
+VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(VIEW_NAME)_$(mode)_$(corner).lib))
+VIEW_COPIES = $(addprefix $(VIEW_DIR)/$(VIEW_NAME).,gds v spef def)
+VIEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(LAYOUT) FLOW_CONFIG=$(CONFIG) VIEW_DIR=$(VIEW_DIR) VIEW_NAME=$(VIEW_NAME) VIEW_SDC_DIR=$(VIEW_WORK)/sdc
+CHECK_VIEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(LAYOUT) FLOW_CONFIG=$(CONFIG) VIEW_DIR=$(VIEW_DIR) VIEW_NAME=$(VIEW_NAME) CHECK_OUT=$(VIEW_WORK)/check
 
 .PHONY: views view-corner check-views
 
@@ -19,7 +20,7 @@ CHECK_VIEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(LAYOUT) VIEW_DIR=$(VI
 # without the input driving cells, which the model writer would count into
 # every arc.
 views: $(VIEW_MODELS) $(VIEW_COPIES)
-	@echo "views: $(VIEW_DIR) holds $(notdir $(VIEW_MODELS) $(VIEW_COPIES)) sswd.lef sswd_func.sdc sswd_shift.sdc"
+	@echo "views: $(VIEW_DIR) holds $(notdir $(VIEW_MODELS) $(VIEW_COPIES)) $(VIEW_NAME).lef $(VIEW_NAME)_func.sdc $(VIEW_NAME)_shift.sdc"
 
 $(VIEW_WORK)/sdc/%.sdc: constraints/%.sdc
 	mkdir -p $(VIEW_WORK)/sdc
@@ -27,7 +28,7 @@ $(VIEW_WORK)/sdc/%.sdc: constraints/%.sdc
 
 # The slow session of a mode also writes its SDC, and the functional one the LEF
 define view_model
-$(VIEW_DIR)/sswd_$(1)_$(2).lib: $(LAYOUT)/final/sswd.gds flow/views.tcl $(STAGE_SCRIPTS) $(VIEW_WORK)/sdc/func.sdc $(VIEW_WORK)/sdc/shift.sdc
+$(VIEW_DIR)/$(VIEW_NAME)_$(1)_$(2).lib: $(LAYOUT)/final/sswd.gds flow/views.tcl $(STAGE_SCRIPTS) $(VIEW_WORK)/sdc/func.sdc $(VIEW_WORK)/sdc/shift.sdc
 	$$(MAKE) --no-print-directory view-corner VIEW_MODE=$(1) VIEW_CORNER=$(2)
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
@@ -39,7 +40,7 @@ view-corner:
 	  || (tail -40 $(VIEW_WORK)/logs/views_$(VIEW_MODE)_$(VIEW_CORNER).log; exit 1)
 	grep -E '^views:' $(VIEW_WORK)/logs/views_$(VIEW_MODE)_$(VIEW_CORNER).log
 
-$(VIEW_DIR)/sswd.%: $(LAYOUT)/final/sswd.%
+$(VIEW_DIR)/$(VIEW_NAME).%: $(LAYOUT)/final/sswd.%
 	mkdir -p $(VIEW_DIR)
 	cp $< $@
 

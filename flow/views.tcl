@@ -12,6 +12,7 @@ set scene [expr {$view_mode eq "func" ? $corner : "${view_mode}_$corner"}]
 set_mode $view_mode
 set_propagated_clock [all_clocks]
 set view_dir $::env(VIEW_DIR)
+set view_name $::env(VIEW_NAME)
 file mkdir $view_dir
 
 # Time the final layout on its own extraction
@@ -20,18 +21,18 @@ read_spef $build_dir/final/sswd.spef
 # Write the mode's constraints once, from the slow session, before the arc
 # below changes the port conditions
 if {$corner eq "slow"} {
-    write_sdc -mode $view_mode $view_dir/sswd_$view_mode.sdc
-    puts "views: wrote $view_dir/sswd_$view_mode.sdc"
+    write_sdc -mode $view_mode $view_dir/${view_name}_$view_mode.sdc
+    puts "views: wrote $view_dir/${view_name}_$view_mode.sdc"
 }
 
 # Write the abstract once
 if {$corner eq "slow" && $view_mode eq "func"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/sswd.lef
-    puts "views: wrote $view_dir/sswd.lef"
+    write_abstract_lef -bloat_occupied_layers $view_dir/$view_name.lef
+    puts "views: wrote $view_dir/$view_name.lef"
 }
 
 # Write the timing model
-set model_name sswd_${view_mode}_$corner
+set model_name ${view_name}_${view_mode}_$corner
 set model $view_dir/$model_name.lib
 write_timing_model -scene $scene -library_name $model_name $model
 set file [open $model]

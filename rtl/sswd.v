@@ -1,6 +1,12 @@
 // SSW frame detector and decoder
 module sswd #(
+    // Decoder lanes: 21 in the released build, 42 in the derivative sswd42,
+    // whose design description defines SSWD42
+`ifdef SSWD42
+    parameter LANES = 42
+`else
     parameter LANES = 21
+`endif
 ) (
     input  wire        clk_samp,
     input  wire        rst_n,

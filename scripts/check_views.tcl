@@ -1,6 +1,7 @@
 # Hand-off views read back against the flat block
 
 set view_dir $::env(VIEW_DIR)
+set view_name $::env(VIEW_NAME)
 set role $::env(CHECK_ROLE)
 set out_dir $::env(CHECK_OUT)
 set platform $::env(PLATFORM_DIR)
@@ -455,21 +456,21 @@ proc port_matches {pattern name} {
 # Ports, pins and constraints as written
 proc check_abstract {} {
     global view_dir view_modes view_corners platform
-    foreach file [list sswd.gds sswd.lef sswd.v sswd.spef sswd.def {*}[lmap mode $view_modes {string cat sswd_$mode.sdc}]] {
+    foreach file [list $view_name.gds $view_name.lef $view_name.v $view_name.spef $view_name.def {*}[lmap mode $view_modes {string cat ${view_name}_$mode.sdc}]] {
         need $view_dir/$file
     }
     foreach mode $view_modes {
         foreach corner $view_corners {
-            need $view_dir/sswd_${mode}_$corner.lib
+            need $view_dir/${view_name}_${mode}_$corner.lib
         }
     }
     verdict files 1 "GDS, LEF, netlist, SPEF, DEF, [llength $view_modes] SDC and [expr {[llength $view_modes] * [llength $view_corners]}] Liberty models in $view_dir"
-    lassign [netlist_ports $view_dir/sswd.v] widths bits
+    lassign [netlist_ports $view_dir/$view_name.v] widths bits
 
     # Hold each SDC to standing alone, and to the clocks and exceptions of the
     # constraints that it was written from
     foreach mode $view_modes {
-        set text [read_text $view_dir/sswd_$mode.sdc]
+        set text [read_text $view_dir/${view_name}_$mode.sdc]
         set faults {}
         set number 0
         foreach line [split $text \n] {
@@ -480,8 +481,8 @@ proc check_abstract {} {
                 lappend faults "line $number: [string range $line 0 80]"
             }
         }
-        verdict "sdc $mode" [expr {![llength $faults]}] [expr {[llength $faults] ? [join [lrange $faults 0 2] {; }] : "sswd_$mode.sdc sources no file and names no path of the build machine"}]
-        set written [sdc_statements $view_dir/sswd_$mode.sdc]
+        verdict "sdc $mode" [expr {![llength $faults]}] [expr {[llength $faults] ? [join [lrange $faults 0 2] {; }] : "${view_name}_$mode.sdc sources no file and names no path of the build machine"}]
+        set written [sdc_statements $view_dir/${view_name}_$mode.sdc]
         set committed [read_text constraints/$mode.sdc]
         set missing {}
         foreach {all name period} [regexp -all -inline {create_clock -name (\S+) -period (\S+)} $committed] {
@@ -506,7 +507,7 @@ proc check_abstract {} {
 
     # Hold the abstract to the netlist's ports and the floorplan's sides
     source flow/settings.tcl
-    lassign [lef_pins $view_dir/sswd.lef] size pins
+    lassign [lef_pins $view_dir/$view_name.lef] size pins
     set faults {}
     dict for {port direction} $bits {
         if {![dict exists $pins $port]} {
@@ -569,7 +570,7 @@ proc check_abstract {} {
     verdict "lef supplies" [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults {; }] : "VDD and VSS on M9 only"}]
 
     # Hold the outline to the layout's die
-    set file [open $view_dir/sswd.def]
+    set file [open $view_dir/$view_name.def]
     set die {}
     set units 1000
     while {[gets $file line] >= 0} {
@@ -587,11 +588,11 @@ proc check_abstract {} {
 # Read one mode's SDC alone on the flat layout
 proc check_constraints {mode} {
     global view_dir
-    lassign [netlist_ports $view_dir/sswd.v] widths bits
+    lassign [netlist_ports $view_dir/$view_name.v] widths bits
     read_kit slow
-    read_verilog [need $view_dir/sswd.v]
+    read_verilog [need $view_dir/$view_name.v]
     link_design sswd
-    set sdc [need $view_dir/sswd_$mode.sdc]
+    set sdc [need $view_dir/${view_name}_$mode.sdc]
     sta::redirect_string_begin
     set read [catch {read_sdc $sdc} error]
     set messages [sta::redirect_string_end]
@@ -599,8 +600,8 @@ proc check_constraints {mode} {
         append messages "\nError: $error"
     }
     set bad [lsearch -all -inline -regexp [split $messages \n] {(?i)warning|error}]
-    verdict "reads $mode" [expr {![llength $bad]}] [expr {[llength $bad] ? [join [lrange $bad 0 2] {; }] : "sswd_$mode.sdc reads in a fresh session without a message"}]
-    read_spef [need $view_dir/sswd.spef]
+    verdict "reads $mode" [expr {![llength $bad]}] [expr {[llength $bad] ? [join [lrange $bad 0 2] {; }] : "${view_name}_$mode.sdc reads in a fresh session without a message"}]
+    read_spef [need $view_dir/$view_name.spef]
     foreach delay {max min} {
         sta::redirect_string_begin
         report_worst_slack -$delay -digits 2
@@ -675,14 +676,14 @@ proc forwarded_range {text} {
 # Time one mode and corner of the flat layout with the zero port delays
 proc check_flat {mode corner} {
     global view_dir out_dir forwarded_clock
-    lassign [netlist_ports $view_dir/sswd.v] widths bits
+    lassign [netlist_ports $view_dir/$view_name.v] widths bits
     read_kit $corner
-    read_verilog [need $view_dir/sswd.v]
+    read_verilog [need $view_dir/$view_name.v]
     link_design sswd
-    set statements [sdc_statements $view_dir/sswd_$mode.sdc]
+    set statements [sdc_statements $view_dir/${view_name}_$mode.sdc]
     lassign [clock_roots $statements] roots inner divisors
     apply_environment $statements $inner flat
-    read_spef [need $view_dir/sswd.spef]
+    read_spef [need $view_dir/$view_name.spef]
     lassign [delay_clocks $statements $roots] delays forwarded
     set found [port_timing $bits $delays [constant_ports $statements] $forwarded \
         [dict get $roots $forwarded_clock] [dict get $divisors $forwarded_clock]]
@@ -698,7 +699,7 @@ proc check_flat {mode corner} {
         }
     }
     puts "check_views: flat $mode $corner: [format %.1f $credit] ps of common clock path credit on the ports timed against $forwarded_clock, which a model cannot give"
-    set found [forwarded_edges $found $view_dir/sswd.spef]
+    set found [forwarded_edges $found $view_dir/$view_name.spef]
     write_table $out_dir/flat_${mode}_$corner.txt $found
     puts "check_views: flat $mode $corner: [dict size $found] port figures"
 }
@@ -706,8 +707,8 @@ proc check_flat {mode corner} {
 # Time one model in a wrapper of the same ports and compare it with the flat
 proc check_model {mode corner} {
     global view_dir out_dir tolerance_ps tolerance_share forwarded_clock forwarded_loads
-    lassign [netlist_ports $view_dir/sswd.v] widths bits
-    set model $view_dir/sswd_${mode}_$corner.lib
+    lassign [netlist_ports $view_dir/$view_name.v] widths bits
+    set model $view_dir/${view_name}_${mode}_$corner.lib
     lassign [liberty_pins $model] cell pin_widths pin_bits
     set faults {}
     if {$cell ne "sswd"} {
@@ -753,7 +754,7 @@ proc check_model {mode corner} {
     read_liberty $model
     read_verilog $wrapper
     link_design sswd_wrapper
-    set statements [sdc_statements $view_dir/sswd_$mode.sdc]
+    set statements [sdc_statements $view_dir/${view_name}_$mode.sdc]
     lassign [clock_roots $statements] roots inner divisors
     apply_environment $statements $inner model
     lassign [delay_clocks $statements $roots] delays forwarded

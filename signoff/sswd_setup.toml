@@ -13,17 +13,17 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
-lib = { slow = "build/sswd/macro_views/fakeregfile_64x64.lib", typical = "build/sswd/macro_views/fakeregfile_64x64.lib", fast = "build/sswd/macro_views/fakeregfile_64x64.lib" }
+lib = { slow = "build/$config/macro_views/fakeregfile_64x64.lib", typical = "build/$config/macro_views/fakeregfile_64x64.lib", fast = "build/$config/macro_views/fakeregfile_64x64.lib" }
 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["tb/macros/fakeregfile_32x46.v"]
-lib = { slow = "build/sswd/macro_views/fakeregfile_32x46.lib", typical = "build/sswd/macro_views/fakeregfile_32x46.lib", fast = "build/sswd/macro_views/fakeregfile_32x46.lib" }
+lib = { slow = "build/$config/macro_views/fakeregfile_32x46.lib", typical = "build/$config/macro_views/fakeregfile_32x46.lib", fast = "build/$config/macro_views/fakeregfile_32x46.lib" }
 
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.v"]
-lib = { slow = "build/sswd/macro_views/fakeram7_256x32.lib", typical = "build/sswd/macro_views/fakeram7_256x32.lib", fast = "build/sswd/macro_views/fakeram7_256x32.lib" }
+lib = { slow = "build/$config/macro_views/fakeram7_256x32.lib", typical = "build/$config/macro_views/fakeram7_256x32.lib", fast = "build/$config/macro_views/fakeram7_256x32.lib" }
 
 # Power and IR at the bench's sustained workload
 [power]

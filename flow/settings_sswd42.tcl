@@ -1,0 +1,8 @@
+# SSWD42 flow settings, over those of sswd
+
+# Floorplan: the derivative's own 3:2 outline at 56%, fixed at its freeze
+set die_width 205.092
+set die_height 137.430
+
+# Receiver region kept at the released block's width, so the extra width goes to the decoder
+set west_share 0.2547
