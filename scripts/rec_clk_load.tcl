@@ -108,6 +108,7 @@ set port [get_ports rec_clk]
 set outputs [get_ports {rec_valid rec_data[*]}]
 set failures 0
 set base {}
+set step_slews {}
 puts [format "%-6s %-9s %-9s %-9s %-8s %-8s %-8s %-9s %-9s %-9s %-9s" \
     load macro_min macro_max reg_min reg_max spread moved slew out_setup out_hold rdy_setup rdy_hold]
 foreach load $loads {
@@ -133,6 +134,7 @@ foreach load $loads {
     set register_earliest [tcl::mathfunc::min {*}$register_times]
     set register_latest [tcl::mathfunc::max {*}$register_times]
     set slew [expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])}]
+    dict set step_slews $load $slew
     set slacks [list \
         [worst_slack max -to $outputs] [worst_slack min -to $outputs] \
         [worst_slack max -from [get_ports rec_ready]] [worst_slack min -from [get_ports rec_ready]]]
@@ -163,6 +165,102 @@ foreach load $loads {
             incr failures
         }
     }
+}
+
+# Return the slew at rec_clk under a load, read as the steps read it
+proc pin_slew {load} {
+    set_load $load $::port
+    read_spef $::spef
+    set rise [get_property $::port slew_max_rise]
+    set fall [get_property $::port slew_max_fall]
+    if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+        puts "rec_clk_load: FAIL no slew at rec_clk with $load fF"
+        exit 1
+    }
+    return [expr {max($rise, $fall)}]
+}
+
+# Take the clock slew limit from the mode's constraints
+set handle [open constraints/$mode.sdc]
+set sdc_text [read $handle]
+close $handle
+set clock_slew_limits [lmap {line value} \
+    [regexp -all -inline -line {^\s*set_max_transition\s+([0-9.]+)\s+-clock_path\M} $sdc_text] {set value}]
+
+# Search for the largest load, to 0.1 fF, that keeps the pin within that
+# limit. Loads are counted in tenths of a femtofarad, so that every trial is
+# an exact figure, and the search starts from the steps above.
+set over ""
+if {![llength $clock_slew_limits]} {
+    puts "rec_clk_load: FAIL constraints/$mode.sdc sets no clock slew limit (set_max_transition -clock_path)"
+    incr failures
+} elseif {![sta::is_clock [sta::get_port_pin $port]]} {
+    puts "rec_clk_load: FAIL rec_clk is not on a clock path, so the clock slew limit does not reach it"
+    incr failures
+} else {
+    set clock_slew_limit [tcl::mathfunc::min {*}$clock_slew_limits]
+    puts [format "rec_clk_load: clock slew limit %.1f ps from constraints/%s.sdc, searching the load on rec_clk" \
+        $clock_slew_limit $mode]
+    set held 0
+    set held_slew [pin_slew 0]
+    puts [format "  search 0.0 fF: slew %.2f ps" $held_slew]
+    if {$held_slew > $clock_slew_limit} {
+        puts [format "rec_clk_load: FAIL the slew at rec_clk is %.2f ps with no load, over the %.1f ps limit" \
+            $held_slew $clock_slew_limit]
+        incr failures
+    } else {
+
+        # Bracket the crossing between the last step within the limit and
+        # the first one over it
+        foreach load $loads {
+            set slew [dict get $step_slews $load]
+            if {$slew > $clock_slew_limit} {
+                set over [expr {$load * 10}]
+                set over_slew $slew
+                break
+            }
+            set held [expr {$load * 10}]
+            set held_slew $slew
+        }
+
+        # Double the load past the last step while the pin stays within the limit
+        set trial [expr {[lindex $loads end] * 10}]
+        while {$over eq "" && $trial < 16000} {
+            set trial [expr {$trial * 2}]
+            set slew [pin_slew [expr {$trial / 10.0}]]
+            puts [format "  search %.1f fF: slew %.2f ps" [expr {$trial / 10.0}] $slew]
+            if {$slew > $clock_slew_limit} {
+                set over $trial
+                set over_slew $slew
+            } else {
+                set held $trial
+                set held_slew $slew
+            }
+        }
+        if {$over eq ""} {
+            puts [format "rec_clk_load: FAIL the slew at rec_clk stays within %.1f ps up to %.1f fF, and the search found no crossing" \
+                $clock_slew_limit [expr {$held / 10.0}]]
+            incr failures
+        }
+    }
+}
+
+# Halve the bracket down to 0.1 fF
+if {$over ne ""} {
+    while {$over - $held > 1} {
+        set trial [expr {($held + $over) / 2}]
+        set slew [pin_slew [expr {$trial / 10.0}]]
+        puts [format "  search %.1f fF: slew %.2f ps" [expr {$trial / 10.0}] $slew]
+        if {$slew > $clock_slew_limit} {
+            set over $trial
+            set over_slew $slew
+        } else {
+            set held $trial
+            set held_slew $slew
+        }
+    }
+    puts [format "rec_clk_load: slew limit %.1f ps holds to %.1f fF (%.2f ps there, %.2f ps at %.1f fF)" \
+        $clock_slew_limit [expr {$held / 10.0}] $held_slew $over_slew [expr {$over / 10.0}]]
 }
 
 if {$failures} {
