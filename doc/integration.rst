@@ -51,9 +51,10 @@ pin, and keep its duty cycle near 50%, since the dividers and the tree are
 timed at a 50% duty cycle. Both modes' constraints limit the slew on clock
 paths to 60 ps, and every pin of the block's trees meets it at every corner:
 at SS the worst register clock pin sees 47.1 ps and the worst SRAM clock pin
-39.2 ps (release 1.2, same run record). A load on ``rec_clk`` above about
-73 fF at SS, a linear reading between the load check's 50 and 100 fF steps,
-takes the pin itself over that limit (Views).
+39.2 ps (release 1.2, same run record). The ``rec_clk`` pin itself stays
+within that limit up to a load of 70.8 fF at SS and 102.0 fF at FF, in both
+modes, as the load check measures it on the release 1.2 layout of commit
+9026d8f (Views).
 
 Power
 -----

@@ -182,10 +182,28 @@ port's arcs count from ``clk_samp`` or ``pclk``. Set up your timing as follows.
        - 58.8
 
   It exceeds 33.4 ps, the aim of the block's leaves before the clock slew limit, above 25 fF at SS and
-  above 50 fF at FF. The 60 ps limit that both modes' constraints set on clock paths is met up to 50 fF at
-  SS and up to 100 fF at FF. At SS the pin crosses it between 50 and 100 fF, at about 73 fF when read
-  linearly between those two loads. That figure is an interpolation, and no load between them was
-  measured. Buffer the clock at the pin if your tree needs the sharper edge.
+  above 50 fF at FF. The 60 ps limit that both modes' constraints set on clock paths holds up to the loads
+  below. The load check (``make check-rec-clk``) finds each of them in its own session of one mode and
+  corner, by setting the load, timing the pin again and halving the interval down to 0.1 fF. Another
+  0.1 fF takes the pin over 60 ps. The functional and scan shift modes give the same figures. Buffer the
+  clock at the pin if your tree needs the sharper edge.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Build
+       - Layout
+       - 60 ps holds at SS up to
+       - 60 ps holds at FF up to
+     * - ``sswd``
+       - release 1.2, commit 9026d8f
+       - 70.8 fF
+       - 102.0 fF
+     * - ``sswd42``, the 42-lane derivative
+       - none yet
+       - not measured
+       - not measured
+
 - Time ``rst_n`` and ``presetn`` as asynchronous inputs in the functional mode. The models carry setup arcs
   on them against clk_samp and pclk, from the reset synchronizers, which the block's own constraints do
   not use. The view check does not compare them in that mode.
