@@ -169,10 +169,37 @@ foreach box $partial_blockages {
 proc port_names {patterns} {
     return [lmap port [get_ports $patterns] { get_name $port }]
 }
-set_io_pin_constraint -pin_names [port_names $west_pins] -region left:*
-set_io_pin_constraint -pin_names [port_names $east_pins] -region right:*
-set_io_pin_constraint -pin_names [port_names $south_pins] -region bottom:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.16
+if {[info exists pin_order_file]} {
+    # Keep the released block's order: each pin at its share of its edge, on
+    # the nearest free track
+    set file [open $pin_order_file]
+    set placed 0
+    foreach line [split [read $file] "\n"] {
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        lassign $line edge name layer share width height
+        switch $edge {
+            left {set location [list 0 [expr {$share * $die_height}]]}
+            right {set location [list $die_width [expr {$share * $die_height}]]}
+            bottom {set location [list [expr {$share * $die_width}] 0]}
+            default {puts "floorplan: no pins expected on the $edge edge"; exit 1}
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size [list $width $height] -force_to_die_boundary
+        incr placed
+    }
+    close $file
+    if {$placed != [llength [get_ports *]]} {
+        puts "floorplan: $placed pins in $pin_order_file for [llength [get_ports *]] ports"
+        exit 1
+    }
+    puts "floorplan: $placed pins placed in the order of $pin_order_file"
+} else {
+    set_io_pin_constraint -pin_names [port_names $west_pins] -region left:*
+    set_io_pin_constraint -pin_names [port_names $east_pins] -region right:*
+    set_io_pin_constraint -pin_names [port_names $south_pins] -region bottom:*
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.16
+}
 
 # Save the stage
 write_db $build_dir/floorplan.odb

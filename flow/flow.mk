@@ -3,7 +3,7 @@
 FLOW_BUILD = $(BUILD)/$(CONFIG)
 SIGNOFF_CONFIG = signoff/$(CONFIG).toml
 CONFIG_SUFFIX = $(if $(filter sswd,$(CONFIG)),,-$(CONFIG))
-FLOW_SETTINGS = flow/settings.tcl $(wildcard flow/settings_$(CONFIG).tcl)
+FLOW_SETTINGS = $(strip flow/settings.tcl $(wildcard flow/settings_$(CONFIG).tcl))
 DESIGN_JSON = $(if $(filter sswd,$(CONFIG)),design.json,designs/$(CONFIG).json)
 DESIGN_DEFINES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines") or []))' $(DESIGN_JSON))
 RTL_FILES = $(sort $(wildcard rtl/*.v))

@@ -6,3 +6,6 @@ set die_height 137.430
 
 # Receiver region kept at the released block's width, so the extra width goes to the decoder
 set west_share 0.2547
+
+# Pins in release 1.2's order along each edge (scripts/pin_order.py)
+set pin_order_file flow/pin_order.txt

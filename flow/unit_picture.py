@@ -279,6 +279,24 @@ for text, west, east in region_names:
     write(text, text_size, (west + east) // 2, die.top + 2600)
 print(f"unit_picture: region edges at {receiver_east / 1000:.1f} and {field_west / 1000:.1f} um")
 
+# Report the share of each unit's cell area that lies outside its region
+region_of_unit = {"u_frontend": 0, "u_correlator": 0, "u_despreader": 0, "u_decoder": 1, "u_field": 2, "u_apb": 2}
+outside = {}
+for name, unit in unit_of.items():
+    master, x, y, orient = instances[name]
+    if unit not in region_of_unit or masters[master]["class"] == "BLOCK":
+        continue
+    box = cell_box(master, x, y, orient)
+    _, west, east = region_names[region_of_unit[unit]]
+    area = box.width() * box.height() / 1e6
+    total, away = outside.get(unit, (0.0, 0.0))
+    centre = (box.left + box.right) / 2
+    outside[unit] = (total + area, away + (area if centre < west or centre >= east else 0.0))
+for key, label, _ in units:
+    if key in outside:
+        total, away = outside[key]
+        print(f"unit_picture: {label} outside its region: {away:.1f} of {total:.1f} um2 ({100 * away / total:.1f}%)")
+
 # Lay out the legend below the die, one row per region
 swatch = 3000
 row_pitch = 4600

@@ -184,6 +184,34 @@ foreach {side patterns} [list left $west_pins right $east_pins bottom $south_pin
 }
 verdict pins [expr {![llength $misplaced]}] [expr {[llength $misplaced] ? [join [lrange $misplaced 0 4] {; }] : "$pins_checked signal pins, each on its edge"}]
 
+# Check the pin order along each edge against the released block's, where the settings give it
+if {[info exists pin_order_file]} {
+    set expected [dict create left {} right {} bottom {}]
+    set file [open $pin_order_file]
+    foreach line [split [read $file] "\n"] {
+        if {$line ne "" && [string index $line 0] ne "#"} {
+            dict lappend expected [lindex $line 0] [lindex $line 1]
+        }
+    }
+    close $file
+    set order_faults {}
+    dict for {side names} $expected {
+        set found {}
+        foreach port [$block getBTerms] {
+            if {[lsearch -exact $names [$port getName]] >= 0} {
+                set box [$port getBBox]
+                lappend found [list [expr {$side eq "bottom" ? [$box xMin] : [$box yMin]}] [$port getName]]
+            }
+        }
+        set placed [lmap item [lsort -integer -index 0 $found] {lindex $item 1}]
+        if {$placed ne $names} {
+            set first [lsearch -exact -not [lmap a $placed b $names {expr {$a eq $b}}] 1]
+            lappend order_faults "$side edge: [llength $placed] of [llength $names] pins, first out of order at [lindex $names $first]"
+        }
+    }
+    verdict pin_order [expr {![llength $order_faults]}] [expr {[llength $order_faults] ? [join $order_faults {; }] : "every edge in the order of $pin_order_file"}]
+}
+
 # Check the routing layers: signals on M1 to M7 in the settings, supply pins on M9
 set tech [ord::get_db_tech]
 set top_number [[$tech findLayer $signal_layer_top] getRoutingLevel]
