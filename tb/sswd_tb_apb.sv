@@ -23,6 +23,21 @@ bit           apb_hold = 1'b0;
 int           apb_transfers = 0;
 logic [31:0]  apb_last_read = 32'd0;
 
+// ITER_CAP as written on the bus; presetn restores its reset value
+localparam logic [10:0] ITER_CAP_WORD = 11'h002;
+logic [3:0]   bus_iter_cap = 4'd8;
+
+always @(negedge presetn) begin
+    bus_iter_cap = 4'd8;
+end
+
+// Iteration cap that the decoder takes from the bus value: 0 as 1, above the build's limit as the limit
+function automatic int iteration_cap();
+    int cap;
+    cap = bus_iter_cap == 4'd0 ? 1 : int'(bus_iter_cap);
+    return cap > ITERATION_LIMIT ? ITERATION_LIMIT : cap;
+endfunction
+
 // Run one APB4 transfer; drive after each pclk edge, sample at the falling edge
 task automatic apb_transfer(input bit write, input logic [12:0] addr, input logic [31:0] wdata,
                             input logic [3:0] strobe, input bit immediate, output logic [31:0] rdata, output bit error,
@@ -102,6 +117,9 @@ task automatic apb_serve(input apb_request_t request, input bit immediate);
         break;
     end
     apb_last_read = rdata;
+    if (request.kind == APB_WRITE && request.addr[12:2] == ITER_CAP_WORD && request.strobe[0] && !error) begin
+        bus_iter_cap = request.data[3:0];
+    end
 
     // Writes and bus-side registers answer without wait states
     if (!immediate && waited != 0 && (request.kind == APB_WRITE || request.addr < 13'h040)) begin

@@ -9,6 +9,15 @@ localparam int   MAX_PPDUS = 256;
 localparam int   MAX_ERRORS_SHOWN = 20;
 localparam int   APB_TIMEOUT_CYCLES = 400;
 
+// Build: the derivative sswd42 decodes with 42 lanes up to 8 iterations, sswd with 21 up to 4
+`ifdef SSWD42
+localparam string CASE_FOLDER = "tests/cases42";
+localparam int    ITERATION_LIMIT = 8;
+`else
+localparam string CASE_FOLDER = "tests/cases";
+localparam int    ITERATION_LIMIT = 4;
+`endif
+
 // Script opcodes, as written by model/make_cases.py
 localparam logic [7:0] OP_HEADER = 8'h00;
 localparam logic [7:0] OP_LOAD   = 8'h10;

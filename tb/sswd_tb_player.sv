@@ -21,6 +21,7 @@ int          noise_position = 0;
 
 // PPDU bookkeeping by PPDU number
 real         ppdu_last_ns [0:MAX_PPDUS - 1];
+int          ppdu_cap [0:MAX_PPDUS - 1];
 int          ppdus_played = 0;
 longint      last_ppdu_end_sample = -1;
 longint      max_gap_samples = 0;
@@ -48,7 +49,7 @@ int             ready_mode = 1;
 int unsigned    ready_seed = 1;
 
 function automatic string case_file(input string suffix);
-    return $sformatf("tests/cases/%s%s", test_name, suffix);
+    return $sformatf("%s/%s%s", CASE_FOLDER, test_name, suffix);
 endfunction
 
 // Load the run script and the sample files that it names
@@ -60,6 +61,7 @@ task automatic load_script();
     end
     for (int n = 0; n < MAX_PPDUS; n = n + 1) begin
         ppdu_last_ns[n] = -1.0;
+        ppdu_cap[n] = 0;
     end
     for (int n = 0; n < SCRIPT_WORDS; n = n + 1) begin
         script[n] = 64'd0;
@@ -79,7 +81,7 @@ task automatic load_script();
                 fail($sformatf("script line %0d: file %0d of %0d samples does not fit", n, slot, count));
                 finish_run();
             end
-            $readmemh($sformatf("tests/cases/samples_%03d.hex", slot), sample_store,
+            $readmemh($sformatf("%s/samples_%03d.hex", CASE_FOLDER, slot), sample_store,
                       slot * SLOT_SAMPLES, slot * SLOT_SAMPLES + count - 1);
             slot_length[slot] = count;
         end
@@ -271,7 +273,9 @@ initial begin
 
         // The port takes this cycle at the next edge
         if (first_pending >= 0 && first_pending < MAX_PPDUS) begin
-            note($sformatf("PPDU %0d starts at %.3f ns", first_pending, clk_samp_rise_ns + period_ns));
+            ppdu_cap[first_pending] = iteration_cap();
+            note($sformatf("PPDU %0d starts at %.3f ns, iteration cap %0d", first_pending,
+                           clk_samp_rise_ns + period_ns, ppdu_cap[first_pending]));
         end
         if (last_pending >= 0 && last_pending < MAX_PPDUS) begin
             ppdu_last_ns[last_pending] = clk_samp_rise_ns + period_ns;

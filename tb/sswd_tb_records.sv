@@ -16,6 +16,9 @@ int          required_received = 0;
 real         max_latency_ns = 0.0;
 int          latency_count = 0;
 int          max_decode_cycles = 0;
+int          max_iterations = 0;
+int          max_decode_cycles_at_cap = 0;
+int          timed_at_cap = 0;
 int          detections = 0;
 int          detection_tolerance = 0;
 
@@ -136,7 +139,19 @@ function automatic void take_record(input logic [63:0] data);
             if (decode_cycles(latency) > max_decode_cycles) begin
                 max_decode_cycles = decode_cycles(latency);
             end
+
+            // Decodes that ran to the cap. The figures' run never writes ITER_CAP, so the cap at
+            // the PPDU's first sample is the one that its codeword takes.
+            if (int'(data[51:48]) == ppdu_cap[ppdu]) begin
+                timed_at_cap = timed_at_cap + 1;
+                if (decode_cycles(latency) > max_decode_cycles_at_cap) begin
+                    max_decode_cycles_at_cap = decode_cycles(latency);
+                end
+            end
         end
+    end
+    if (int'(data[51:48]) > max_iterations) begin
+        max_iterations = int'(data[51:48]);
     end
     note($sformatf("record %0d: PPDU %0d %016x in stream cycle %0d", records_received, ppdu, data,
                    clk_samp_edges - word0_edge));

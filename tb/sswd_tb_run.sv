@@ -68,8 +68,15 @@ initial begin
         $display("FIGURE decode_cycles %0d", max_decode_cycles);
         $display("FIGURE ppdu_gap_ns %0d", int'($ceil(max_gap_samples * period_ns / 3.0)));
         $display("FIGURE records_lost %0d", records_required - required_received);
+        $display("FIGURE iterations_run %0d", max_iterations);
+        $display("FIGURE decode_cycles_at_cap %0d", max_decode_cycles_at_cap);
+        $display("FIGURE records_at_cap %0d", timed_at_cap);
+        note($sformatf("%0d of %0d timed records ran to the iteration cap", timed_at_cap, latency_count));
         if (latency_count == 0) begin
             fail("no record latency measured");
+        end
+        if (timed_at_cap == 0) begin
+            fail("no timed record ran to the iteration cap");
         end
     end
     finish_run();

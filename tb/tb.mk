@@ -1,6 +1,9 @@
 # Top-level testbench: build, runs and cases
 
-TB_BUILD ?= $(BUILD)/verification
+# The build's design description gives the bench's defines; sswd42 defines SSWD42
+TB_DESIGN = $(if $(filter sswd,$(CONFIG)),design.json,designs/$(CONFIG).json)
+TB_DEFINES = $(shell $(PYTHON) -c 'import json, sys; bench = json.load(open(sys.argv[1]))["bench"]; print(" ".join("+define+" + name for name in bench.get("defines") or []))' $(TB_DESIGN))
+TB_BUILD ?= $(BUILD)/verification/$(CONFIG)
 VERILATOR ?= verilator
 TB_STDCELL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 TB_CELLS = $(TB_STDCELL)/asap7sc7p5t_AO_RVT_TT_201020.v \
@@ -22,7 +25,7 @@ TB_RUNS = test=workload \
           test=unreleased \
           test=config
 
-.PHONY: bench bench-build cases lanes42
+.PHONY: bench bench-build cases
 
 # Build the bench once, then run each case and print one line a run
 bench: bench-build
@@ -43,20 +46,12 @@ bench: bench-build
 	test $$failed -eq 0
 
 bench-build:
+	@test -f $(TB_DESIGN) || (echo "bench: no design description $(TB_DESIGN) for CONFIG=$(CONFIG)"; exit 1)
 	@mkdir -p $(TB_BUILD)
-	$(VERILATOR) $(TB_FLAGS) --top-module sswd_tb -Mdir $(TB_BUILD)/bench tb/sswd_tb.sv $(TB_SOURCES) \
+	@echo "bench: $(CONFIG) from $(TB_DESIGN), defines: $(or $(TB_DEFINES),none)"
+	$(VERILATOR) $(TB_FLAGS) $(TB_DEFINES) --top-module sswd_tb -Mdir $(TB_BUILD)/bench tb/sswd_tb.sv $(TB_SOURCES) \
 	    > $(TB_BUILD)/bench_build.log 2>&1 || (tail -n 30 $(TB_BUILD)/bench_build.log; exit 1)
 
-# Regenerate the stimulus and expected files from the reference model
+# Regenerate the stimulus and expected files of both builds from the reference model
 cases:
 	cd model && $(PYTHON) make_cases.py
-
-# The top at 42 lanes, outside the sign-off bench because it sets LANES
-lanes42:
-	@mkdir -p $(TB_BUILD)
-	$(VERILATOR) $(TB_FLAGS) --top-module sswd_lanes42_tb -Mdir $(TB_BUILD)/lanes42 \
-	    tests/lanes42/sswd_lanes42_tb.sv $(TB_SOURCES) \
-	    > $(TB_BUILD)/lanes42_build.log 2>&1 || (tail -n 30 $(TB_BUILD)/lanes42_build.log; exit 1)
-	$(TB_BUILD)/lanes42/Vsswd_lanes42_tb +test=lanes42 +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/lanes42.log 2>&1 || true
-	@grep -v "^- " $(TB_BUILD)/lanes42.log | tail -n 1
-	@grep -v "^- " $(TB_BUILD)/lanes42.log | tail -n 1 | grep -qx "BENCH PASS"
