@@ -16,6 +16,7 @@ decoder-cases:
 
 # Build and run the bench at both lane counts
 decoder-unit:
+	@mkdir -p $(dir $(DECODER_UNIT))
 	verilator $(DECODER_FLAGS) -GLANES=42 -Mdir $(DECODER_UNIT)_42 $(DECODER_SOURCES)
 	$(DECODER_UNIT)_42/decoder_tb | tee $(DECODER_UNIT)_42.log
 	grep -q "^DECODER UNIT PASS" $(DECODER_UNIT)_42.log

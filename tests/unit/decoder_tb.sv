@@ -7,6 +7,11 @@ module decoder_tb;
     localparam RECORD = 259;
     localparam LIMIT = 560;
 
+    // Highest iteration cap and the plan's worst decode time there: 8 and 537 cycles at 42 lanes
+    // (no register in the layer loop), 4 and 538 at 21 lanes
+    localparam FULL_CAP = (LANES == 21) ? 4 : 8;
+    localparam PLAN_WORST = (LANES == 21) ? 538 : 537;
+
     reg         clk = 1'b0;
     reg         rst = 1'b1;
     reg         dec_phase = 1'b0;
@@ -59,6 +64,8 @@ module decoder_tb;
     integer    errors = 0;
     integer    cycle = 0;
     integer    worst_cycles = 0;
+    integer    worst_at_cap = 0;
+    integer    at_cap_phase [0:1];
     integer    results = 0;
     integer    drops = 0;
 
@@ -194,6 +201,12 @@ module decoder_tb;
                     if (measured > worst_cycles) begin
                         worst_cycles = measured;
                     end
+                    if (cw_iterations_xl == FULL_CAP) begin
+                        at_cap_phase[expect_phase[expect_head]] = at_cap_phase[expect_phase[expect_head]] + 1;
+                        if (measured > worst_at_cap) begin
+                            worst_at_cap = measured;
+                        end
+                    end
                 end
                 $display("cycle %0d: codeword %0d iterations %0d parity_ok %0d cycles %0d", cycle, index,
                          cw_iterations_xl, cw_parity_ok_xl, measured);
@@ -226,6 +239,8 @@ module decoder_tb;
     integer run;
     integer expected_drops;
     initial begin
+        at_cap_phase[0] = 0;
+        at_cap_phase[1] = 0;
         if ($test$plusargs("corrupt")) begin
             $display("corrupting the first expected word on purpose");
         end
@@ -300,6 +315,19 @@ module decoder_tb;
         end
         $display("worst decode cycles %0d (limit %0d)", worst_cycles, LIMIT);
         if (worst_cycles > LIMIT || worst_cycles == 0) begin
+            errors = errors + 1;
+        end
+
+        // Check the worst case at the full cap, from last soft bits on both dec_phase values
+        $display("worst decode cycles at %0d iterations %0d (plan %0d, limit %0d), %0d and %0d timed codewords at dec_phase 0 and 1",
+                 FULL_CAP, worst_at_cap, PLAN_WORST, LIMIT, at_cap_phase[0], at_cap_phase[1]);
+        if (at_cap_phase[0] == 0 || at_cap_phase[1] == 0) begin
+            $display("ERROR: no timed codeword ran to %0d iterations on one dec_phase", FULL_CAP);
+            errors = errors + 1;
+        end
+        if (worst_at_cap > LIMIT || worst_at_cap != PLAN_WORST) begin
+            $display("ERROR: worst decode time at %0d iterations is %0d cycles, the plan's is %0d", FULL_CAP,
+                     worst_at_cap, PLAN_WORST);
             errors = errors + 1;
         end
         if (errors == 0) begin
