@@ -232,7 +232,7 @@ an address that is not listed, a write to a read-only register, or a read of a
      - ``ITER_CAP``
      - bus
      - RW
-     - 3:0 LDPC iteration cap (0 reads as 1, above 8 as 8)
+     - 3:0 LDPC iteration cap, as written (see below)
      - 8
    * - 0x00C
      - ``SWEEP_TIMEOUT``
@@ -308,6 +308,12 @@ leaves reset and after ``presetn``, and ``CONFIG_STATUS.HELD`` is 1 once the
 core holds every value written so far. A command or value reaches the core
 about 40 ns after its write. Entries of the drained bank beyond its entry
 count hold older data.
+
+``ITER_CAP`` reads back the value written. The decoder takes 0 as 1 and a
+value above the build's highest cap as that cap. The highest cap is 8 in
+``sswd42`` (42 lanes), so the reset value of 8 runs up to eight iterations and
+9 to 15 also give 8. In ``sswd`` (21 lanes) it is 4, so the reset value and
+every value from 4 to 15 give four iterations.
 
 Reading the log
 ~~~~~~~~~~~~~~~

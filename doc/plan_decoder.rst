@@ -256,6 +256,41 @@ second bypass register covers a write in the read address cycle, and the iterati
 clamped to 4. W is 125 x (iterations - 1) + 153, so the decode time at 4 iterations is at most
 538 cycles.
 
+The sswd42 build
+----------------
+
+The derivative ``sswd42`` builds the decoder with 42 lanes and the full cap of
+8. ``ITER_CAP`` resets to 8, and the decoder takes 0 as 1 and any value above
+8 as 8. The schedule is the one above, so the decode time at 8 iterations is
+W + 9 or W + 10 with W = 64 x 7 + 79 = 527.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sswd42)
+     - Plan
+     - Measured
+     - Measured by
+   * - Highest iteration cap
+     - 8
+     - 8; written caps of 5, 12 and 0 give 5, 8 and 1 iterations
+     - top-level testbench, run ``config``
+   * - Decode time at 8 iterations, worst
+     - 537 cycles
+     - 537 cycles (536 when the result needs no dec_phase wait)
+     - decoder unit testbench at 42 lanes
+   * - Longest decode of the workload's codewords at the cap
+     - at most 560 cycles
+     - 538 cycles, 5 of the 12 codewords at 8 iterations
+     - top-level testbench, run ``workload``
+
+The top-level figure is derived from the record latency with the largest
+receiver and field unit latencies that the specification allows, so it can
+read one cycle above the decoder's own time. 537 cycles also shows that the
+layer loop has no register beyond the schedule above. One more register would
+add a cycle to each of the 32 layer turnarounds of 8 iterations, 569 cycles
+against the 560-cycle bound.
+
 Timing and size
 ---------------
 
