@@ -39,21 +39,49 @@ help:
 	@echo "make proofs     the proofs of the surviving mutants"
 	@echo "make unit-picture  the placed block by unit, doc/layout_units.png"
 	@echo "make clock-picture  the routed clock trees, doc/layout_clocks.png"
-	@echo "make signoff    rebuild from RTL to GDS, run sign-off, the own checks, the views and the reports"
+	@echo "make congestion-map  the global route's usage by gcell, doc/layout_congestion.png"
+	@echo "make signoff    rebuild both builds from RTL to GDS, run sign-off, the own checks, the views and the reports"
+	@echo "                (CONFIG=sswd42 with any target above: the derivative; make signoff-config: one build)"
 
-# Checks run at every landing
-.PHONY: ci ci-function docs
-CI_CHECKS = docs ci-function place check-floorplan equiv early proofs proofs-decoder-apb proofs-correlator
+# Checks run at every landing: the proofs and documents once, and each
+# configuration's function, placement, floorplan and scan, equivalence and
+# early sign-off, the two configurations side by side
+.PHONY: ci ci-config ci-function docs
+CI_CHECKS = docs proofs proofs-decoder-apb proofs-correlator
+CI_CONFIG_CHECKS = ci-function place check-floorplan equiv early
 
 # Run every check even after one fails, and count the results
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(BUILD)
+	@for config in $(CONFIGS); do \
+	    $(MAKE) --no-print-directory ci-config CONFIG=$$config > $(BUILD)/ci-$$config.log 2>&1 & \
+	done; \
+	passed=0; failed=0; \
 	for check in $(CI_CHECKS); do \
 	    echo "ci: make $$check"; \
 	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
 	    else echo "ci: make $$check FAILED"; failed=$$((failed + 1)); fi; \
 	done; \
+	wait; \
+	for config in $(CONFIGS); do \
+	    cat $(BUILD)/ci-$$config.log; \
+	    counts=$$(grep -E "^ci: $$config [0-9]+ passed, [0-9]+ failed$$" $(BUILD)/ci-$$config.log); \
+	    if [ -z "$$counts" ]; then echo "ci: $$config did not finish"; failed=$$((failed + 1)); continue; fi; \
+	    passed=$$((passed + $$(echo "$$counts" | cut -d' ' -f3))); \
+	    failed=$$((failed + $$(echo "$$counts" | cut -d' ' -f5))); \
+	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# One configuration's checks, in order
+ci-config:
+	@passed=0; failed=0; \
+	for check in $(CI_CONFIG_CHECKS); do \
+	    echo "ci: $(CONFIG): make $$check"; \
+	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	    else echo "ci: $(CONFIG): make $$check FAILED"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "ci: $(CONFIG) $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # Build every document, failing on any warning
@@ -63,4 +91,4 @@ docs:
 	done
 
 ci-function:
-	signoff run signoff/sswd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function$(CONFIG_SUFFIX)

@@ -17,7 +17,7 @@ CHECK_MODES = func shift
 SLOW_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*
 
 .PHONY: cts route eco finish picture signoff signoff-run backend-checks
-.PHONY: check-clocks check-vt check-scan check-rec-clk equiv-final clock-picture
+.PHONY: check-clocks check-vt check-scan check-rec-clk equiv-final clock-picture congestion-map
 
 # Run a stage script, keep its log, and show its own lines
 define run_stage
@@ -110,6 +110,7 @@ signoff-config:
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory unit-picture
 	$(MAKE) --no-print-directory clock-picture
+	$(MAKE) --no-print-directory congestion-map
 	status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
 	  $(MAKE) --no-print-directory check-floorplan || status=1; \
 	  $(MAKE) --no-print-directory check-rec-clk || status=1; \
@@ -133,6 +134,11 @@ unit-picture: $(LAYOUT)/final/sswd.def flow/unit_picture.py $(FLOW_SETTINGS)
 clock-picture: $(LAYOUT)/final/sswd.def flow/clock_picture.py
 	klayout -zz -r flow/clock_picture.py -rd def_file=$(LAYOUT)/final/sswd.def -rd platform=$(PLATFORM_DIR) \
 	  -rd out=doc/layout_clocks$(PICTURE_SUFFIX).png -rd width=900
+
+# Congestion map of the global route, from the router's guides
+congestion-map: $(LAYOUT)/final/sswd.gds flow/congestion_map.py
+	$(PYTHON) flow/congestion_map.py --guides $(LAYOUT)/reports/route_guides.txt --def $(LAYOUT)/final/sswd.def \
+	  --platform $(PLATFORM_DIR) --out doc/layout_congestion$(PICTURE_SUFFIX).png
 
 # Step the load on rec_clk from 10 to 100 fF, each mode and corner in a
 # timing session of its own, four side by side

@@ -118,4 +118,4 @@ $(MACRO_VIEWS) &: scripts/strip_internal_power.py
 
 # Constraints and taps of the placed DEF in both modes
 early: $(FLOW_BUILD)/place_repair.odb $(MACRO_VIEWS)
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/placed.def --out $(BUILD)/signoff-early$(CONFIG_SUFFIX)

@@ -17,7 +17,8 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 
 # Route globally, and stop here on any overflow
 if {[catch {global_route -congestion_iterations 100 \
-        -congestion_report_file $build_dir/reports/congestion.rpt} message]} {
+        -congestion_report_file $build_dir/reports/congestion.rpt \
+        -guide_file $build_dir/reports/route_guides.txt} message]} {
     puts "route: global routing left overflow, see $build_dir/reports/congestion.rpt: $message"
     write_db $build_dir/route_failed.odb
     exit 1
