@@ -201,3 +201,12 @@ the clock tree it is with ideal clocks. Area is the cells, taps and macros.
      - 0
      - 0
      - 15,662
+   * - ``sswd42_bench.rst``
+     - sswd42 testbench at 42 lanes: workload with 5 of 12 codewords at the cap of 8, goals met,
+       coverage 99.6% / 98.8%, mutants 27 of 30 and 18 of 20 (no layout)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
