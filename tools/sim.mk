@@ -1,6 +1,6 @@
 # Simulator runs of the back end: four-state reset check of the final netlist
 
-RESET_DIR = $(BUILD)/backend/reset
+RESET_DIR = $(CHECK_DIR)/reset
 SIM_THREADS ?= 2
 
 .PHONY: check-reset
