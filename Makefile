@@ -26,7 +26,7 @@ include formal/correlator/correlator.mk
 help:
 	@echo "make ci         the checks that CI runs at every landing"
 	@echo "make bench      run the top-level testbench in Verilator"
-	@echo "make cases      regenerate tests/cases from the reference model"
+	@echo "make cases      regenerate tests/cases and tests/cases42 from the reference model"
 	@echo "make synth      synthesize the block"
 	@echo "make place      floorplan, power grid, scan and placement"
 	@echo "make finish     clock trees, routing, ECO and the GDS"

@@ -38,6 +38,17 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1 > $report_dir/place_setup.rpt
 report_checks -path_delay min -group_path_count 1 -digits 1 > $report_dir/place_hold.rpt
 
+# Report the decoder's layer loop: posterior read, cyclic shift and subtraction into the layer buffer
+set posterior_macros [get_cells -quiet u_decoder.g_post*.u_post.u_macro]
+if {[llength $posterior_macros] != 6} {
+    error "place_repair: [llength $posterior_macros] posterior macros found, 6 expected"
+}
+report_checks -path_delay max -from $posterior_macros -group_path_count 3 -fields {slew cap fanout} -digits 1 \
+    > $report_dir/place_layer_loop.rpt
+set loop_path [lindex [find_timing_paths -path_delay max -from $posterior_macros] 0]
+puts [format "place_repair: layer loop worst %.1f ps, into %s" [sta::time_sta_ui [$loop_path slack]] \
+    [get_full_name [[$loop_path endpoint] pin]]]
+
 # Print the worst and the total negative slack of each capturing clock
 proc slack_by_clock {side word} {
     set worst [dict create]

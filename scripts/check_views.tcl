@@ -455,7 +455,7 @@ proc port_matches {pattern name} {
 
 # Ports, pins and constraints as written
 proc check_abstract {} {
-    global view_dir view_modes view_corners platform
+    global view_dir view_name view_modes view_corners platform
     foreach file [list $view_name.gds $view_name.lef $view_name.v $view_name.spef $view_name.def {*}[lmap mode $view_modes {string cat ${view_name}_$mode.sdc}]] {
         need $view_dir/$file
     }
@@ -587,7 +587,7 @@ proc check_abstract {} {
 
 # Read one mode's SDC alone on the flat layout
 proc check_constraints {mode} {
-    global view_dir
+    global view_dir view_name
     lassign [netlist_ports $view_dir/$view_name.v] widths bits
     read_kit slow
     read_verilog [need $view_dir/$view_name.v]
@@ -675,7 +675,7 @@ proc forwarded_range {text} {
 
 # Time one mode and corner of the flat layout with the zero port delays
 proc check_flat {mode corner} {
-    global view_dir out_dir forwarded_clock
+    global view_dir view_name out_dir forwarded_clock
     lassign [netlist_ports $view_dir/$view_name.v] widths bits
     read_kit $corner
     read_verilog [need $view_dir/$view_name.v]
@@ -706,7 +706,7 @@ proc check_flat {mode corner} {
 
 # Time one model in a wrapper of the same ports and compare it with the flat
 proc check_model {mode corner} {
-    global view_dir out_dir tolerance_ps tolerance_share forwarded_clock forwarded_loads
+    global view_dir view_name out_dir tolerance_ps tolerance_share forwarded_clock forwarded_loads
     lassign [netlist_ports $view_dir/$view_name.v] widths bits
     set model $view_dir/${view_name}_${mode}_$corner.lib
     lassign [liberty_pins $model] cell pin_widths pin_bits
