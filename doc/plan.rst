@@ -254,6 +254,8 @@ high, for any gap between PPDUs, including none.
 
 .. include:: plan_backend.rst
 
+.. include:: plan_sswd42.rst
+
 Test
 ====
 
