@@ -326,3 +326,64 @@ mutant check draws them.
        SRAM pin 39.2 ps, delay-line SRAMs at 327.7 ps.
      - ``make check-clocks``; run record *Release 1.2: clock trees rebuilt
        to a clock slew limit*.
+
+Derivative sswd42
+-----------------
+
+The derivative's section of the plan was read by a reader who had only the requirements, the plan
+and the derivative's limits. Its findings are numbered D1 to D5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - A cell setting of 118,000 lets the size check pass 177,000 cells, looser than ``sswd``'s
+       156,000, though the requirements' 52,000 estimate was made for the 42-lane design.
+     - serious
+     - The derivative's setting is 104,000, twice the requirements' estimate, as for ``sswd``. The
+       planned size is held by the first synthesis's own count, and the area by the die-area goal
+       at the freeze. First synthesis: 58,623 cells (decoder 37,418), 12.7% over 52,000 and 0.3%
+       under the trial's 58,776.
+     - Run record *sswd42 trial*, First synthesis; sign-off ``size``.
+   * - D2
+     - A cap goal that reads the highest iterations figure of all runs passes on one noise
+       codeword of a reset run while every workload codeword stops at 3 iterations, so the
+       560-cycle goal never sees a decode at the cap and the power run sees a fraction of the
+       decoder's activity at the cap.
+     - serious
+     - Both goals read the workload's run: the highest iterations field at least 8, and the longest
+       decode of the workload's codewords that reached the cap at most 560 cycles. The workload
+       mixes early-stopping codewords with five of twelve that run to the cap (538 cycles).
+     - Sign-off ``bench`` and ``goals`` on ``sswd42``; run record *sswd42 testbench: workload at
+       the full iteration cap, coverage and mutants*.
+   * - D3
+     - The plan budgeted only clk_dec's insertion, while the widened decoder band also lies between
+       the root and every clk_log sink (field unit, record port, ``rec_clk``).
+     - minor
+     - Both divided trees and their SRAM clock pins are held to 410 ps at SS (420 ps less the 10 ps
+       margin). On the first full pass the registers meet it (clk_dec 384.8 ps, clk_log 390.3 ps),
+       and a sweep-log SRAM misses it at 423.4 ps; listed open.
+     - ``make check-clocks CONFIG=sswd42``; run record *sswd42 first full pass*.
+   * - D4
+     - A register added to the layer loop to meet 1.704 ns adds one cycle to each of the 32 layer
+       turnarounds of 8 iterations, 569 cycles against 560.
+     - minor
+     - The loop takes no extra register. The 42-way shift's extra stage is logic in the same
+       cycle; the loop meets at placement with +559 ps at SS, so no change of structure or sizing
+       was needed. The worst decode at 8 iterations is 537 cycles.
+     - Decoder unit testbench at 42 lanes; ``place_layer_loop.rpt``; run record *sswd42 trial*,
+       Placed timing.
+   * - D5
+     - The derivative's outline does not fit 1.x's die, and both builds' LEF and GDS hold a cell
+       named ``sswd`` of different sizes.
+     - minor
+     - The integration notes state that the derivative needs its own chip floorplan and that a
+       chip library holds one build or the other. The derivative's views are written to a folder
+       of their own with ``sswd42`` in every file name.
+     - ``make views CONFIG=sswd42`` and ``make check-views CONFIG=sswd42``.

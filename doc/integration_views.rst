@@ -56,6 +56,14 @@ covers one mode at one corner and was written in a session that held only that m
      - scan shift
      - FF, 0.77 V, 0 C
 
+The derivative ``sswd42`` has views of its own. ``make views CONFIG=sswd42`` writes them into
+``build/sswd42/views/`` under the same names with ``sswd42`` in place of ``sswd`` (``sswd42.lef``,
+``sswd42_func_slow.lib`` and so on), and its timing libraries are named the same way. The cell in both
+builds' views is ``sswd``, with the same ports, but the derivative's die is 205.092 x 137.430 um against
+200.988 x 134.730 um, and its pins sit at the same shares of the longer edges. It is not a footprint
+drop-in, so the derivative needs a chip floorplan of its own. Keep each build's views in a library of
+their own, and load one build or the other into any one chip. The derivative is not signed off yet.
+
 The abstract blocks M1 to M9 over the whole outline, so nothing can be routed over the block. Signal pins
 are on M4 on the west and east edges and on M5 on the south edge, and VDD and VSS are M9 stripes. The
 abstract carries no antenna data. The SRAM macros have no layout in the kit and are empty in the GDS.
@@ -200,9 +208,9 @@ port's arcs count from ``clk_samp`` or ``pclk``. Set up your timing as follows.
        - 70.8 fF
        - 102.0 fF
      * - ``sswd42``, the 42-lane derivative
-       - none yet
-       - not measured
-       - not measured
+       - first full pass, commit 3e0987b
+       - 70.3 fF
+       - 101.0 fF
 
 - Time ``rst_n`` and ``presetn`` as asynchronous inputs in the functional mode. The models carry setup arcs
   on them against clk_samp and pclk, from the reset synchronizers, which the block's own constraints do

@@ -210,3 +210,29 @@ the clock tree it is with ideal clocks. Area is the cells, taps and macros.
      - n/a
      - n/a
      - n/a
+   * - ``sswd42_trial.rst``
+     - sswd42 first synthesis (58,623 cells), outline 205.092 x 137.430 um, floorplan with release
+       1.2's pin order, placement repair; layer loop +559.0 ps
+     - +38.4
+     - 0
+     - -8.6
+     - 0
+     - not routed
+     - 15,666
+   * - ``sswd42_first_pass.rst``
+     - sswd42 routed and signed off in both modes, SIGNOFF PASS; clock check, view check and load
+       check fail (four rows in ``signoff/pending``)
+     - +50.8
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 16,571
+   * - ``sswd42_freeze.rst``
+     - sswd42 RTL freeze at a9da072; die-area goal set
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
