@@ -158,7 +158,9 @@ chain                       ``scripts/scan_shift_tb.sv``,
 No unknown control output   ``scripts/reset_check_tb.v``,           final netlist, the kit's cell models, the
 after reset                 ``make check-reset``                    macro models in ``tb/macros``
 Load steps of 10 to 100 fF  ``scripts/rec_clk_load.tcl``,           final netlist, the flow's extraction, the
-on ``rec_clk``              ``make check-rec-clk``                  mode's SDC, the corner's Liberty
+on ``rec_clk``, and the     ``make check-rec-clk``                  mode's SDC, the corner's Liberty
+load up to which the clock
+slew limit holds
 ==========================  ======================================  ===============================================
 
 The clock check runs once for each mode (func, shift) and corner (slow, typical, fast), one corner a

@@ -7,7 +7,10 @@ payload, decodes the rate-3/4 LDPC codeword with a 21-lane layered min-sum
 decoder at half rate, checks and parses the frame at quarter rate, logs each
 sweep, and hands one 64-bit record per frame to the MAC. It is one flat ASAP7
 block of 54,337 synthesized cells and 20 SRAM macros, on a die fixed at
-200.988 x 134.730 um.
+200.988 x 134.730 um. The derivative `sswd42` builds the same RTL with the
+planned 42-lane decoder and the full iteration cap of 8, on a die of its
+own; it has had its first full pass and its RTL freeze, and is not signed
+off yet.
 
 ![The signed-off block by unit, with the 20 SRAM macros named (make unit-picture; the routed view is doc/layout.png)](doc/layout_units.png)
 
@@ -50,9 +53,52 @@ doc/integration.rst says how to use them.
 
 ![The routed clock trees of release 1.2 by tree, with the SRAM leaves and the rec_clk net in colours of their own (make clock-picture)](doc/layout_clocks.png)
 
+## Derivative sswd42 (not signed off)
+
+`sswd42` is the block with the decoder at 42 lanes, one block a clk_dec
+cycle, and `ITER_CAP` up to 8. Units, ports, pin edges and pin order,
+clocks, modes, constraints, macros and scan chains are those of `sswd`.
+Its design description, designs/sswd42.json, defines `SSWD42`, which
+rtl/sswd.v reads where it sets `LANES`; every make target takes
+`CONFIG=sswd42` and builds into build/sswd42, and the sign-off
+configuration is signoff/sswd42.toml. Without the define the head
+synthesizes release 1.2's netlist byte for byte, and a rebuild of `sswd`
+at commit 2b4bc57 gave release 1.2's routed DEF byte for byte.
+
+The figures below come from the derivative's first full pass, built from
+commit 3e0987b (run records *sswd42 trial*, *sswd42 first full pass* and
+*sswd42 RTL freeze*; the testbench in *sswd42 testbench*).
+
+| Item | sswd42 | sswd, release 1.2 |
+|---|---|---|
+| Cells at the first synthesis | 58,623 (decoder 37,418) | 54,337 |
+| Die, fixed at the freeze | 205.092 x 137.430 um, 28,185.8 um2 | 200.988 x 134.730 um |
+| Utilization at the first synthesis / after routing | 55.9% / 60.4% | 56.0% / 60.0% |
+| Sign-off | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
+| Setup slack SS / hold slack FF, functional | +50.8 / +7.9 ps | +45.0 / +7.5 ps |
+| Layer loop at placement, SS, ideal clocks | +559.0 ps, no extra register | +533.4 ps |
+| Iterations run / longest decode at the cap (workload) | 8 / 538 cycles, 5 of 12 codewords at the cap | 4 / 539 cycles |
+| Insertion clk_samp / clk_dec / clk_log, registers (SS) | 290.5 / 384.8 / 390.3 ps | 322 / 375 / 358 ps |
+| Insertion at the SRAM clock pins (SS), limit 340 / 410 / 410 ps | 316.6 / 391.7 / **423.4** ps | 327.7 / 381.8 / 344.6 ps |
+| Static IR drop VDD / VSS | 1.47% / 0.95% | 1.42% / 0.96% |
+| Power at the workload (estimate) | 61.37 mW | 60.40 mW |
+
+Open on the derivative, each a `sswd42:` row in signoff/pending: one
+sweep-log SRAM's clock pin at 423.4 ps at SS (428.3 ps in shift) against
+410 ps; the skew of the clk_log to clk_samp crossing, 85.1 ps in shift at
+SS against 80 ps; the slew at the `rec_clk` pin, as in release 1.2; and
+the slow and typical timing models' hold from pclk at four `pwdata` bits,
+up to 15.6 ps off the flat block against the view check's 8 ps. Closure
+and the derivative's release are still to come. Its views are written to
+build/sswd42/views/ with `sswd42` in every file name; a chip takes one
+build or the other, with a chip floorplan of its own (integration notes,
+Views).
+
+![The derivative sswd42 after its first full pass, by unit (make unit-picture CONFIG=sswd42)](doc/layout_units_sswd42.png)
+
 ## Releases 1.0 and 1.1
 
-The head builds release 1.2 only. Each earlier release is rebuilt from its
+The head builds release 1.2 and the derivative. Each earlier release is rebuilt from its
 own commit, in a worktree of its own with an empty build folder:
 
     git worktree add ../sswd-1.0 b58709f && make -C ../sswd-1.0 signoff SIGNOFF_FLAGS=--release
@@ -101,11 +147,14 @@ a clock slew limit*), with the flow's extraction for the own checks.
 
 ## Status
 
+Release 1.2, `sswd`:
+
 Closed: every target above but the slew at the `rec_clk` pin, and every
 check of the sign-off command that applies (28 passed; frozen, antenna,
 rebuilt, levels and faults print N/A with the command's reason).
-signoff/pending holds one row, `rec_clk_slew`, a target of the project's
-own load check. The RTL is frozen (runs/rtl_freeze.rst), and the floorplan
+signoff/pending holds one row for it, `rec_clk_slew`, a target of the
+project's own load check, and four `sswd42:` rows for the derivative
+(section above). The RTL is frozen (runs/rtl_freeze.rst), and the floorplan
 takes the outline of RTL freeze from fixed figures (runs/fixed_outline.rst).
 
 Open, and listed in the documents:
@@ -122,8 +171,9 @@ Open, and listed in the documents:
   slack at SS fell from +56.8 ps in 1.1 to +45.0 ps on the rebuilt trees.
 - The slew at the `rec_clk` pin is over 33.4 ps above 25 fF at SS and 50 fF
   at FF (signoff/pending, `rec_clk_slew`; integration notes, Views), and
-  with more than about 73 fF at SS (a linear reading between the 50 and
-  100 fF steps) it is over the constraints' own 60 ps clock slew limit, which sign-off judges at the 10 fF of the port budget.
+  above 70.8 fF at SS (102.0 fF at FF, measured by the load check's search
+  step) it is over the constraints' own 60 ps clock slew limit, which
+  sign-off judges at the 10 fF of the port budget.
 - The clock check reads the flow's extraction, one SPEF for all corners;
   a session on the sign-off's SS parasitics moved the latest arrivals by up
   to 6.3 ps and the worst tree slew from 52.1 to 56.3 ps, 3.7 ps under the
@@ -166,26 +216,28 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It builds the documents, runs the sign-off command's lock, design, bench,
-coverage and mutant checks, synthesizes and places the block, holds the
-placement to the floorplan and scan targets, proves the placed netlist equal
-to the RTL, runs the early sign-off of the placed block in both modes, and
-runs the proofs of the surviving mutants. It prints one line for each check
-and the count of those that passed and failed, in about 20 minutes.
+It builds the documents and runs the proofs of the surviving mutants once,
+and for each build, `sswd` and `sswd42` side by side, runs the sign-off
+command's lock, design, bench, coverage and mutant checks, synthesizes and
+places the block, holds the placement to the floorplan, pin-order and scan
+targets, proves the placed netlist equal to the RTL and runs the early
+sign-off of the placed block in both modes. It prints one line for each
+check and the count of those that passed and failed, in about 20 minutes.
 
-`make signoff` rebuilds the block from a clean checkout to GDS, writes the
-views and the pictures, runs the sign-off command, the load steps on
-`rec_clk`, the equivalence of the routed netlist with the RTL, the
-project's own checks (clock slew, skew and insertion delay with the SRAM
-pins and the shift output hold, SLVT share, scan shift, four-state reset,
-the views read back) and the timing reports (worst paths, exception counts
-and the crossing tables), in about 55 minutes. `make help` lists the
-other targets.
+`make signoff` rebuilds both builds from a clean checkout, one after the
+other: for each, GDS, the views and the pictures, the sign-off command, the
+floorplan check, the load steps on `rec_clk`, the equivalence of the routed
+netlist with the RTL and the project's own checks (clock slew, skew and
+insertion delay with the SRAM pins and the shift output hold, SLVT share,
+scan shift, four-state reset, the views read back), and for `sswd` the
+timing reports (worst paths, exception counts and the crossing tables). It
+takes about 100 minutes; `make signoff-config CONFIG=sswd42` does one
+build. `make help` lists the other targets.
 
 ## Documents
 
 - doc/plan.rst: the specification, with the floorplan, clocking, constraints
-  and exceptions.
+  and exceptions, and a chapter on the derivative sswd42.
 - doc/interface.rst: ports, registers, record and log formats, resets.
 - doc/design_review.rst: the review of the plan and the closure findings.
 - doc/integration.rst: notes for the chip integrator: views, clock quality,
