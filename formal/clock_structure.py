@@ -260,6 +260,7 @@ def crossing_sources(netlist, domains):
         found = set()
         stack = [bit]
         seen = set()
+        expanded = set()
         while stack:
             current = stack.pop()
             if current in seen:
@@ -269,6 +270,11 @@ def crossing_sources(netlist, domains):
             if source is not None:
                 found.add(source)
                 continue
+            # Expand each driving cell once, since its fan-in is the same for every output bit
+            driver = netlist.driver[current][0]
+            if driver in expanded:
+                continue
+            expanded.add(driver)
             inputs, writers = netlist.fan_in(current)
             stack.extend(inputs)
             for writer in writers:
@@ -304,6 +310,7 @@ def main():
     parser = argparse.ArgumentParser(description="Report the sinks of each synchronous clock and the crossing sources")
     parser.add_argument("--rtl", nargs="+", required=True, help="RTL files")
     parser.add_argument("--top", default="sswd")
+    parser.add_argument("--define", nargs="*", default=[], help="macros that the build's design description defines")
     parser.add_argument("--macros", nargs="+", required=True, help="macro simulation models")
     parser.add_argument("--libs", required=True, help="glob of the kit's Liberty files, one corner")
     parser.add_argument("--netlist", help="synthesized netlist, checked as well")
@@ -319,6 +326,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     cells, stateful = liberty_cells(libs)
     log(f"read {len(libs)} Liberty files, {len(cells)} cells, {len(stateful)} with state")
+    log("RTL defines: " + (" ".join(args.define) or "none"))
     macro_names = []
     for path in args.macros:
         with open(path) as handle:
@@ -369,7 +377,8 @@ def main():
     # Read the RTL as the mutants see it, with kit cells and macros as boxes
     script = "".join(f"read_liberty -lib {path}; " for path in libs)
     script += "read_verilog -sv -lib " + " ".join(args.macros) + "; "
-    script += f"read_slang --top {args.top} --ignore-assertions --ignore-timing " + " ".join(args.rtl)
+    defines = "".join(f"-D {name} " for name in args.define)
+    script += f"read_slang {defines}--top {args.top} --ignore-assertions --ignore-timing " + " ".join(args.rtl)
     script += "; proc; flatten; opt_clean"
     targets = [("RTL", script, "rtl")]
     if args.netlist:

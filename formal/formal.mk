@@ -4,7 +4,6 @@ FORMAL_BUILD ?= $(BUILD)/formal
 FORMAL_JOBS ?= 2
 SURVIVORS ?= formal/survivors.txt
 FORMAL_LIBERTY = $(PLATFORM_DIR)/lib/NLDM
-FORMAL_NETLIST ?= $(FLOW_BUILD)/synth/sswd.v
 FORMAL_FILL = sed -e 's|@RTL@|$(abspath rtl)|g' -e 's|@FORMAL@|$(abspath formal)|g' \
               -e 's|@MACROS@|$(abspath tb/macros)|g' -e 's|@LIBERTY@|$(FORMAL_LIBERTY)|g'
 FORMAL_PROOFS = proof-detect proof-clocks proof-crossing clock-structure
@@ -44,23 +43,35 @@ proof-clocks:
 	    test "$$(cat clocks_equal/status clocks_reach/status clocks_switch/status 2>/dev/null | cut -d' ' -f1 | tr '\n' ' ')" \
 	        = "PASS PASS PASS "
 
-# The phase rule that the clock proof leans on, at the despreader and decoder
+# The phase rule that the clock proof leans on, at the despreader and at the
+# decoder of each lane count
 proof-crossing:
 	rm -rf $(FORMAL_BUILD)/crossing
 	mkdir -p $(FORMAL_BUILD)/crossing
 	$(FORMAL_FILL) formal/crossing_rule.sby > $(FORMAL_BUILD)/crossing/crossing_rule.sby
 	cd $(FORMAL_BUILD)/crossing && sby -f -j $(FORMAL_JOBS) crossing_rule.sby > crossing.log 2>&1; \
 	    grep -E 'summary: +successful|DONE' crossing.log; \
-	    test "$$(cat crossing_rule_despreader/status crossing_rule_decoder/status 2>/dev/null | cut -d' ' -f1 | tr '\n' ' ')" \
-	        = "PASS PASS "
+	    test "$$(cat crossing_rule_despreader/status crossing_rule_decoder21/status crossing_rule_decoder42/status \
+	        2>/dev/null | cut -d' ' -f1 | tr '\n' ' ')" = "PASS PASS PASS "
 
-# Every sink of clk_dec, in the RTL and the synthesized netlist, and the crossing sources
+# Every sink of clk_dec, in the RTL and the synthesized netlist of each build,
+# and the crossing sources
+STRUCTURE_CONFIGS ?= $(CONFIGS)
+
 clock-structure:
-	mkdir -p $(FORMAL_BUILD)
-	$(PYTHON) formal/clock_structure.py --rtl $(RTL_FILES) --macros $(wildcard tb/macros/*.v) \
-	    --libs "$(FORMAL_LIBERTY)/asap7sc7p5t_*_TT_*.lib*" --netlist $(FORMAL_NETLIST) \
-	    --out $(FORMAL_BUILD)/structure > $(FORMAL_BUILD)/structure.log 2>&1; status=$$?; \
-	    grep -E '^clock_structure:' $(FORMAL_BUILD)/structure.log; exit $$status
+	@mkdir -p $(FORMAL_BUILD)
+	@failed=0; \
+	for config in $(STRUCTURE_CONFIGS); do \
+	    description=$$(if [ $$config = sswd ]; then echo design.json; else echo designs/$$config.json; fi); \
+	    defines=$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines") or []))' \
+	        $$description) || { failed=1; continue; }; \
+	    echo "clock-structure: $$config, defines: $${defines:-none}"; \
+	    $(PYTHON) formal/clock_structure.py --rtl $(RTL_FILES) --define $$defines --macros $(wildcard tb/macros/*.v) \
+	        --libs "$(FORMAL_LIBERTY)/asap7sc7p5t_*_TT_*.lib*" --netlist $(BUILD)/$$config/synth/sswd.v \
+	        --out $(FORMAL_BUILD)/structure-$$config > $(FORMAL_BUILD)/structure-$$config.log 2>&1 || failed=1; \
+	    grep -E '^clock_structure:' $(FORMAL_BUILD)/structure-$$config.log; \
+	done; \
+	test $$failed -eq 0
 
 # Both designs in one bench, outputs compared at every falling clk_samp edge. It
 # fails when a run tells the mutant apart. Both sides start from zeros, because

@@ -171,6 +171,63 @@ On two cores, ``make proofs`` took 1 min 55 s: ``proof-detect`` 77 s, ``proof-cl
 ``proof-crossing`` 2 s and ``clock-structure`` 33 s. ``make mutant-pair`` takes about 47 s for the
 build and the nine runs.
 
+Both lane counts
+----------------
+
+The derivative sswd42 sets ``LANES`` to 42. The detection unit (mutant 11,
+numbered 12 in sswd42's draw), the clock unit and the despreader take no lane
+count and read no define, so ``proof-detect``, ``proof-clocks`` and the
+despreader task of ``proof-crossing`` hold for both builds as they are. The
+decoder takes the lane count, and two checks now run at both:
+
+- ``proof-crossing`` proves the decoder's phase rule at 21 and 42 lanes
+  (tasks ``decoder21`` and ``decoder42``, before one task ``decoder`` at 21).
+  Both pass by k-induction in about 2 s.
+- ``clock-structure`` reads each build's RTL with the defines of its design
+  description, and its own synthesized netlist (``build/sswd/synth/sswd.v``
+  and ``build/sswd42/synth/sswd.v``). Before, it read the RTL without
+  defines and the netlist of ``CONFIG``, so with ``CONFIG=sswd42`` it set the
+  21-lane RTL against the 42-lane netlist. Both builds pass, and the crossing
+  sources are the same 7 ``clk_samp`` and 6 ``clk_dec`` registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_dec`` sinks at 42 lanes
+     - RTL as Yosys reads it
+     - Synthesized netlist
+   * - rising-edge flip-flops, ungated / behind a gate
+     - 260 / 849
+     - 913 / 11,994
+   * - rising-edge memory writes, ungated / behind a gate
+     - 10 / 146
+     - none (mapped to flip-flops)
+   * - clock gates
+     - 30
+     - 30
+   * - macro clock pins (``wclk`` and ``rclk`` of 10 macros)
+     - 20
+     - 20
+   * - anything else
+     - 0
+     - 0
+
+The 42-lane decoder has 17 clock gates fewer than the 21-lane one, since its
+rows have one half, with one row gate and 15 sign gates instead of two and 30.
+
+Both checks were seen to fail at 42 lanes. The crossing wrapper with the phase
+condition inverted failed ``decoder21`` and ``decoder42`` at step 1. A copy of
+the RTL with the first register block of ``sswd_decoder_datapath`` on the
+falling edge failed the structure check of sswd42 (``2 ungated: $dff pin CLK,
+flop fall (not allowed on clk_dec)``). Both copies were made in the build
+folder and are not kept.
+
+The structure check walked every fan-in cell again for each of its output
+bits, which took 73 s at 42 lanes. It now expands each cell once, and gives
+the same reports for both builds in 24 s (sswd) and 32 s (sswd42). ``make
+proofs`` took 117 s with both builds, against 83 s with the 21-lane build
+alone; ``proof-detect`` varied from 32 s to 57 s between these runs.
+
 Not checked
 -----------
 
