@@ -105,6 +105,13 @@ Bad inputs
    * - ``shadow`` from an arbitrary start instead of zeros
      - fails at cycle 0, since the timing argument holds only for reachable states
 
+Both lane counts
+----------------
+
+The derivative sswd42 draws the same mutant, also as number 95. The
+correlator control and the offset unit take no lane count and read no define,
+so ``proofs-correlator`` holds for both builds without a change.
+
 Not run
 -------
 

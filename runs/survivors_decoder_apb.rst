@@ -235,6 +235,127 @@ Mutants 7 and 91 stay survivors in the sign-off count because the command's
 own proof does not decide them within its time limit, and mutant 9 because it
 is not equivalent cycle by cycle. The proofs above are the answer to them.
 
+Both lane counts
+----------------
+
+The derivative sswd42 sets ``LANES`` to 42, and its mutant check leaves 7 and
+91 as survivors with the same text as here. The decoder control takes the lane
+count, so ``proof-prefetch`` and ``prefetch-witness`` now run at 21 and at 42
+lanes. The tasks carry the lane count in their names (``miter7_21`` to
+``use_reach_42``); the 21-lane tasks above were ``miter7``, ``miter91``,
+``use``, ``miter7_reach`` and ``use_reach``. ``proof-handshake`` stays as it
+was, because the APB unit and its reset synchronizers take no lane count and
+read no define.
+
+At 42 lanes a layer has 13 to 15 steps of one whole block, layer 1 starts at
+``next_cycle`` 15 and an iteration takes 64 cycles. Mutant 7's widened compare
+then passes at ``next_cycle`` 3 alone, so the mutant reads row group 4 of
+layer 1 (address 12) early, once in each iteration, and the window reads it
+again at 11. The harness takes these values from ``LANES``:
+
+- ``prefetch_use`` follows a layer buffer of 15 x 42/``LANES`` + 1 stages,
+  tapped at 13, 14 and 15 x 42/``LANES``, and one or two row halves, as
+  ``sswd_decoder_datapath`` and ``sswd_decoder_check`` have them.
+- ``prefetch_miter`` holds mutant 7's extra reads to the early row groups of
+  the lane count: 4 to 6 at 21 lanes, 4 at 42.
+- Its first cover asks for exactly those groups apart, before any reset after
+  the first release. The old cover (groups 4 and 6 apart) was reached at 42
+  lanes only through a reset that loads every group register from a differing
+  read, so it no longer showed the early reads.
+- ``prefetch_witness`` takes its expected figures by lane count. At 42 lanes a
+  run of three iterations has 4 extra reads at ``next_cycle`` 3 and ends at
+  ``next_cycle`` 19, and a reset at ``next_cycle`` 8 leaves group 4 apart and
+  layer-buffer stages 6 and 7 apart, which the next run shifts out before its
+  first write.
+
+::
+
+    make proofs-decoder-apb
+    proof-prefetch: miter7_42 PASS
+    proof-prefetch: miter91_42 PASS
+    proof-prefetch: use_42 PASS
+    proof-prefetch: miter7_reach_42 PASS
+    proof-prefetch: use_reach_42 PASS
+    prefetch-witness: 42 lanes
+    run 1: 4 extra reads, finish at next_cycle 19
+    reset at next_cycle 8: groups apart 0010000
+    after reset: layer buffer apart 0000000011000000
+    PREFETCH WITNESS PASS
+    proofs-decoder-apb: all proved
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - 21 lanes
+     - 42 lanes
+   * - ``miter7``: design against mutant 7
+     - PASS
+     - PASS
+   * - ``miter91``: design against mutant 91
+     - PASS
+     - PASS
+   * - ``use``: where a differing word can go
+     - PASS
+     - PASS
+   * - ``miter7_reach``: covers
+     - all reached, steps 29 to 37
+     - all reached, steps 15 to 23
+   * - ``use_reach``: covers
+     - all reached, steps 8 to 9
+     - all reached, steps 8 to 9
+   * - ``prefetch-witness``
+     - PREFETCH WITNESS PASS
+     - PREFETCH WITNESS PASS
+
+Each task was seen to fail on a bad input. The copies were made in the build
+folder and are not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Task
+     - Result
+   * - Mutant 7's early groups of 42 lanes (group 4 alone) expected at 21 lanes
+     - ``miter7_21``
+     - FAIL at step 29, extra-read assertion
+   * - A control that reads layer 1's groups early and drops their window
+       reads (``next_cycle < START1 - 7'd4``), with the read-address
+       assertions taken out
+     - ``miter7_21``, ``miter7_42``
+     - FAIL at steps 165 and 90, old-message assertion
+   * - A control whose layer 0 window drops groups 4 to 6 (``next_cycle <
+       PERIOD - 7'd4``) as mutant 91, with the read-address assertions taken
+       out
+     - ``miter91_21``, ``miter91_42``
+     - FAIL at steps 137 and 75, old-message assertion
+   * - The 21-lane buffer (31 stages, taps 26, 28 and 30) at 42 lanes
+     - ``use_42``
+     - FAIL at step 29, posterior-write assertion
+   * - The first reset three cycles long
+     - ``use_21``, ``use_42``
+     - FAIL at steps 35 and 22, snapshot assertion
+   * - Mutant 91's control in place of mutant 7's
+     - ``prefetch-witness``, both lane counts
+     - stops at the extra-read assertion (exit 1); with the read-address
+       assertions taken out, ``PREFETCH WITNESS FAIL`` with 589 and 274 errors
+
+Taps that are too short are not caught. Taps one stage short at either lane
+count, and the 42-lane buffer and row halves at 21 lanes, still pass, because
+the words that a reset leaves apart pass a shorter tap before the first write.
+``use`` can only fail on a buffer longer than the datapath's, so its taps must
+follow ``sswd_decoder_datapath``, and a change of the layer buffer there needs
+the same change in ``prefetch_use``.
+
+With the two jobs that CI uses, ``make proofs-decoder-apb`` took 311 s with
+both lane counts and 347 s with the 21-lane target alone, run one after the
+other. In a run of the two side by side it took 530 s and 312 s. The 42-lane
+tasks need about 90 s of one job together, and the second witness build about
+15 s. The target's time is set by the PDR search of ``miter7_21``, which took
+from 132 s to 474 s in these runs, so the added lane count is within that
+spread.
+
 Findings
 --------
 

@@ -32,27 +32,43 @@ decoder-apb-mutants:
 	    test $$changed -eq 2 || exit 1; \
 	done
 
-# Mutants 7 and 91 against the design, then where a differing word could go
+# Mutants 7 and 91 against the design, then where a differing word could go,
+# at 21 and 42 lanes
+PREFETCH_LANES = 21 42
+PREFETCH_TASKS = $(foreach lanes,$(PREFETCH_LANES),miter7_$(lanes) miter91_$(lanes) use_$(lanes) \
+                 miter7_reach_$(lanes) use_reach_$(lanes))
+
 proof-prefetch: decoder-apb-mutants
 	rm -rf $(DECODER_APB_FORMAL)/prefetch
 	mkdir -p $(DECODER_APB_FORMAL)/prefetch
 	$(DECODER_APB_FILL) formal/decoder_apb/prefetch.sby > $(DECODER_APB_FORMAL)/prefetch/prefetch.sby
-	cd $(DECODER_APB_FORMAL)/prefetch && sby -f -j $(DECODER_APB_JOBS) prefetch.sby miter7 miter91 use miter7_reach use_reach \
-	    > prefetch.log 2>&1; \
+	cd $(DECODER_APB_FORMAL)/prefetch && sby -f -j $(DECODER_APB_JOBS) prefetch.sby $(PREFETCH_TASKS) > prefetch.log 2>&1; \
 	    grep -E 'summary: +(successful|reached|unreached|failed)|DONE' prefetch.log; \
-	    test "$$(cat prefetch_miter7/status prefetch_miter91/status prefetch_use/status \
-	        prefetch_miter7_reach/status prefetch_use_reach/status 2>/dev/null | cut -d' ' -f1 | tr '\n' ' ')" \
-	        = "PASS PASS PASS PASS PASS "
+	    failed=0; \
+	    for task in $(PREFETCH_TASKS); do \
+	        status=$$(cut -d' ' -f1 prefetch_$$task/status 2>/dev/null); \
+	        echo "proof-prefetch: $$task $${status:-no result}"; \
+	        [ "$$status" = PASS ] || failed=1; \
+	    done; \
+	    test $$failed -eq 0
 
-# Drive the prefetch monitors through a run and a reset in the window, in simulation
+# Drive the prefetch monitors through a run and a reset in the window, in
+# simulation, at each lane count
 prefetch-witness: decoder-apb-mutants
-	rm -rf $(DECODER_APB_FORMAL)/witness
-	verilator --binary --timing --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style --assert --top-module prefetch_witness \
-	    -Mdir $(DECODER_APB_FORMAL)/witness formal/decoder_apb/prefetch_witness.sv formal/decoder_apb/prefetch_miter.sv \
-	    formal/decoder_apb/prefetch_use.sv rtl/sswd_decoder_control.v $(DECODER_APB_MUTANTS)/sswd_decoder_control_m7.v \
-	    $(DECODER_APB_MUTANTS)/sswd_decoder_control_m91.v > $(DECODER_APB_FORMAL)/witness.log 2>&1
-	$(DECODER_APB_FORMAL)/witness/Vprefetch_witness | grep -v '^- ' | tee -a $(DECODER_APB_FORMAL)/witness.log
-	grep -q '^PREFETCH WITNESS PASS' $(DECODER_APB_FORMAL)/witness.log
+	@failed=0; \
+	for lanes in $(PREFETCH_LANES); do \
+	    folder=$(DECODER_APB_FORMAL)/witness$$lanes; \
+	    rm -rf $$folder $$folder.log; \
+	    echo "prefetch-witness: $$lanes lanes"; \
+	    verilator --binary --timing --build-jobs $(DECODER_APB_JOBS) -Wno-fatal -Wno-lint -Wno-style --assert \
+	        --top-module prefetch_witness -GLANES=$$lanes -Mdir $$folder formal/decoder_apb/prefetch_witness.sv \
+	        formal/decoder_apb/prefetch_miter.sv formal/decoder_apb/prefetch_use.sv rtl/sswd_decoder_control.v \
+	        $(DECODER_APB_MUTANTS)/sswd_decoder_control_m7.v $(DECODER_APB_MUTANTS)/sswd_decoder_control_m91.v \
+	        > $$folder.log 2>&1 || { tail -n 20 $$folder.log; failed=1; continue; }; \
+	    $$folder/Vprefetch_witness | grep -v '^- ' | tee -a $$folder.log; \
+	    grep -q '^PREFETCH WITNESS PASS' $$folder.log || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 # The configuration handshake as designed and with mutant 9, at any edge order
 proof-handshake: decoder-apb-mutants

@@ -1,9 +1,14 @@
 [tasks]
-miter7 as_miter7 proof
-miter91 as_miter91 proof
-use as_use proof
-miter7_reach as_miter7 reach
-use_reach as_use reach
+miter7_21 as_miter mutant7_21 proof
+miter91_21 as_miter mutant91_21 proof
+use_21 as_use use21 proof
+miter7_reach_21 as_miter mutant7_21 reach
+use_reach_21 as_use use21 reach
+miter7_42 as_miter mutant7_42 proof
+miter91_42 as_miter mutant91_42 proof
+use_42 as_use use42 proof
+miter7_reach_42 as_miter mutant7_42 reach
+use_reach_42 as_use use42 reach
 
 [options]
 proof: mode prove
@@ -16,11 +21,13 @@ proof: abc pdr
 reach: smtbmc z3
 
 [script]
-as_miter7: read_slang -G MUTANT=7 --top prefetch_miter prefetch_miter.sv sswd_decoder_control.v sswd_decoder_control_m7.v sswd_decoder_control_m91.v
-as_miter91: read_slang -G MUTANT=91 --top prefetch_miter prefetch_miter.sv sswd_decoder_control.v sswd_decoder_control_m7.v sswd_decoder_control_m91.v
-as_miter7: prep -top prefetch_miter
-as_miter91: prep -top prefetch_miter
-as_use: read_slang --top prefetch_use prefetch_use.sv sswd_decoder_control.v
+mutant7_21: read_slang -G MUTANT=7 -G LANES=21 --top prefetch_miter prefetch_miter.sv sswd_decoder_control.v sswd_decoder_control_m7.v sswd_decoder_control_m91.v
+mutant91_21: read_slang -G MUTANT=91 -G LANES=21 --top prefetch_miter prefetch_miter.sv sswd_decoder_control.v sswd_decoder_control_m7.v sswd_decoder_control_m91.v
+mutant7_42: read_slang -G MUTANT=7 -G LANES=42 --top prefetch_miter prefetch_miter.sv sswd_decoder_control.v sswd_decoder_control_m7.v sswd_decoder_control_m91.v
+mutant91_42: read_slang -G MUTANT=91 -G LANES=42 --top prefetch_miter prefetch_miter.sv sswd_decoder_control.v sswd_decoder_control_m7.v sswd_decoder_control_m91.v
+use21: read_slang -G LANES=21 --top prefetch_use prefetch_use.sv sswd_decoder_control.v
+use42: read_slang -G LANES=42 --top prefetch_use prefetch_use.sv sswd_decoder_control.v
+as_miter: prep -top prefetch_miter
 as_use: prep -top prefetch_use
 setundef -init -zero
 

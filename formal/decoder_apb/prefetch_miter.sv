@@ -95,6 +95,10 @@ module prefetch_miter #(
     wire message_zero = design_word[62];
     wire message_load = design_word[61];
 
+    // Row groups of layer 1 that mutant 7 reads before the window: 4 to 6 at
+    // next_cycle 17 to 19 with 21 lanes, and 4 alone at next_cycle 3 with 42
+    localparam [6:0] EARLY_GROUPS = (LANES == 21) ? 7'b1110000 : 7'b0010000;
+
     // Hold each decoder reset for at least eight cycles; rst_n at its minimum
     // length of 30 ns keeps rst high for more than 17 clk_dec cycles
     reg [3:0] reset_cycles = 4'd0;
@@ -149,12 +153,12 @@ module prefetch_miter #(
         // Every output but the check-message reads is the same
         assert (design_word == mutant_word);
 
-        // The mutant only adds reads: of row groups 4 to 6 of layer 1 (7), or of layer 0 (91)
+        // The mutant only adds reads: of the early row groups of layer 1 (7), or of layer 0 (91)
         if (design_read) begin
             assert (mutant_read & (mutant_read_address == design_read_address));
         end
         if (mutant_read & ~design_read & (MUTANT == 7)) begin
-            assert ((mutant_read_address == 5'd12) | (mutant_read_address == 5'd13) | (mutant_read_address == 5'd14));
+            assert ((mutant_read_address[4:3] == 2'd1) & EARLY_GROUPS[mutant_read_address[2:0]]);
         end
         if (mutant_read & ~design_read & (MUTANT == 91)) begin
             assert (mutant_read_address[4:3] == 2'd0);
@@ -166,10 +170,18 @@ module prefetch_miter #(
         end
     end
 
-    // Reach the early reads, a reset that moves one into the current register,
-    // and the zeroed old messages that then hide it
+    // Note a reset after the first release, which also marks groups apart
+    reg reset_again = 1'b0;
+    always @(posedge clk) begin
+        if (rst & ~rst_before) begin
+            reset_again <= 1'b1;
+        end
+    end
+
+    // Reach the early reads before any such reset, a reset that moves one
+    // into the current register, and the zeroed old messages that then hide it
     always @(*) begin
-        cover (~rst & group_apart[4] & group_apart[6]);
+        cover (~rst & ~reset_again & (group_apart == EARLY_GROUPS));
         cover (rst & |group_apart);
         cover (~rst & current_apart & message_zero & message_load);
     end

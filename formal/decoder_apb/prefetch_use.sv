@@ -62,8 +62,16 @@ module prefetch_use #(
         end
     end
 
+    // Size the monitors as sswd_decoder_datapath does: rows in one or two
+    // halves, and a layer buffer as long as the longest layer in steps
+    localparam HALVES = 42 / LANES;
+    localparam DEPTH = 15 * HALVES;
+    localparam TAP0 = 13 * HALVES;
+    localparam TAP1 = 14 * HALVES;
+    localparam TAP3 = 15 * HALVES;
+
     // Follow the words that may differ, with the load conditions of
-    // sswd_decoder_check and sswd_decoder_datapath at 21 lanes:
+    // sswd_decoder_check and sswd_decoder_datapath:
     //   old message:          every cycle, zero while message_zero, else from the current register
     //   layer buffer stage 0: the old message against the posterior, when running or in reset
     //   layer buffer stage s: stage s - 1, on the same shift
@@ -73,19 +81,19 @@ module prefetch_use #(
     //   snapshot:             the row state and stage 0, on snapshot_load or in reset
     // The posterior store, the syndrome and the collector take the control
     // outputs, the snapshot when writing and the tapped stage when writing.
-    reg        old_apart = 1'b0;
-    reg [30:0] buffer_apart = 31'd0;
-    reg [1:0]  minima_apart = 2'd0;
-    reg [29:0] sign_apart = 30'd0;
-    reg        snapshot_apart = 1'b0;
-    integer    h;
-    integer    k;
+    reg                  old_apart = 1'b0;
+    reg [DEPTH:0]        buffer_apart = '0;
+    reg [HALVES-1:0]     minima_apart = '0;
+    reg [HALVES*15-1:0]  sign_apart = '0;
+    reg                  snapshot_apart = 1'b0;
+    integer              h;
+    integer              k;
     always @(posedge clk) begin
         old_apart <= current_apart & ~message_zero;
         if (running | rst) begin
-            buffer_apart <= {buffer_apart[29:0], old_apart};
+            buffer_apart <= {buffer_apart[DEPTH-1:0], old_apart};
         end
-        for (h = 0; h < 2; h = h + 1) begin
+        for (h = 0; h < HALVES; h = h + 1) begin
             if ((update_valid & (update_half == h)) | rst) begin
                 minima_apart[h] <= (minima_apart[h] & ~update_first) | buffer_apart[0];
             end
@@ -101,8 +109,8 @@ module prefetch_use #(
     end
 
     // Layer buffer stage that a write of each layer adds to
-    wire tap_apart = (write_layer == 2'd0) ? buffer_apart[26] :
-                     (write_layer == 2'd3) ? buffer_apart[30] : buffer_apart[28];
+    wire tap_apart = (write_layer == 2'd0) ? buffer_apart[TAP0] :
+                     (write_layer == 2'd3) ? buffer_apart[TAP3] : buffer_apart[TAP1];
 
     // Nothing that differs reaches a write of the check messages or the posterior
     always @(*) begin
