@@ -45,9 +45,11 @@ help:
 
 # Checks run at every landing: the proofs and documents once, and each
 # configuration's function, placement, floorplan and scan, equivalence and
-# early sign-off, the two configurations side by side
+# early sign-off, the two configurations side by side. make proofs reads
+# both builds' synthesized netlists, so it runs once the builds are done.
 .PHONY: ci ci-config ci-function docs
-CI_CHECKS = docs proofs proofs-decoder-apb proofs-correlator
+CI_CHECKS = docs proofs-decoder-apb proofs-correlator
+CI_LATER_CHECKS = proofs
 CI_CONFIG_CHECKS = ci-function place check-floorplan equiv early
 
 # Run every check even after one fails, and count the results
@@ -63,6 +65,11 @@ ci:
 	    else echo "ci: make $$check FAILED"; failed=$$((failed + 1)); fi; \
 	done; \
 	wait; \
+	for check in $(CI_LATER_CHECKS); do \
+	    echo "ci: make $$check"; \
+	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	    else echo "ci: make $$check FAILED"; failed=$$((failed + 1)); fi; \
+	done; \
 	for config in $(CONFIGS); do \
 	    cat $(BUILD)/ci-$$config.log; \
 	    counts=$$(grep -E "^ci: $$config [0-9]+ passed, [0-9]+ failed$$" $(BUILD)/ci-$$config.log); \
