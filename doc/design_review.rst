@@ -200,8 +200,8 @@ mutant check draws them.
        The sign-off's own proof gave no answer in its time, so both still
        count as survivors.
      - ``make proofs-decoder-apb`` (miters of the decoder control with and
-       without each mutant, and a proof that the early word is never used);
-       run record ``survivors_decoder_apb``.
+       without each mutant, and a proof that the early word is never used,
+       at 21 and 42 lanes); run record ``survivors_decoder_apb``.
    * - 17
      - Mutant 9 never sets ``cfg_returning``, so a queued configuration
        transfer starts one pclk cycle earlier, and a write that lands in that
@@ -253,7 +253,8 @@ mutant check draws them.
      - None in the frozen RTL. It loads in the same branch as the other
        despreader outputs, under the phase rule, and the crossing proof
        covers it as the source of ``sb_snr_xd``.
-     - ``make proofs`` (crossing rule and structure report).
+     - ``make proofs`` (crossing rule and structure report, for both
+       builds).
    * - 22
      - In scan shift the output hold of ``det_strobe`` passes sign-off by
        6.8 ps from the early arrival of the port budget's reference
