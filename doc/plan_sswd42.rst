@@ -78,4 +78,27 @@ the six 2:1 stages of the shift and the subtraction into the layer buffer, meets
 The clock trees are built by the released block's tree script with the same 60 ps clock slew limit.
 The widened die lies between the root and every clk_dec and clk_log sink, so both divided trees, and
 their SRAM clock pins, are held to the 420 ps insertion limit less the 10 ps margin, 410 ps at SS.
-The first full pass's figures are in the run record *sswd42 first full pass*.
+The first full pass measured these insertion delays in the functional mode at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Registers (limit)
+     - SRAM clock pins
+     - sswd, release 1.2
+   * - clk_samp
+     - 290.5 ps (340 ps)
+     - 312.2 to 316.6 ps
+     - 322 ps, SRAMs 327.7 ps
+   * - clk_dec
+     - 384.8 ps (410 ps)
+     - 359.0 to 391.7 ps
+     - 375 ps, SRAMs 381.8 ps
+   * - clk_log
+     - 390.3 ps (410 ps)
+     - 365.4 to 423.4 ps
+     - 358 ps, SRAMs 344.6 ps
+
+One sweep-log SRAM misses the limit, and the crossing from clk_log to clk_samp reaches 85.1 ps of
+skew in scan shift. Both are open (run record *sswd42 first full pass*).
