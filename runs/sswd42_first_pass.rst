@@ -126,7 +126,9 @@ of a wider decoder band (release 1.2: 357.9 ps).
 Misses
 ------
 
-Each miss stands in ``signoff/pending`` under ``sswd42:``.
+Each miss stands in ``signoff/pending`` under the heading ``sswd42:``, keyed ``sswd42_`` and the
+check's name. The sign-off command takes a key of the form ``sswd42:NAME`` for one of its own checks
+and stops with an error on any other, so the project's own rows carry no colon.
 
 - One sweep-log SRAM, ``u_field.u_log.g_log[0]``, has its clock pin at 423.4 ps at SS (428.3 ps in
   shift), over 410 ps. The tree script fed its leaf buffer from a clk_log leaf net that its estimate

@@ -83,7 +83,8 @@ commit 3e0987b (run records *sswd42 trial*, *sswd42 first full pass* and
 | Static IR drop VDD / VSS | 1.47% / 0.95% | 1.42% / 0.96% |
 | Power at the workload (estimate) | 61.37 mW | 60.40 mW |
 
-Open on the derivative, each a `sswd42:` row in signoff/pending: one
+Open on the derivative, each a row under `sswd42:` in signoff/pending
+(keys `sswd42_...`): one
 sweep-log SRAM's clock pin at 423.4 ps at SS (428.3 ps in shift) against
 410 ps; the skew of the clk_log to clk_samp crossing, 85.1 ps in shift at
 SS against 80 ps; the slew at the `rec_clk` pin, as in release 1.2; and
@@ -154,7 +155,7 @@ Closed: every target above but the slew at the `rec_clk` pin, and every
 check of the sign-off command that applies (28 passed; frozen, antenna,
 rebuilt, levels and faults print N/A with the command's reason).
 signoff/pending holds one row for it, `rec_clk_slew`, a target of the
-project's own load check, and four `sswd42:` rows for the derivative
+project's own load check, and four rows under `sswd42:` for the derivative
 (section above). The RTL is frozen (runs/rtl_freeze.rst), and the floorplan
 takes the outline of RTL freeze from fixed figures (runs/fixed_outline.rst).
 
