@@ -138,9 +138,10 @@ and stops with an error on any other, so the project's own rows carry no colon.
   80 ps, and 79.2 ps in func. Release 1.2 has 43 to 49 ps. The latest clk_log register arrives
   32 ps later than in release 1.2.
 - The ``rec_clk`` pin's slew passes the trees' 33.4 ps aim above 25 fF at SS, as in release 1.2.
-- The slow and typical timing models give the hold checks from pclk at ``pwdata[10]``,
-  ``pwdata[13]``, ``pwdata[14]`` and ``pwdata[15]`` up to 15.6 ps more slack than the flat block,
-  over the view check's 8 ps plus 1%. That is optimistic for hold at the chip's top. The fast models agree. The cause was not looked into in this pass.
+- The slow and typical timing models ask for up to 15.6 ps more hold time from pclk at
+  ``pwdata[10]``, ``pwdata[13]``, ``pwdata[14]`` and ``pwdata[15]`` than the flat block (at
+  ``pwdata[10]`` at SS, 25.5 ps against 10.1 ps), over the view check's 8 ps plus 1%. The models
+  are pessimistic there, so a chip that meets them meets the block. The fast models agree. The cause was not looked into in this pass.
 
 Not run in this pass: the timing reports of ``make timing-reports``, which are kept for the released
 block, and a release-mode sign-off.

@@ -88,9 +88,9 @@ Open on the derivative, each a row under `sswd42:` in signoff/pending
 sweep-log SRAM's clock pin at 423.4 ps at SS (428.3 ps in shift) against
 410 ps; the skew of the clk_log to clk_samp crossing, 85.1 ps in shift at
 SS against 80 ps; the slew at the `rec_clk` pin, as in release 1.2; and
-the slow and typical timing models' hold slack from pclk at four `pwdata`
-bits, up to 15.6 ps more than the flat block's against the view check's
-8 ps. Closure
+the slow and typical timing models' hold requirement from pclk at four
+`pwdata` bits, up to 15.6 ps over the flat block's (pessimistic) against
+the view check's 8 ps. Closure
 and the derivative's release are still to come. Its views are written to
 build/sswd42/views/ with `sswd42` in every file name; a chip takes one
 build or the other, with a chip floorplan of its own (integration notes,
