@@ -1,7 +1,10 @@
 name,figure,value
 sswd,bench_decode_cycles,539
+sswd,bench_decode_cycles_at_cap,539
+sswd,bench_iterations_run,4
 sswd,bench_ppdu_gap_ns,999
 sswd,bench_record_latency_ns,943
+sswd,bench_records_at_cap,1
 sswd,bench_records_lost,0
 sswd,cell_area_um2,10686.7
 sswd,core_area_um2,26358.6
