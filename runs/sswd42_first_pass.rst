@@ -145,3 +145,13 @@ and stops with an error on any other, so the project's own rows carry no colon.
 
 Not run in this pass: the timing reports of ``make timing-reports``, which are kept for the released
 block, and a release-mode sign-off.
+
+Clean rebuild
+-------------
+
+``make signoff`` from a clean clone of commit 23472e1 rebuilt both builds one after the other. The
+derivative's routed DEF equals this pass's byte for byte (sha256 ``b37074ad...``), and the sign-off
+gave SIGNOFF PASS with 29 checks passed: the record check, comparing with the rows that this pass
+wrote, and the goals with the die-area goal that the freeze added. The own checks gave the same
+results and the same misses. The released block's routed DEF in that run equals release 1.2's
+(``167ce367...``), with SIGNOFF PASS and 29 checks passed.

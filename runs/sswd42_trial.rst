@@ -127,8 +127,8 @@ The channel between the posterior columns carries the 378-bit words through the 
 the 21-lane shifter's wires. Its width was judged on the derivative's own global route, with the map
 of ``make congestion-map`` (``doc/layout_congestion_sswd42.png``). The map counts one track per net
 and layer on each gcell edge that a route guide crosses, against the tracks that macros, blockages
-and the power grid leave free. The released block's figures come from the same script on a global
-route of release 1.2's clock-tree database with the flow's layer settings, run outside make.
+and the power grid leave free. The released block's figures come from ``make congestion-map`` in the
+clean run of commit 23472e1, which rebuilt release 1.2's layout byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -141,18 +141,20 @@ route of release 1.2's clock-tree database with the flow's layer settings, run o
      - 61.4 x 88.5 um
    * - Horizontal usage, mean / 95th percentile / worst off the macros
      - 33.8% / 58.4% / 77.2%
-     - 34.3% / 56.1% / 79.2%
+     - 34.3% / 56.3% / 75.9%
    * - Vertical usage, mean / 95th percentile / worst
      - 27.0% / 47.7% / 76.5%
-     - 24.9% / 45.0% / 79.2%
+     - 24.9% / 44.9% / 77.9%
    * - Gcells over 90% / over 100%
      - 0 / 0
      - 1 / 0
 
-The extra wires went mainly to the vertical layers M3, M5 and M7 (demand up 13 to 15%) and to M2,
-against 6.7% more channel area. To hold the vertical usage at the released block's level the
-channel would need about 70 um, but the released channel was not near a limit either, and at
-65.5 um no gcell off the macros passes 78% in either direction. The only gcells near capacity lie
+The extra wires went mainly to the vertical layers M3, M5 and M7 (demand up about 13 to 15%) and
+to M2, against 6.7% more channel area. The channel's vertical demand is 27.4% of its capacity
+against 25.3% in the released block. Since vertical capacity grows with the width and vertical
+demand does not, holding the released block's level would take about 71 um (65.5 x 27.4 / 25.3).
+The released channel was not near a limit either, and at 65.5 um no gcell off the macros passes
+78% in either direction. The only gcells near capacity lie
 over the check-message macros and one posterior macro, where M6 is the one horizontal layer and is
 full at 8 of 9 tracks in both builds. The channel therefore stays at the width that the extra core
 width gives, 65.5 um. The global route had no overflow and the router finished with no violation.

@@ -43,6 +43,9 @@ checks, the view check and the equivalence of the routed netlist with the
 RTL passed. The load check failed on the slew at the `rec_clk` pin alone,
 which stays open, so that run ended with make's error status. The commits
 after 3ce92f3 add the run's figures, reports and pictures to the documents.
+At the head, `make signoff` from a clean clone of 23472e1 rebuilt the same
+layout byte for byte, with SIGNOFF PASS, and regenerated the same timing
+tables.
 
 The views come from the 1.2 layout, in build/sswd/views/: sswd.gds,
 sswd.lef, a Liberty model for each mode and corner (sswd_func_slow.lib to
@@ -62,19 +65,26 @@ Its design description, designs/sswd42.json, defines `SSWD42`, which
 rtl/sswd.v reads where it sets `LANES`; every make target takes
 `CONFIG=sswd42` and builds into build/sswd42, and the sign-off
 configuration is signoff/sswd42.toml. Without the define the head
-synthesizes release 1.2's netlist byte for byte, and a rebuild of `sswd`
-at commit 2b4bc57 gave release 1.2's routed DEF byte for byte.
+synthesizes release 1.2's netlist byte for byte.
+
+`make signoff` from a clean clone of commit 23472e1 rebuilt both builds
+(about 100 minutes). `sswd` came out as release 1.2's routed DEF byte for
+byte, with SIGNOFF PASS (29 checks passed, the record among them) and the
+same own-check results as release 1.2. `sswd42` came out as its first full
+pass byte for byte, with SIGNOFF PASS (29 checks passed, the die-area goal
+and the record among them) and the same own-check misses.
 
 The figures below come from the derivative's first full pass, built from
-commit 3e0987b (run records *sswd42 trial*, *sswd42 first full pass* and
-*sswd42 RTL freeze*; the testbench in *sswd42 testbench*).
+commit 3e0987b and rebuilt by that clean run (run records *sswd42 trial*,
+*sswd42 first full pass* and *sswd42 RTL freeze*; the testbench in
+*sswd42 testbench*).
 
 | Item | sswd42 | sswd, release 1.2 |
 |---|---|---|
 | Cells at the first synthesis | 58,623 (decoder 37,418) | 54,337 |
 | Die, fixed at the freeze | 205.092 x 137.430 um, 28,185.8 um2 | 200.988 x 134.730 um |
 | Utilization at the first synthesis / after routing | 55.9% / 60.4% | 56.0% / 60.0% |
-| Sign-off | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
+| Sign-off, clean run of 23472e1 | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed |
 | Setup slack SS / hold slack FF, functional | +50.8 / +7.9 ps | +45.0 / +7.5 ps |
 | Layer loop at placement, SS, ideal clocks | +559.0 ps, no extra register | +533.4 ps |
 | Iterations run / longest decode at the cap (workload) | 8 / 538 cycles, 5 of 12 codewords at the cap | 4 / 539 cycles |
