@@ -68,7 +68,7 @@ configuration is signoff/sswd42.toml. Without the define the head
 synthesizes release 1.2's netlist byte for byte.
 
 `make signoff` from a clean clone of commit 23472e1 rebuilt both builds
-(about 100 minutes). `sswd` came out as release 1.2's routed DEF byte for
+(about 110 minutes). `sswd` came out as release 1.2's routed DEF byte for
 byte, with SIGNOFF PASS (29 checks passed, the record among them) and the
 same own-check results as release 1.2. `sswd42` came out as its first full
 pass byte for byte, with SIGNOFF PASS (29 checks passed, the die-area goal
@@ -105,6 +105,10 @@ and the derivative's release are still to come. Its views are written to
 build/sswd42/views/ with `sswd42` in every file name; a chip takes one
 build or the other, with a chip floorplan of its own (integration notes,
 Views).
+
+The global route's congestion map, which set the decoder channel's width,
+is doc/layout_congestion_sswd42.png (release 1.2: doc/layout_congestion.png;
+make congestion-map).
 
 ![The derivative sswd42 after its first full pass, by unit (make unit-picture CONFIG=sswd42)](doc/layout_units_sswd42.png)
 
@@ -243,7 +247,7 @@ netlist with the RTL and the project's own checks (clock slew, skew and
 insertion delay with the SRAM pins and the shift output hold, SLVT share,
 scan shift, four-state reset, the views read back), and for `sswd` the
 timing reports (worst paths, exception counts and the crossing tables). It
-takes about 100 minutes; `make signoff-config CONFIG=sswd42` does one
+takes about 110 minutes; `make signoff-config CONFIG=sswd42` does one
 build. `make help` lists the other targets.
 
 ## Documents
