@@ -127,7 +127,9 @@ The channel between the posterior columns carries the 378-bit words through the 
 the 21-lane shifter's wires. Its width was judged on the derivative's own global route, with the map
 of ``make congestion-map`` (``doc/layout_congestion_sswd42.png``). The map counts one track per net
 and layer on each gcell edge that a route guide crosses, against the tracks that macros, blockages
-and the power grid leave free. The released block's figures come from ``make congestion-map`` in the
+and the power grid leave free. That is the script's own model of the guides, not the router's
+figure, so the comparison between the builds counts more than the absolute percentages. The
+released block's figures come from ``make congestion-map`` in the
 clean run of commit 23472e1, which rebuilt release 1.2's layout byte for byte.
 
 .. list-table::
