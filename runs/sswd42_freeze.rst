@@ -33,6 +33,10 @@ The outline is fixed with the freeze:
 derivative's locked limits do not carry that goal, so it stands in the project's own configuration
 of the derivative.
 
+Later, for release 2.0: the derivative's locked limits now carry the same goal (``die_area_um2`` at
+most 28,185.8 um2). ``signoff/sswd42.limits.toml`` was copied from them again and the project's own
+copy of the goal was dropped from ``signoff/sswd42.toml``, so that the goal stands once.
+
 From here on, a change to the derivative's RTL needs a reason from a report, a review or a failing
 test, and must leave ``sswd``'s synthesized netlist as release 1.2's. Closure and the derivative's
 release follow.

@@ -140,3 +140,8 @@ min = 8
 [[goal]]
 figure = "bench_decode_cycles_at_cap"
 max = 560
+
+# outline fixed at the derivative's RTL freeze: 205.092 x 137.430 um at 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 28185.8

@@ -9,7 +9,3 @@ synth = "build/sswd42/synth/sswd.v"
 def = "build/sswd42/final/sswd.def"
 gds = "build/sswd42/final/sswd.gds"
 
-# Outline fixed at the derivative's RTL freeze: 205.092 x 137.430 um at 56% starting utilization
-[[goal]]
-figure = "die_area_um2"
-max = 28185.8
