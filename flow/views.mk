@@ -28,7 +28,7 @@ $(VIEW_WORK)/sdc/%.sdc: constraints/%.sdc
 
 # The slow session of a mode also writes its SDC, and the functional one the LEF
 define view_model
-$(VIEW_DIR)/$(VIEW_NAME)_$(1)_$(2).lib: $(LAYOUT)/final/sswd.gds flow/views.tcl $(STAGE_SCRIPTS) $(VIEW_WORK)/sdc/func.sdc $(VIEW_WORK)/sdc/shift.sdc
+$(VIEW_DIR)/$(VIEW_NAME)_$(1)_$(2).lib: $(LAYOUT)/final/sswd.gds flow/views.tcl flow/rec_clk_limit.tcl $(STAGE_SCRIPTS) $(VIEW_WORK)/sdc/func.sdc $(VIEW_WORK)/sdc/shift.sdc
 	$$(MAKE) --no-print-directory view-corner VIEW_MODE=$(1) VIEW_CORNER=$(2)
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))

@@ -137,6 +137,27 @@ if {[string first "timing()" [string range $text $pin_start $pin_end]] < 0} {
     set text [string replace $text $cell_start $cell_start "\n$templates"]
     puts "views: rec_clk arc from clk_samp, [lindex [split [string trim [lindex $table(late,rise) 0] \"] ,] 2] ps late rise at [lindex $loads 2] fF"
 }
+
+# Put the specification's load limit on rec_clk in place of the driver's
+# own. A top's timer counts the pin's capacitance into the net, so the
+# limit is written with it added.
+source flow/rec_clk_limit.tcl
+set pin_start [string first "    pin(\"rec_clk\") \{" $text]
+set pin_end [string first "\n    \}\n" $text $pin_start]
+set pin_text [string range $text $pin_start $pin_end]
+if {![regexp {capacitive_load_unit ?\(([0-9.]+), ?(ff|pf)\)} [string tolower $text] -> unit_count unit_name]
+        || ![regexp {\n      capacitance : ([0-9.]+);} $pin_text -> pin_load]} {
+    puts "views: FAIL no capacitance unit, or no capacitance on rec_clk, in $model"
+    exit 1
+}
+set unit_ff [expr {$unit_count * ($unit_name eq "pf" ? 1000.0 : 1.0)}]
+set pin_limit [format %.4f [expr {$rec_clk_max_load / $unit_ff + $pin_load}]]
+set limit_line "      max_capacitance : $pin_limit;"
+if {![regsub {\n      max_capacitance : [^;]*;} $pin_text "\n$limit_line" pin_text]} {
+    regsub {\n      capacitance : [^;]*;} $pin_text "&\n$limit_line" pin_text
+}
+set text [string replace $text $pin_start $pin_end $pin_text]
+puts "views: rec_clk max_capacitance $pin_limit, $rec_clk_max_load fF beyond the pin"
 set file [open $model w]
 puts -nonewline $file $text
 close $file
