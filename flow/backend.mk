@@ -141,14 +141,17 @@ congestion-map: $(LAYOUT)/final/sswd.gds flow/congestion_map.py
 	  --platform $(PLATFORM_DIR) --out doc/layout_congestion$(PICTURE_SUFFIX).png
 
 # Step the load on rec_clk from 10 to 100 fF, each mode and corner in a
-# timing session of its own, four side by side
+# timing session of its own, four side by side. The slew is judged up to the
+# load limit of flow/rec_clk_limit.tcl, and LOAD_LIMIT may set another for a
+# trial.
 LOAD_DIR = $(BUILD)/rec-clk-load$(CONFIG_SUFFIX)
 LOAD_MODES = func shift
 LOAD_CORNERS = slow fast
+LOAD_LIMIT ?=
 check-rec-clk: $(LAYOUT)/final/sswd.gds
 	mkdir -p $(LOAD_DIR)
 	for mode in $(LOAD_MODES); do for corner in $(LOAD_CORNERS); do \
-	  LOAD_MODE=$$mode LOAD_CORNER=$$corner LOAD_NETLIST=$(LAYOUT)/final/sswd.v LOAD_SPEF=$(CHECK_SPEF) \
+	  LOAD_MODE=$$mode LOAD_CORNER=$$corner LOAD_NETLIST=$(LAYOUT)/final/sswd.v LOAD_SPEF=$(CHECK_SPEF) LOAD_LIMIT=$(LOAD_LIMIT) \
 	    PLATFORM_DIR=$(PLATFORM_DIR) sta -no_init -exit scripts/rec_clk_load.tcl \
 	    > $(LOAD_DIR)/$${mode}_$$corner.log 2>&1 & \
 	done; done; wait; \

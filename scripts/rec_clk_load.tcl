@@ -6,20 +6,47 @@ set corner $::env(LOAD_CORNER)
 set netlist $::env(LOAD_NETLIST)
 set spef $::env(LOAD_SPEF)
 set platform $::env(PLATFORM_DIR)
-set loads {10 25 50 100}
 set insertion_limit 420.0
 set movement_limit 1.0
 puts "rec_clk_load: mode $mode, corner $corner, netlist $netlist, parasitics $spef"
-foreach input [list $netlist $spef constraints/$mode.sdc] {
+foreach input [list $netlist $spef constraints/$mode.sdc flow/rec_clk_limit.tcl] {
     if {![file readable $input]} {
         puts "rec_clk_load: FAIL cannot read $input"
         exit 1
     }
 }
 
-# Hold the pin to the slew that the tree builder aims every leaf at, at the
-# slow corner (its log of the clock-tree stage)
-set slew_limit 33.4
+# Take the load limit of the specification, unless LOAD_LIMIT sets another
+source flow/rec_clk_limit.tcl
+set load_limit [format %g $rec_clk_max_load]
+if {[info exists ::env(LOAD_LIMIT)] && $::env(LOAD_LIMIT) ne ""} {
+    set load_limit $::env(LOAD_LIMIT)
+    if {![string is double -strict $load_limit] || $load_limit <= 0} {
+        puts "rec_clk_load: FAIL LOAD_LIMIT '$load_limit' is no load"
+        exit 1
+    }
+    set load_limit [format %g $load_limit]
+    puts "rec_clk_load: load limit $load_limit fF from LOAD_LIMIT, in place of the specification's $rec_clk_max_load fF"
+} else {
+    puts "rec_clk_load: load limit $load_limit fF from flow/rec_clk_limit.tcl"
+}
+
+# Step through the port's range with the limit itself as a step. The slew is
+# judged up to the limit, every other item over the whole range.
+set loads [lsort -real -unique [list 10 25 50 $load_limit 100]]
+
+# Take the clock slew limit from the mode's constraints
+set handle [open constraints/$mode.sdc]
+set sdc_text [read $handle]
+close $handle
+set slew_limits [lmap {line value} \
+    [regexp -all -inline -line {^\s*set_max_transition\s+([0-9.]+)\s+-clock_path\M} $sdc_text] {set value}]
+if {![llength $slew_limits]} {
+    puts "rec_clk_load: FAIL constraints/$mode.sdc sets no clock slew limit (set_max_transition -clock_path)"
+    exit 1
+}
+set slew_limit [tcl::mathfunc::min {*}$slew_limits]
+puts [format "rec_clk_load: clock slew limit %.1f ps from constraints/%s.sdc" $slew_limit $mode]
 
 # Read the corner's Liberty, cells first so that times are in ps
 set kit [dict get {slow SS fast FF} $corner]
@@ -40,6 +67,11 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
+set port [get_ports rec_clk]
+if {![sta::is_clock [sta::get_port_pin $port]]} {
+    puts "rec_clk_load: FAIL rec_clk is not on a clock path, so the clock slew limit does not reach it"
+    exit 1
+}
 
 # Find the clk_log sinks by structure, so that both modes judge the same
 # pins: walk from the clk_log bypass mux through buffers, inverters and clock
@@ -104,12 +136,11 @@ proc worst_slack {side args} {
 }
 
 # Step the load and read the tree and the port at each step
-set port [get_ports rec_clk]
 set outputs [get_ports {rec_valid rec_data[*]}]
 set failures 0
 set base {}
 set step_slews {}
-puts [format "%-6s %-9s %-9s %-9s %-8s %-8s %-8s %-9s %-9s %-9s %-9s" \
+puts [format "%-6s %-9s %-9s %-9s %-9s %-8s %-8s %-8s %-9s %-9s %-9s %-9s" \
     load macro_min macro_max reg_min reg_max spread moved slew out_setup out_hold rdy_setup rdy_hold]
 foreach load $loads {
 
@@ -152,7 +183,10 @@ foreach load $loads {
         puts [format "rec_clk_load: FAIL at %s fF a clk_log sink moved %.2f ps from 10 fF, over %.1f ps" $load $moved $movement_limit]
         incr failures
     }
-    if {$slew > $slew_limit} {
+    if {$load > $load_limit} {
+        puts [format "rec_clk_load: at %s fF the slew at rec_clk is %.1f ps, not judged: the load is over the %s fF limit" \
+            $load $slew $load_limit]
+    } elseif {$slew > $slew_limit} {
         puts [format "rec_clk_load: FAIL at %s fF the slew at rec_clk is %.1f ps, over %.1f ps" $load $slew $slew_limit]
         incr failures
     }
@@ -180,68 +214,62 @@ proc pin_slew {load} {
     return [expr {max($rise, $fall)}]
 }
 
-# Take the clock slew limit from the mode's constraints
-set handle [open constraints/$mode.sdc]
-set sdc_text [read $handle]
-close $handle
-set clock_slew_limits [lmap {line value} \
-    [regexp -all -inline -line {^\s*set_max_transition\s+([0-9.]+)\s+-clock_path\M} $sdc_text] {set value}]
+# Report the worst judged step
+set judged [lmap load $loads {expr {$load <= $load_limit ? $load : [continue]}}]
+set worst_load [lindex $judged 0]
+foreach load $judged {
+    if {[dict get $step_slews $load] > [dict get $step_slews $worst_load]} {
+        set worst_load $load
+    }
+}
+puts [format "rec_clk_load: slew at rec_clk from %s to %s fF at most %.1f ps (%s fF), limit %.1f ps" \
+    [lindex $judged 0] [lindex $judged end] [dict get $step_slews $worst_load] $worst_load $slew_limit]
 
 # Search for the largest load, to 0.1 fF, that keeps the pin within that
 # limit. Loads are counted in tenths of a femtofarad, so that every trial is
 # an exact figure, and the search starts from the steps above.
 set over ""
-if {![llength $clock_slew_limits]} {
-    puts "rec_clk_load: FAIL constraints/$mode.sdc sets no clock slew limit (set_max_transition -clock_path)"
-    incr failures
-} elseif {![sta::is_clock [sta::get_port_pin $port]]} {
-    puts "rec_clk_load: FAIL rec_clk is not on a clock path, so the clock slew limit does not reach it"
+set held 0
+set held_slew [pin_slew 0]
+puts "rec_clk_load: searching the load on rec_clk"
+puts [format "  search 0.0 fF: slew %.2f ps" $held_slew]
+if {$held_slew > $slew_limit} {
+    puts [format "rec_clk_load: FAIL the slew at rec_clk is %.2f ps with no load, over the %.1f ps limit" \
+        $held_slew $slew_limit]
     incr failures
 } else {
-    set clock_slew_limit [tcl::mathfunc::min {*}$clock_slew_limits]
-    puts [format "rec_clk_load: clock slew limit %.1f ps from constraints/%s.sdc, searching the load on rec_clk" \
-        $clock_slew_limit $mode]
-    set held 0
-    set held_slew [pin_slew 0]
-    puts [format "  search 0.0 fF: slew %.2f ps" $held_slew]
-    if {$held_slew > $clock_slew_limit} {
-        puts [format "rec_clk_load: FAIL the slew at rec_clk is %.2f ps with no load, over the %.1f ps limit" \
-            $held_slew $clock_slew_limit]
-        incr failures
-    } else {
 
-        # Bracket the crossing between the last step within the limit and
-        # the first one over it
-        foreach load $loads {
-            set slew [dict get $step_slews $load]
-            if {$slew > $clock_slew_limit} {
-                set over [expr {$load * 10}]
-                set over_slew $slew
-                break
-            }
-            set held [expr {$load * 10}]
+    # Bracket the crossing between the last step within the limit and the
+    # first one over it
+    foreach load $loads {
+        set slew [dict get $step_slews $load]
+        if {$slew > $slew_limit} {
+            set over [expr {round($load * 10)}]
+            set over_slew $slew
+            break
+        }
+        set held [expr {round($load * 10)}]
+        set held_slew $slew
+    }
+
+    # Double the load past the last step while the pin stays within the limit
+    set trial [expr {round([lindex $loads end] * 10)}]
+    while {$over eq "" && $trial < 16000} {
+        set trial [expr {$trial * 2}]
+        set slew [pin_slew [expr {$trial / 10.0}]]
+        puts [format "  search %.1f fF: slew %.2f ps" [expr {$trial / 10.0}] $slew]
+        if {$slew > $slew_limit} {
+            set over $trial
+            set over_slew $slew
+        } else {
+            set held $trial
             set held_slew $slew
         }
-
-        # Double the load past the last step while the pin stays within the limit
-        set trial [expr {[lindex $loads end] * 10}]
-        while {$over eq "" && $trial < 16000} {
-            set trial [expr {$trial * 2}]
-            set slew [pin_slew [expr {$trial / 10.0}]]
-            puts [format "  search %.1f fF: slew %.2f ps" [expr {$trial / 10.0}] $slew]
-            if {$slew > $clock_slew_limit} {
-                set over $trial
-                set over_slew $slew
-            } else {
-                set held $trial
-                set held_slew $slew
-            }
-        }
-        if {$over eq ""} {
-            puts [format "rec_clk_load: FAIL the slew at rec_clk stays within %.1f ps up to %.1f fF, and the search found no crossing" \
-                $clock_slew_limit [expr {$held / 10.0}]]
-            incr failures
-        }
+    }
+    if {$over eq ""} {
+        puts [format "rec_clk_load: FAIL the slew at rec_clk stays within %.1f ps up to %.1f fF, and the search found no crossing" \
+            $slew_limit [expr {$held / 10.0}]]
+        incr failures
     }
 }
 
@@ -251,7 +279,7 @@ if {$over ne ""} {
         set trial [expr {($held + $over) / 2}]
         set slew [pin_slew [expr {$trial / 10.0}]]
         puts [format "  search %.1f fF: slew %.2f ps" [expr {$trial / 10.0}] $slew]
-        if {$slew > $clock_slew_limit} {
+        if {$slew > $slew_limit} {
             set over $trial
             set over_slew $slew
         } else {
@@ -260,7 +288,10 @@ if {$over ne ""} {
         }
     }
     puts [format "rec_clk_load: slew limit %.1f ps holds to %.1f fF (%.2f ps there, %.2f ps at %.1f fF)" \
-        $clock_slew_limit [expr {$held / 10.0}] $held_slew $over_slew [expr {$over / 10.0}]]
+        $slew_limit [expr {$held / 10.0}] $held_slew $over_slew [expr {$over / 10.0}]]
+    set margin [expr {$held / 10.0 - $load_limit}]
+    puts [format "rec_clk_load: load limit %s fF, %.1f fF %s that load" $load_limit [expr {abs($margin)}] \
+        [expr {$margin < 0 ? "over" : "under"}]]
 }
 
 if {$failures} {
