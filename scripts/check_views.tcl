@@ -21,6 +21,13 @@ set tolerance_share 0.01
 # Loads on rec_clk that a chip may add, over the range that the models cover
 set forwarded_loads {10 25 50 100}
 
+# Read the load limit on rec_clk that every model must carry
+if {![file readable flow/rec_clk_limit.tcl]} {
+    puts "check_views: FAIL missing: flow/rec_clk_limit.tcl"
+    exit 1
+}
+source flow/rec_clk_limit.tcl
+
 proc verdict {name ok text} {
     global failures
     if {$ok} {
@@ -673,6 +680,24 @@ proc forwarded_range {text} {
     return [list [tcl::mathfunc::min {*}$loads] [tcl::mathfunc::max {*}$loads]]
 }
 
+# Load limit on the forwarded clock in a model, in fF beyond the pin's own
+# capacitance, or nothing where the model sets none
+proc forwarded_limit {text} {
+    global forwarded_clock
+    set pin_start [string first "pin(\"$forwarded_clock\")" $text]
+    if {$pin_start < 0} {
+        return ""
+    }
+    set pin_end [string first "\n    \}\n" $text $pin_start]
+    set block [string range $text $pin_start $pin_end]
+    if {![regexp {capacitive_load_unit ?\(([0-9.]+), ?(ff|pf)\)} [string tolower $text] -> count unit]
+            || ![regexp {\n\s*capacitance : ([0-9.]+);} $block -> pin_load]
+            || ![regexp {\n\s*max_capacitance : ([0-9.]+);} $block -> limit]} {
+        return ""
+    }
+    return [expr {($limit - $pin_load) * $count * ($unit eq "pf" ? 1000.0 : 1.0)}]
+}
+
 # Time one mode and corner of the flat layout with the zero port delays
 proc check_flat {mode corner} {
     global view_dir view_name out_dir forwarded_clock
@@ -736,6 +761,10 @@ proc check_model {mode corner} {
     set conditions [liberty_conditions $model]
     verdict "conditions $mode $corner" [expr {$conditions eq $wanted}] "model [join $conditions { }], kit [join $wanted { }]"
     verdict "pins $mode $corner" [expr {![llength $faults]}] [expr {[llength $faults] ? [join [lrange $faults 0 4] {; }] : "[dict size $bits] ports with their directions and [llength [lsearch -all -not [dict values $widths] 0]] buses with their widths"}]
+    set limit [forwarded_limit [read_text $model]]
+    verdict "$forwarded_clock load limit $mode $corner" [expr {$limit ne "" && abs($limit - $::rec_clk_max_load) < 0.001}] \
+        [expr {$limit eq "" ? "no max_capacitance on $forwarded_clock, $::rec_clk_max_load fF wanted" \
+            : [format "max_capacitance %.4f fF beyond the pin, %.1f fF wanted" $limit $::rec_clk_max_load]}]
     if {[llength $faults]} {
         finish
     }
