@@ -13,9 +13,10 @@ Clocks
 
 Drive ``clk_samp`` from the AFE sampling PLL at 1173.3 MHz on the west edge.
 The block divides it by two and by four itself. ``rec_clk`` is the
-divide-by-4 clock, forwarded on the east edge by a buffer of its own, and
-characterized for 10 to 100 fF on the pin (Views). Sample ``rec_valid`` and
-``rec_data`` on its rising edge and return ``rec_ready`` on it. ``pclk`` is the
+divide-by-4 clock, forwarded on the east edge by a buffer of its own. Load it
+with at most 60 fF beyond the pin, your wire and every input on it included
+(interface specification, Ports). Sample ``rec_valid`` and ``rec_data`` on its
+rising edge and return ``rec_ready`` on it. ``pclk`` is the
 chip control bus clock at 100 MHz and may have any phase and frequency
 relation to clk_samp. None of these clocks stops during a reset.
 
@@ -51,10 +52,16 @@ pin, and keep its duty cycle near 50%, since the dividers and the tree are
 timed at a 50% duty cycle. Both modes' constraints limit the slew on clock
 paths to 60 ps, and every pin of the block's trees meets it at every corner:
 at SS the worst register clock pin sees 47.1 ps and the worst SRAM clock pin
-39.2 ps (release 1.2, same run record). The ``rec_clk`` pin itself stays
-within that limit up to a load of 70.8 fF at SS and 102.0 fF at FF, in both
-modes, as the load check measures it on the release 1.2 layout of commit
-9026d8f (Views).
+39.2 ps (release 1.2, same run record). The ``rec_clk`` pin itself meets it
+up to its load limit of 60 fF in both modes, where it sees 48.4 ps at SS on
+``sswd`` and 52.2 ps on ``sswd42``. It stays within 60 ps up to 70.8 fF at SS
+on ``sswd`` and 70.3 fF on ``sswd42``, and beyond 100 fF at FF, so the limit
+keeps at least 10.3 fF in hand (load check of the release 1.2 layout and of
+the derivative's first full pass, run record *A load limit for rec_clk*). If your ``rec_clk`` loads come to more
+than 60 fF, put a buffer of your own near the pin and drive them from it.
+Its delay is then part of your ``rec_clk`` tree. The record port's budgets
+count from the edge at the pin, so count that delay into the insertion of
+your ``rec_clk`` tree when you balance it against your own clocks.
 
 Power
 -----

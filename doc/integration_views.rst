@@ -161,14 +161,22 @@ port's arcs count from ``clk_samp`` or ``pclk``. Set up your timing as follows.
   check of release 1.2, run record *Release 1.2: clock trees rebuilt to a clock slew limit*).
 - ``rec_clk`` has a driver of its own, ``rec_clk_driver``, a BUFx24 SLVT beside the pin that the tree
   script builds, and the block's clocks do not depend on the load at the pin. The port is characterized
-  for 10 to 100 fF beyond its own 0.15 fF: the functional models' ``rec_clk`` arcs cover 0.5 to 160 fF and
+  for 10 to 100 fF beyond its own 0.15 fF, and may be loaded with at most 60 fF (below). The functional
+  models' ``rec_clk`` arcs cover 0.5 to 160 fF and
   the shift models' 0 to 1,474 fF, and the view check holds them to the flat block at 10, 25, 50 and
   100 fF. Over that range no clk_log register or SRAM clock moves (0.00 ps at SS and FF in both modes),
   and the record port keeps positive setup and hold at the pin. The least of its checks is the output hold
   at FF with 100 fF, +33.3 ps (load check of release 1.2, run record *Release 1.2: clock trees rebuilt to
   a clock slew limit*). The edge at the pin moves with the load, from 340.2 ps at 10 fF to 370.3 ps at
   100 fF after the ``clk_samp`` edge at SS (late arc, view check of release 1.2).
-- The slew at the ``rec_clk`` pin grows with the load, as the load check of release 1.2 gives it:
+- Keep the load on ``rec_clk`` within 60 fF, your wire and every input on it included (interface
+  specification, Ports). Every model carries that limit as the ``max_capacitance`` of ``rec_clk``, so your
+  timer's capacitance check flags a larger load. The figure is 60 fF plus the pin's own capacitance, which
+  your timer counts into the net: 60.1534 fF in the models of ``sswd`` and 60.3080 fF in those of
+  ``sswd42``. The arcs reach further, so a larger load still times, but the slew at the pin may then pass
+  the 60 ps clock slew limit. If you need more load, put a buffer of your own near the pin (Clock quality).
+- The slew at the ``rec_clk`` pin grows with the load, as the load check gives it on the release 1.2
+  layout (run record *A load limit for rec_clk*):
 
   .. list-table::
      :header-rows: 1
@@ -177,24 +185,26 @@ port's arcs count from ``clk_samp`` or ``pclk``. Set up your timing as follows.
        - 10 fF
        - 25 fF
        - 50 fF
+       - 60 fF
        - 100 fF
      * - Slew at SS (ps)
        - 17.0
        - 25.3
        - 41.6
+       - 48.4
        - 81.7
      * - Slew at FF (ps)
        - 11.1
        - 17.6
        - 29.2
+       - 33.9
        - 58.8
 
-  It exceeds 33.4 ps, the aim of the block's leaves before the clock slew limit, above 25 fF at SS and
-  above 50 fF at FF. The 60 ps limit that both modes' constraints set on clock paths holds up to the loads
-  below. The load check (``make check-rec-clk``) finds each of them in its own session of one mode and
+  The load check (``make check-rec-clk``) holds the slew to the 60 ps limit that both modes' constraints
+  set on clock paths at every step up to 60 fF, and reports the step at 100 fF without judging it. The
+  60 ps limit holds up to the loads below. The check finds each of them in its own session of one mode and
   corner, by setting the load, timing the pin again and halving the interval down to 0.1 fF. Another
-  0.1 fF takes the pin over 60 ps. The functional and scan shift modes give the same figures. Buffer the
-  clock at the pin if your tree needs the sharper edge.
+  0.1 fF takes the pin over 60 ps. The functional and scan shift modes give the same figures.
 
   .. list-table::
      :header-rows: 1
@@ -323,5 +333,5 @@ Next come ``pstrb[1]`` hold in the functional mode (+5.7 ps) and ``pwdata[0]`` a
 in both modes (+4.8 ps), all at SS. The ``rec_clk`` edge at 100 fF reads up to 4.6 ps earlier in the
 models at every corner. A positive difference means that the model is the more pessimistic for a setup time, a hold time or a
 latest clock-to-output. The check compares each table at one point, no input
-slew and 10 fF (and the ``rec_clk`` edge at 10, 25, 50 and 100 fF), and reads neither the models' power, capacitance and pulse-width data, nor the GDS beyond
+slew and 10 fF (and the ``rec_clk`` edge at 10, 25, 50 and 100 fF). It reads the load limit of ``rec_clk`` back from every model, but neither the models' power and pulse-width data nor their other capacitances, nor the GDS beyond
 its presence, nor the LEF's obstructions.

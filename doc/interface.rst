@@ -48,7 +48,7 @@ Minimum input and output delays are 0.
      - 1
      - clk_log, forwarded
      - east
-     -
+     - load at most 60 fF
    * - ``rec_valid``, ``rec_data``
      - out
      - 1, 64
@@ -126,5 +126,10 @@ Record port
 it. A record is transferred at a rising edge at which both ``rec_valid`` and
 ``rec_ready`` are high. While ``rec_valid`` is high and ``rec_ready`` low,
 ``rec_data`` holds. ``rec_clk`` runs through both resets.
+
+The load on ``rec_clk`` must not exceed 60 fF beyond the pin, your wire and
+every input that it drives included. Up to that load the slew at the pin stays
+within the 60 ps clock slew limit at every corner and in both modes. A MAC
+that needs more must put a buffer of its own near the pin.
 
 .. include:: interface_registers.rst

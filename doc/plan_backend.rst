@@ -158,9 +158,10 @@ chain                       ``scripts/scan_shift_tb.sv``,
 No unknown control output   ``scripts/reset_check_tb.v``,           final netlist, the kit's cell models, the
 after reset                 ``make check-reset``                    macro models in ``tb/macros``
 Load steps of 10 to 100 fF  ``scripts/rec_clk_load.tcl``,           final netlist, the flow's extraction, the
-on ``rec_clk``, and the     ``make check-rec-clk``                  mode's SDC, the corner's Liberty
-load up to which the clock
-slew limit holds
+on ``rec_clk``, with the    ``make check-rec-clk``                  mode's SDC, the corner's Liberty, the load
+slew at the pin held to                                             limit (``flow/rec_clk_limit.tcl``)
+60 ps up to the 60 fF load
+limit
 ==========================  ======================================  ===============================================
 
 The clock check runs once for each mode (func, shift) and corner (slow, typical, fast), one corner a
@@ -201,6 +202,60 @@ and from the 32nd cycle on ``det_strobe``, ``rec_clk``, ``rec_valid``, ``pready`
 unknown. Unknown bits of ``rec_data`` and ``prdata`` are counted and reported but not judged, since they are
 data qualified by ``rec_valid`` and ``pready``.
 
+Load on ``rec_clk``
+~~~~~~~~~~~~~~~~~~~
+
+The load check times the final layout in each mode at SS and FF, one session each, and steps the load on
+``rec_clk`` through 10, 25, 50 and 100 fF and the load limit below. At each step it reads every clk_log
+register and SRAM clock pin, the slew at the pin, and the setup and hold of the record port at the pin. The
+SPEF is read again after each step, because the timer passes a new port load into an annotated net only
+then. Over the whole range no clk_log sink may move by more than 1 ps from its arrival at 10 fF, no SRAM
+clock pin may pass clk_log's 420 ps insertion limit, and every record port slack must be positive. The slew
+at the pin is held to the clock slew limit of the mode's constraints at every step up to the load limit,
+the limit itself included. Above the limit the slew is printed as not judged. Last, the check searches for
+the load, to 0.1 fF, at which the slew at the pin reaches the clock slew limit. ``LOAD_LIMIT`` sets another
+limit for a trial.
+
+``rec_clk_driver`` is a BUFx24 SLVT, the strongest buffer of the kit. Its own slow table gives 62 ps into
+92 fF, so no driver holds the pin to 60 ps over the port's whole 10 to 100 fF range. The block therefore
+sets a maximum load of 60 fF on ``rec_clk``, beyond the pin's own capacitance. It is derived from the load
+up to which the slew stays within 60 ps at SS, the binding corner, in both builds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Layout
+     - Slew at 60 fF, SS / FF
+     - 60 ps holds up to, SS / FF
+   * - ``sswd``
+     - release 1.2
+     - 48.4 / 33.9 ps
+     - 70.8 / 102.0 fF
+   * - ``sswd42``
+     - first full pass
+     - 52.2 / 37.4 ps
+     - 70.3 / 101.0 fF
+
+The limit lies 10.3 fF, or 15%, under the lower of the two loads. Near that load the slew at SS rises by
+about 0.8 ps a femtofarad, so the margin is about 8 ps of slew. It covers the following.
+
+- Extraction. The check reads the flow's extraction, and sign-off extracts again. On the first full pass of
+  ``sswd42`` the pin holds 60 ps up to 70.0 fF with the sign-off's parasitics, 0.3 fF less.
+- The next layout of ``sswd42``. Its driver may move a few micrometres and hang on another leaf net. The
+  net from the driver to the pin holds 0.15 fF in ``sswd`` and 0.31 fF in ``sswd42``, so a move of a few
+  micrometres adds well under 1 fF. The driver's input slew matters more, and the two layouts, whose leaves
+  differ, hold 60 ps up to loads 0.5 fF apart.
+
+A chip whose ``rec_clk`` loads come to more than 60 fF must put a buffer of its own near the pin and drive
+them from it. That buffer belongs to the chip's ``rec_clk`` tree, and its delay counts in the chip's
+balancing of ``rec_clk`` against its own timing derived from clk_log, since the record port's budgets count
+from the edge at the pin.
+
+The limit stands once, in ``flow/rec_clk_limit.tcl``. The views step writes it into every timing model as
+the ``max_capacitance`` of ``rec_clk`` (Hand-off views), and the load check and the view check read it from
+there.
+
 Measured results
 ----------------
 
@@ -227,6 +282,9 @@ Static IR drop (sign-off, from bumps)  2%                  1.42% VDD, 0.96% VSS
 Scan shift, 16 chains                  every bit           17,950 flops, no wrong bit
 Unknown control outputs after reset    none                none
 Views read back, ``make check-views``  8 ps + 1%           every model within its tolerance
-Load on ``rec_clk``, 10 to 100 fF      1 ps move, slack    no move, least slack +33.3 ps; slew 81.7 ps at
-                                       > 0, slew 33.4 ps   100 fF, over the aim above 25 fF (open)
+Load on ``rec_clk``, 10 to 100 fF      1 ps move, slack    no move, SRAM clock pins at 348.0 ps at most,
+                                       > 0, SRAM pins      least slack +33.3 ps (output hold, FF, 100 fF)
+                                       420 ps
+Slew at ``rec_clk``, 10 to 60 fF       60 ps               48.4 ps at 60 fF (SS), 60 ps holds to 70.8 fF
+                                                           (run record *A load limit for rec_clk*)
 =====================================  ==================  ==============================================

@@ -27,6 +27,12 @@ The model writer leaves two faults that ``flow/views.tcl`` mends before it saves
   corner. The script copies ``nom_process``, ``nom_temperature``, ``nom_voltage`` and the VDD voltage from
   the kit's Liberty of the corner into every model.
 
+The script also sets the ``max_capacitance`` of ``rec_clk`` in every model to the load limit of
+``flow/rec_clk_limit.tcl`` (Load on ``rec_clk``), in place of the 1,474 fF that the writer takes from the
+driver's own table. A top's timer counts the pin's own capacitance into the net, so the figure written is
+the limit plus that capacitance, in the model's capacitance unit: 60.1534 fF in the models of ``sswd`` and
+60.3080 fF in those of ``sswd42``.
+
 The SDC is written by ``write_sdc`` and holds the port budgets resolved. The committed constraints
 compute them from the mean register arrival of the built tree with procedures of the sign-off command.
 The written file names the chosen register as a ``-reference_pin`` instead, so it sources no file.
@@ -47,7 +53,9 @@ builds nothing, so that a missing view fails it. It runs in four parts:
    no path exceptions and no clock reconvergence credit. A model carries none of these, and a top adds its
    own uncertainty.
 4. Model: each model, in a wrapper of the same ports, is timed in the same way. Its pins must match the
-   netlist's ports in name, direction and bus width, and its header the kit's conditions. Clocks and
+   netlist's ports in name, direction and bus width, and its header the kit's conditions. The
+   ``max_capacitance`` of ``rec_clk``, less the pin's own capacitance, must equal the load limit of
+   ``flow/rec_clk_limit.tcl`` within 0.001 fF, and the check fails where it is missing. Clocks and
    derates on inner pins and kit cells are left out, since the model holds them. In the functional mode
    ``rec_clk`` is named on the wrapper's pin as ``clk_samp`` divided by 4, with multicycle paths of 4 for
    setup and 3 for hold between ``clk_samp`` and ``rec_clk``, as a top must set them.
