@@ -236,3 +236,12 @@ the clock tree it is with ideal clocks. Area is the cells, taps and macros.
      - n/a
      - n/a
      - n/a
+   * - ``rec_clk_limit.rst``
+     - 60 fF load limit on ``rec_clk`` in the models and the load check, on the layouts of ``sswd``
+       (release 1.2) and ``sswd42`` (first full pass). Views rewritten, no layout stage run again
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
