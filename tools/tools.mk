@@ -17,5 +17,8 @@ RUN_SYNTH = $(SYNTH) $(SYNTH_SCRIPT) platform=$(PLATFORM_DIR) threads=$(SYNTH_TH
 PNR_THREADS ?= 8
 RUN_PNR = $(PNR) -threads $(PNR_THREADS) -no_init -exit
 
+# Timer settings that the views sessions source before writing a model
+PNR_VIEW_TIMER = tools/views_timer.tcl
+
 # Equivalence of the placed netlist with the RTL
 RUN_EQUIV = EQUIV_DEFINES="$(DESIGN_DEFINES)" bash tools/equiv.sh $(PLATFORM_DIR) $(FLOW_BUILD) $(RTL_FILES)
