@@ -8,7 +8,8 @@ VIEW_CORNERS = slow typical fast
 VIEW_NAME = $(CONFIG)
 VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(VIEW_NAME)_$(mode)_$(corner).lib))
 VIEW_COPIES = $(addprefix $(VIEW_DIR)/$(VIEW_NAME).,gds v spef def)
-VIEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(LAYOUT) FLOW_CONFIG=$(CONFIG) VIEW_DIR=$(VIEW_DIR) VIEW_NAME=$(VIEW_NAME) VIEW_SDC_DIR=$(VIEW_WORK)/sdc
+VIEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(LAYOUT) FLOW_CONFIG=$(CONFIG) VIEW_DIR=$(VIEW_DIR) VIEW_NAME=$(VIEW_NAME) VIEW_SDC_DIR=$(VIEW_WORK)/sdc \
+  VIEW_TIMER=$(PNR_VIEW_TIMER)
 CHECK_VIEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(LAYOUT) FLOW_CONFIG=$(CONFIG) VIEW_DIR=$(VIEW_DIR) VIEW_NAME=$(VIEW_NAME) CHECK_OUT=$(VIEW_WORK)/check
 
 .PHONY: views view-corner check-views
@@ -28,7 +29,7 @@ $(VIEW_WORK)/sdc/%.sdc: constraints/%.sdc
 
 # The slow session of a mode also writes its SDC, and the functional one the LEF
 define view_model
-$(VIEW_DIR)/$(VIEW_NAME)_$(1)_$(2).lib: $(LAYOUT)/final/sswd.gds flow/views.tcl flow/rec_clk_limit.tcl $(STAGE_SCRIPTS) $(VIEW_WORK)/sdc/func.sdc $(VIEW_WORK)/sdc/shift.sdc
+$(VIEW_DIR)/$(VIEW_NAME)_$(1)_$(2).lib: $(LAYOUT)/final/sswd.gds flow/views.tcl flow/rec_clk_limit.tcl $(PNR_VIEW_TIMER) $(STAGE_SCRIPTS) $(VIEW_WORK)/sdc/func.sdc $(VIEW_WORK)/sdc/shift.sdc
 	$$(MAKE) --no-print-directory view-corner VIEW_MODE=$(1) VIEW_CORNER=$(2)
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))

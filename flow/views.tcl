@@ -31,7 +31,8 @@ if {$corner eq "slow" && $view_mode eq "func"} {
     puts "views: wrote $view_dir/$view_name.lef"
 }
 
-# Write the timing model
+# Write the timing model with the timer set as sign-off's
+source $::env(VIEW_TIMER)
 set model_name ${view_name}_${view_mode}_$corner
 set model $view_dir/$model_name.lib
 write_timing_model -scene $scene -library_name $model_name $model
