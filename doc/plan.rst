@@ -165,8 +165,9 @@ its old value at the shared edge. These registers carry the suffix ``_xd``
 (read by clk_dec) or ``_xl`` (read by clk_log).
 
 The clk_samp tree is balanced to the divided trees, which start one flip-flop
-later. Skew at the registers of every crossing stays within 80 ps at every
-corner. The clock buffers are SLVT rather than the planned LVT, because with
+later. Skew at the registers of every crossing stays within the
+requirements' 80 ps at every corner; the clock check holds it, and every other
+skew item, 10 ps inside, at 70 ps (the clock section of the back-end plan). The clock buffers are SLVT rather than the planned LVT, because with
 LVT the clk_dec tree reached 424 ps against its 420 ps insertion limit
 (``runs/clock_trees.rst``).
 

@@ -6,7 +6,12 @@ set corner $::env(CHECK_CORNER)
 set netlist $::env(CHECK_NETLIST)
 set spef $::env(CHECK_SPEF)
 set platform $::env(PLATFORM_DIR)
-set skew_limit 80.0
+# Hold every skew item 10 ps inside the requirements' 80 ps at every corner:
+# the check reads the flow's extraction, and sign-off's parasitics moved the
+# latest register arrivals of release 1.2 by up to 6.3 ps at SS
+set skew_requirement 80.0
+set skew_margin 10.0
+set skew_limit [expr {$skew_requirement - $skew_margin}]
 set insertion_limit {clk_samp 350.0 clk_dec 420.0 clk_log 420.0}
 set synchronous {clk_samp clk_dec clk_log}
 puts "check_clocks: mode $mode, corner $corner, netlist $netlist, parasitics $spef"
