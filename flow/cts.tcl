@@ -48,16 +48,23 @@ proc arrival_at {pin clock corner} {
 }
 
 # Return the mean and the latest arrival of each synchronous clock at the slow
-# corner, over an even sample of about 600 of all registers
+# corner, over an even sample of about 600 of all registers. The sample is
+# drawn from a list that holds the SRAM clock pins as well, since the timer's
+# is_macro property does not mark the kit's SRAMs; those pins are skipped,
+# and the sample stays the one that release 1.2 was built with.
 proc tree_means {} {
     estimate_parasitics -placement
-    set pins [lsort [lmap pin [all_registers -edge_triggered -clock_pins] \
-        { expr {[get_property [$pin instance] is_macro] ? [continue] : [get_full_name $pin]} }]]
-    set step [expr {max(1, [llength $pins] / 600)}]
+    set entries [lsort -index 0 [lmap pin [all_registers -edge_triggered -clock_pins] {
+        expr {[get_property [$pin instance] is_macro] ? [continue] :
+            [list [get_full_name $pin] [string match "fake*" [get_property [$pin instance] ref_name]]]}
+    }]]
+    set step [expr {max(1, [llength $entries] / 600)}]
     set times {}
-    for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    for {set index 0} {$index < [llength $entries]} {incr index $step} {
+        lassign [lindex $entries $index] pin sram
+        if {$sram} continue
         foreach clock {clk_samp clk_dec clk_log} {
-            set arrival [arrival_at [lindex $pins $index] $clock slow]
+            set arrival [arrival_at $pin $clock slow]
             if {$arrival ne ""} {
                 dict lappend times $clock $arrival
             }
@@ -483,16 +490,113 @@ clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $ro
 set tree_roots [lmap name [concat $tree_nets $gated_nets] { $block findNet $name }]
 set ::clock_tree_built 1
 
+# Build a leaf net for an SRAM's leaf buffer: try the four nets of its tree
+# within feed_chain_reach whose arrival with one delay cell (about 25 ps)
+# comes nearest the aim, each by its own wire and through each delay cell,
+# the cell placed either beside the SRAM or beside the net's driver, where it
+# drives the long wire itself with a sharp edge, and keep the pairing whose arrival at the buffer's input lies nearest the
+# aim, within feed_tolerance; stop trying once one lies within 3 ps. Stop
+# with an error where none lies within the tolerance.
+proc build_feed {buffer root clock target x y inst_name best_name best_arrival} {
+    set input [$buffer findITerm A]
+    set input_pin [$buffer getName]/A
+    set candidates {}
+    foreach candidate [tree_nets $root] {
+        set net [lindex $candidate 0]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [lsearch $::macro_leaves $net] >= 0 || [string match "macro_feed*" [$net getName]]} continue
+        lassign [location_of $driver] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance > $::feed_chain_reach} continue
+        set arrival [arrival_at [[$driver getInst] getName]/[[$driver getMTerm] getName] $clock slow]
+        if {$arrival eq "" || $arrival > $target + $::feed_tolerance} continue
+        lappend candidates [list [expr {abs($target - 25.0 - $arrival) + $::feed_cost * $distance}] $net $arrival]
+    }
+    set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    set best ""
+    set closest ""
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 3] {
+        if {$best ne "" && [lindex $best 0] <= 3.0} break
+        lassign $candidate score net arrival
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        lassign [location_of [$net getFirstOutput]] driver_x driver_y
+        set driver_location [list [expr {$driver_x / 1000.0}] [expr {$driver_y / 1000.0}]]
+        set trials [list [list "" "" [arrival_at $input_pin $clock slow] 0.0]]
+        foreach cell $::feed_chain_cells {
+            foreach {side place} [list SRAM $location feed $driver_location] {
+                begin_trial
+                insert_buffer -buffer_cell $cell -load_pins [list $input_pin] -buffer_name macro_feed -net_name macro_feed \
+                    -location $place
+                estimate_parasitics -placement
+                lappend trials [list $cell $side [arrival_at $input_pin $clock slow] [net_slew [$input getNet]]]
+                end_trial -undo
+            }
+        }
+        puts [format "cts: %s, try %s (%.1f ps): %s" $inst_name [$net getName] $arrival [join [lmap trial $trials {
+            lassign $trial cell side reached slew
+            expr {$cell eq "" ? "wire $reached" : [format "%s at the %s %s / %.1f" $cell $side $reached $slew]}
+        }] ", "]]
+        foreach trial $trials {
+            lassign $trial cell side reached slew
+            if {$reached eq ""} continue
+            set error [expr {abs($reached - $target)}]
+            if {$closest eq "" || $error < [lindex $closest 0]} {
+                set closest [list $error $net $arrival $cell $side $reached]
+            }
+            if {$error <= $::feed_tolerance && $slew <= $::slew_aim && ($best eq "" || $error < [lindex $best 0])} {
+                set best [list $error $net $arrival $cell $side $reached]
+            }
+        }
+    }
+    if {$best eq ""} {
+        set detail "no net of the tree within reach"
+        if {$closest ne ""} {
+            lassign $closest error net arrival cell side reached
+            set detail [format "the nearest leaf, from %s (%.1f ps) through %s, reaches %.1f ps" [$net getName] $arrival \
+                [expr {$cell eq "" ? "its wire alone" : "$cell at the $side"}] $reached]
+        }
+        error [format "cts: no feed within %.1f ps of the aim for %s: best %s at %s ps, aim %.1f ps; %s" \
+            $::feed_tolerance $inst_name $best_name $best_arrival $target $detail]
+    }
+    lassign $best error net arrival cell side
+    $input disconnect
+    $input connect $net
+    if {$cell ne ""} {
+        lassign [location_of [$net getFirstOutput]] driver_x driver_y
+        set place [expr {$side eq "SRAM" ? $location : [list [expr {$driver_x / 1000.0}] [expr {$driver_y / 1000.0}]]}]
+        insert_buffer -buffer_cell $cell -load_pins [list $input_pin] -buffer_name macro_feed -net_name macro_feed \
+            -location $place
+    }
+    estimate_parasitics -placement
+    set reached [arrival_at $input_pin $clock slow]
+    puts [format "cts: %s on a leaf built from %s (%.1f ps) through %s, %.1f ps at its buffer, aim %.1f ps" \
+        $inst_name [$net getName] $arrival [expr {$cell eq "" ? "its wire alone" : "$cell at the $side"}] $reached $target]
+}
+
 # Hang each SRAM on its register tree: a leaf buffer of its own beside its
 # clock pins, fed from the net of that tree whose arrival, with the buffer's
 # delay, comes nearest the mean of the tree's registers. Nets far from the pin
-# cost 0.3 ps a micron, for the wire that the feed adds to them.
+# cost 0.3 ps a micron, for the wire that the feed adds to them. A feed must
+# arrive within feed_tolerance of its aim. Where no net near the SRAM does,
+# the script builds a leaf net for it from a net of the tree within 160 um,
+# by its wire alone or through one delay cell (build_feed). Where that fails
+# too, it stops and names the SRAM, its best feed and that feed's estimate.
 set means [tree_means]
 set buffer_delay 30.0
 set feed_reach 80000
 set feed_cost 0.0003
+set feed_tolerance 10.0
+if {![info exists feed_chain_reach]} {
+    set feed_chain_reach 160000
+}
+if {![info exists feed_chain_cells]} {
+    set feed_chain_cells [concat $delay_cells BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL]
+}
 set macro_leaves {}
 set macro_index 0
+set macro_hangs {}
 set macro_groups {}
 foreach entry $macro_clocks {
     lassign $entry iterm net
@@ -518,7 +622,7 @@ dict for {key iterms} $macro_groups {
     foreach candidate [tree_nets $root] {
         set net [lindex $candidate 0]
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || [lsearch $macro_leaves $net] >= 0} continue
+        if {$driver eq "NULL" || [lsearch $macro_leaves $net] >= 0 || [string match "macro_feed*" [$net getName]]} continue
         lassign [location_of $driver] driver_x driver_y
         set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
         if {$distance > $feed_reach && $net ne $root} continue
@@ -557,6 +661,10 @@ dict for {key iterms} $macro_groups {
     set slew [size_for_slew $buffer $buffer_ladder $slew_aim]
     puts [format "cts: %s on %s, fed from %s (%s ps, aim %.1f ps), %s, %.1f ps of slew" $inst_name $clock \
         [$feed getName] $feed_arrival $target [[$buffer getMaster] getName] $slew]
+    if {$feed_arrival eq "" || abs($feed_arrival - $target) > $feed_tolerance} {
+        build_feed $buffer $root $clock $target $x $y $inst_name [$feed getName] $feed_arrival
+    }
+    lappend macro_hangs [list $buffer $root $clock $x $y $inst_name $iterms]
     incr macro_index
 }
 puts "cts: $macro_index macros hung on their register trees"
@@ -626,6 +734,33 @@ for {set round 0} {$round < 12} {incr round} {
     }
     if {$best_cell eq ""} break
     insert_buffer -buffer_cell $best_cell -net $root_net -buffer_name ${earliest}_balance -net_name ${earliest}_balanced
+    detailed_placement
+}
+
+# Feed an SRAM again where its clock pins now pass its clock's insertion
+# limit less the clock check's 10 ps margin at SS: legalization can move its
+# leaf buffer away from the pins, and the slew step can then split its net,
+# both after its feed was chosen. The new aim puts the pins at the mean of
+# the tree's registers.
+set sram_limits {clk_samp 350.0 clk_dec 420.0 clk_log 420.0}
+set sram_margin 10.0
+set means [tree_means]
+foreach hang $macro_hangs {
+    lassign $hang buffer root clock x y inst_name iterms
+    set latest ""
+    foreach iterm $iterms {
+        set arrival [arrival_at [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $clock slow]
+        if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+            set latest $arrival
+        }
+    }
+    set limit [expr {[dict get $sram_limits $clock] - $sram_margin}]
+    if {$latest eq "" || $latest <= $limit} continue
+    set input [arrival_at [$buffer getName]/A $clock slow]
+    set target [expr {$input - ($latest - [dict get $means $clock])}]
+    puts [format "cts: %s clock pins at %.1f ps, over %.1f ps; fed again, aim %.1f ps at its buffer" $inst_name $latest $limit $target]
+    set feed [[$buffer findITerm A] getNet]
+    build_feed $buffer $root $clock $target $x $y $inst_name [$feed getName] $input
     detailed_placement
 }
 
