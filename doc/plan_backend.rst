@@ -68,6 +68,14 @@ and ``clk_log`` are defined on the multiplexer outputs. ``flow/cts.tcl`` builds 
     sweep-log SRAMs on the port's net). The buffer is sized from BUFx16f SLVT up until the slew at the
     macro's pins is within 45 ps at SS, and fed from the net of its tree, within 80 um, whose arrival plus
     30 ps comes nearest the mean arrival of the tree's registers. Feeds are taken from ungated nets only.
+    The feed must arrive within 10 ps of that aim. Where no net within 80 um does, the script builds a
+    leaf net for the SRAM: it tries the four nets of the tree within 160 um whose arrival with one delay
+    cell comes nearest the aim, each by its wire alone and through each delay cell (BUFx2 to BUFx4,
+    HB1 to HB4, BUFx4f and BUFx6f SLVT), the cell placed beside the SRAM or beside the net's driver, and
+    keeps the pairing whose arrival at the buffer's input lies nearest the aim within 10 ps, with no more
+    than 45 ps of slew. Where none does, the stage stops with an error that names the SRAM, its best feed
+    and that feed's estimate. In the derivative's first full pass the script took a feed 29 ps past the
+    aim for one sweep-log SRAM and went on; its clock pin came to 423.4 ps at SS.
 12. ``rec_clk`` is driven by ``rec_clk_driver``, a BUFx24 SLVT beside the pin, hung as a branch on the
     ``clk_log`` leaf net nearest the pin, and nothing else hangs on the port's net. A feed behind a clock
     gate would stop ``rec_clk`` while that gate's registers are idle.
@@ -79,7 +87,16 @@ and ``clk_log`` are defined on the multiplexer outputs. ``flow/cts.tcl`` builds 
     at the slow corner over an even sample of about 600 registers, and cells are added at the root of the
     earliest tree until the means lie within 8 ps, each one only if every net at the root stays within
     45 ps. ``clk_samp`` has the tighter insertion limit, so it is raised no further than 350 ps less its own
-    spread and a margin of 15 ps.
+    spread and a margin of 15 ps. The sample is drawn from a list that holds the SRAM clock pins too, since
+    the timer does not mark the kit's SRAMs as macros; those pins are skipped. In the derivative's first
+    pass the sample took a delay-line SRAM pin, 33 ps after the ``clk_samp`` registers, as the tree's
+    spread, so ``clk_samp`` was held 30 ps low and its crossings reached 74 and 85 ps. Skipping them leaves
+    release 1.2's sample, which held no SRAM pin, as it was.
+15. An SRAM whose clock pins now pass its clock's insertion limit less the clock check's 10 ps margin
+    (340 ps for ``clk_samp``, 410 ps for ``clk_dec`` and ``clk_log``, at the placement estimate, which
+    read the derivative's delay-line SRAMs 5 ps later than the routed extraction) is fed again as in
+    step 11, aimed so that its pins come to the mean of the tree's registers. Legalization can move a leaf buffer away from its SRAM, and step 13 can
+    then split its net, both after the feed was chosen.
 
 The constraints are then read again against the built tree, so that the port budgets count from the mean
 register arrival, and setup and hold are repaired in all four scenes. Last, ``det_strobe`` and the scan
@@ -146,7 +163,7 @@ Target                      Script and make target                  What it read
 Clock slew at every pin,    ``scripts/check_clocks.tcl``,           final netlist, SPEF (``CHECK_SPEF``, default the
 60 ps; skew within each     ``make check-clocks``                   flow's extraction; sign-off's may be given), the
 domain and at crossings,                                            mode's SDC, the corner's Liberty
-80 ps; insertion 350 / 420
+70 ps; insertion 350 / 420
 ps, 10 ps inside at SS;
 shift output hold from the
 mean arrival
@@ -174,6 +191,14 @@ lose every gated register in shift mode; the clock network itself depends on ``t
 delay is the latest register arrival from the ``clk_samp`` port, held 10 ps inside the limit at SS. Each
 SRAM clock pin is a sink of its domain: its insertion is held to the same limit and margin, and the spread
 of the domain's registers and SRAM pins together to the skew limit.
+
+Every skew item (within each domain, at the registers of each crossing, and the SRAM pins against their
+domain's registers) is held 10 ps inside the requirements' 80 ps, at 70 ps, at every corner, as the
+insertion items are held inside theirs. The check reads the flow's extraction, and the sign-off's SS
+parasitics moved the latest arrivals of release 1.2 by up to 6.3 ps against it, so an item that meets
+80 ps by less than that on the flow's figures is not met. With 80 ps, the derivative's first full pass
+passed its clk_log to clk_samp crossing in func at SS by 0.8 ps; with 70 ps it fails there and at its
+clk_samp to clk_dec crossing (74.2 ps in shift), as run on that layout (``runs/sswd42_closure.rst``).
 
 The clock slew limit is read from the mode's constraints, and the check fails if they set none. Every pin
 that the timer counts in the clock network is read at its worst rise or fall slew: the root and divider
@@ -272,8 +297,8 @@ Insertion delay, clk_samp              340 ps at SS        322 ps (functional), 
 Insertion delay, clk_dec / clk_log     410 ps at SS        375 / 358 ps
 SRAM clock pins, insertion             340 / 410 / 410 ps  327.7 / 381.8 / 344.6 ps (clk_samp, clk_dec,
                                                            clk_log)
-Skew within a domain                   80 ps               38 ps (clk_dec), 45 ps with its SRAM pins
-Skew at the registers of a crossing    80 ps               49 ps (clk_log to clk_samp, shift)
+Skew within a domain                   70 ps               38 ps (clk_dec), 45 ps with its SRAM pins
+Skew at the registers of a crossing    70 ps               49 ps (clk_log to clk_samp, shift)
 Shift output hold from the mean, FF    0                   +17.4 ps (``det_strobe``), +9.7 ps (scan)
 SLVT share of cells                    25%                 5.4%
 Setup slack (sign-off)                 0                   +45 ps (functional), +4.49 ns (shift)

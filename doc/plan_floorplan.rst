@@ -210,7 +210,8 @@ Checks
 ``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the placed database. It fails when the die
 differs from the fixed outline, the utilization of the core or of a region leaves its band, a macro is
 turned or off its tracks, a cell lies in a halo, a full blockage or one in the decoder channel exists, a
-pin is on the wrong edge or, in the derivative, out of ``flow/pin_order.txt``'s order, a signal pin or
+pin is on the wrong edge or, in the derivative, out of ``flow/pin_order.txt``'s order or a unit that the
+build guides into a region has more than 5% of its cell area outside it, a signal pin or
 wire is above M7 or a supply pin is not on M9, or a chain leaves
 its tree, differs in length from the others of its tree, misses its ports or ends on a synchronizer's
 first stage.

@@ -68,6 +68,24 @@ The pins keep their edges and their order along each edge. ``flow/pin_order.txt`
 the derivative's floorplan places each pin at that share on the nearest free track. The floorplan
 check holds every edge to that order, and holds the regions to the same bands as ``sswd``.
 
+The receiver's units (front end, correlator, despreader) are guided into the west region while the
+placer spreads the cells: an exclusive region holds their cells inside it and every other cell
+outside, and is removed after global placement, so that legalization, repair and the clock trees are
+not bound by it (``placement_guides`` in ``flow/settings_sswd42.tcl``). Unguided, as in ``sswd``, the
+despreader lay 87.6% in the decoder region, at the north edge of the decoder band between the
+correlator and the decoder's input buffer, and the correlator 19.0%. Guided, the despreader keeps the
+region that the plan gives it, placed ``clk_samp`` setup improves by 10 ps (+34.4 ps against +24.4 ps
+at SS), the region bands come to 47.8%, 60.9% and 47.6%, and the clk_dec tree ends 10 ps earlier.
+The floorplan check holds each guided unit to at most 5% of its cell area outside its region. A
+region that holds the decoder to its own band was tried and left out: the decoder's cells fill that
+band to 81.1%, over its 65% bound, and leave the field band at 21.1% (run record *sswd42 closure*).
+
+The clk_log reset synchronizer (``u_resets.u_log_sync``) stands among the clk_log registers in the
+east (``synchronizer_domains`` in the settings), moved there with the cells that serve only it before
+placement repair. Placed beside the reset pin in the west, as in ``sswd``, it took the clk_log tree
+across the die to two flops, and the tree gained two levels and a branch of its own; its registers
+came up to 32 ps later than in ``sswd`` at SS.
+
 Timing and clocking
 -------------------
 

@@ -6,6 +6,97 @@ read_sdc constraints/func.sdc
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
+# Stand a reset synchronizer among the registers of its clock, where the
+# build's settings name it (synchronizer_domains: the synchronizer's instance
+# prefix and the clock multiplexer whose output clocks it). Placement pulls
+# it to the reset pin, and a clock tree then runs a branch of its own out to
+# it. The flops go to the centre of the registers that the multiplexer's net
+# clocks, directly or through clock gates, with the cells that serve only
+# them.
+proc domain_registers {mux_pin} {
+    set block [ord::get_db_block]
+    set queue [list [[[$block findInst [lindex $mux_pin 0]] findITerm [lindex $mux_pin 1]] getNet]]
+    set registers {}
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {[string match "ICG*" [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend queue [[$inst findITerm GCLK] getNet]
+            } elseif {[[$inst getMaster] isSequential]} {
+                lappend registers $inst
+            }
+        }
+    }
+    return $registers
+}
+if {[info exists synchronizer_domains]} {
+    set block [ord::get_db_block]
+    foreach {prefix mux_pin} $synchronizer_domains {
+        set flops {}
+        foreach inst [$block getInsts] {
+            if {[string match "$prefix.*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+                lappend flops $inst
+            }
+        }
+        if {![llength $flops]} {
+            error "place_repair: no flop of $prefix found"
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach inst [domain_registers $mux_pin] {
+            if {[lsearch $flops $inst] >= 0} continue
+            set box [$inst getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr count
+        }
+        if {!$count} {
+            error "place_repair: no register on the clock of [lindex $mux_pin 0]"
+        }
+        set x [expr {round($sum_x / $count)}]
+        set y [expr {round($sum_y / $count)}]
+        # Cells whose every signal net touches only the flops and themselves
+        set moved $flops
+        foreach flop $flops {
+            foreach iterm [$flop getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                foreach other [$net getITerms] {
+                    set inst [$other getInst]
+                    if {[lsearch $moved $inst] >= 0} continue
+                    set private 1
+                    foreach term [$inst getITerms] {
+                        set other_net [$term getNet]
+                        if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND}} continue
+                        foreach end [$other_net getITerms] {
+                            if {[$end getInst] ne $inst && [lsearch $flops [$end getInst]] < 0} {
+                                set private 0
+                            }
+                        }
+                        if {[llength [$other_net getBTerms]]} {
+                            set private 0
+                        }
+                    }
+                    if {$private} {
+                        lappend moved $inst
+                    }
+                }
+            }
+        }
+        foreach inst $moved {
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+        }
+        puts [format "place_repair: %s, %d cells, moved to %.1f, %.1f um, the centre of %d registers on %s" \
+            $prefix [llength $moved] [expr {$x / 1000.0}] [expr {$y / 1000.0}] $count [lindex $mux_pin 0]]
+    }
+    detailed_placement
+}
+
 # Repair slew, capacitance and fanout, then legalize. Ports under case
 # analysis are repaired too, so that scan_en gets its buffer tree.
 estimate_parasitics -placement

@@ -13,3 +13,15 @@ set pin_order_file flow/pin_order.txt
 # Utilization bands at placement, as for sswd: the decoder's extra cells fill
 # the middle region to about 62%, inside its band
 set region_bands {west {0.45 0.65} middle {0.45 0.65} east {0.45 0.65}}
+
+# Keep the clk_log reset synchronizer among the clk_log registers in the east:
+# placed at the reset pin in the west, it gave the clk_log tree a branch of
+# its own across the die and two more levels (runs/sswd42_closure.rst)
+set synchronizer_domains {u_resets.u_log_sync {u_clocks.u_log_mux.u_mux Y}}
+
+# Guide the receiver's units into the west region while the placer spreads
+# the cells. Unguided, the despreader lay 87.6% in the decoder region, and
+# the decoder's cells spread west and east of their own; guided, the clk_dec
+# tree ended 10 ps earlier and placed clk_samp setup improved by 10 ps
+# (runs/sswd42_closure.rst)
+set placement_guides {west {u_frontend u_correlator u_despreader}}

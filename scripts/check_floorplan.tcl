@@ -93,6 +93,37 @@ foreach region $region_names index {0 1 2} {
             [um [lindex $edges $index]] [um [lindex $edges [expr {$index + 1}]]] [expr {100 * $low}] [expr {100 * $high}]]
 }
 
+# Check that each unit that the build guides into a region at placement lies
+# in it: at most 5% of its cells' area with their centre outside
+if {[info exists placement_guides]} {
+    foreach {region units} $placement_guides {
+        set index [lsearch -exact $region_names $region]
+        if {$index < 0} {
+            verdict guide_$region 0 "no region $region"
+            continue
+        }
+        set west [lindex $edges $index]
+        set east [lindex $edges [expr {$index + 1}]]
+        foreach unit $units {
+            set total 0.0
+            set outside 0.0
+            foreach inst [$block getInsts] {
+                if {![string match $unit.* [$inst getName]] || [[$inst getMaster] isBlock]} continue
+                set box [$inst getBBox]
+                set area [expr {[um [$box dx]] * [um [$box dy]]}]
+                set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+                set total [expr {$total + $area}]
+                if {$centre < $west || $centre >= $east} {
+                    set outside [expr {$outside + $area}]
+                }
+            }
+            verdict guide_$unit [expr {$total > 0 && $outside <= 0.05 * $total}] \
+                [format "%.1f of %.1f um2 outside the %s region (%.1f%%, at most 5%%)" $outside $total $region \
+                    [expr {$total > 0 ? 100 * $outside / $total : 100.0}]]
+        }
+    }
+}
+
 # Check each macro: orientation, inside the core, fixed, pins on the M4 tracks
 set expected [dict create fakeregfile_64x64 7 fakeregfile_32x46 5 fakeram7_256x32 8]
 set bad {}
