@@ -306,14 +306,18 @@ mutant check draws them.
      - Release 1.1 gives the port its own driver by ECO on the routed
        layout. Over 10 to 100 fF no clk_log sink moves, the SRAMs stay at
        395.2 ps and the record port keeps its slack at the pin. The slew
-       at the pin stays over the trees' 33.4 ps above 25 fF at SS, and is
-       listed open. The clock check now holds SRAM clock pins to the
+       at the pin stayed over the trees' 33.4 ps above 25 fF at SS, and
+       was listed open. The clock check now holds SRAM clock pins to the
        insertion limit. Release 1.2 builds the driver in the tree script
        and holds each SRAM's net as an object there, which removes the
-       cause; the sweep-log SRAMs sit at 344.6 ps at SS.
-     - ``make check-rec-clk``, ``make check-clocks``; run records
-       ``rec_clk_eco`` and *Release 1.2: clock trees rebuilt to a clock
-       slew limit*.
+       cause; the sweep-log SRAMs sit at 344.6 ps at SS. Release 2.0 gives
+       ``rec_clk`` a maximum load of 60 fF in the interface specification,
+       the integration notes and every timing model, and the load check
+       holds the pin's slew to the constraints' 60 ps up to it (48.4 ps
+       at SS in ``sswd``), which closes the slew item.
+     - ``make check-rec-clk``, ``make check-clocks``, ``make check-views``;
+       run records ``rec_clk_eco``, *Release 1.2: clock trees rebuilt to a
+       clock slew limit* and *A load limit for rec_clk*.
    * - 27
      - The SRAM clock pins get up to 88.5 ps of slew at SS behind BUFx6f
        leaf buffers that drive two 25 fF pins, the delay-line SRAMs sit
