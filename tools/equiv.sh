@@ -68,6 +68,13 @@ text = re.sub(r"\(\s*scan_out,", "(", text, count=1)
 text = re.sub(r"\n\s*scan_out,", "\n", text, count=1)
 text = re.sub(r"\n\s*output \[15:0\] scan_out;", "", text)
 text = re.sub(r"\n\s*assign scan_out\[\d+\] = [^;]*;", "", text)
+# A cell that drives a scan output directly, such as a hold buffer that repair
+# put at the port, drives a wire of its own once the port is gone
+cut = sorted(set(re.findall(r"\(\s*scan_out\[(\d+)\]\s*\)", text)), key=int)
+text = re.sub(r"\(\s*scan_out\[(\d+)\]\s*\)", r"(scan_out_cut_\1)", text)
+if cut:
+    text = re.sub(r"(\n\s*input clk_samp;)", "".join(f"\n wire scan_out_cut_{bit};" for bit in cut) + r"\1", text, count=1)
+    print(f"equiv: {len(cut)} scan outputs driven by a cell, cut from their ports: {', '.join(cut)}")
 text = re.sub(r"\n\s*TAPCELL_ASAP7_75t_\w+ \S+ \(\);", "", text)
 
 # Merge each copy of a clock gate back into its original. The clock-tree step
