@@ -1,11 +1,22 @@
 # Timing reports of the signed-off layout
 
-# Inputs: the released layout's sign-off output folder and its routed netlist
+# Inputs: the build's sign-off output folder and its routed netlist
 REPORT_SIGNOFF ?= $(SIGNOFF_OUT)
 REPORT_NETLIST ?= $(LAYOUT)/final/sswd.v
 REPORT_MACRO_VIEWS ?= $(FLOW_BUILD)/macro_views
 REPORT_DIR ?= $(BUILD)/timing-reports$(CONFIG_SUFFIX)
 REPORT_CPUS ?= 5-6
+
+# Documents and records that the tables go into, one set for each build. The
+# derivative's exception tables go into its own exception record, since the
+# back-end specification's are the released block's.
+REPORT_SUFFIX = $(subst -,_,$(CONFIG_SUFFIX))
+REPORT_WORST_PATHS = runs/worst_paths$(REPORT_SUFFIX).rst
+REPORT_EXCEPTIONS = runs/exceptions$(REPORT_SUFFIX).rst
+REPORT_CONSTRAINTS = $(if $(REPORT_SUFFIX),$(REPORT_EXCEPTIONS),doc/plan_constraints.rst)
+REPORT_CROSSINGS = doc/integration_crossings$(REPORT_SUFFIX).rst
+REPORT_DOCUMENTS = --worst-paths $(REPORT_WORST_PATHS) --exceptions $(REPORT_EXCEPTIONS) \
+  --constraints $(REPORT_CONSTRAINTS) --crossings $(REPORT_CROSSINGS)
 
 # The sign-off's own timer. The router's timer reads the port budgets'
 # reference pins differently and misses the sign-off's port slacks by up to
@@ -61,9 +72,7 @@ timing-sessions: report-inputs
 # Tables and excerpts from the sessions, into the documents and run records
 timing-tables: report-inputs
 	$(PYTHON) scripts/timing_tables.py --sessions $(REPORT_DIR) --signoff $(REPORT_SIGNOFF) \
-	  --netlist $(REPORT_NETLIST) --timer "$(firstword $(REPORT_TIMER))" \
-	  --worst-paths runs/worst_paths.rst --exceptions runs/exceptions.rst \
-	  --constraints doc/plan_constraints.rst --crossings doc/integration_crossings.rst
+	  --netlist $(REPORT_NETLIST) --timer "$(firstword $(REPORT_TIMER))" $(REPORT_DOCUMENTS)
 
 # Run all sessions afresh and regenerate every table
 timing-reports: report-inputs
@@ -79,6 +88,4 @@ timing-check: report-inputs
 	$(MAKE) --no-print-directory -j2 REPORT_SLACK_ONLY=1 REPORT_DIR=$(REPORT_CHECK_DIR) \
 	  $(subst $(REPORT_DIR)/,$(REPORT_CHECK_DIR)/,$(REPORT_SLACKS))
 	$(PYTHON) scripts/timing_tables.py --check-only --sessions $(REPORT_CHECK_DIR) --signoff $(REPORT_SIGNOFF) \
-	  --netlist $(REPORT_NETLIST) --timer "$(firstword $(REPORT_TIMER))" \
-	  --worst-paths runs/worst_paths.rst --exceptions runs/exceptions.rst \
-	  --constraints doc/plan_constraints.rst --crossings doc/integration_crossings.rst
+	  --netlist $(REPORT_NETLIST) --timer "$(firstword $(REPORT_TIMER))" $(REPORT_DOCUMENTS)

@@ -351,7 +351,7 @@ def main():
                                 corner) for corner in CORNERS)
     total = "0" if min(setup_worst.values()) >= 0 else "not summed"
     runs_line = [["Run", "Stage reached", "WNS (ps)", "TNS (ps)", "Hold (ps)", "Overflow", "DRC", "Area (um2)"],
-                 ["``worst_paths.rst``", "routed layout timed again on sign-off's parasitics, both modes",
+                 [f"``{options.worst_paths.name}``", "routed layout timed again on sign-off's parasitics, both modes",
                   ", ".join(f"{ps(setup_worst[mode])} ({mode})" for mode in MODES), total,
                   ", ".join(f"{ps(hold_worst[mode][0])} ({mode} {hold_worst[mode][1]})" for mode in MODES),
                   "n/a", "n/a", "n/a"]]
