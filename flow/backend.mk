@@ -100,8 +100,8 @@ signoff:
 	done; exit $$status
 
 # Rebuild one configuration to GDS, then run sign-off, the own checks, the
-# load steps on rec_clk, the equivalence of the routed netlist and, for the
-# released block, the reports
+# load steps on rec_clk, the equivalence of the routed netlist and the timing
+# reports
 signoff-config:
 	rm -rf $(FLOW_BUILD) $(CHECK_DIR) $(REPORT_DIR) $(LOAD_DIR)
 	$(MAKE) --no-print-directory synth
@@ -116,7 +116,7 @@ signoff-config:
 	  $(MAKE) --no-print-directory check-rec-clk || status=1; \
 	  $(MAKE) --no-print-directory equiv-final || status=1; \
 	  $(MAKE) --no-print-directory backend-checks || status=1; \
-	  $(if $(CONFIG_SUFFIX),,$(MAKE) --no-print-directory timing-reports || status=1;) exit $$status
+	  $(MAKE) --no-print-directory timing-reports || status=1; exit $$status
 
 signoff-run: $(FLOW_BUILD)/final/sswd.gds macro-views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
