@@ -56,10 +56,11 @@ finish: $(FLOW_BUILD)/final/sswd.gds
 $(FLOW_BUILD)/final/sswd.gds: $(FLOW_BUILD)/eco.odb $(STAMPS)/finish.sha
 	$(call run_stage,flow/finish.tcl,finish)
 
-# Picture of the routed block
+# Picture of the routed block, one for each build
+PICTURE_SUFFIX = $(subst -,_,$(CONFIG_SUFFIX))
 picture: $(LAYOUT)/final/sswd.gds
 	klayout -zz -r flow/layout_picture.py -rd gds=$(LAYOUT)/final/sswd.gds \
-	  -rd out=doc/layout.png -rd width=900 -rd height=620
+	  -rd out=doc/layout$(PICTURE_SUFFIX).png -rd width=900 -rd height=620
 
 # Clock skew and insertion delay at every mode and corner, one session each
 check-clocks: $(LAYOUT)/final/sswd.gds
@@ -108,6 +109,7 @@ signoff-config:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory picture
 	$(MAKE) --no-print-directory unit-picture
 	$(MAKE) --no-print-directory clock-picture
 	$(MAKE) --no-print-directory congestion-map
@@ -124,7 +126,6 @@ signoff-run: $(FLOW_BUILD)/final/sswd.gds macro-views
 # Picture of the placed block by unit, with the macros named. It reads the DEF
 # that finish wrote and never starts the flow.
 .PHONY: unit-picture
-PICTURE_SUFFIX = $(subst -,_,$(CONFIG_SUFFIX))
 unit-picture: $(LAYOUT)/final/sswd.def flow/unit_picture.py $(FLOW_SETTINGS)
 	klayout -zz -r flow/unit_picture.py -rd def_file=$(LAYOUT)/final/sswd.def -rd platform=$(PLATFORM_DIR) \
 	  -rd settings_file=$(subst $(space),$(comma),$(FLOW_SETTINGS)) -rd out=doc/layout_units$(PICTURE_SUFFIX).png -rd width=900
