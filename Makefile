@@ -36,6 +36,7 @@ help:
 	@echo "make views      the hand-off views: GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC"
 	@echo "make check-views  read the views back and hold them to the flat block"
 	@echo "make timing-reports  worst paths, exception counts and crossing tables from a sign-off run"
+	@echo "make power-units  power at the workload by unit, from a sign-off run"
 	@echo "make picture    the routed block, doc/layout.png"
 	@echo "make proofs     the proofs of the surviving mutants"
 	@echo "make unit-picture  the placed block by unit, doc/layout_units.png"

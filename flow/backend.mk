@@ -100,11 +100,11 @@ signoff:
 	  $(MAKE) --no-print-directory signoff-config CONFIG=$$config || status=1; \
 	done; exit $$status
 
-# Rebuild one configuration to GDS, then run sign-off, the own checks, the
-# load steps on rec_clk, the equivalence of the routed netlist and the timing
-# reports
+# Rebuild one configuration to GDS, then run sign-off, the power by unit, the
+# own checks, the load steps on rec_clk, the equivalence of the routed netlist
+# and the timing reports
 signoff-config:
-	rm -rf $(FLOW_BUILD) $(CHECK_DIR) $(REPORT_DIR) $(LOAD_DIR)
+	rm -rf $(FLOW_BUILD) $(CHECK_DIR) $(REPORT_DIR) $(LOAD_DIR) $(POWER_TABLE)
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory finish
@@ -114,6 +114,7 @@ signoff-config:
 	$(MAKE) --no-print-directory clock-picture
 	$(MAKE) --no-print-directory congestion-map
 	status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
+	  $(MAKE) --no-print-directory power-units || status=1; \
 	  $(MAKE) --no-print-directory check-floorplan || status=1; \
 	  $(MAKE) --no-print-directory check-rec-clk || status=1; \
 	  $(MAKE) --no-print-directory equiv-final || status=1; \
@@ -122,6 +123,14 @@ signoff-config:
 
 signoff-run: $(FLOW_BUILD)/final/sswd.gds macro-views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+
+# Power at the workload by unit, from the sign-off's power of each instance.
+# It reads the sign-off output alone and never starts the flow.
+.PHONY: power-units
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)
+POWER_TABLE ?= $(BUILD)/power-units$(CONFIG_SUFFIX).rst
+power-units:
+	$(PYTHON) scripts/power_units.py --signoff $(POWER_SIGNOFF) --config $(SIGNOFF_CONFIG) --out $(POWER_TABLE)
 
 # Picture of the placed block by unit, with the macros named. It reads the DEF
 # that finish wrote and never starts the flow.
