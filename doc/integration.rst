@@ -98,6 +98,12 @@ above the requirements' assumption, and the drop is pessimistic to match. If you
 differs, rerun the drop from your bump positions, because the M9 straps are
 thin and most of the drop is where a bump's current spreads along them.
 
+On the derivative ``sswd42`` the sign-off run of its release layout gives a
+drop of 1.47% on VDD and 0.99% on VSS, and 61.3 mW at the workload, 0.9 mW
+more than ``sswd``. The decoder's logic draws 1.2 mW of the total and the clock
+network 4.2 mW. Run record *sswd42 hand-off* gives the power of each unit for
+both builds.
+
 Resets
 ------
 
@@ -160,3 +166,5 @@ check of release 1.2 (run record *Release 1.2: clock trees rebuilt to a clock
 slew limit*).
 
 .. include:: integration_crossings.rst
+
+.. include:: integration_crossings_sswd42.rst

@@ -56,13 +56,17 @@ covers one mode at one corner and was written in a session that held only that m
      - scan shift
      - FF, 0.77 V, 0 C
 
-The derivative ``sswd42`` has views of its own. ``make views CONFIG=sswd42`` writes them into
-``build/sswd42/views/`` under the same names with ``sswd42`` in place of ``sswd`` (``sswd42.lef``,
-``sswd42_func_slow.lib`` and so on), and its timing libraries are named the same way. The cell in both
-builds' views is ``sswd``, with the same ports, but the derivative's die is 205.092 x 137.430 um against
-200.988 x 134.730 um, and its pins sit at the same shares of the longer edges. It is not a footprint
-drop-in, so the derivative needs a chip floorplan of its own. Keep each build's views in a library of
-their own, and load one build or the other into any one chip. The derivative is not signed off yet.
+The derivative ``sswd42`` has views of its own. ``make views CONFIG=sswd42`` writes those of the
+derivative's release layout into ``build/sswd42/views/`` under the same names with ``sswd42`` in place of
+``sswd`` (``sswd42.lef``, ``sswd42_func_slow.lib`` and so on), and its timing libraries are named the same
+way. The cell in both builds' views is ``sswd``, with the same ports, but the derivative's die is
+205.092 x 137.430 um against 200.988 x 134.730 um, and its pins sit at the same shares of the longer
+edges. It is not a footprint drop-in, so the derivative needs a chip floorplan of its own. Keep each
+build's views in a library of their own, and load one build or the other into any one chip. Its crossing
+note is the section Crossings of sswd42 below. Its worst paths, exception counts and power by unit are in
+run records *Worst paths of sswd42*, *Exception and crossing counts of sswd42* and *sswd42 hand-off*. The
+derivative is not signed off yet: the sign-off run of its release layout fails the slew limit at the scan
+enable pins of two clock gates by 2.4 ps (run record *sswd42 hand-off*).
 
 The abstract blocks M1 to M9 over the whole outline, so nothing can be routed over the block. Signal pins
 are on M4 on the west and east edges and on M5 on the south edge, and VDD and VSS are M9 stripes. The

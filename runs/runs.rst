@@ -245,3 +245,20 @@ the clock tree it is with ideal clocks. Area is the cells, taps and macros.
      - n/a
      - n/a
      - n/a
+   * - ``worst_paths_sswd42.rst``
+     - sswd42: the derivative's release layout timed again on its sign-off run's parasitics, both modes
+     - +70.5 (func), +4,476.8 (shift)
+     - 0
+     - +8.1 (func FF), +8.1 (shift FF)
+     - n/a
+     - n/a
+     - n/a
+   * - ``sswd42_handoff.rst``
+     - sswd42 hand-off from the derivative's release layout and its sign-off run: power by unit
+       (61.27 mW, ``sswd`` 60.40 mW), crossing note, pictures; no layout stage run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
