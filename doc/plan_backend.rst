@@ -103,7 +103,12 @@ register arrival, and setup and hold are repaired in all four scenes. Last, ``de
 outputs on ``clk_samp`` get delay cells ahead of their port buffers until their output hold in scan shift at
 FF is 15 ps clear of the mean arrival of the shift clock's registers. The script counts that hold itself,
 because the router's timer takes the reference register's arrival with a common-path credit of its own and
-reads these ports about 15 ps better than sign-off does.
+reads these ports about 15 ps better than sign-off does. Last, where a clock gate's SE pin sees more than
+240 ps at SS in scan shift, where ``scan_en`` switches (three quarters of the kit's 320 ps limit, since
+routing adds to it), ``scan_en`` is repaired again: the clock-gate copies of step 8 hang loads far from the
+``scan_en`` tree that step 7 built. In the derivative the copies of the layer buffer's gate ended with
+324 ps at their SE pins at the tree stage's estimate, and sign-off read 322.4 ps against 320 ps; in
+``sswd`` they see 130 ps and nothing is repaired.
 
 Clock slew and insertion margin
 -------------------------------

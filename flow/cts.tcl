@@ -356,6 +356,7 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+
 # Return the nets of a tree, root first, as pairs of net and the count of
 # register clock pins on it. The walk passes buffers and inverters but no
 # clock gate, so a macro or rec_clk fed from one of these nets is never gated:
@@ -833,6 +834,29 @@ foreach port $hold_ports {
 }
 set_mode func
 detailed_placement
+# The clock-gate copies hang loads far from the scan_en tree that repair
+# built before them. Where a clock gate's SE pin still sees more than 240 ps
+# at SS in scan shift, where scan_en switches (three quarters of the kit's
+# 320 ps limit, since routing adds to it), scan_en is repaired again.
+proc scan_enable_slew {} {
+    set_mode shift
+    estimate_parasitics -placement
+    set worst 0.0
+    foreach pin [get_pins -hierarchical */SE] {
+        if {![string match "ICG*" [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    set_mode func
+    return $worst
+}
+set scan_enable_limit 240.0
+set slew [scan_enable_slew]
+if {$slew > $scan_enable_limit} {
+    repair_design -case_ports
+    detailed_placement
+    puts [format "cts: clock gate SE pins at %.1f ps in scan shift, over %.1f ps; scan_en repaired again, %.1f ps" \
+        $slew $scan_enable_limit [scan_enable_slew]]
+}
 if {[catch {check_placement} message]} {
     puts "cts: check_placement failed: $message"
 }
