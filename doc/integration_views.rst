@@ -64,9 +64,9 @@ way. The cell in both builds' views is ``sswd``, with the same ports, but the de
 edges. It is not a footprint drop-in, so the derivative needs a chip floorplan of its own. Keep each
 build's views in a library of their own, and load one build or the other into any one chip. Its crossing
 note is the section Crossings of sswd42 below. Its worst paths, exception counts and power by unit are in
-run records *Worst paths of sswd42*, *Exception and crossing counts of sswd42* and *sswd42 hand-off*. The
-derivative is not signed off yet: the sign-off run of its release layout fails the slew limit at the scan
-enable pins of two clock gates by 2.4 ps (run record *sswd42 hand-off*).
+run records *Worst paths of sswd42*, *Exception and crossing counts of sswd42* and *sswd42 hand-off*.
+Release 2.0 signs both builds off from one commit (README); the derivative's closure runs are in run
+record *sswd42 closure*.
 
 The abstract blocks M1 to M9 over the whole outline, so nothing can be routed over the block. Signal pins
 are on M4 on the west and east edges and on M5 on the south edge, and VDD and VSS are M9 stripes. The

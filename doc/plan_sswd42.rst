@@ -74,11 +74,12 @@ outside, and is removed after global placement, so that legalization, repair and
 not bound by it (``placement_guides`` in ``flow/settings_sswd42.tcl``). Unguided, as in ``sswd``, the
 despreader lay 87.6% in the decoder region, at the north edge of the decoder band between the
 correlator and the decoder's input buffer, and the correlator 19.0%. Guided, the despreader keeps the
-region that the plan gives it, placed ``clk_samp`` setup improves by 10 ps (+34.4 ps against +24.4 ps
-at SS), the region bands come to 47.8%, 60.9% and 47.6%, and the clk_dec tree ends 10 ps earlier.
+region that the plan gives it, placed ``clk_samp`` setup improves by 10 ps against the same scripts
+unguided (+34.4 ps against +24.4 ps at SS), the regions are filled to 48.2%, 60.4% and 58.1% at placement (floorplan check), and the clk_dec tree ends 10 ps earlier.
 The floorplan check holds each guided unit to at most 5% of its cell area outside its region. A
 region that holds the decoder to its own band was tried and left out: the decoder's cells fill that
-band to 81.1%, over its 65% bound, and leave the field band at 21.1% (run record *sswd42 closure*).
+band to 81.1%, over its 65% bound, and leave the field band at 21.1% (counted as the placement repair
+counts them; run record *sswd42 closure*). The decoder keeps spreading east between the log banks.
 
 The clk_log reset synchronizer (``u_resets.u_log_sync``) stands among the clk_log registers in the
 east (``synchronizer_domains`` in the settings), moved there with the cells that serve only it before
@@ -91,32 +92,40 @@ Timing and clocking
 
 The layer loop keeps its single cycle. Its worst path at placement, from a posterior macro through
 the six 2:1 stages of the shift and the subtraction into the layer buffer, meets clk_dec at SS with
-+559 ps. Every clock meets at placement (clk_samp +38.4 ps).
++455.3 ps in the release layout's placement (+559.0 ps in the first pass, before the guides). Every
+clock meets at placement (clk_samp +34.4 ps).
 
 The clock trees are built by the released block's tree script with the same 60 ps clock slew limit.
 The widened die lies between the root and every clk_dec and clk_log sink, so both divided trees, and
 their SRAM clock pins, are held to the 420 ps insertion limit less the 10 ps margin, 410 ps at SS.
-The first full pass measured these insertion delays in the functional mode at SS:
+The first full pass missed that limit at one sweep-log SRAM and the clock check's skew bound at two
+crossings; the causes and the runs that closed them are in run record *sswd42 closure*. The release
+layout measures, in the functional mode at SS from the flow's extraction:
 
 .. list-table::
    :header-rows: 1
 
    * - Tree
-     - Registers (limit)
+     - Registers, latest (limit)
      - SRAM clock pins
+     - First pass
      - sswd, release 1.2
    * - clk_samp
-     - 290.5 ps (340 ps)
-     - 312.2 to 316.6 ps
+     - 335.6 ps (340 ps)
+     - 328.1 to 328.7 ps
+     - 290.5 ps, SRAMs 316.6 ps
      - 322 ps, SRAMs 327.7 ps
    * - clk_dec
-     - 384.8 ps (410 ps)
-     - 359.0 to 391.7 ps
+     - 387.3 ps (410 ps)
+     - 366.2 to 384.3 ps
+     - 384.8 ps, SRAMs 391.7 ps
      - 375 ps, SRAMs 381.8 ps
    * - clk_log
-     - 390.3 ps (410 ps)
-     - 365.4 to 423.4 ps
+     - 364.8 ps (410 ps)
+     - 358.3 to 369.9 ps
+     - 390.3 ps, SRAMs 423.4 ps
      - 358 ps, SRAMs 344.6 ps
 
-One sweep-log SRAM misses the limit, and the crossing from clk_log to clk_samp reaches 85.1 ps of
-skew in scan shift. Both are open (run record *sswd42 first full pass*).
+Skew at the registers of every crossing is 0.8 to 38.0 ps in both modes (first pass: up to 85.1 ps),
+against the clock check's 70 ps. ``clk_samp`` ends closest to its bound, 4.4 ps inside 340 ps, since it
+is balanced up to its cap so that its crossings into the later divided trees stay short.

@@ -245,6 +245,60 @@ the clock tree it is with ideal clocks. Area is the cells, taps and macros.
      - n/a
      - n/a
      - n/a
+   * - ``sswd42_closure.rst``, run 1
+     - sswd42: SRAM pins out of the balancing sample, clk_log reset synchronizer among its registers,
+       SRAM feeds within 10 ps; stopped in the tree stage (no feed for g_log[0])
+     - +24.4 (placed, clk_samp)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``sswd42_closure.rst``, run 2
+     - sswd42: as 1, leaf cell also beside the feeding driver; routed, clock check fails on the
+       delay-line SRAMs (356.5 ps over 340 ps), crossings 31.1 to 41.8 ps
+     - +33.4 (flow)
+     - 0
+     - +8.2 (flow)
+     - 0
+     - 0
+     - n/a
+   * - ``sswd42_closure.rst``, run 3
+     - sswd42 trial: exclusive region over the decoder band at global placement; band filled to 81.1%,
+       rejected at placement and after the trees
+     - +44.5 (placed, clk_samp)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``sswd42_closure.rst``, run 4
+     - sswd42 trial: as 2 with the receiver guided into the west region; routed, clock check passes at
+       func SS, delay-line SRAMs 0.6 ps inside 340 ps
+     - +44.6 (flow)
+     - 0
+     - +8.3 (flow)
+     - 0
+     - 0
+     - n/a
+   * - ``sswd42_closure.rst``, run 5
+     - sswd42: as 4 with SRAMs fed again over their bound; clock check passes everywhere; sign-off fails
+       on 322.4 ps at two clock-gate SE pins (electrical) and on the record
+     - +70.5
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 11,434
+   * - ``sswd42_closure.rst``, run 6
+     - sswd42 release layout: as 5 with scan_en repaired again at the tree stage; SIGNOFF PASS, 28
+       passed (record N/A in the recording run), every own check passes
+     - +70.8
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 11,437
    * - ``worst_paths_sswd42.rst``
      - sswd42: the derivative's release layout timed again on its sign-off run's parasitics, both modes
      - +70.5 (func), +4,476.8 (shift)
