@@ -266,6 +266,10 @@ up to which the slew stays within 60 ps at SS, the binding corner, in both build
      - first full pass
      - 52.2 / 37.4 ps
      - 70.3 / 101.0 fF
+   * - ``sswd42``
+     - release 2.0
+     - 48.2 / 33.8 ps
+     - 71.2 / 102.7 fF
 
 The limit lies 10.3 fF, or 15%, under the lower of the two loads. Near that load the slew at SS rises by
 about 0.8 ps a femtofarad, so the margin is about 8 ps of slew. It covers the following.
@@ -275,7 +279,8 @@ about 0.8 ps a femtofarad, so the margin is about 8 ps of slew. It covers the fo
 - The next layout of ``sswd42``. Its driver may move a few micrometres and hang on another leaf net. The
   net from the driver to the pin holds 0.15 fF in ``sswd`` and 0.31 fF in ``sswd42``, so a move of a few
   micrometres adds well under 1 fF. The driver's input slew matters more, and the two layouts, whose leaves
-  differ, hold 60 ps up to loads 0.5 fF apart.
+  differ, hold 60 ps up to loads 0.5 fF apart. The derivative's release layout, with its clk_log tree
+  rebuilt, holds 60 ps up to 71.2 fF, 0.9 fF more than its first pass.
 
 A chip whose ``rec_clk`` loads come to more than 60 fF must put a buffer of its own near the pin and drive
 them from it. That buffer belongs to the chip's ``rec_clk`` tree, and its delay counts in the chip's

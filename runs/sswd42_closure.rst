@@ -220,7 +220,9 @@ Own checks on the release layout, from the flow's extraction: floorplan and pin 
 48.2%, 60.4%, 58.1%; guided units 0.0% outside), SLVT share 3.80%, scan shift through all 16 chains
 PASS, four-state reset PASS, equivalence of the routed netlist with the RTL PASS (one scan output that
 a hold buffer drives is cut from its removed port first; the equivalence step failed to parse the
-netlist before that), load check PASS in both modes at SS and FF, view check PASS on run 5's layout.
+netlist before that), load check PASS in both modes at SS and FF (slew at the pin 48.2 ps at the 60 fF
+limit at SS, 60 ps held up to 71.2 fF; no clk_log sink moves; least record port slack +34.3 ps, output
+hold at FF with 100 fF), view check PASS.
 
 The view check's APB hold item
 ------------------------------

@@ -40,7 +40,7 @@ closure*). What 2.0 adds:
   the integration notes and every timing model (`max_capacitance`); the
   load check holds the pin's slew to the constraints' 60 ps up to it in
   both builds (run record *A load limit for rec_clk*). The pin holds 60 ps
-  up to 70.3 fF (`sswd42`) and 70.8 fF (`sswd`) at SS.
+  up to 71.2 fF (`sswd42`) and 70.8 fF (`sswd`) at SS.
 - The timing models are written with gate inputs on one net timed one at a
   time, as sign-off times them; the derivative's models had asked for up to
   15.6 ps more hold time at four `pwdata` bits than the flat block
@@ -150,8 +150,8 @@ is release 1.2's layout byte for byte, so its sign-off figures are 1.2's.
 | Insertion delay at the SRAM clock pins (SS), 10 ps inside | <= 340 / 410 / 410 ps | 327.7 / 381.8 / 348.0 ps | 328.7 / 384.3 / 374.6 ps | own clock check |
 | Skew of the SRAM clock pins with their domain's registers | <= 70 ps | 16.9 / 44.8 / 27.1 ps | 16.3 / 43.5 / 17.4 ps | own clock check |
 | Shift output hold at FF from the mean arrival, `det_strobe` / scan outputs | >= 0 | +17.4 / +9.7 ps | +41.7 / +23.6 ps | own clock check |
-| 10 to 60 fF on `rec_clk` (the maximum load): slew at the pin, SS and FF, both modes | <= 60 ps | 48.4 ps at 60 fF (SS); 60 ps holds to 70.8 fF | see run record *sswd42 closure* | own load check |
-| 10 to 100 fF on `rec_clk`: move of any clk_log register or SRAM clock / record port slack at the pin | <= 1 ps / > 0 | 0.00 ps / +33.3 ps least | see run record *sswd42 closure* | own load check |
+| 10 to 60 fF on `rec_clk` (the maximum load): slew at the pin, SS and FF, both modes | <= 60 ps | 48.4 ps at 60 fF (SS); 60 ps holds to 70.8 fF | 48.2 ps at 60 fF (SS); 60 ps holds to 71.2 fF | own load check |
+| 10 to 100 fF on `rec_clk`: move of any clk_log register or SRAM clock / record port slack at the pin | <= 1 ps / > 0 | 0.00 ps / +33.3 ps least | 0.00 ps / +34.3 ps least | own load check |
 | SLVT share of cells | <= 25% | 5.4% | 3.8% | own check |
 | Static IR drop per rail, fed from the chip's bumps | <= 2% (block's share 1.75%) | 1.42% VDD, 0.96% VSS | 1.47% VDD, 0.99% VSS | sign-off `ir`, feed points from scripts/power_sources.py |
 | Record latency after a PPDU's last sample | <= 2.0 us | 943 ns | 941 ns | bench workload |
