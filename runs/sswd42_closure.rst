@@ -204,8 +204,12 @@ least margin of the clock check: ``clk_samp`` is balanced up to its cap so that 
 later divided trees stay short.
 
 The spread of the eight sweep-log SRAM pins is 11.6 ps against release 1.2's 9.4 ps: 2.2 ps more,
-though every feed lies within 2.2 ps of its aim at the tree stage's estimate (284.1 to 286.3 ps). The
-extra spread comes after the feed, from the routed leaf nets; it was not looked into further.
+though every feed lies within 2.2 ps of its aim at the tree stage's estimate (284.1 to 286.3 ps). Read
+afterwards on the routed netlist and extraction at SS (functional), the eight feeding nets' drivers
+switch at 328.0 to 333.0 ps, 5.0 ps apart where the estimate had 2.2 ps; the wires to the leaf buffers
+add 3.1 to 7.0 ps, and the leaf buffers with their pin wires 27.2 to 30.6 ps. g_log[3] and g_log[7],
+whose feeds switch first and whose wires are shortest, are the two earliest (360.0 and 358.3 ps); the
+other six lie within 4.1 ps (365.8 to 369.9 ps). No change was made for it.
 
 Sign-off of the release layout (``build/signoff-h42``): setup +70.8 ps at SS and hold +8.1 ps at FF,
 functional, against the first pass's +50.8 and +7.9 ps. The worst setup path now runs inside the
@@ -276,7 +280,8 @@ Not done
   routed.
 - The balancing step stops at the first tree for which no delay cell fits (run 3): it does not go on to
   the next tree. Runs 4 to 6 did not meet that case.
-- The extra spread of the sweep-log SRAM pins after routing (above) was not traced.
+- The extra spread of the sweep-log SRAM pins after routing (above) was traced to its pieces but not
+  reduced.
 - The flow's own repair runs with the router timer's default for gate inputs that share a net, which
   times them as one joint edge; the views sessions now time them one at a time, as sign-off does. On the
   first pass the difference moved the block's worst slacks by under 1 ps.

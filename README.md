@@ -192,7 +192,8 @@ Open, and listed in the documents:
   340 ps bound at SS (3.2 ps on the sign-off's parasitics).
 - The spread of `sswd42`'s eight sweep-log SRAM clock pins is 11.6 ps at
   SS, against 9.4 ps in release 1.2; every feed lies within 2.2 ps of its
-  aim at the tree stage, and the extra spread after routing was not traced.
+  aim at the tree stage, and the routed feeds, wires and leaf buffers add
+  the rest (run record *sswd42 closure*); it was not reduced.
 - The clock check reads the flow's extraction; on the sign-off's SS
   parasitics the latest arrivals move by up to 6.3 ps (`sswd`, release
   1.2) and 3.2 ps (`sswd42`), inside the 10 ps margins.
