@@ -299,9 +299,18 @@ the clock tree it is with ideal clocks. Area is the cells, taps and macros.
      - 0
      - 0
      - 11,437
+   * - Clean ``make signoff`` of 3553f61 (release 2.0)
+     - both builds from a fresh clone: ``sswd`` release 1.2's DEF byte for byte, SIGNOFF PASS 29;
+       ``sswd42`` run 6's DEF byte for byte, SIGNOFF PASS 29; every own check passes on both; 136 minutes
+     - +45.0 / +70.8
+     - 0
+     - +7.5 / +8.1
+     - 0
+     - 0
+     - 10,687 / 11,437
    * - ``worst_paths_sswd42.rst``
      - sswd42: the derivative's release layout timed again on its sign-off run's parasitics, both modes
-     - +70.5 (func), +4,476.8 (shift)
+     - +70.8 (func), +4,479.3 (shift)
      - 0
      - +8.1 (func FF), +8.1 (shift FF)
      - n/a
@@ -309,7 +318,7 @@ the clock tree it is with ideal clocks. Area is the cells, taps and macros.
      - n/a
    * - ``sswd42_handoff.rst``
      - sswd42 hand-off from the derivative's release layout and its sign-off run: power by unit
-       (61.27 mW, ``sswd`` 60.40 mW), crossing note, pictures; no layout stage run
+       (61.28 mW, ``sswd`` 60.40 mW), crossing note, pictures, from the clean run of release 2.0
      - n/a
      - n/a
      - n/a

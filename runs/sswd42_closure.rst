@@ -139,7 +139,11 @@ clk_dec tree by 17 ps; that run was stopped and the repair moved to the end of t
 Release layout
 --------------
 
-The release layout is run 6's, rebuilt by the clean ``make signoff`` of release 2.0 (README). Clock
+The release layout is run 6's. The clean ``make signoff`` of release 2.0 (commit 3553f61, a fresh clone
+with an empty build folder, 136 minutes for both builds) rebuilt it byte for byte (DEF ``1e3c9c9d...``)
+and gave SIGNOFF PASS, 29 passed (the record of the figures and the die-area goal among them), with
+every own check passing and the same figures as below; it rebuilt ``sswd`` as release 1.2 byte for
+byte, SIGNOFF PASS, 29 passed, every own check passing. Clock
 check, SS, from the flow's extraction and, as for release 1.2, once more on the sign-off's own SS
 parasitics (``build/signoff-h42/parasitics/SS.spef``):
 
@@ -213,7 +217,7 @@ other six lie within 4.1 ps (365.8 to 369.9 ps). No change was made for it.
 
 Sign-off of the release layout (``build/signoff-h42``): setup +70.8 ps at SS and hold +8.1 ps at FF,
 functional, against the first pass's +50.8 and +7.9 ps. The worst setup path now runs inside the
-despreader (``u_despreader.product_low[0]`` to ``u_despreader.w[22]``, 23 cells, +70.5 ps in the
+despreader (``u_despreader.product_low[0]`` to ``u_despreader.w[22]``, 23 cells, +70.8 ps in the
 timing reports); the guide keeps the despreader's cells together in the west region, and the guide
 alone raised placed clk_samp setup from +24.4 to +34.4 ps (runs 2 and 4, same scripts otherwise).
 Hold is set by the flow's hold repair, which aims 10 to 15 ps over zero at every corner; it moved by

@@ -3,12 +3,10 @@ sswd42 hand-off
 
 This record gathers what the derivative hands to chip integration beside its views: the power of each
 unit at the workload, the worst paths, the exception counts and the crossing note, and the pictures. All
-of it reads the derivative's release layout (``build/sswd42/final``, DEF sha256 ``2e026261...``) and its
-sign-off run, whose output folder is ``build/signoff-g42``. That run ended in SIGNOFF FAIL with 27 checks
-passed. It failed ``electrical``, with a slew of 322.4 ps against 320 ps at the scan enable pins of
-``u_decoder.u_datapath.u_buffer_gate.u_icg_copy10`` and ``u_icg_copy11`` at SS in both modes, and
-``record``, whose setup slack and wire length came out better than their recorded figures. Both stay
-open and are outside this record.
+of it comes from the clean ``make signoff`` of release 2.0 (commit 3553f61), which rebuilt the
+derivative's release layout (``build/sswd42/final``, DEF sha256 ``1e3c9c9d...``, run 6 of run record
+*sswd42 closure*) and signed it off: SIGNOFF PASS, 29 checks passed, output folder
+``build/signoff-full-sswd42``. The tables below are what that run's ``make power-units`` printed.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +60,7 @@ marked as a clock net falls outside the clock network and ``u_clocks``. The cloc
 the sign-off's own clock figure, which groups by its own rule, within 6 uW on both builds (4.185 mW on
 ``sswd42``, 3.982 mW on ``sswd``).
 
-``make power-units CONFIG=sswd42 POWER_SIGNOFF=build/signoff-g42`` gave:
+``make power-units CONFIG=sswd42``, in the clean run, gave:
 
 .. list-table::
    :header-rows: 1
@@ -79,26 +77,26 @@ the sign-off's own clock figure, which groups by its own rule, within 6 uW on bo
    * - Front end (``u_frontend``)
      - 2,917
      - 1.649
-     - 0.604
+     - 0.605
      - 0.002
      -
-     - 2.255
+     - 2.256
      - 3.7%
    * - Correlator (``u_correlator``)
      - 12,095
      - 7.570
-     - 2.005
+     - 2.010
      - 0.012
      -
-     - 9.587
-     - 15.6%
+     - 9.591
+     - 15.7%
    * - Correlator SRAMs
      - 2
      - 0.000
-     - 0.039
+     - 0.038
      - 0.258
      - 6.000
-     - 6.297
+     - 6.296
      - 10.3%
    * - Despreader (``u_despreader``)
      - 2,672
@@ -170,18 +168,18 @@ the sign-off's own clock figure, which groups by its own rule, within 6 uW on bo
      - 2.591
      - 0.076
      -
-     - 4.180
+     - 4.179
      - 6.8%
    * - Other: repair, hold and port buffers, top-level gates
-     - 12,738
-     - 0.242
-     - 0.274
+     - 12,781
+     - 0.243
+     - 0.277
      - 0.002
      -
-     - 0.519
-     - 0.8%
+     - 0.522
+     - 0.9%
    * - Fill and tap cells
-     - 283,309
+     - 283,231
      - 0.000
      - 0.000
      - 0.000
@@ -189,12 +187,12 @@ the sign-off's own clock figure, which groups by its own rule, within 6 uW on bo
      - 0.000
      - 0.0%
    * - Sum
-     - 355,162
-     - 12.814
-     - 5.776
+     - 355,127
+     - 12.815
+     - 5.784
      - 2.681
      - 40.000
-     - 61.271
+     - 61.279
      - 100.0%
    * - Sign-off total
      -
@@ -202,14 +200,14 @@ the sign-off's own clock figure, which groups by its own rule, within 6 uW on bo
      -
      -
      -
-     - 61.271
+     - 61.279
      -
 
-From the sign-off output ``build/signoff-g42`` of ``build/sswd42/final/sswd.def`` (sha256 ``2e026261fa0f``): activity of the run ``test=workload`` (116.3 us), mode func, corner TT.
+From the sign-off output ``build/signoff-full-sswd42`` of ``build/sswd42/final/sswd.def`` (sha256 ``1e3c9c9d1f20``): activity of the run ``test=workload`` (116.3 us), mode func, corner TT.
 
 The released block on its own workload run (the same testbench at 21 lanes and a cap of 4), from the
-sign-off output of the release 1.2 layout (``make power-units POWER_SIGNOFF=build/signoff-rec12b``,
-SIGNOFF PASS on that layout):
+same clean run's sign-off of ``sswd`` (release 1.2's layout byte for byte, SIGNOFF PASS; ``make
+power-units``):
 
 .. list-table::
    :header-rows: 1
@@ -352,9 +350,9 @@ SIGNOFF PASS on that layout):
      - 60.400
      -
 
-From the sign-off output ``build/signoff-rec12b`` of ``build/sswd/final/sswd.def`` (sha256 ``167ce3670b5c``): activity of the run ``test=workload`` (116.3 us), mode func, corner TT.
+From the sign-off output ``build/signoff-full`` of ``build/sswd/final/sswd.def`` (sha256 ``167ce3670b5c``): activity of the run ``test=workload`` (116.3 us), mode func, corner TT.
 
-The derivative draws 0.87 mW more. The decoder's logic gives 0.32 mW of it (1.22 mW against 0.90 mW,
+The derivative draws 0.88 mW more. The decoder's logic gives 0.32 mW of it (1.22 mW against 0.90 mW,
 with 37,139 cells against 32,616), the clock network 0.20 mW, the repair and hold buffers 0.18 mW, and
 the front end and the correlator 0.16 mW together. The SRAM rows are the same within 0.02 mW, and their
 assumed 40 mW is two thirds of either total.
@@ -364,6 +362,10 @@ power is left out, and the SRAM rows rest on the assumed power, not on a model o
 
 What was run
 ------------
+
+The first rows were run during development on run 5's layout (``build/signoff-g42``, DEF
+``2e026261...``, before the ``scan_en`` repair); the last row is the clean run that the tables above
+come from.
 
 .. list-table::
    :header-rows: 1
@@ -395,5 +397,7 @@ What was run
    * - ``flow/layout_picture.py`` on the release 1.2 GDS in ``build/sswd``
      - ``doc/layout.png`` byte for byte as committed
 
-Not run: a clean ``make signoff`` with these changes, which runs ``picture``, ``power-units`` and
-``timing-reports`` for both builds.
+The clean ``make signoff`` of commit 3553f61 ran ``picture``, ``power-units`` and ``timing-reports`` for
+both builds: ``power_units: PASS, 14 rows add up to the sign-off's 61.279 mW`` (``sswd42``) and
+``60.400 mW`` (``sswd``); the timing tables of ``sswd`` came out byte for byte as committed, and those
+of ``sswd42`` as committed after that run.

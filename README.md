@@ -50,6 +50,17 @@ closure*). What 2.0 adds:
   sswd42*), power at the workload by unit (run record *sswd42 hand-off*),
   and the pictures below.
 
+`make signoff` from a clean clone of 3553f61, with an empty build folder,
+took 136 minutes. `sswd` came out as release 1.2's netlist and routed DEF
+byte for byte (167ce367...), with SIGNOFF PASS (29 checks passed, the
+record of the sign-off figures among them); `sswd42` came out as its
+closure run's routed DEF byte for byte (1e3c9c9d...), with SIGNOFF PASS
+(29 checks passed, the die-area goal and the record among them). On both,
+the floorplan, load, equivalence, clock, SLVT, scan, reset and view checks
+passed, make ended with status 0, and the timing tables of `sswd` came out
+as committed. The commits after 3553f61 add that run's tables, pictures
+and figures to the documents.
+
 ![The derivative sswd42 in its release layout, by unit (make unit-picture CONFIG=sswd42; routed view doc/layout_sswd42.png, clock trees doc/layout_clocks_sswd42.png)](doc/layout_units_sswd42.png)
 
 ## Release 1.2
@@ -253,7 +264,7 @@ insertion delay with the SRAM pins and the shift output hold, SLVT share,
 scan shift, four-state reset, the views read back), and the
 timing reports (worst paths, exception counts and the crossing tables),
 the routed picture and the workload power by unit, for each build. It
-takes about 110 minutes; `make signoff-config CONFIG=sswd42` does one
+takes about 140 minutes; `make signoff-config CONFIG=sswd42` does one
 build. `make help` lists the other targets.
 
 ## Documents
