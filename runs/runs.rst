@@ -299,7 +299,7 @@ the clock tree it is with ideal clocks. Area is the cells, taps and macros.
      - 0
      - 0
      - 11,437
-   * - Clean ``make signoff`` of 3553f61 (release 2.0)
+   * - ``release_2_0.rst``, clean ``make signoff`` of 3553f61
      - both builds from a fresh clone: ``sswd`` release 1.2's DEF byte for byte, SIGNOFF PASS 29;
        ``sswd42`` run 6's DEF byte for byte, SIGNOFF PASS 29; every own check passes on both; 136 minutes
      - +45.0 / +70.8

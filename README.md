@@ -58,8 +58,9 @@ closure run's routed DEF byte for byte (1e3c9c9d...), with SIGNOFF PASS
 (29 checks passed, the die-area goal and the record among them). On both,
 the floorplan, load, equivalence, clock, SLVT, scan, reset and view checks
 passed, make ended with status 0, and the timing tables of `sswd` came out
-as committed. The commits after 3553f61 add that run's tables, pictures
-and figures to the documents.
+as committed (run record *Release 2.0* holds the summary lines). The
+commits after 3553f61 add that run's tables, pictures and figures to the
+documents.
 
 ![The derivative sswd42 in its release layout, by unit (make unit-picture CONFIG=sswd42; routed view doc/layout_sswd42.png, clock trees doc/layout_clocks_sswd42.png)](doc/layout_units_sswd42.png)
 
