@@ -91,7 +91,8 @@ Runs
      - SRAM miss
    * - 3, trial
      - as 1, with an exclusive region over the decoder band for the decoder's cells during global
-       placement
+       placement (what ``placement_guides {middle {u_decoder}}`` now does; the trial ran it from a
+       copy of the placement script)
      - +44.5 / +436.1 / +269.9 ps; 39.9 / 81.1 / 21.1% (the placement-repair log's own count)
      - clk_samp 218.5, clk_dec 346.6, clk_log 311.4 ps: the balancing step found no cell for clk_samp
        within the slew aim and stopped at its first round
