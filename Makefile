@@ -21,6 +21,7 @@ include flow/reports.mk
 include formal/formal.mk
 include formal/decoder_apb/decoder_apb.mk
 include formal/correlator/correlator.mk
+include flow/id_eco.mk
 
 .PHONY: help
 help:
