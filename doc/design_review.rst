@@ -392,3 +392,73 @@ and the derivative's limits. Its findings are numbered D1 to D5.
        chip library holds one build or the other. The derivative's views are written to a folder
        of their own with ``sswd42`` in every file name.
      - ``make views CONFIG=sswd42`` and ``make check-views CONFIG=sswd42``.
+
+Release 2.1
+-----------
+
+The release 2.1 change, an ``ID`` register at 0x018 added by ECO on both
+released layouts, was read by a reader who had only the requirements, the
+plan and the locked limits. Its findings are numbered E1 to E5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The plan promised an ``ID`` read with no wait state. A read in the
+       first pclk cycle after ``presetn`` rises would then complete while the
+       APB unit is still in its synchronized reset, returning 0 from a
+       register held in reset or accepting a transfer while the logic behind
+       the port is in reset.
+     - serious as written
+     - ``ID`` is read as the other *bus* registers are. A setup phase that
+       falls in the APB unit's synchronized reset is taken in its access
+       phase, and the read needs no handshake with the core.
+     - Bench run ``id`` in both builds: an ``ID`` read in the first cycle
+       after ``presetn``, in the first cycle after ``rst_n`` and during core
+       reset.
+   * - E2
+     - The released layouts are filled, so the ECO has no free site, and
+       removing fillers might count as a removed cell against a frozen
+       placement.
+     - minor
+     - The ECO removes only the fillers under its new cells and fills the
+       rest again. Release 1.1's ECO passed the frozen placement item this
+       way, since the check does not count fillers. If it counts them here,
+       they are listed under the frozen table's exceptions with that reason.
+     - Sign-off ``frozen`` on both ECO layouts, with cells_added and
+       cells_removed in run record *Release 2.1*.
+   * - E3
+     - The plan said that ``ITER_CAP`` values above 8 read as 8, while the
+       interface specification has the register read back the value written
+       and the decoder clamp it.
+     - minor
+     - The plan's decoder section (Stopping rule) now says what the
+       specification says: the register reads back the value written, and
+       the decoder takes a value above the build's highest cap as that cap.
+     - Bench run ``id`` in both builds: ``ITER_CAP`` written with 12 reads
+       back 12, and decodes stop at the build's highest cap (4 or 8).
+   * - E4
+     - A rebuilt GDS differs from the released one by its write times even
+       when every shape matches.
+     - minor
+     - Identity byte for byte is claimed for the synthesized netlist and the
+       routed DEF only. The GDS is compared by its shapes.
+     - The release run of 2.1: netlist and DEF hashes of both base builds
+       against releases 1.2 and 2.0 (DEF 167ce367... and 1e3c9c9d...), in
+       run record *Release 2.1*.
+   * - E5
+     - The locked cell count of 104,000 lets the size check pass 156,000
+       cells.
+     - as in rows 6 and D1
+     - Kept, for the reason given in row 6. The ECO adds only the new
+       decode and read data logic to each build.
+     - First synthesis of each build against the planned 52,000: 54,337
+       cells for ``sswd`` and 58,623 for ``sswd42`` (run record *sswd42
+       trial: first synthesis, outline, floorplan and placement*, First
+       synthesis).

@@ -8,6 +8,61 @@ Figures that come from a layout name the run that made them.
 
 .. include:: integration_views.rst
 
+Release 2.1
+-----------
+
+Release 2.1 adds a read-only ``ID`` register at APB offset 0x018 to both
+builds, by an ECO on each released layout (interface specification, Register
+map). Take the views of the release that your chip uses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Release
+     - Views
+     - A read of 0x018
+   * - ``sswd``
+     - 2.1, release 1.2's layout with the ECO
+     - ``build/sswd-id/views/``
+     - 0x0004_1521
+   * - ``sswd42``
+     - 2.1, release 2.0's layout with the ECO
+     - ``build/sswd42-id/views/``
+     - 0x0008_2A21
+   * - ``sswd``
+     - 1.2
+     - ``build/sswd/views/``
+     - ends with ``pslverr`` high
+   * - ``sswd42``
+     - 2.0
+     - ``build/sswd42/views/``
+     - ends with ``pslverr`` high
+
+The release 2.1 views are the current ones. The release 1.2 and 2.0 views
+stay for chips that keep those releases. The ECO's sign-off holds the ports,
+pins, pin order, outline, the placement of every released cell and the clock
+tree to the released layout, so a chip floorplan made for release 1.2 takes
+``sswd``'s release 2.1 views as they are, and one made for release 2.0 takes
+``sswd42``'s. The new logic is on pclk only, on the paths from the APB inputs
+into the APB unit's registers. The figures on this page are those of the
+release layouts. The ECO layouts' figures are in run record *Release 2.1*.
+
+Your software can read ``ID`` at any time after ``presetn``, also while the
+core is in reset. Bits 15:8 give the decoder's lane count and bits 19:16 the
+highest iteration cap that the decoder applies to ``ITER_CAP``. Bits 7:0
+give the layout revision, 0x21 in both builds.
+
+A later revision of either layout may be a metal-only change. Each revision
+bit is driven by a tie cell of its own, with a spare tie cell of the other
+value beside it, so the new revision value is set by rewiring bits to their
+spare cells on the metal and via layers only. Such a revision keeps every
+cell, its placement and the fill, so your chip keeps its base masks and
+takes new metal and via masks from the revision's GDS, with the views of
+that revision in place of release 2.1's. Its sign-off holds the base layers
+to the release 2.1 layout. The specification, chapter *Release 2.1*, gives
+the procedure.
+
 Clocks
 ------
 

@@ -200,8 +200,8 @@ Register map
 ``paddr`` is a byte address, and every register is 32 bits wide at a word
 address. Reads of reserved bits return 0. Writes honour ``pstrb``. The block
 ignores ``pprot`` and ``paddr[1:0]``, and no register has bits in
-``pwdata[31:16]``, so ``pstrb[3:2]`` has no effect. Registers marked *bus* are held on the pclk side and answer with
-no wait state. Registers marked *core* and the log window are read from the
+``pwdata[31:16]``, so ``pstrb[3:2]`` has no effect. Registers marked *bus* are held on the pclk side, or
+fixed there (``ID``), and answer with no wait state. Registers marked *core* and the log window are read from the
 field unit through a handshake into clk_log, with wait states. An access to
 an address that is not listed, a write to a read-only register, or a read of a
 *core* register or the log window while the core is in reset, ends with
@@ -253,6 +253,13 @@ an address that is not listed, a write to a read-only register, or a read of a
      - 0 ``HELD``: the core holds the current configuration; 1 ``CORE_RESET``:
        the core is in reset
      - 0, core dependent
+   * - 0x018
+     - ``ID``
+     - bus
+     - R
+     - 7:0 layout revision (major in 7:4, minor in 3:0); 15:8 decoder
+       lanes; 19:16 highest iteration cap (see below)
+     - fixed, 0x0004_1521 (``sswd``) or 0x0008_2A21 (``sswd42``)
    * - 0x040
      - ``SWEEP_STATUS``
      - core
@@ -314,6 +321,38 @@ value above the build's highest cap as that cap. The highest cap is 8 in
 ``sswd42`` (42 lanes), so the reset value of 8 runs up to eight iterations and
 9 to 15 also give 8. In ``sswd`` (21 lanes) it is 4, so the reset value and
 every value from 4 to 15 give four iterations.
+
+``ID`` tells software which build it runs on and the revision of its layout.
+It is a constant with no register behind it, which the APB unit's read data
+register loads on a read, so no reset changes its value. It is read
+like every other *bus* register, including in the first cycle after
+``presetn`` rises (Resets), and it needs no handshake with the core, so it
+reads normally while the core is in reset. A write to it ends with
+``pslverr`` high and changes nothing.
+
+.. list-table:: ``ID`` in release 2.1
+   :header-rows: 1
+
+   * - Build
+     - 7:0 revision
+     - 15:8 lanes
+     - 19:16 highest cap
+     - Reads
+   * - ``sswd``
+     - 0x21
+     - 21 (0x15)
+     - 4
+     - 0x0004_1521
+   * - ``sswd42``
+     - 0x21
+     - 42 (0x2A)
+     - 8
+     - 0x0008_2A21
+
+Bits 31:20 read 0. A later layout revision changes bits 7:0 only. ``ID`` was
+added in release 2.1. In releases 1.2 (``sswd``) and 2.0 (``sswd42``)
+offset 0x018 is not listed, so a read of it ends with ``pslverr`` high,
+which software can take as a layout from before release 2.1.
 
 Reading the log
 ~~~~~~~~~~~~~~~
@@ -405,7 +444,8 @@ Resets
        its sweep flags at the first.
      - 30 ns
      - Record port (``rec_valid`` low). APB reads of *core* registers and the
-       log window end at once with ``pslverr``. APB writes complete.
+       log window end at once with ``pslverr``. APB writes and reads of
+       *bus* registers, ``ID`` included, complete normally.
    * - ``presetn`` alone
      - Resets the APB side: the configuration registers to their reset values,
        an APB transfer in progress, pending commands, the kept log entry and

@@ -271,3 +271,102 @@ chains: the counter makes the clocks that shift the chains, a reset
 synchronizer has an asynchronous clear that no scan flip-flop of the kit
 offers, and a handshake synchronizer's first stage must not feed anything but
 its second. Clock gates take their test enable from ``scan_en``.
+
+Release 2.1
+===========
+
+Both builds answer the same register map, and ``ITER_CAP`` reads back the
+value written while the decoder clamps it, so software cannot tell whether it
+runs on ``sswd`` (21 lanes, highest cap 4) or ``sswd42`` (42 lanes, highest
+cap 8), nor on which layout revision. Release 2.1 adds the read-only ``ID``
+register at offset 0x018, which reports the layout revision, the lane count
+and the highest cap (interface specification, Register map). Both builds are
+released, as release 1.2 (``sswd``) and release 2.0 (``sswd42``), so the
+register is added by a functional ECO on each build's routed release
+database, not by a new synthesis and layout. Chips that stay on release 1.2
+or 2.0 keep their views.
+
+Frozen design
+-------------
+
+The frozen RTL, model, testbench, cases and flow scripts stay as they are, so
+make still rebuilds the synthesized netlists and routed DEFs of releases 1.2
+and 2.0 byte for byte. The GDS holds its write times and is compared by its
+shapes. The RTL change and the bench's new cases are patches in ``eco/``.
+``make id-source`` copies the RTL, bench, cases and model into
+``build/id-source``, applies the patches there and writes a design
+description of each build that reads the copy. The RTL patch
+(``eco/id_register_rtl.patch``) makes these changes:
+
+- The top passes ``LANES`` to the APB unit, which derives the highest cap
+  from it as the decoder does.
+- The bus side decodes word 6 and puts the constant ``ID_VALUE`` in its read
+  multiplexer, so that the read data register loads it.
+- A read of word 6 is a bus read, as a read of ``CONFIG_STATUS`` is, and a
+  write to it stays refused.
+
+``make id-synth`` synthesizes the patched copy with the frozen synthesis
+script. Sign-off proves the ECO netlist equal to that synthesis and to the
+patched RTL.
+
+ECO on the routed database
+--------------------------
+
+``flow/id_eco.tcl`` (make targets in ``flow/id_eco.mk``) runs on each build's
+routed release database in these steps.
+
+1. Stop unless the database's DEF is the release's (``sswd`` 167ce367...,
+   ``sswd42`` 1e3c9c9d...) and the APB unit's read data and ``pslverr``
+   registers are found as released.
+2. Read the new logic from a netlist delta synthesized from the patch: the
+   decode of word 6 and the read data logic in front of the read data
+   register bits and the ``pslverr`` register.
+3. Place each new cell in sites near the cells that it joins. Only the
+   fillers under the new cells are removed, and the rest of each opened gap
+   is filled again. Every released cell stays where it is.
+4. Route only the nets that the ECO touches, and repair hold at FF on those
+   nets only.
+5. Write the ECO layout (database, DEF, netlist and GDS) to
+   ``build/sswd-id`` or ``build/sswd42-id``.
+
+The new logic is on pclk only. It lies on the paths from ``paddr``,
+``psel``, ``pwrite`` and the APB unit's registers through the decode into the
+read data and ``pslverr`` registers, which start at the 4.5 ns input budget.
+At 100 MHz with 300 ps of setup uncertainty, 5.2 ns is left for the path and
+the register's setup. The APB outputs still leave the same registers, so the
+output budget is not affected. The ECO layouts' figures are in run record
+*Release 2.1*.
+
+Each ECO layout has a sign-off configuration of its own,
+``signoff/sswd-id.toml`` and ``signoff/sswd42-id.toml``, which includes the
+build's locked limits. Its ``[frozen]`` table starts from the released DEF
+and keeps the ports, pins, pin order, outline, the placement of every
+released cell and the clock tree. The frozen check does not count fillers,
+as release 1.1's ECO showed (run record *Release 1.1: a driver of its own for
+rec_clk*, Frozen check). If it counts them on these layouts, the removed
+fillers are listed under the table's exceptions with that reason.
+
+Revision tie cells
+------------------
+
+Each of the eight revision bits (``ID[7:0]``) enters the gate of its read
+data bit from a tie cell of its own: a tie-high cell for a 1 and a tie-low
+cell for a 0. A tie cell of the other value is placed beside it, with its
+output unconnected. Release 2.1 reads 0x21, so bits 0 and 5 come from
+tie-high cells and the other six from tie-low cells.
+
+A later revision is then set by a metal-only change, with the cells, their
+placement and the fill untouched:
+
+1. Give the RTL patch in ``eco/`` the new revision value, so that the
+   patched copy, its synthesis and the bench expect it.
+2. For each revision bit whose value changes, move the gate's input from its
+   tie cell's output to the output of the tie cell beside it, on the metal
+   and via layers only.
+3. Sign off the changed layout with a configuration whose ``[frozen]`` table
+   starts from the release 2.1 ECO layout and keeps ``base_layers`` (the same
+   cells in the same places, fill included), besides the ports, pins, pin
+   order and outline.
+
+Only the revision bits can be changed this way. The lane count and the
+highest cap are fixed by the build.

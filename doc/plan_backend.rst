@@ -153,6 +153,8 @@ Earlier releases
 Release 1.1 added ``rec_clk_driver`` to the routed 1.0 layout by ECO, and its bench change lived in a patch
 applied to a copy of the bench. The head builds neither: the tree script now creates the driver itself
 and the bench holds the change. Each earlier release is rebuilt from its own commit (README, Releases).
+Release 2.1 is again an ECO, which make runs on the routed databases of releases 1.2 and 2.0 that
+the head rebuilds (chapter *Release 2.1*).
 
 .. include:: plan_views.rst
 

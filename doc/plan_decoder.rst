@@ -149,8 +149,9 @@ While the final writes of an iteration are made (layer 3 for every column except
 168 syndrome bits. In the cycle after the iteration's last write the syndrome is tested. When all
 168 checks hold, or when the iteration cap is reached, the decoder stops. ``cw_parity_ok_xl``
 is therefore exact for the 88 bits that are output, and ``cw_iterations_xl`` is the number of
-iterations run (1 to 8). The cap is taken from ``cfg_iter_cap`` at ``sb_first_xd``, with 0 read
-as 1 and values above 8 read as 8.
+iterations run (1 to 8). The cap is taken from ``cfg_iter_cap`` at ``sb_first_xd``. The decoder
+takes 0 as 1 and a value above the build's highest cap (8 at 42 lanes, 4 at 21) as that cap, while
+``ITER_CAP`` reads back the value written.
 
 Memories
 --------
