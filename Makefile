@@ -13,6 +13,7 @@ CONFIGS = sswd sswd42
 LAYOUT ?= $(FLOW_BUILD)
 
 include tools/tools.mk
+include tools/id_eco_tools.mk
 include tb/tb.mk
 include flow/flow.mk
 include flow/backend.mk
