@@ -46,3 +46,46 @@ $(ID_BUILD)/synth/sswd.v: $(ID_SOURCE)/sswd.json $(ID_SYNTH_STAMPS)/id_synth.sha
 	$(RUN_SYNTH) out=$(ID_BUILD)/synth sdc=$(FUNC_SDC) rtl=$(subst $(space),$(comma),$(ID_RTL_FILES)) \
 	  > $(ID_BUILD)/synth/synth.log 2>&1 || (tail -30 $(ID_BUILD)/synth/synth.log; exit 1)
 	$(PYTHON) scripts/unit_cells.py $@ > $(ID_BUILD)/synth/unit_cells.rpt
+
+# The ECO on the build's released routed database: the delta synthesized from
+# eco/id_delta.v, its cells and nets as a Tcl list, the ECO stage, then the
+# frozen finish script on the stage that it saved
+ID_LOGS = $(ID_BUILD)/logs
+ID_ENV = ID_BUILD=$(ID_BUILD) ID_DELTA_TCL=$(ID_BUILD)/eco/id_delta.tcl
+
+.PHONY: id-eco id-eco-stop
+id-eco: $(ID_BUILD)/final/sswd.gds
+
+$(eval $(call content_stamp,id_delta,eco/id_delta.v $(ID_DELTA_SYNTH_SCRIPT) tools/id_eco_tools.mk $(DESIGN_JSON) scripts/id_eco_cells.py,,$(ID_SYNTH_STAMPS)))
+$(eval $(call content_stamp,id_eco,flow/id_eco.tcl $(STAGE_SCRIPTS),$(ID_SYNTH_STAMPS)/id_delta.sha,$(ID_SYNTH_STAMPS)))
+$(eval $(call content_stamp,id_finish,flow/finish.tcl flow/gds_merge.py $(STAGE_SCRIPTS),$(ID_SYNTH_STAMPS)/id_eco.sha,$(ID_SYNTH_STAMPS)))
+
+$(ID_BUILD)/eco/id_delta.tcl: $(ID_SYNTH_STAMPS)/id_delta.sha
+	mkdir -p $(ID_BUILD)/eco
+	$(RUN_DELTA_SYNTH) out=$(ID_BUILD)/eco/id_delta.v > $(ID_BUILD)/eco/id_delta_synth.log 2>&1 \
+	  || (tail -20 $(ID_BUILD)/eco/id_delta_synth.log; exit 1)
+	$(PYTHON) scripts/id_eco_cells.py $(ID_BUILD)/eco/id_delta.v --out $@
+
+$(ID_BUILD)/id_eco.odb: $(FLOW_BUILD)/final/sswd.gds $(ID_BUILD)/eco/id_delta.tcl $(ID_SYNTH_STAMPS)/id_eco.sha
+	mkdir -p $(ID_LOGS)
+	$(ID_ENV) $(RUN_STAGE) flow/id_eco.tcl > $(ID_LOGS)/id_eco.log 2>&1 || (tail -40 $(ID_LOGS)/id_eco.log; exit 1)
+	grep -E '^id_eco:' $(ID_LOGS)/id_eco.log
+
+$(ID_BUILD)/final/sswd.gds: $(ID_BUILD)/id_eco.odb $(ID_SYNTH_STAMPS)/id_finish.sha
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(ID_BUILD) FLOW_CONFIG=$(CONFIG) FINISH_INPUT=id_eco \
+	  taskset -c $(BACKEND_CPUS) $(RUN_PNR) flow/finish.tcl > $(ID_LOGS)/finish.log 2>&1 \
+	  || (tail -40 $(ID_LOGS)/finish.log; exit 1)
+	grep -E '^finish:|^worst slack|^tns' $(ID_LOGS)/finish.log
+
+# The ECO's stop on a database that is not the build's release: the other
+# build's released layout, which the script must refuse before any change
+id-eco-stop: $(ID_BUILD)/eco/id_delta.tcl
+	mkdir -p $(ID_BUILD)/stop
+	$(ID_ENV) ID_BUILD=$(ID_BUILD)/stop PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(BUILD)/$(ID_STOP_BASE) FLOW_CONFIG=$(CONFIG) \
+	  taskset -c $(BACKEND_CPUS) $(RUN_PNR) flow/id_eco.tcl > $(ID_BUILD)/stop/id_eco.log 2>&1; \
+	  status=$$?; grep -E '^id_eco:' $(ID_BUILD)/stop/id_eco.log; \
+	  if [ $$status -ne 0 ] && grep -q '^id_eco: FAIL .*not the released $(CONFIG) layout' $(ID_BUILD)/stop/id_eco.log \
+	    && [ ! -e $(ID_BUILD)/stop/id_eco.odb ]; then \
+	    echo "id_eco_stop: PASS the ECO refused $(BUILD)/$(ID_STOP_BASE) for $(CONFIG)"; \
+	  else echo "id_eco_stop: FAIL the ECO did not refuse $(BUILD)/$(ID_STOP_BASE) for $(CONFIG)"; exit 1; fi
+ID_STOP_BASE = $(if $(filter sswd,$(CONFIG)),sswd42,sswd)
