@@ -44,7 +44,10 @@ help:
 	@echo "make unit-picture  the placed block by unit, doc/layout_units.png"
 	@echo "make clock-picture  the routed clock trees, doc/layout_clocks.png"
 	@echo "make congestion-map  the global route's usage by gcell, doc/layout_congestion.png"
-	@echo "make signoff    rebuild both builds from RTL to GDS, run sign-off, the own checks, the views and the reports"
+	@echo "make signoff    rebuild both builds from RTL to GDS, run sign-off, the own checks, the views and the reports,"
+	@echo "                then the release 2.1 ECO of each and the same on its layout"
+	@echo "make id-eco     the release 2.1 ECO (ID register) on the build's released layout"
+	@echo "make id-checks  the own checks on the ECO layout; make id-signoff-run its sign-off"
 	@echo "                (CONFIG=sswd42 with any target above: the derivative; make signoff-config: one build)"
 
 # Checks run at every landing: the proofs and documents once, and each
@@ -54,11 +57,12 @@ help:
 .PHONY: ci ci-config ci-function docs
 CI_CHECKS = docs proofs-decoder-apb proofs-correlator
 CI_LATER_CHECKS = proofs
-CI_CONFIG_CHECKS = ci-function place check-floorplan equiv early
+CI_CONFIG_CHECKS = ci-function ci-id-function place check-floorplan equiv early
 
 # Run every check even after one fails, and count the results
 ci:
 	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory id-source > $(BUILD)/ci-id-source.log 2>&1 || (cat $(BUILD)/ci-id-source.log; exit 1)
 	@for config in $(CONFIGS); do \
 	    $(MAKE) --no-print-directory ci-config CONFIG=$$config > $(BUILD)/ci-$$config.log 2>&1 & \
 	done; \
@@ -103,3 +107,7 @@ docs:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function$(CONFIG_SUFFIX)
+
+# The same checks of release 2.1's patched copy (flow/id_eco.mk)
+ci-id-function: $(ID_SOURCE)/sswd.json
+	signoff run $(ID_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-id-function$(CONFIG_SUFFIX)

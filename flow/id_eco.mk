@@ -25,6 +25,9 @@ $(ID_SOURCE)/sswd.json: $(ID_STAMPS)/id_source.sha
 	cp -r tests/cases tests/cases42 $(ID_SOURCE)/tests/
 	for patch in $(ID_PATCHES); do \
 	  patch -d $(ID_SOURCE) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
+	cd $(ID_SOURCE)/model && $(PYTHON) make_cases.py --only id
+	for file in tests/cases/* tests/cases42/*; do \
+	  cmp -s $$file $(ID_SOURCE)/$$file || { echo "id-source: the patched model changed $$file"; exit 1; }; done
 	sed -i 's|"tests/cases|"$(ID_SOURCE)/tests/cases|' $(ID_SOURCE)/tb/sswd_tb_body.sv
 	test $$(grep -c '"$(ID_SOURCE)/tests/cases' $(ID_SOURCE)/tb/sswd_tb_body.sv) -eq 2
 	$(PYTHON) scripts/id_design.py designs/sswd42.json $(ID_SOURCE) $(addprefix --test=,$(ID_BENCH_TESTS)) \
@@ -89,3 +92,45 @@ id-eco-stop: $(ID_BUILD)/eco/id_delta.tcl
 	    echo "id_eco_stop: PASS the ECO refused $(BUILD)/$(ID_STOP_BASE) for $(CONFIG)"; \
 	  else echo "id_eco_stop: FAIL the ECO did not refuse $(BUILD)/$(ID_STOP_BASE) for $(CONFIG)"; exit 1; fi
 ID_STOP_BASE = $(if $(filter sswd,$(CONFIG)),sswd42,sswd)
+
+# Hand-off views, sign-off and the own checks of the ECO layout: the back
+# end's targets with LAYOUT set to the ECO's folder, each writing to folders
+# of its own, and the equivalence with the patched RTL
+ID_CHECK_DIR = $(BUILD)/backend-id$(CONFIG_SUFFIX)
+ID_SIGNOFF_CONFIG = signoff/$(CONFIG)-id.toml
+ID_SIGNOFF_OUT ?= $(BUILD)/signoff-id$(CONFIG_SUFFIX)
+ID_LAYOUT_ARGS = LAYOUT=$(ID_BUILD) CHECK_DIR=$(ID_CHECK_DIR) LOAD_DIR=$(ID_CHECK_DIR)/rec-clk-load
+
+.PHONY: id-views id-signoff-run id-equiv-final id-check-floorplan id-checks id-signoff-config
+
+id-views: $(ID_BUILD)/final/sswd.gds
+	$(MAKE) --no-print-directory views $(ID_LAYOUT_ARGS)
+
+id-signoff-run: $(ID_BUILD)/final/sswd.gds $(ID_BUILD)/synth/sswd.v $(ID_SOURCE)/sswd.json macro-views
+	signoff run $(ID_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(ID_SIGNOFF_OUT)
+
+id-equiv-final: $(ID_BUILD)/final/sswd.gds $(ID_SOURCE)/sswd.json
+	$(RUN_ID_EQUIV)
+
+# Floorplan, pin order and scan targets, read from the ECO's final database
+id-check-floorplan: $(ID_BUILD)/final/sswd.gds
+	$(PLACE_ENV) CHECK_DB=$(ID_BUILD)/final.odb $(RUN_PNR) scripts/check_floorplan.tcl
+
+# Every own check on the ECO layout, going on after a failure
+id-checks:
+	status=0; for check in check-clocks check-vt check-scan check-reset check-rec-clk check-views; do \
+	  $(MAKE) --no-print-directory $$check $(ID_LAYOUT_ARGS) || status=1; done; \
+	  $(MAKE) --no-print-directory id-check-floorplan || status=1; \
+	  $(MAKE) --no-print-directory id-equiv-final || status=1; exit $$status
+
+# The ECO of one build from its released layout: ECO, views, sign-off and the
+# own checks. The base build must be there (make signoff-config).
+id-signoff-config:
+	rm -rf $(ID_BUILD) $(ID_CHECK_DIR) $(ID_SIGNOFF_OUT)
+	$(MAKE) --no-print-directory id-source
+	$(MAKE) --no-print-directory id-synth
+	$(MAKE) --no-print-directory id-eco
+	$(MAKE) --no-print-directory id-eco-stop
+	$(MAKE) --no-print-directory id-views
+	status=0; $(MAKE) --no-print-directory id-signoff-run || status=1; \
+	  $(MAKE) --no-print-directory id-checks || status=1; exit $$status

@@ -136,7 +136,7 @@ foreach port $eco_ports {
     if {$direction ne "output"} {
         continue
     }
-    set same [lsearch -inline -index 0 $eco_assigns $name]
+    set same [lsearch -exact -inline -index 0 $eco_assigns $name]
     if {$same ne ""} {
         if {[lindex $same 1] ne [string map {_next _d} $name]} {
             eco_fail "the delta joins $name to [lindex $same 1]"
