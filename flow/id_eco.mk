@@ -61,7 +61,8 @@ id-eco: $(ID_BUILD)/final/sswd.gds
 
 $(eval $(call content_stamp,id_delta,eco/id_delta.v $(ID_DELTA_SYNTH_SCRIPT) tools/id_eco_tools.mk $(DESIGN_JSON) scripts/id_eco_cells.py,,$(ID_SYNTH_STAMPS)))
 $(eval $(call content_stamp,id_eco,flow/id_eco.tcl $(STAGE_SCRIPTS),$(ID_SYNTH_STAMPS)/id_delta.sha,$(ID_SYNTH_STAMPS)))
-$(eval $(call content_stamp,id_finish,flow/finish.tcl flow/gds_merge.py $(STAGE_SCRIPTS),$(ID_SYNTH_STAMPS)/id_eco.sha,$(ID_SYNTH_STAMPS)))
+$(eval $(call content_stamp,id_route,flow/id_eco_route.tcl flow/id_eco_join.tcl flow/id_eco_timing.tcl scripts/id_held_nets.py scripts/id_join_nets.py $(STAGE_SCRIPTS),$(ID_SYNTH_STAMPS)/id_eco.sha,$(ID_SYNTH_STAMPS)))
+$(eval $(call content_stamp,id_finish,flow/finish.tcl flow/gds_merge.py $(STAGE_SCRIPTS),$(ID_SYNTH_STAMPS)/id_route.sha,$(ID_SYNTH_STAMPS)))
 
 $(ID_BUILD)/eco/id_delta.tcl: $(ID_SYNTH_STAMPS)/id_delta.sha
 	mkdir -p $(ID_BUILD)/eco
@@ -69,10 +70,36 @@ $(ID_BUILD)/eco/id_delta.tcl: $(ID_SYNTH_STAMPS)/id_delta.sha
 	  || (tail -20 $(ID_BUILD)/eco/id_delta_synth.log; exit 1)
 	$(PYTHON) scripts/id_eco_cells.py $(ID_BUILD)/eco/id_delta.v --out $@
 
-$(ID_BUILD)/id_eco.odb: $(FLOW_BUILD)/final/sswd.gds $(ID_BUILD)/eco/id_delta.tcl $(ID_SYNTH_STAMPS)/id_eco.sha
+# Edit: the delta's cells placed and connected, hold padded, fill, the wires
+# taken off the released nets whose pins changed
+$(ID_BUILD)/id_eco_edit.odb: $(FLOW_BUILD)/final/sswd.gds $(ID_BUILD)/eco/id_delta.tcl $(ID_SYNTH_STAMPS)/id_eco.sha
 	mkdir -p $(ID_LOGS)
 	$(ID_ENV) $(RUN_STAGE) flow/id_eco.tcl > $(ID_LOGS)/id_eco.log 2>&1 || (tail -40 $(ID_LOGS)/id_eco.log; exit 1)
 	grep -E '^id_eco:' $(ID_LOGS)/id_eco.log
+
+# Route: the ECO's nets alone, every released net's wiring held; join their
+# wiring to the edited layout, check it and time the new paths
+$(ID_BUILD)/id_eco.odb: $(ID_BUILD)/id_eco_edit.odb $(ID_SYNTH_STAMPS)/id_route.sha
+	rm -f $(ID_BUILD)/eco/make_way.txt $(ID_LOGS)/id_eco_route_*.log
+	touch $(ID_BUILD)/eco/make_way.txt
+	for round in 1 2 3 4; do \
+	  $(PYTHON) scripts/id_held_nets.py $(ID_BUILD)/eco/edited.def --touched $(ID_BUILD)/eco/touched_nets.txt \
+	    --touched $(ID_BUILD)/eco/make_way.txt --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    --out $(ID_BUILD)/eco/held.def || exit 1; \
+	  $(ID_ENV) $(RUN_STAGE) flow/id_eco_route.tcl > $(ID_LOGS)/id_eco_route_$$round.log 2>&1; status=$$?; \
+	  grep -E '^id_eco_route:' $(ID_LOGS)/id_eco_route_$$round.log; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 3 ] || [ $$round -eq 4 ]; then tail -20 $(ID_LOGS)/id_eco_route_$$round.log; exit 1; fi; \
+	done
+	$(PYTHON) scripts/id_join_nets.py $(ID_BUILD)/eco/edited.def $(ID_BUILD)/eco/routed.def \
+	  --touched $(ID_BUILD)/eco/touched_nets.txt --touched $(ID_BUILD)/eco/make_way.txt --out $(ID_BUILD)/eco/joined.def
+	$(ID_ENV) $(RUN_STAGE) flow/id_eco_join.tcl > $(ID_LOGS)/id_eco_join.log 2>&1 \
+	  || (rm -f $@; tail -40 $(ID_LOGS)/id_eco_join.log; exit 1)
+	grep -E '^id_eco_join:' $(ID_LOGS)/id_eco_join.log
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(ID_BUILD) FLOW_CONFIG=$(CONFIG) $(ID_ENV) taskset -c $(BACKEND_CPUS) \
+	  $(RUN_PNR) flow/id_eco_timing.tcl > $(ID_LOGS)/id_eco_timing.log 2>&1 \
+	  || (rm -f $@; tail -40 $(ID_LOGS)/id_eco_timing.log; exit 1)
+	grep -E '^id_eco_timing:|^worst slack' $(ID_LOGS)/id_eco_timing.log
 
 $(ID_BUILD)/final/sswd.gds: $(ID_BUILD)/id_eco.odb $(ID_SYNTH_STAMPS)/id_finish.sha
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(ID_BUILD) FLOW_CONFIG=$(CONFIG) FINISH_INPUT=id_eco \
@@ -88,7 +115,7 @@ id-eco-stop: $(ID_BUILD)/eco/id_delta.tcl
 	  taskset -c $(BACKEND_CPUS) $(RUN_PNR) flow/id_eco.tcl > $(ID_BUILD)/stop/id_eco.log 2>&1; \
 	  status=$$?; grep -E '^id_eco:' $(ID_BUILD)/stop/id_eco.log; \
 	  if [ $$status -ne 0 ] && grep -q '^id_eco: FAIL .*not the released $(CONFIG) layout' $(ID_BUILD)/stop/id_eco.log \
-	    && [ ! -e $(ID_BUILD)/stop/id_eco.odb ]; then \
+	    && [ ! -e $(ID_BUILD)/stop/id_eco_edit.odb ]; then \
 	    echo "id_eco_stop: PASS the ECO refused $(BUILD)/$(ID_STOP_BASE) for $(CONFIG)"; \
 	  else echo "id_eco_stop: FAIL the ECO did not refuse $(BUILD)/$(ID_STOP_BASE) for $(CONFIG)"; exit 1; fi
 ID_STOP_BASE = $(if $(filter sswd,$(CONFIG)),sswd42,sswd)

@@ -5,9 +5,11 @@
 # eco/id_delta.v beside the APB unit's read-data and pslverr registers: each
 # cell in sites near the cells that it joins, in place of the fillers under
 # it, with the revision bits on tie cells of their own. It then pads the new
-# paths for hold where they need it, fills the sites left free, and routes
-# only the nets whose pins changed. The frozen finish script writes the final
-# database, DEF, netlist, parasitics and GDS from the stage saved here.
+# paths for hold where they need it, fills the sites left free, and takes the
+# wires off the released nets whose pins changed. flow/id_eco_route.tcl routes
+# those and the new nets alone, flow/id_eco_join.tcl joins their wiring to the
+# released wiring and checks the result, and the frozen finish script writes
+# the final database, DEF, netlist, parasitics and GDS.
 
 set stage_input final
 set clock_tree_built 1
@@ -19,7 +21,7 @@ foreach mode $modes {
 }
 set_mode func
 set eco_dir $::env(ID_BUILD)
-file mkdir $eco_dir/reports
+file mkdir $eco_dir/reports $eco_dir/eco
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
@@ -229,9 +231,7 @@ proc place_on_fillers {inst x y} {
     return $best_distance
 }
 
-# Create the delta's cells and nets, with the router told of each change.
-# Internal nets get the cells' prefix.
-global_route -start_incremental
+# Create the delta's cells and nets. Internal nets get the cells' prefix.
 set prefix u_apb.u_bus.id_eco
 set new_insts {}
 set new_nets {}
@@ -431,43 +431,19 @@ if {[catch {check_placement -report_file_name $eco_dir/reports/eco_placement.rpt
     eco_fail "check_placement: $message"
 }
 
-# Route again only the nets whose pins changed: the released nets that gained
-# or lost a pin, and the new ones
+# Take the wires off the nets whose pins changed: the released nets that
+# gained or lost a pin. They and the new nets are routed in a session of their
+# own (flow/id_eco_route.tcl), with every other net's wiring held.
 foreach net $rerouted {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
 set touched [concat $rerouted $new_nets]
-puts "id_eco: [llength $touched] nets routed: [llength $rerouted] released, [llength $new_nets] new"
-global_route -end_incremental
-detailed_route -output_drc $eco_dir/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-detailed_route -check_only -output_drc $eco_dir/reports/eco_drc.rpt
-set report [open $eco_dir/reports/eco_drc.rpt]
-set violations [regexp -all {violation type} [read $report]]
-close $report
-puts "id_eco: $violations router violations"
-set antennas [check_antennas -report_file $eco_dir/reports/eco_antenna.rpt]
-puts "id_eco: $antennas antenna violations"
+puts "id_eco: [llength $touched] nets to route: [llength $rerouted] released, [llength $new_nets] new"
 
-# Time the new paths again on an extraction of the routed layout
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set new_pins {}
-foreach net $new_nets {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend new_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        }
-    }
-}
-foreach side {min max} {
-    set path [lindex [find_timing_paths -path_delay $side -through $new_pins -group_path_count 1 -sort_by_slack] 0]
-    puts [format "id_eco: routed, worst %s path through the new nets %.1f ps, from %s to %s" \
-        [dict get {min hold max setup} $side] [get_property $path slack] \
-        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-}
-
-# List what the ECO added, removed and routed
+# List what the ECO added, removed and routes, and the new nets' loads, by
+# which the routed layout's new paths are timed
 set file [open $eco_dir/reports/eco_cells.txt w]
 foreach inst $new_insts {
     puts $file "added [$inst getName] [[$inst getMaster] getName]"
@@ -482,5 +458,21 @@ foreach net $touched {
     puts $file "routed [$net getName]"
 }
 close $file
+set file [open $eco_dir/eco/touched_nets.txt w]
+foreach net $touched {
+    puts $file [$net getName]
+}
+close $file
+set file [open $eco_dir/eco/new_loads.txt w]
+foreach net $new_nets {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            puts $file "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+close $file
 
-write_db $eco_dir/id_eco.odb
+# Save the edited layout
+write_db $eco_dir/id_eco_edit.odb
+write_def $eco_dir/eco/edited.def
