@@ -361,8 +361,9 @@ global_connect
 
 # Hold: time the new paths on placement estimates at the fast corner, and pad
 # a new net with a delay cell beside its loads where the paths through it end
-# under the aim. Only the delta's nets take delay cells.
-set hold_aim 20.0
+# under the aim, 20 ps unless ID_HOLD_AIM sets another for a trial. Only the
+# delta's nets take delay cells.
+set hold_aim [expr {[info exists ::env(ID_HOLD_AIM)] && $::env(ID_HOLD_AIM) ne "" ? $::env(ID_HOLD_AIM) : 20.0}]
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 estimate_parasitics -placement
 set padded {}

@@ -1,8 +1,9 @@
 # SSWD release 2.1: the ECO layout's new paths on an extraction of their wires
 #
 # Times every path through a load of the ECO's new nets at both corners and
-# stops where hold falls under 10 ps, the released layout's worst hold at FF
-# with 2.5 ps to spare for sign-off's extraction.
+# stops where hold falls under 10 ps, the released layouts' worst hold at FF
+# with about 2 ps to spare for sign-off's extraction (ID_HOLD_FLOOR may set
+# another floor for a trial).
 
 set stage_input id_eco
 set clock_tree_built 1
@@ -14,6 +15,7 @@ foreach mode $modes {
 }
 set_mode func
 set eco_dir $::env(ID_BUILD)
+set floor [expr {[info exists ::env(ID_HOLD_FLOOR)] && $::env(ID_HOLD_FLOOR) ne "" ? $::env(ID_HOLD_FLOOR) : 10.0}]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 set loads {}
 set file [open $eco_dir/eco/new_loads.txt]
@@ -28,13 +30,13 @@ foreach side {min max} {
     puts [format "id_eco_timing: worst %s path through the new nets %.1f ps, from %s to %s" \
         [dict get {min hold max setup} $side] $slack \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-    if {$side eq "min" && $slack < 10.0} {
+    if {$side eq "min" && $slack < $floor} {
         set failed 1
     }
 }
 report_worst_slack -max
 report_worst_slack -min
 if {$failed} {
-    puts "id_eco_timing: FAIL a new path holds under 10 ps"
+    puts "id_eco_timing: FAIL a new path holds under $floor ps"
     exit 1
 }
