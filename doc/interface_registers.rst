@@ -244,7 +244,8 @@ an address that is not listed, a write to a read-only register, or a read of a
      - ``COMMAND``
      - bus
      - W
-     - 0 ``END_SWEEP``, 1 ``RELEASE``; write 1 to issue, reads 0
+     - 0 ``END_SWEEP``, 1 ``RELEASE``; write 1 to issue; a read ends with
+       ``pslverr``
      - 0
    * - 0x014
      - ``CONFIG_STATUS``
@@ -483,6 +484,6 @@ Both figures are rounded up to three pclk periods, 30 ns.
 
 The pclk side leaves reset on the third pclk edge after ``presetn`` rises. An
 APB transfer whose setup phase falls before that edge is taken in its first
-access-phase cycle after it, and completes one cycle later than usual
+access-phase cycle after it, and completes with two wait states
 (``pready`` stays low until then). So an access that starts in the first pclk
 cycle after ``presetn`` rises always completes.
