@@ -36,8 +36,8 @@ FORCE:
 define content_stamp
 $(or $(4),$(STAMPS))/$(1).sha: FORCE $(3)
 	@mkdir -p $(or $(4),$(STAMPS))
-	@sha256sum $(2) $(3) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; sha256sum $(2) $(3) > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 $(eval $(call content_stamp,synth,$(RTL_FILES) $(DESIGN_JSON) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk scripts/unit_cells.py scripts/sync_registers.py,))
