@@ -117,7 +117,9 @@ The pclk side holds ``DET_THRESHOLD``, ``RX_ENABLE``, ``ITER_CAP``,
 registered, so each transfer is decided at the setup edge: a write completes
 with no wait state, a read of a *bus* register or of the kept log entry
 returns with no wait state, and a read of a *core* register or a log entry
-starts a read handshake and waits.
+starts a read handshake and waits. Release 2.1 adds ``ID``, a constant that a
+read of word 6 loads into the read-data register like any *bus* register
+(chapter Release 2.1).
 
 Two four-phase handshakes cross to clk_log, each with one ``sswd_sync`` per
 direction:

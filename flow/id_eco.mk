@@ -139,9 +139,12 @@ id-signoff-run: $(ID_BUILD)/final/sswd.gds $(ID_BUILD)/synth/sswd.v $(ID_SOURCE)
 id-equiv-final: $(ID_BUILD)/final/sswd.gds $(ID_SOURCE)/sswd.json
 	$(RUN_ID_EQUIV)
 
-# Floorplan, pin order and scan targets, read from the ECO's final database
+# Floorplan, pin order and scan targets: the region bands on the released
+# placement, which the ECO layout keeps (sign-off's frozen placement), and
+# every other item on the ECO's final database
 id-check-floorplan: $(ID_BUILD)/final/sswd.gds
-	$(PLACE_ENV) CHECK_DB=$(ID_BUILD)/final.odb $(RUN_PNR) scripts/check_floorplan.tcl
+	$(PLACE_ENV) $(RUN_PNR) scripts/check_floorplan.tcl
+	$(PLACE_ENV) CHECK_DB=$(ID_BUILD)/final.odb CHECK_BANDS=report $(RUN_PNR) scripts/check_floorplan.tcl
 
 # Every own check on the ECO layout, going on after a failure
 id-checks:

@@ -308,6 +308,33 @@ the clock tree it is with ideal clocks. Area is the cells, taps and macros.
      - 0
      - 0
      - 10,687 / 11,437
+   * - ``release_2_1.rst``, run 1
+     - sswd ECO: eight unchanged read-data bits moved to new nets without a driver (failed: sign-off
+       structure, equivalence rejected)
+     - +45.0
+     - 0
+     - +7.5
+     - n/a
+     - 0
+     - 10,690
+   * - ``release_2_1.rst``, run 2
+     - both ECOs routed in the ECO session: frozen check passes on sswd, but the router changed the
+       wiring of 1,264 untouched nets there (rejected; sswd42 not signed off)
+     - +45.0 (sswd)
+     - 0
+     - +7.5 (sswd)
+     - n/a
+     - 0
+     - 10,690 (sswd)
+   * - ``release_2_1.rst``, run 3
+     - both ECOs with the ECO's nets routed alone (sswd: 2 held nets made way in a second round);
+       SIGNOFF PASS 29 on each, frozen check cells_added 33, nets_rerouted 66 / 64
+     - +45.0 / +70.8
+     - 0
+     - +7.5 / +8.1
+     - n/a
+     - 0
+     - 10,690 / 11,439
    * - ``worst_paths_sswd42.rst``
      - sswd42: the derivative's release layout timed again on its sign-off run's parasitics, both modes
      - +70.8 (func), +4,479.3 (shift)

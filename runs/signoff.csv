@@ -19,6 +19,26 @@ sswd,setup_slack_ns,0.04499
 sswd,synth_cells,54337
 sswd,timed_endpoints,92510
 sswd,wire_length_um,381764
+sswd-id,bench_decode_cycles,539
+sswd-id,bench_decode_cycles_at_cap,539
+sswd-id,bench_iterations_run,4
+sswd-id,bench_ppdu_gap_ns,999
+sswd-id,bench_record_latency_ns,943
+sswd-id,bench_records_at_cap,1
+sswd-id,bench_records_lost,0
+sswd-id,cell_area_um2,10689.5
+sswd-id,core_area_um2,26358.6
+sswd-id,die_area_um2,27079.1
+sswd-id,excepted_endpoints,39200
+sswd-id,exceptions,13
+sswd-id,hold_slack_ns,0.007453
+sswd-id,max_delays_ns,14.26
+sswd-id,period_ns,0.852
+sswd-id,power_mw,60.4004
+sswd-id,setup_slack_ns,0.04499
+sswd-id,synth_cells,54249
+sswd-id,timed_endpoints,92510
+sswd-id,wire_length_um,381851
 sswd42,bench_decode_cycles,538
 sswd42,bench_decode_cycles_at_cap,538
 sswd42,bench_iterations_run,8
@@ -39,3 +59,23 @@ sswd42,setup_slack_ns,0.070842
 sswd42,synth_cells,58623
 sswd42,timed_endpoints,94026
 sswd42,wire_length_um,421911
+sswd42-id,bench_decode_cycles,538
+sswd42-id,bench_decode_cycles_at_cap,538
+sswd42-id,bench_iterations_run,8
+sswd42-id,bench_ppdu_gap_ns,999
+sswd42-id,bench_record_latency_ns,941
+sswd42-id,bench_records_at_cap,5
+sswd42-id,bench_records_lost,0
+sswd42-id,cell_area_um2,11439.3
+sswd42-id,core_area_um2,27450.6
+sswd42-id,die_area_um2,28185.8
+sswd42-id,excepted_endpoints,39762
+sswd42-id,exceptions,13
+sswd42-id,hold_slack_ns,0.008073
+sswd42-id,max_delays_ns,14.26
+sswd42-id,period_ns,0.852
+sswd42-id,power_mw,61.2794
+sswd42-id,setup_slack_ns,0.070842
+sswd42-id,synth_cells,58549
+sswd42-id,timed_endpoints,94026
+sswd42-id,wire_length_um,422010

@@ -84,13 +84,20 @@ foreach inst [$block getInsts] {
     set region [lindex $region_names $index]
     set filled($region) [expr {$filled($region) + [um [$box dx]] * [um [$box dy]]}]
 }
+# The bands hold the placement. On a routed layout (CHECK_BANDS=report) the
+# tree and repair cells count too, so the shares are printed, not judged.
+set judge_bands [expr {![info exists ::env(CHECK_BANDS)] || $::env(CHECK_BANDS) ne "report"}]
 foreach region $region_names index {0 1 2} {
     set width [um [expr {[lindex $edges [expr {$index + 1}]] - [lindex $edges $index]}]]
     set share [expr {$filled($region) / ($width * [um [$core dy]])}]
     lassign [dict get $region_bands $region] low high
-    verdict region_$region [expr {$share >= $low && $share <= $high}] \
-        [format "%.1f%% of %.1f to %.1f um (band %.0f%% to %.0f%%)" [expr {100 * $share}] \
-            [um [lindex $edges $index]] [um [lindex $edges [expr {$index + 1}]]] [expr {100 * $low}] [expr {100 * $high}]]
+    set text [format "%.1f%% of %.1f to %.1f um (band %.0f%% to %.0f%%)" [expr {100 * $share}] \
+        [um [lindex $edges $index]] [um [lindex $edges [expr {$index + 1}]]] [expr {100 * $low}] [expr {100 * $high}]]
+    if {$judge_bands} {
+        verdict region_$region [expr {$share >= $low && $share <= $high}] $text
+    } else {
+        puts "check_floorplan: NOT JUDGED region_$region on the routed layout: $text"
+    }
 }
 
 # Check that each unit that the build guides into a region at placement lies

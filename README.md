@@ -14,6 +14,50 @@ builds from one commit.
 
 ![The signed-off block by unit, with the 20 SRAM macros named (make unit-picture; the routed view is doc/layout.png)](doc/layout_units.png)
 
+## Release 2.1
+
+Release 2.1 adds the read-only `ID` register at offset 0x018 to both
+builds, so that software can tell which build and layout revision it runs
+on. Both builds were released, so the register is added by a functional
+ECO on each build's routed release database: release 1.2's layout of
+`sswd` and release 2.0's of `sswd42`. The frozen RTL, bench, model and
+flow scripts stay as they are, and `make signoff` still rebuilds both
+released layouts byte for byte before it applies the ECOs.
+
+| Build | ID reads | Revision (7:0) | Lanes (15:8) | Highest cap (19:16) |
+|---|---|---|---|---|
+| `sswd` | 0x0004_1521 | 0x21 | 21 | 4 |
+| `sswd42` | 0x0008_2A21 | 0x21 | 42 | 8 |
+
+- The RTL and bench changes are patches in eco/, which `make id-source`
+  applies to a copy in build/id-source, with a design description for
+  each build. The bench's new run `id` reads `ID` in traffic, in the first
+  cycle after `presetn` and after `rst_n`, and while the core is in reset,
+  writes it, reads the addresses beside it, and checks that `ITER_CAP`
+  reads back 12 while decodes stop at the build's cap.
+- `make id-eco` runs the ECO on the build's released database. It stops
+  unless the database is the release (by the routed DEF's hash) and the
+  APB unit's read path is found, and it adds 25 cells of logic derived
+  from the RTL patch (eco/id_delta.v), each in filler sites beside the cells
+  it joins. Each of the eight revision bits comes from a tie cell of its
+  own, with a tie cell of the other value beside it, so that a later
+  revision is a metal-only change (specification, Release 2.1). The ECO's
+  nets are routed in a session of their own, with every other net's wiring
+  held, and the new paths are timed for hold at FF.
+- Each ECO layout has its own sign-off configuration
+  (signoff/sswd-id.toml, signoff/sswd42-id.toml) with its build's locked
+  limits and a `[frozen]` table that keeps ports, pins, pin order,
+  outline, placement and clock tree. Its equivalence checks compare the
+  ECO netlist with a synthesis of the patched RTL and with the patched
+  RTL.
+- The hand-off views of the ECO layouts are in build/sswd-id/views and
+  build/sswd42-id/views; the integration notes say which views are current
+  and how a metal-only revision is made.
+
+The run record *Release 2.1: the ID register by functional ECO* (runs/)
+gives the cells and nets, the frozen check's figures, the slack before and
+after, and the runs that failed on the way.
+
 ## Release 2.0
 
 Release 2.0 is commit 3553f61. From it, `make signoff` in a clean checkout
