@@ -94,12 +94,14 @@ backend-checks:
 	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 # Rebuild both configurations from a clean checkout, one after the other,
-# then apply the release 2.1 ECO to each released layout and sign it off
-# (flow/id_eco.mk), going on after a failure
+# hold them to the releases that the ECO starts from, then apply the release
+# 2.1 ECO to each released layout and sign it off (flow/id_eco.mk), going on
+# after a failure
 signoff:
 	status=0; for config in $(CONFIGS); do \
 	  $(MAKE) --no-print-directory signoff-config CONFIG=$$config || status=1; \
 	done; \
+	$(MAKE) --no-print-directory release-check || status=1; \
 	for config in $(CONFIGS); do \
 	  $(MAKE) --no-print-directory id-signoff-config CONFIG=$$config || status=1; \
 	done; exit $$status

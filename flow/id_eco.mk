@@ -60,7 +60,7 @@ ID_ENV = ID_BUILD=$(ID_BUILD) ID_DELTA_TCL=$(ID_BUILD)/eco/id_delta.tcl
 id-eco: $(ID_BUILD)/final/sswd.gds
 
 $(eval $(call content_stamp,id_delta,eco/id_delta.v $(ID_DELTA_SYNTH_SCRIPT) tools/id_eco_tools.mk $(DESIGN_JSON) scripts/id_eco_cells.py,,$(ID_SYNTH_STAMPS)))
-$(eval $(call content_stamp,id_eco,flow/id_eco.tcl $(STAGE_SCRIPTS),$(ID_SYNTH_STAMPS)/id_delta.sha,$(ID_SYNTH_STAMPS)))
+$(eval $(call content_stamp,id_eco,flow/id_eco.tcl eco/released.txt $(STAGE_SCRIPTS),$(ID_SYNTH_STAMPS)/id_delta.sha,$(ID_SYNTH_STAMPS)))
 $(eval $(call content_stamp,id_route,flow/id_eco_route.tcl flow/id_eco_join.tcl flow/id_eco_timing.tcl scripts/id_held_nets.py scripts/id_join_nets.py $(STAGE_SCRIPTS),$(ID_SYNTH_STAMPS)/id_eco.sha,$(ID_SYNTH_STAMPS)))
 $(eval $(call content_stamp,id_finish,flow/finish.tcl flow/gds_merge.py $(STAGE_SCRIPTS),$(ID_SYNTH_STAMPS)/id_route.sha,$(ID_SYNTH_STAMPS)))
 
@@ -164,3 +164,18 @@ id-signoff-config:
 	$(MAKE) --no-print-directory id-views
 	status=0; $(MAKE) --no-print-directory id-signoff-run || status=1; \
 	  $(MAKE) --no-print-directory id-checks || status=1; exit $$status
+
+# The rebuilt base layouts against the releases that the ECO starts from: the
+# synthesized netlist and routed DEF byte for byte, the GDS by its shapes
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+.PHONY: release-check
+release-check:
+	status=0; grep -v '^#' eco/released.txt | while read config release netlist def gds; do \
+	  for pair in "$(BUILD)/$$config/synth/sswd.v $$netlist" "$(BUILD)/$$config/final/sswd.def $$def"; do \
+	    set -- $$pair; actual=$$(sha256sum $$1 2>/dev/null | cut -d' ' -f1); \
+	    if [ "$$actual" = "$$2" ]; then echo "release_check: PASS $$1 is release $$release's ($${2%%????????????????????????????????????????????????????????})"; \
+	    else echo "release_check: FAIL $$1 is not release $$release's"; status=1; fi; \
+	  done; \
+	  $(KLAYOUT_PYTHON) scripts/gds_digest.py $(BUILD)/$$config/final/sswd.gds --expect $$gds || status=1; \
+	  test $$status -eq 0 || exit 1; \
+	done

@@ -33,10 +33,14 @@ proc eco_fail {message} {
 }
 
 # The released layouts, by the hash of the routed DEF that each release wrote
-set released {
-    sswd   167ce3670b5cb3a49675fb007a173bc31f6ba1cb1aae30d174dc3c19c093c9f4
-    sswd42 1e3c9c9d1f20c4cd0e51c30590efb74b8dc60061d0836cb5f98dc58a7ae90b6f
+set released {}
+set file [open eco/released.txt]
+foreach line [split [read $file] \n] {
+    if {[llength $line] == 5 && ![string match #* $line]} {
+        dict set released [lindex $line 0] [lindex $line 3]
+    }
 }
+close $file
 set config $::env(FLOW_CONFIG)
 if {![dict exists $released $config]} {
     eco_fail "no released layout is known for the build $config"

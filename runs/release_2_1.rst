@@ -81,6 +81,56 @@ six items on both layouts. It counted no filler as removed, so its table lists n
 ``nets_rerouted`` is the 33 new nets and the released nets whose wiring changed: the 31 with a changed
 pin, and in ``sswd`` the two that made way (``u_apb._0357_`` and ``net182``).
 
+Sign-off
+--------
+
+Both ECO layouts gave SIGNOFF PASS with 29 checks passed (antenna, rebuilt, levels and faults N/A with
+the command's reasons, and the record N/A in these recording runs, which wrote the figures to
+runs/signoff.csv). The worst setup and hold paths are the released ones, in units that the ECO does
+not touch, and their slacks equal the released figures in every digit that the command prints. Released figures from
+runs/signoff.csv and the README of release 2.0; ECO figures from the runs ``signoff-id`` and
+``signoff-id-sswd42``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``sswd`` released / ECO
+     - ``sswd42`` released / ECO
+   * - Setup slack, functional, SS
+     - +44.99 / +44.99 ps
+     - +70.84 / +70.84 ps
+   * - Hold slack, worst corner FF, both modes
+     - +7.45 / +7.45 ps
+     - +8.07 / +8.07 ps
+   * - Cell area
+     - 10,686.7 / 10,689.5 um2
+     - 11,436.5 / 11,439.3 um2
+   * - Wire length
+     - 381,764 / 381,851 um
+     - 421,911 / 422,010 um
+   * - Power at the workload
+     - 60.40 / 60.40 mW
+     - 61.28 / 61.28 mW
+   * - Static IR drop, VDD and VSS, released and ECO alike
+     - 1.42 %, 0.96 %
+     - 1.47 %, 0.99 %
+
+The new paths are far from both limits: at FF the worst holds +27.8 ps (``sswd``) and +38.0 ps
+(``sswd42``) on the flow's extraction, from ``pwrite`` to ``pslverr``, and the worst setup through a
+new net keeps over 3.1 ns at SS. The sign-off's DRC runs the kit's deck on a sample of 10 um windows;
+in ``sswd``'s run one window covered (190.8, 76.4) to (200.0, 87.2) um, which holds the read-data
+registers and most of the new cells, and it found nothing beyond a stock block's markers.
+
+The own checks passed on both ECO layouts in both modes: the clock check at every corner (the figures
+are the released ones, but for pclk's earliest register arrival, 0.5 ps later in ``sswd42``), the load
+check on ``rec_clk``, scan shift through all 16 chains, the four-state reset check, the SLVT share
+(5.41% and 3.80%, as released), the view check on the ECO's own views, and the equivalence of the
+routed netlist with the patched RTL. The floorplan check judges its region bands on the released
+placement, which the ECO layout keeps (sign-off's ``frozen`` placement item), and every other item on
+the ECO's final database; on a routed database the bands also count the tree and repair cells, and
+``sswd42``'s middle region reads 65.5% there, on the released layout as on the ECO's.
+
 Runs
 ----
 
