@@ -48,6 +48,7 @@ help:
 	@echo "                then the release 2.1 ECO of each and the same on its layout"
 	@echo "make id-eco     the release 2.1 ECO (ID register) on the build's released layout"
 	@echo "make id-checks  the own checks on the ECO layout; make id-signoff-run its sign-off"
+	@echo "make id-picture the ECO layout around its new cells, doc/layout_id_eco.png"
 	@echo "                (CONFIG=sswd42 with any target above: the derivative; make signoff-config: one build)"
 
 # Checks run at every landing: the proofs and documents once, and each

@@ -179,3 +179,10 @@ release-check:
 	  $(KLAYOUT_PYTHON) scripts/gds_digest.py $(BUILD)/$$config/final/sswd.gds --expect $$gds || status=1; \
 	  test $$status -eq 0 || exit 1; \
 	done
+
+# Picture of the ECO layout around the new cells, from its GDS and DEF
+.PHONY: id-picture
+id-picture: $(ID_BUILD)/final/sswd.gds flow/eco_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/eco_picture.py -rd gds=$(ID_BUILD)/final/sswd.gds \
+	  -rd def_file=$(ID_BUILD)/final/sswd.def -rd platform=$(PLATFORM_DIR) \
+	  -rd out=doc/layout_id_eco$(PICTURE_SUFFIX).png -rd width=900 -rd height=700

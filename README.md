@@ -223,6 +223,31 @@ is release 1.2's layout byte for byte, so its sign-off figures are 1.2's.
 
 ## Status
 
+Release 2.1, the ECO layouts of both builds: both gave SIGNOFF PASS with 29
+checks passed (antenna, rebuilt, levels and faults N/A with the command's
+reasons), with the `frozen` check keeping ports, pins, pin order, outline,
+placement and clock tree, and every own check passed on them in both modes.
+Setup and hold slack are the released figures. signoff/pending holds no
+row. Open for release 2.1, and listed in the run record *Release 2.1*:
+
+- In `sswd`, two released nets beside the new cells (`u_apb._0357_` and
+  `net182`) had to make way and were routed again; every other released
+  net keeps its wiring.
+- The ECO's stop on a missing read-path register was not shown failing: on
+  a database with the released hash the registers are always there. The
+  stop on a database that is not the release was shown (`make
+  id-eco-stop`).
+- Sign-off's DRC runs the kit's deck on a sample of windows. The windows
+  of these runs covered most of the new cells, but not every one.
+- The metal-only revision is a documented procedure with spare tie cells in
+  place; no revision layout or configuration has been built.
+- The worst-path and exception tables and the power by unit were not
+  written again for the ECO layouts; their sign-off figures are the
+  released ones (power 60.40 and 61.28 mW).
+- The floorplan check judges its region bands on the released placement,
+  which the ECO layouts keep; on a routed database they count the tree and
+  repair cells, and `sswd42`'s middle region reads 65.5% there.
+
 Release 2.0, both builds:
 
 Closed: every target above, and every check of the sign-off command that
@@ -295,7 +320,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It builds the documents and runs the proofs of the surviving mutants once,
 and for each build, `sswd` and `sswd42` side by side, runs the sign-off
-command's lock, design, bench, coverage and mutant checks, synthesizes and
+command's lock, design, bench, coverage and mutant checks, on the frozen
+design and on release 2.1's patched copy (`make id-source`), synthesizes and
 places the block, holds the placement to the floorplan, pin-order and scan
 targets, proves the placed netlist equal to the RTL and runs the early
 sign-off of the placed block in both modes. It prints one line for each
@@ -309,8 +335,12 @@ insertion delay with the SRAM pins and the shift output hold, SLVT share,
 scan shift, four-state reset, the views read back), and the
 timing reports (worst paths, exception counts and the crossing tables),
 the routed picture and the workload power by unit, for each build. It
-takes about 140 minutes; `make signoff-config CONFIG=sswd42` does one
-build. `make help` lists the other targets.
+then holds both rebuilt layouts to releases 1.2 and 2.0 (`make
+release-check`: netlist and DEF by hash, GDS by its shapes), and for each
+build applies the release 2.1 ECO, shows its stop on the other build's
+layout, writes the ECO layout's views, signs it off and runs the own checks
+on it (`make id-signoff-config`). `make signoff-config CONFIG=sswd42` does
+one build without the ECO. `make help` lists the other targets.
 
 ## Documents
 
