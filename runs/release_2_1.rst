@@ -100,6 +100,9 @@ runs/signoff.csv and the README of release 2.0; ECO figures from the runs ``sign
    * - Setup slack, functional, SS
      - +44.99 / +44.99 ps
      - +70.84 / +70.84 ps
+   * - Setup slack, shift, SS
+     - +4,494.3 / +4,462.1 ps
+     - +4,479.3 / +4,454.1 ps
    * - Hold slack, worst corner FF, both modes
      - +7.45 / +7.45 ps
      - +8.07 / +8.07 ps
@@ -115,6 +118,13 @@ runs/signoff.csv and the README of release 2.0; ECO figures from the runs ``sign
    * - Static IR drop, VDD and VSS, released and ECO alike
      - 1.42 %, 0.96 %
      - 1.47 %, 0.99 %
+
+One figure moves. In scan shift, where every clock runs at 10 ns, the worst setup path is the APB read
+path from ``paddr`` into a read-data bit in both releases (``paddr[2]`` to ``prdata[9]`` in ``sswd``,
+``paddr[2]`` to ``prdata[23]`` in ``sswd42``). On the ECO layouts it is a bit that the ECO fronts with
+its OR2 (``paddr[2]`` to ``prdata[10]``, ``paddr[4]`` to ``prdata[19]``), and the gate's delay takes
+32.2 and 25.2 ps off slacks of over 4.4 ns. The functional pclk paths gain the same gate against the
+same budgets and stay far from the worst path, which is clk_samp's.
 
 The new paths are far from both limits: at FF the worst holds +27.8 ps (``sswd``) and +38.0 ps
 (``sswd42``) on the flow's extraction, from ``pwrite`` to ``pslverr``, and the worst setup through a
@@ -170,3 +180,35 @@ Demonstrations on the release stage:
   from +28.3 to +49.8 ps on placement estimates.
 - The routed hold floor: at 40 ps (``ID_HOLD_FLOOR``) the timing stage of ``sswd42`` stopped
   (``id_eco_timing: FAIL a new path holds under 40 ps``, at +38.0 ps).
+
+The release run
+---------------
+
+Release 2.1 is commit d39c837. ``make signoff`` in a fresh clone of it, with an empty build folder,
+rebuilt both base builds, held them to the releases (``make release-check``), and applied, signed off
+and checked both ECOs. The rebuilt layouts are the releases::
+
+    release_check: PASS build/sswd/synth/sswd.v is release 1.2's (b0f621d2)
+    release_check: PASS build/sswd/final/sswd.def is release 1.2's (167ce367)
+    gds_digest: PASS the shapes match e9f4f2c2...
+    release_check: PASS build/sswd42/synth/sswd.v is release 2.0's (572e428c)
+    release_check: PASS build/sswd42/final/sswd.def is release 2.0's (1e3c9c9d)
+    gds_digest: PASS the shapes match 87a8cc93...
+
+The ECO layouts came out as the development runs' byte for byte (routed DEF ``4f9d7f4a...`` for
+``sswd-id`` and ``575c0c63...`` for ``sswd42-id``), with the same ECO lines as run 3 above and both
+stops shown. The four sign-off verdicts::
+
+    SIGNOFF PASS sswd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sswd42: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sswd-id: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS sswd42-id: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The ECO runs pass 30 checks, the frozen check and the record of their figures among them. Every own
+check passed on all four layouts: clock, SLVT share, scan shift, four-state reset, load on ``rec_clk``,
+views, floorplan and pin order, and the equivalence of the routed netlist with its RTL (the patched
+copy's for the ECO layouts).
+
+The run took 236 minutes and make ended with status 0. A dry run of CI from a fresh clone of 9451d01
+with an empty HOME passed 16 checks, the patched copy's lock, design, bench, coverage and mutant checks
+of both builds among them, in about 13 minutes.

@@ -335,6 +335,16 @@ the clock tree it is with ideal clocks. Area is the cells, taps and macros.
      - n/a
      - 0
      - 10,690 / 11,439
+   * - ``release_2_1.rst``, clean ``make signoff`` of d39c837
+     - both base builds from a fresh clone, releases 1.2 and 2.0 byte for byte (GDS by its shapes),
+       SIGNOFF PASS 29 each; both ECO layouts as run 3 byte for byte, SIGNOFF PASS 30 each; every own
+       check passes on all four
+     - +45.0 / +70.8
+     - 0
+     - +7.5 / +8.1
+     - 0
+     - 0
+     - 10,690 / 11,439 (ECO)
    * - ``worst_paths_sswd42.rst``
      - sswd42: the derivative's release layout timed again on its sign-off run's parasitics, both modes
      - +70.8 (func), +4,479.3 (shift)

@@ -10,7 +10,8 @@ block of 54,337 synthesized cells and 20 SRAM macros, on a die fixed at
 200.988 x 134.730 um. The derivative `sswd42` builds the same RTL with the
 planned 42-lane decoder and the full iteration cap of 8, on a die of its
 own (205.092 x 137.430 um, 58,623 cells). Release 2.0 signs off both
-builds from one commit.
+builds from one commit, and release 2.1 adds a read-only `ID` register to
+both by a functional ECO on their released layouts.
 
 ![The signed-off block by unit, with the 20 SRAM macros named (make unit-picture; the routed view is doc/layout.png)](doc/layout_units.png)
 
@@ -54,9 +55,19 @@ released layouts byte for byte before it applies the ECOs.
   build/sswd42-id/views; the integration notes say which views are current
   and how a metal-only revision is made.
 
+Release 2.1 is commit d39c837. `make signoff` in a clean clone of it, with
+an empty build folder, took 236 minutes and ended with status 0. It rebuilt
+releases 1.2 and 2.0 byte for byte (netlist and DEF by hash, GDS by its
+shapes) with SIGNOFF PASS, 29 checks each, and gave SIGNOFF PASS on both
+ECO layouts, 30 checks each (the frozen check and the record among them),
+with every own check passing on all four layouts. Later commits add
+documents, records and pictures only.
+
 The run record *Release 2.1: the ID register by functional ECO* (runs/)
 gives the cells and nets, the frozen check's figures, the slack before and
 after, and the runs that failed on the way.
+
+![The ECO of sswd beside the APB unit at the east edge: new cells red, the read-data and pslverr registers grey, M2 to M5 pale (make id-picture, from the clean make signoff of d39c837; sswd42: doc/layout_id_eco_sswd42.png)](doc/layout_id_eco.png)
 
 ## Release 2.0
 
@@ -193,33 +204,37 @@ at the head they were read by make's dry run only.
 ## Targets and results
 
 The figures below come from `make signoff` in a clean checkout of release
-2.0, commit 3553f61, with the flow's extraction for the own checks. `sswd`
-is release 1.2's layout byte for byte, so its sign-off figures are 1.2's.
+2.1, commit d39c837, with the flow's extraction for the own checks. `sswd`
+and `sswd42` are releases 1.2 and 2.0 rebuilt byte for byte, so their
+figures are those releases'. `sswd-id` and `sswd42-id` are their ECO
+layouts; where an ECO figure equals its base's, the ECO column says so.
 
-| Target | Limit | sswd | sswd42 | Judged by |
-|---|---|---|---|---|
-| Setup slack, SS 0.63 V 100 C, 5% OCV, functional / shift | >= 0 | +45.0 ps / +4.49 ns | +70.8 ps / +4.48 ns | sign-off `slack` |
-| Hold slack, functional / shift (worst corner FF) | >= 0 | +7.5 / +7.5 ps | +8.1 / +8.1 ps | sign-off `slack` |
-| Clock slew at every pin of the trees, every corner and mode | <= 60 ps | 52.1 ps (tree, SS); register pins 47.1, SRAM pins 39.2 ps | 48.1 ps (tree, SS); register pins 47.4, SRAM pins 40.3 ps | own clock check |
-| Skew within a domain / at the registers of every crossing, 10 ps inside 80 ps | <= 70 ps | 38 / 49 ps | 43.5 / 38.0 ps | own clock check |
-| Insertion delay clk_samp / clk_dec / clk_log, registers (SS), 10 ps inside | <= 340 / 410 / 410 ps | 322 / 375 / 361 ps | 335.6 / 387.3 / 369.5 ps | own clock check |
-| Insertion delay at the SRAM clock pins (SS), 10 ps inside | <= 340 / 410 / 410 ps | 327.7 / 381.8 / 348.0 ps | 328.7 / 384.3 / 374.6 ps | own clock check |
-| Skew of the SRAM clock pins with their domain's registers | <= 70 ps | 16.9 / 44.8 / 27.1 ps | 16.3 / 43.5 / 17.4 ps | own clock check |
-| Shift output hold at FF from the mean arrival, `det_strobe` / scan outputs | >= 0 | +17.4 / +9.7 ps | +41.7 / +23.6 ps | own clock check |
-| 10 to 60 fF on `rec_clk` (the maximum load): slew at the pin, SS and FF, both modes | <= 60 ps | 48.4 ps at 60 fF (SS); 60 ps holds to 70.8 fF | 48.2 ps at 60 fF (SS); 60 ps holds to 71.2 fF | own load check |
-| 10 to 100 fF on `rec_clk`: move of any clk_log register or SRAM clock / record port slack at the pin | <= 1 ps / > 0 | 0.00 ps / +33.3 ps least | 0.00 ps / +34.3 ps least | own load check |
-| SLVT share of cells | <= 25% | 5.4% | 3.8% | own check |
-| Static IR drop per rail, fed from the chip's bumps | <= 2% (block's share 1.75%) | 1.42% VDD, 0.96% VSS | 1.47% VDD, 0.99% VSS | sign-off `ir`, feed points from scripts/power_sources.py |
-| Record latency after a PPDU's last sample | <= 2.0 us | 943 ns | 941 ns | bench workload |
-| Decode cycles at the iteration cap | <= 560 | 539 (cap 4) | 538 (cap 8, 5 of 12 codewords at the cap) | bench workload |
-| Back-to-back PPDUs, gap in the workload / records lost | <= 1 us / 0 | 999 ns / 0 | 999 ns / 0 | bench workload |
-| DRC markers beyond a stock block's | 0 | 0 | 0 | sign-off `drc` |
-| Lines / branches covered | >= 90% | 99.6% / 98.9% | 99.6% / 98.8% | sign-off `coverage` |
-| Mutants caught, all / control | >= 85% / 70% | 90% / 90% | 90% / 90% | sign-off `mutants` |
-| Die area, outline fixed at RTL freeze | <= 27,079.2 / 28,185.8 um2 | 27,079.1 um2 | 28,185.8 um2 | sign-off `goals` |
-| Cells, synthesized | planned 52,000 | 54,337 | 58,623 | synthesis |
-| Clock network: cells / power at the workload (estimate) | | 1,092 / 3.98 mW | 1,126 / 4.19 mW | own clock check / sign-off `power` |
-| Power at the workload (estimate) | | 60.4 mW (macros 42.6 mW) | 61.3 mW (macros 42.6 mW) | sign-off `power` |
+| Target | Limit | sswd | sswd42 | sswd-id | sswd42-id | Judged by |
+|---|---|---|---|---|---|---|
+| Setup slack, SS 0.63 V 100 C, 5% OCV, functional / shift | >= 0 | +45.0 ps / +4.49 ns | +70.8 ps / +4.48 ns | +45.0 ps / +4.46 ns | +70.8 ps / +4.45 ns | sign-off `slack` |
+| Hold slack, functional / shift (worst corner FF) | >= 0 | +7.5 / +7.5 ps | +8.1 / +8.1 ps | +7.5 / +7.5 ps | +8.1 / +8.1 ps | sign-off `slack` |
+| Clock slew at every pin of the trees, every corner and mode | <= 60 ps | 52.1 ps (tree, SS); register pins 47.1, SRAM pins 39.2 ps | 48.1 ps (tree, SS); register pins 47.4, SRAM pins 40.3 ps | as sswd | as sswd42 | own clock check |
+| Skew within a domain / at the registers of every crossing, 10 ps inside 80 ps | <= 70 ps | 38 / 49 ps | 43.5 / 38.0 ps | as sswd | as sswd42 | own clock check |
+| Insertion delay clk_samp / clk_dec / clk_log, registers (SS), 10 ps inside | <= 340 / 410 / 410 ps | 322 / 375 / 361 ps | 335.6 / 387.3 / 369.5 ps | as sswd | as sswd42 | own clock check |
+| Insertion delay at the SRAM clock pins (SS), 10 ps inside | <= 340 / 410 / 410 ps | 327.7 / 381.8 / 348.0 ps | 328.7 / 384.3 / 374.6 ps | as sswd | as sswd42 | own clock check |
+| Skew of the SRAM clock pins with their domain's registers | <= 70 ps | 16.9 / 44.8 / 27.1 ps | 16.3 / 43.5 / 17.4 ps | as sswd | as sswd42 | own clock check |
+| Shift output hold at FF from the mean arrival, `det_strobe` / scan outputs | >= 0 | +17.4 / +9.7 ps | +41.7 / +23.6 ps | as sswd | as sswd42 | own clock check |
+| 10 to 60 fF on `rec_clk` (the maximum load): slew at the pin, SS and FF, both modes | <= 60 ps | 48.4 ps at 60 fF (SS); 60 ps holds to 70.8 fF | 48.2 ps at 60 fF (SS); 60 ps holds to 71.2 fF | as sswd | as sswd42 | own load check |
+| 10 to 100 fF on `rec_clk`: move of any clk_log register or SRAM clock / record port slack at the pin | <= 1 ps / > 0 | 0.00 ps / +33.3 ps least | 0.00 ps / +34.3 ps least | as sswd | as sswd42 | own load check |
+| SLVT share of cells | <= 25% | 5.4% | 3.8% | 5.4% | 3.8% | own check |
+| Static IR drop per rail, fed from the chip's bumps | <= 2% (block's share 1.75%) | 1.42% VDD, 0.96% VSS | 1.47% VDD, 0.99% VSS | 1.42% VDD, 0.96% VSS | 1.47% VDD, 0.99% VSS | sign-off `ir`, feed points from scripts/power_sources.py |
+| Record latency after a PPDU's last sample | <= 2.0 us | 943 ns | 941 ns | 943 ns | 941 ns | bench workload |
+| Decode cycles at the iteration cap | <= 560 | 539 (cap 4) | 538 (cap 8, 5 of 12 codewords at the cap) | 539 (cap 4) | 538 (cap 8) | bench workload |
+| Back-to-back PPDUs, gap in the workload / records lost | <= 1 us / 0 | 999 ns / 0 | 999 ns / 0 | 999 ns / 0 | 999 ns / 0 | bench workload |
+| DRC markers beyond a stock block's | 0 | 0 | 0 | 0 | 0 | sign-off `drc` |
+| Lines / branches covered | >= 90% | 99.6% / 98.9% | 99.6% / 98.8% | 99.6% / 98.9% | 99.6% / 98.8% | sign-off `coverage` |
+| Mutants caught, all / control | >= 85% / 70% | 90% / 90% | 90% / 90% | 90% / 90% | 90% / 90% | sign-off `mutants` |
+| Die area, outline fixed at RTL freeze | <= 27,079.2 / 28,185.8 um2 | 27,079.1 um2 | 28,185.8 um2 | 27,079.1 um2 | 28,185.8 um2 | sign-off `goals` |
+| Cells, synthesized | planned 52,000 | 54,337 | 58,623 | 54,249 (patched RTL) | 58,549 (patched RTL) | synthesis |
+| Clock network: cells / power at the workload (estimate) |  | 1,092 / 3.98 mW | 1,126 / 4.19 mW | as sswd | as sswd42 | own clock check / sign-off `power` |
+| Power at the workload (estimate) |  | 60.4 mW (macros 42.6 mW) | 61.3 mW (macros 42.6 mW) | 60.4 mW | 61.3 mW | sign-off `power` |
+| ID register, a read of 0x018 | interface specification | ends with `pslverr` | ends with `pslverr` | 0x0004_1521 | 0x0008_2A21 | bench run `id` |
+| ECO: cells added / released cells moved or removed / nets rerouted | | | | 33 / 0 / 66 | 33 / 0 / 64 | sign-off `frozen` |
 
 ## Status
 
@@ -227,8 +242,10 @@ Release 2.1, the ECO layouts of both builds: both gave SIGNOFF PASS with 29
 checks passed (antenna, rebuilt, levels and faults N/A with the command's
 reasons), with the `frozen` check keeping ports, pins, pin order, outline,
 placement and clock tree, and every own check passed on them in both modes.
-Setup and hold slack are the released figures. signoff/pending holds no
-row. Open for release 2.1, and listed in the run record *Release 2.1*:
+Functional setup and hold slack are the released figures; in scan shift
+the worst setup path is still the APB read path, and the ECO's gate in
+front of a read-data bit takes 32 ps (`sswd`) and 25 ps (`sswd42`) off its
+slack of about 4.5 ns. signoff/pending holds no row. Open for release 2.1, and listed in the run record *Release 2.1*:
 
 - In `sswd`, two released nets beside the new cells (`u_apb._0357_` and
   `net182`) had to make way and were routed again; every other released
@@ -325,7 +342,7 @@ design and on release 2.1's patched copy (`make id-source`), synthesizes and
 places the block, holds the placement to the floorplan, pin-order and scan
 targets, proves the placed netlist equal to the RTL and runs the early
 sign-off of the placed block in both modes. It prints one line for each
-check and the count of those that passed and failed, in about 20 minutes.
+check and the count of those that passed and failed, in about 15 minutes.
 
 `make signoff` rebuilds both builds from a clean checkout, one after the
 other: for each, GDS, the views and the pictures, the sign-off command, the
@@ -339,8 +356,9 @@ then holds both rebuilt layouts to releases 1.2 and 2.0 (`make
 release-check`: netlist and DEF by hash, GDS by its shapes), and for each
 build applies the release 2.1 ECO, shows its stop on the other build's
 layout, writes the ECO layout's views, signs it off and runs the own checks
-on it (`make id-signoff-config`). `make signoff-config CONFIG=sswd42` does
-one build without the ECO. `make help` lists the other targets.
+on it (`make id-signoff-config`). It took 236 minutes for release 2.1.
+`make signoff-config CONFIG=sswd42` does one build without the ECO. `make
+help` lists the other targets.
 
 ## Documents
 
