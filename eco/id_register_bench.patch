@@ -18,6 +18,10 @@ the third pclk edge, and none after rst_n alone. make writes the run's cases
 into the copy with the patched model (interface specification, Register map
 and Resets).
 
+The bench and the model read the layout revision from the define
+SSWD_REVISION (the model from the environment variable of that name, which
+make sets from the build's design description), 0x21 unless it is set.
+
 diff -ruN a/tb/sswd_tb_apb.sv b/tb/sswd_tb_apb.sv
 --- a/tb/sswd_tb_apb.sv	2026-12-26 09:32:15.062960031 +0000
 +++ b/tb/sswd_tb_apb.sv	2026-12-26 09:40:33.085014121 +0000
@@ -54,7 +58,7 @@ diff -ruN a/tb/sswd_tb_apb.sv b/tb/sswd_tb_apb.sv
 diff -ruN a/tb/sswd_tb_body.sv b/tb/sswd_tb_body.sv
 --- a/tb/sswd_tb_body.sv	2026-12-26 09:32:15.063007480 +0000
 +++ b/tb/sswd_tb_body.sv	2026-12-26 09:34:54.546774035 +0000
-@@ -13,11 +13,18 @@
+@@ -13,11 +13,23 @@
  `ifdef SSWD42
  localparam string CASE_FOLDER = "tests/cases42";
  localparam int    ITERATION_LIMIT = 8;
@@ -67,13 +71,18 @@ diff -ruN a/tb/sswd_tb_body.sv b/tb/sswd_tb_body.sv
  
 +// ID register of release 2.1
 +localparam logic [12:0] ID_ADDRESS = 13'h018;
-+localparam logic [7:0]  LAYOUT_REVISION = 8'h21;
++// The revision comes from the define SSWD_REVISION, 8'h21 unless the build's
++// design description sets it
++`ifndef SSWD_REVISION
++`define SSWD_REVISION 8'h21
++`endif
++localparam logic [7:0]  LAYOUT_REVISION = `SSWD_REVISION;
 +localparam logic [31:0] ID_VALUE = {12'd0, 4'(ITERATION_LIMIT), 8'(DECODER_LANES), LAYOUT_REVISION};
 +
  // Script opcodes, as written by model/make_cases.py
  localparam logic [7:0] OP_HEADER = 8'h00;
  localparam logic [7:0] OP_LOAD   = 8'h10;
-@@ -38,6 +45,7 @@
+@@ -38,6 +50,7 @@
  localparam int MARK_RECORDS = 3;
  localparam int MARK_FIGURES = 4;
  localparam int MARK_DECODE_STATUS = 5;
@@ -270,13 +279,22 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 diff -ruN a/model/sswd_model.py b/model/sswd_model.py
 --- a/model/sswd_model.py	2026-12-26 09:32:15.064164927 +0000
 +++ b/model/sswd_model.py	2026-12-26 09:34:29.635035139 +0000
-@@ -64,6 +64,17 @@
+@@ -7,6 +7,7 @@
+ """
+ 
+ import math
++import os
+ 
+ import field
+ import frame_format
+@@ -64,6 +65,18 @@
      return decoder
  
  
 +# ID register: layout revision (major, minor) in bits 7:0, decoder lanes in 15:8, the highest
-+# iteration cap in 19:16
-+LAYOUT_REVISION = 0x21
++# iteration cap in 19:16. The revision comes from the environment variable SSWD_REVISION, which
++# make sets from the define of that name in the build's design description: 0x21 unless it is set.
++LAYOUT_REVISION = int(os.environ.get("SSWD_REVISION", "0x21"), 0)
 +
 +
 +def identity(lanes):

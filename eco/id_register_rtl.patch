@@ -7,6 +7,9 @@ specification, Register map). The top passes its LANES parameter down to the
 APB unit, which takes the cap from it as the decoder's collector does. A read
 of word 6 is a bus read, as CONFIG_STATUS is; a write to it stays refused.
 
+The revision is read from the define SSWD_REVISION, 8'h21 unless the build's
+design description sets another (release 3.0's compact build sets 0x30).
+
 diff -ru a/rtl/sswd.v b/rtl/sswd.v
 --- a/rtl/sswd.v	2026-12-26 09:26:04.654320816 +0000
 +++ b/rtl/sswd.v	2026-12-26 09:26:15.020520094 +0000
@@ -58,7 +61,7 @@ diff -ru a/rtl/sswd_apb_bus.v b/rtl/sswd_apb_bus.v
      input  wire        pclk,
      input  wire        rst_pclk,
      input  wire        core_rst_pclk,
-@@ -34,6 +37,14 @@
+@@ -34,6 +37,19 @@
      localparam [10:0] SWEEP_TIMEOUT = 11'h003;
      localparam [10:0] COMMAND = 11'h004;
      localparam [10:0] CONFIG_STATUS = 11'h005;
@@ -66,14 +69,19 @@ diff -ru a/rtl/sswd_apb_bus.v b/rtl/sswd_apb_bus.v
 +
 +    // Identity of the build: layout revision (major, minor), decoder lanes
 +    // and the highest iteration cap that the decoder clamps to
-+    localparam [7:0]  REVISION = 8'h21;
++    // The revision comes from the define SSWD_REVISION, 8'h21 unless the
++    // build's design description sets it
++`ifndef SSWD_REVISION
++`define SSWD_REVISION 8'h21
++`endif
++    localparam [7:0]  REVISION = `SSWD_REVISION;
 +    localparam [7:0]  ID_LANES = LANES;
 +    localparam [3:0]  ID_CAP = (LANES == 21) ? 4'd4 : 4'd8;
 +    localparam [31:0] ID_VALUE = {12'd0, ID_CAP, ID_LANES, REVISION};
  
      // Synchronize the acknowledges
      wire cfg_acknowledge_seen;
-@@ -74,14 +85,15 @@
+@@ -74,14 +90,15 @@
      wire        is_config = (word == DET_THRESHOLD) | (word == RX_ENABLE) | (word == ITER_CAP) | (word == SWEEP_TIMEOUT);
      wire        is_command = word == COMMAND;
      wire        is_status = word == CONFIG_STATUS;
@@ -91,7 +99,7 @@ diff -ru a/rtl/sswd_apb_bus.v b/rtl/sswd_apb_bus.v
      wire        held = ~dirty & ~cfg_request & ~core_rst_pclk;
  
      // Move the configuration transfer
-@@ -276,6 +288,7 @@
+@@ -276,6 +293,7 @@
              ITER_CAP: bus_value = {28'd0, iter_cap};
              SWEEP_TIMEOUT: bus_value = {16'd0, sweep_timeout};
              CONFIG_STATUS: bus_value = {30'd0, core_rst_pclk, held};

@@ -7,16 +7,22 @@
 ID_SOURCE = $(BUILD)/id-source
 ID_STAMPS = $(BUILD)/id-stamps
 ID_PATCHES = $(sort $(wildcard eco/*.patch))
-ID_COPIED = $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.mk tb/macros/*.v model/*.py tests/cases/* tests/cases42/*))
+ID_COPIED = $(FROZEN_RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.mk tb/macros/*.v model/*.py tests/cases/* tests/cases42/*))
 ID_BENCH_TESTS ?= +test=id
 ID_DESIGN = $(ID_SOURCE)/$(CONFIG).json
-ID_RTL_FILES = $(patsubst rtl/%,$(ID_SOURCE)/rtl/%,$(RTL_FILES))
+ID_RTL_FILES = $(patsubst rtl/%,$(ID_SOURCE)/rtl/%,$(FROZEN_RTL_FILES))
 
 .PHONY: id-source
 
 id-source: $(ID_SOURCE)/sswd.json
 
-$(eval $(call content_stamp,id_source,$(ID_COPIED) $(ID_PATCHES) design.json designs/sswd42.json scripts/id_design.py,,$(ID_STAMPS)))
+$(eval $(call content_stamp,id_source,$(ID_COPIED) $(ID_PATCHES) design.json designs/sswd42.json designs/sswd_compact.json scripts/id_design.py,,$(ID_STAMPS)))
+
+# Release 3.0's compact build: the revision that its design description sets,
+# its bench and its 21-lane cases in a folder of their own, the id run's
+# cases written by the model with that revision
+COMPACT_SOURCE = $(ID_SOURCE)/compact
+COMPACT_REVISION := $(shell $(PYTHON) -c 'import json; print(" ".join(d.split("=", 1)[1] for d in json.load(open("designs/sswd_compact.json"))["defines"] if d.startswith("SSWD_REVISION=")))')
 
 $(ID_SOURCE)/sswd.json: $(ID_STAMPS)/id_source.sha
 	rm -rf $(ID_SOURCE)
@@ -32,6 +38,15 @@ $(ID_SOURCE)/sswd.json: $(ID_STAMPS)/id_source.sha
 	test $$(grep -c '"$(ID_SOURCE)/tests/cases' $(ID_SOURCE)/tb/sswd_tb_body.sv) -eq 2
 	$(PYTHON) scripts/id_design.py designs/sswd42.json $(ID_SOURCE) $(addprefix --test=,$(ID_BENCH_TESTS)) \
 	  > $(ID_SOURCE)/sswd42.json
+	mkdir -p $(COMPACT_SOURCE)/tests
+	cp -r $(ID_SOURCE)/tb $(ID_SOURCE)/model $(COMPACT_SOURCE)/
+	cp -r $(ID_SOURCE)/tests/cases $(COMPACT_SOURCE)/tests/
+	sed -i 's|"$(ID_SOURCE)/tests/cases"|"$(COMPACT_SOURCE)/tests/cases"|' $(COMPACT_SOURCE)/tb/sswd_tb_body.sv
+	test $$(grep -c '"$(COMPACT_SOURCE)/tests/cases"' $(COMPACT_SOURCE)/tb/sswd_tb_body.sv) -eq 1
+	test -n "$(COMPACT_REVISION)"
+	cd $(COMPACT_SOURCE)/model && SSWD_REVISION=$(COMPACT_REVISION) $(PYTHON) make_cases.py --only id --lanes 21
+	for file in $(ID_SOURCE)/tests/cases/*; do \
+	  cmp -s $$file $(COMPACT_SOURCE)/tests/cases/$${file##*/} || echo "id-source: compact build's case differs: $${file##*/}"; done
 	$(PYTHON) scripts/id_design.py design.json $(ID_SOURCE) $(addprefix --test=,$(ID_BENCH_TESTS)) > $@
 
 # Synthesis of the patched RTL with the frozen synthesis script: the netlist
