@@ -102,7 +102,7 @@ ci-config:
 
 # Build every document, failing on any warning
 docs:
-	for document in doc/plan.rst doc/interface.rst doc/design_review.rst doc/integration.rst runs/*.rst tools/README.rst; do \
+	for document in doc/plan.rst doc/interface.rst doc/design_review.rst doc/integration.rst doc/release_history.rst runs/*.rst tools/README.rst; do \
 	    $(PYTHON) -m docutils --halt=warning $$document /dev/null || exit 1; \
 	done
 

@@ -6,7 +6,14 @@ CONFIG_SUFFIX = $(if $(filter sswd,$(CONFIG)),,-$(CONFIG))
 FLOW_SETTINGS = $(strip flow/settings.tcl $(wildcard flow/settings_$(CONFIG).tcl))
 DESIGN_JSON = $(if $(filter sswd,$(CONFIG)),design.json,designs/$(CONFIG).json)
 DESIGN_DEFINES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines") or []))' $(DESIGN_JSON))
-RTL_FILES = $(sort $(wildcard rtl/*.v))
+FROZEN_RTL_FILES = $(sort $(wildcard rtl/*.v))
+
+# Release 3.0's compact build lays out the RTL of release 2.1's patched copy
+# (flow/id_eco.mk), which make writes before its synthesis
+COPY_BUILDS = sswd_compact
+COPY_BUILD = $(filter $(COPY_BUILDS),$(CONFIG))
+RTL_FILES = $(if $(COPY_BUILD),$(patsubst rtl/%,$(BUILD)/id-source/rtl/%,$(FROZEN_RTL_FILES)),$(FROZEN_RTL_FILES))
+SYNTH_SOURCE = $(if $(COPY_BUILD),$(BUILD)/id-source/sswd.json)
 FUNC_SDC = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
 PLACE_SCRIPTS = $(FLOW_SETTINGS) flow/open.tcl $(FUNC_SDC) $(SHIFT_SDC)
@@ -40,7 +47,7 @@ $(or $(4),$(STAMPS))/$(1).sha: FORCE $(3)
 	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
-$(eval $(call content_stamp,synth,$(RTL_FILES) $(DESIGN_JSON) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk scripts/unit_cells.py scripts/sync_registers.py,))
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(DESIGN_JSON) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk scripts/unit_cells.py scripts/sync_registers.py,$(SYNTH_SOURCE)))
 $(eval $(call content_stamp,floorplan,flow/floorplan.tcl $(PLACE_SCRIPTS),$(STAMPS)/synth.sha))
 $(eval $(call content_stamp,pdn,flow/pdn.tcl $(PLACE_SCRIPTS),$(STAMPS)/floorplan.sha))
 $(eval $(call content_stamp,scan_swap,flow/scan_swap.tcl $(PLACE_SCRIPTS),$(STAMPS)/pdn.sha))
@@ -119,3 +126,15 @@ $(MACRO_VIEWS) &: scripts/strip_internal_power.py
 # Constraints and taps of the placed DEF in both modes
 early: $(FLOW_BUILD)/place_repair.odb $(MACRO_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/placed.def --out $(BUILD)/signoff-early$(CONFIG_SUFFIX)
+
+# Trial global route of the clock-tree stage and its congestion map, to judge
+# the floorplan before detailed routing; it changes no stage
+.PHONY: trial-route
+trial-route: $(FLOW_BUILD)/cts.odb flow/trial_route.tcl flow/congestion_map.py
+	$(PLACE_ENV) taskset -c $(BACKEND_CPUS) $(RUN_PNR) flow/trial_route.tcl > $(PLACE_LOGS)/trial_route.log 2>&1; \
+	  status=$$?; grep -E '^trial_route:' $(PLACE_LOGS)/trial_route.log; \
+	  test -s $(FLOW_BUILD)/trial/route_guides.txt || { tail -20 $(PLACE_LOGS)/trial_route.log; exit 1; }; \
+	  $(PYTHON) flow/congestion_map.py --guides $(FLOW_BUILD)/trial/route_guides.txt \
+	    --def $(FLOW_BUILD)/trial/global_route.def --platform $(PLATFORM_DIR) \
+	    --out $(FLOW_BUILD)/trial/congestion.png > $(FLOW_BUILD)/trial/congestion.log || status=1; \
+	  grep -vE '^congestion_map: (read|gcell|power grid|capacity)' $(FLOW_BUILD)/trial/congestion.log | head -60; exit $$status
