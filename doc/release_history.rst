@@ -1,0 +1,228 @@
+Release history
+===============
+
+Each release of SSWD is one commit. From it, ``make signoff`` in a clean
+checkout with an empty build folder rebuilds the release's layouts to GDS and
+signs them off. A later release rebuilds the layouts that it keeps byte for
+byte, so a chip that stays on an earlier layout keeps its views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Layouts
+     - Release run
+   * - 1.0
+     - b58709f
+     - ``sswd``
+     - SIGNOFF PASS, 29 checks, 42 minutes with the views
+   * - 1.1
+     - 095f27d
+     - ``sswd``, with ``rec_clk_driver`` by ECO
+     - SIGNOFF PASS on both layouts (29 and 30 checks), 70 minutes
+   * - 1.2
+     - 3ce92f3
+     - ``sswd``, clock trees rebuilt
+     - SIGNOFF PASS, 29 checks
+   * - 2.0
+     - 3553f61
+     - ``sswd``, ``sswd42``
+     - SIGNOFF PASS, 29 checks each, 136 minutes
+   * - 2.1
+     - d39c837
+     - ``sswd``, ``sswd42``, ``sswd-id``, ``sswd42-id``
+     - SIGNOFF PASS, 29, 29, 30 and 30 checks, 236 minutes
+   * - 3.0
+     - open
+     - the four layouts of 2.1 and ``sswd_compact``
+     - open
+
+.. LEAD: release 3.0 row: the release commit, and the five sign-off verdicts and the time of its clean make signoff.
+
+The run records named below are in ``runs/``, listed with every other run in
+*Runs*.
+
+Release 1.0
+-----------
+
+Release 1.0 is the first signed-off layout of the block: the 21-lane decoder
+with an iteration cap of 4, 54,337 synthesized cells and 20 SRAM macros on a
+die of 200.988 x 134.730 um, fixed at RTL freeze. Its release run called the
+sign-off command with ``--release``, which runs every check and admits
+nothing open, and then wrote the views. It passed 29 checks, and the
+integration notes of that commit close the block with 10 fF on ``rec_clk``.
+
+To rebuild it, use a worktree of its own::
+
+    git worktree add ../sswd-1.0 b58709f && make -C ../sswd-1.0 signoff SIGNOFF_FLAGS=--release
+
+Run records: *Release 1.0*, *Closure sign-off from a clean checkout*,
+*Whole sign-off: SIGNOFF PASS* and *RTL freeze*.
+
+Release 1.1
+-----------
+
+In release 1.0 the eight sweep-log SRAMs are clocked from the net that drives
+the ``rec_clk`` port, so any load that the chip puts on the pin delays their
+clock. Release 1.1 gives the port a driver of its own, ``rec_clk_driver``, by
+an ECO on the routed 1.0 database. At commit 095f27d, ``make signoff``
+rebuilds 1.0 byte for byte, applies the ECO and signs off both layouts. The
+bench change lives in a patched copy of the bench, which needs GNU patch. The
+clean run, of 8cbe9da, gave SIGNOFF PASS with 29 checks on 1.0 and 30 on the
+ECO layout. It ended with make's error status, for the load check's slew
+items at 50 and 100 fF alone. The commits up to 095f27d add its figures to
+the documents.
+
+::
+
+    git worktree add ../sswd-1.1 095f27d && make -C ../sswd-1.1 signoff
+
+Run record: *Release 1.1: a driver of its own for rec_clk*.
+
+The commands for 1.0 and 1.1 are those of the runs that made the releases.
+At later heads they were read by make's dry run only.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of the frozen netlist, with the clock trees
+rebuilt in the flow. Both modes' constraints limit the slew on clock
+paths to 60 ps, and the trees are built to meet that limit at SS. Each SRAM
+has a leaf buffer sized for its two clock pins, and the tree script builds
+``rec_clk_driver`` itself, so no ECO is needed. ``det_strobe`` gets a delay
+cell for positive output hold in scan shift. The clock check reads the slew
+at every pin of the clock network at every corner and mode, and fails on the
+1.1 layout in all six sessions. The synthesized netlist and the floorplan are
+those of 1.1. The placement differs, because its repair reads the new slew
+limit.
+
+``make signoff`` in a clean checkout of 3ce92f3 gave SIGNOFF PASS with 29
+checks. The load check failed on the slew at the ``rec_clk`` pin alone, and
+release 2.0 closed that item with a load limit on the same layout. A clean
+run of 23472e1 rebuilt the same layout byte for byte. The routed DEF of
+release 1.2 has the hash 167ce367..., and the synthesized netlist b0f621d2....
+
+Run records: *Release 1.2: clock trees rebuilt to a clock slew limit* and
+*A load limit for rec_clk*.
+
+Release 2.0
+-----------
+
+Release 2.0 adds the derivative ``sswd42``: the planned 42-lane decoder with
+the full iteration cap of 8, built from the same RTL with the define
+``SSWD42`` (any make target with ``CONFIG=sswd42``), on a die of its own of
+205.092 x 137.430 um. Its RTL froze at a9da072. What release 2.0 changed to
+close it:
+
+- The clk_log reset synchronizer stands among the clk_log registers. Placed
+  at the reset pin, it had given the clk_log tree a branch of its own across
+  the die.
+- The receiver's units are guided into the west region at placement, in
+  ``sswd42`` only, so that release 1.2's layout stays as it was.
+- The tree script's balancing sample no longer takes SRAM pins for
+  registers, and it feeds every SRAM within 10 ps of its aim or builds it a
+  leaf net. ``scan_en`` is repaired again where the clock-gate copies leave
+  its SE pins slow.
+- ``rec_clk`` has a maximum load of 60 fF in the interface specification and
+  every timing model, and the load check holds the pin's slew to 60 ps up to
+  it in both builds.
+- The clock check holds every skew item at 70 ps, 10 ps inside the
+  requirements.
+- The timing models are written with the gate inputs on one net timed one at
+  a time, as sign-off times them.
+
+Every flow change acts only where the derivative needs it, and each was
+checked by rebuilding ``sswd``.
+
+``make signoff`` in a clean clone of 3553f61 built both layouts one after
+the other in 136 minutes. ``sswd`` came out as release 1.2's netlist and
+routed DEF byte for byte, and ``sswd42`` as its closure run's routed DEF
+(1e3c9c9d...). Both gave SIGNOFF PASS with 29 checks, and every own check
+passed on both.
+
+Run records: *Release 2.0*, *sswd42 trial: first synthesis, outline,
+floorplan and placement*, *sswd42 first full pass*, *sswd42 RTL freeze*,
+*sswd42 testbench: workload at the full iteration cap, coverage and mutants*,
+*sswd42 closure*, *sswd42 hand-off*, *Worst paths of sswd42* and *Exception
+and crossing counts of sswd42*.
+
+Release 2.1
+-----------
+
+Release 2.1 adds the read-only ``ID`` register at offset 0x018, so that
+software can tell the build and the layout revision. Both builds were
+released, so the register is added by a functional ECO on each released
+routed database, and the frozen RTL, bench, model and flow stay as they
+are. The RTL and bench changes are patches in ``eco/`` that ``make
+id-source`` applies to a copy in ``build/id-source``. ``make id-eco`` places
+25 cells of logic and 8 pairs of revision tie cells in filler sites beside
+the APB unit's read path, and routes only the nets that it touches. The two
+ECO layouts are ``sswd-id`` (0x0004_1521) and ``sswd42-id`` (0x0008_2A21),
+each with a sign-off configuration whose ``[frozen]`` table keeps ports,
+pins, pin order, outline, placement and clock tree.
+
+``make signoff`` in a clean clone of d39c837 took 236 minutes. It rebuilt
+releases 1.2 and 2.0 byte for byte, held them to the releases (``make
+release-check``), and then applied, signed off and checked both ECOs. The
+ECO layouts came out with the routed DEF hashes 4f9d7f4a... (``sswd-id``)
+and 575c0c63... (``sswd42-id``). The four verdicts::
+
+    SIGNOFF PASS sswd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sswd42: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sswd-id: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS sswd42-id: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The ECO layouts pass 30 checks, with the frozen check and the record among
+them. The development runs of the ECO, which wrote the figures to
+``runs/signoff.csv``, passed 29, since the record check does not apply in a
+recording run. Every own check passed on all four layouts.
+
+Run record: *Release 2.1: the ID register by functional ECO*.
+
+Release 3.0
+-----------
+
+Release 3.0 adds a fifth layout, ``sswd_compact``. It is release 2.1's
+21-lane function, the patched copy in ``build/id-source``, laid out again as
+a new build in a smaller outline sized at 65% starting utilization instead
+of 56%. Its die is 186.678 x 125.280 um (23,387.0 um2), 13.6% less than
+``sswd``'s 27,079.1 um2, against a die-area goal of 23,450 um2 in its locked
+limits. It is a new layout, not an ECO, and a chip takes it in place of
+``sswd-id``. ``ID`` reads 0x0004_1530, because a new layout of the base
+layers moves the revision's major field to 3. The specification, chapter
+*sswd_compact (release 3.0)*, gives the reason and the derivation, and
+states the departure from the requirements' 56%.
+
+What is in place:
+
+- The RTL patch, the bench patch and the model read the layout revision from
+  the define ``SSWD_REVISION``, which defaults to 0x21. The patched copies of
+  both ECO builds still synthesize to the netlists of release 2.1.
+- ``designs/sswd_compact.json`` sets the revision to 0x30 for the RTL, the
+  bench and the model, and reads its 21-lane cases from a folder of its own,
+  ``build/id-source/compact/tests/cases``, where only the ``id`` run's
+  script differs.
+- ``scripts/derive_outline.py`` sized the outline once from the build's
+  synthesized netlist, and ``flow/settings_sswd_compact.tcl`` holds it as
+  fixed figures. The same script gives ``sswd``'s outline exactly from
+  release 1.2's netlist.
+- ``make trial-route CONFIG=sswd_compact`` routes the clock-tree stage
+  globally and draws its congestion map, to judge the floorplan before
+  detailed routing.
+
+Commands::
+
+    make synth place CONFIG=sswd_compact
+    make trial-route CONFIG=sswd_compact
+    make signoff
+
+``make signoff`` builds all five layouts.
+
+.. LEAD: release 3.0: the release commit, the clean make signoff's time, and the five SIGNOFF PASS lines with their check counts.
+
+.. LEAD: release 3.0: byte-for-byte lines of the release run (release-check for sswd, sswd42 and both ECO layouts' routed DEFs 4f9d7f4a... and 575c0c63...).
+
+.. LEAD: release 3.0: sswd_compact's die area, utilization after placement and after routing, and congestion figures from the release run.
+
+.. LEAD: release 3.0: run records of sswd_compact (title of runs/sswd_compact.rst) and of the release run.
