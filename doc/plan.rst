@@ -257,6 +257,8 @@ high, for any gap between PPDUs, including none.
 
 .. include:: plan_sswd42.rst
 
+.. include:: plan_compact.rst
+
 Test
 ====
 
