@@ -260,7 +260,7 @@ an address that is not listed, a write to a read-only register, or a read of a
      - R
      - 7:0 layout revision (major in 7:4, minor in 3:0); 15:8 decoder
        lanes; 19:16 highest iteration cap (see below)
-     - fixed, 0x0004_1521 (``sswd``) or 0x0008_2A21 (``sswd42``)
+     - fixed by the build (see below)
    * - 0x040
      - ``SWEEP_STATUS``
      - core
@@ -331,7 +331,7 @@ like every other *bus* register, including in the first cycle after
 reads normally while the core is in reset. A write to it ends with
 ``pslverr`` high and changes nothing.
 
-.. list-table:: ``ID`` in release 2.1
+.. list-table:: ``ID`` by build
    :header-rows: 1
 
    * - Build
@@ -349,9 +349,20 @@ reads normally while the core is in reset. A write to it ends with
      - 42 (0x2A)
      - 8
      - 0x0008_2A21
+   * - ``sswd_compact``
+     - 0x30
+     - 21 (0x15)
+     - 4
+     - 0x0004_1530
 
-Bits 31:20 read 0. A later layout revision changes bits 7:0 only. ``ID`` was
-added in release 2.1. In releases 1.2 (``sswd``) and 2.0 (``sswd42``)
+Bits 31:20 read 0. The revision gives the release of the layout, with the
+major number in 7:4 and the minor number in 3:0. It is set by the build, by
+the RTL define ``SSWD_REVISION`` (0x21 unless the build's design description
+sets it), and cannot be written. The ECO layouts of release 2.1 (``sswd-id``
+and ``sswd42-id``) read 0x21. ``sswd_compact`` is a new layout of the base
+layers in release 3.0, not an ECO of a released layout, so its major field
+moves to 3 and it reads 0x30. A later revision of a layout changes bits 7:0
+only. ``ID`` was added in release 2.1. In releases 1.2 (``sswd``) and 2.0 (``sswd42``)
 offset 0x018 is not listed, so a read of it ends with ``pslverr`` high,
 which software can take as a layout from before release 2.1.
 
