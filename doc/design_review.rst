@@ -462,3 +462,90 @@ plan and the locked limits. Its findings are numbered E1 to E5.
        cells for ``sswd`` and 58,623 for ``sswd42`` (run record *sswd42
        trial: first synthesis, outline, floorplan and placement*, First
        synthesis).
+
+Release 3.0
+-----------
+
+The release 3.0 change, release 2.1's 21-lane function laid out again at 65%
+starting utilization as the build ``sswd_compact``, was read by a reader who
+had only the requirements, the plan and the locked limits. Its findings are
+numbered C1 to C6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The revision 0x21 is a constant in the RTL patch, the bench patch and
+       the model. Built as first planned, ``sswd_compact`` reads 0x0004_1521,
+       the same as ``sswd-id``. With the RTL constant edited to 0x30, the
+       ``id`` run fails on the model's 0x21.
+     - serious
+     - The three take the revision from ``SSWD_REVISION`` (a define in the
+       RTL and the bench, an environment variable for the model), 0x21
+       unless it is set. The compact build's design description sets 0x30
+       for all three, and its cases are in a folder of their own, where only
+       the ``id`` run's script differs.
+     - Bench run ``id`` on ``sswd_compact`` (0x0004_1530) and on both ECO
+       builds (revision 0x21); ``make release-check`` holding both ECO
+       layouts' routed DEFs byte for byte (4f9d7f4a... and 575c0c63...) in
+       the release run.
+   * - C2
+     - The requirements give the block a starting utilization of 56% with the
+       outline fixed at RTL freeze. A 65% outline departs from that figure.
+     - serious as written
+     - Kept as a deliberate, stated departure toward the requirements' own
+       aim of die cost. ``sswd`` and ``sswd42`` keep the 56% floorplan, every
+       target holds for the compact build, and its outline is fixed once from
+       its netlist before its first layout. The specification, the README
+       and the integration notes state it.
+     - Sign-off ``goals`` (die area) and every target on ``sswd_compact``;
+       the outline derivation in the specification, chapter *sswd_compact
+       (release 3.0)*, Outline (``scripts/derive_outline.py``).
+   * - C3
+     - A die goal of 23,400 um2 left 6.2 um2 over the 65% outline sized from
+       release 1.2's netlist. The compact build lays out the patched netlist,
+       and one more site column gives 23,400.5 um2.
+     - minor
+     - The outline is sized from this build's own netlist and written as
+       fixed figures (die 186.678 x 125.280 um, 23,387.0 um2). The goal is
+       23,450 um2, which leaves 0.3% for the netlist's area and the rounding.
+     - Sign-off ``goals`` on ``sswd_compact``; the derivation in the
+       specification, chapter *sswd_compact (release 3.0)*, Outline.
+   * - C4
+     - Locking ``tb/`` does not hold the bench patch and the model that write
+       the ``id`` cases, and C1 changes both.
+     - minor
+     - The lock holds ``tb/``. The bench patch and the model change only
+       where they read the revision, and that diff is shown in the run
+       record.
+     - Bench on all three 21-lane and 42-lane builds; the diff in run record
+       *sswd_compact*.
+   * - C5
+     - The plan quoted the decoder channel's usage (34% / 25% mean, 56% /
+       45% at the 95th percentile) as the whole die's. With the released
+       receiver share and log setback the channel narrows from 61.4 to
+       about 50.8 um, and its worst gcell off the macros rises from 77.9% to
+       about 94%.
+     - minor
+     - The figures are quoted as the channel's, with their source. The
+       channel's width is set from a trial placement and its congestion map
+       at global route, before detailed routing.
+     - Congestion map of the trial placement (``make trial-route
+       CONFIG=sswd_compact``) and of the final layout (``make congestion-map
+       CONFIG=sswd_compact``), in run record *sswd_compact*.
+   * - C6
+     - On the macro grid a posterior column is 88.5 um tall, which leaves
+       about 30 um of rows north and south of it in a 123.1 um core. The
+       layer buffer alone (6,048 scan flip-flops, about 2,200 um2) does not
+       fit there.
+     - minor
+     - The layer buffer and the column collector are placed at the channel's
+       ends and counted when the channel's width is derived.
+     - Unit picture and region utilizations of the trial placement, in run
+       record *sswd_compact*.
