@@ -63,6 +63,73 @@ that revision in place of release 2.1's. Its sign-off holds the base layers
 to the release 2.1 layout. The specification, chapter *Release 2.1*, gives
 the procedure.
 
+Release 3.0: sswd_compact
+-------------------------
+
+``sswd_compact`` is the 21-lane block of release 2.1, with the same function
+and register map as ``sswd-id``, laid out again in a smaller outline. It is a
+new layout, not an ECO, so it has base masks of its own. Your chip takes one
+21-lane build or the other, ``sswd-id`` or ``sswd_compact``, never both in
+one library.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``sswd_compact``
+     - ``sswd-id``
+   * - Die
+     - 186.678 x 125.280 um (23,387.0 um2)
+     - 200.988 x 134.730 um (27,079.1 um2)
+   * - Core
+     - 184.518 x 123.120 um
+     - 198.828 x 132.570 um
+   * - Starting utilization
+     - 65%
+     - 56%
+   * - A read of ``ID`` (0x018)
+     - 0x0004_1530
+     - 0x0004_1521
+   * - Views
+     - ``build/sswd_compact/views/``
+     - ``build/sswd-id/views/``
+
+The requirements give the block a starting utilization of 56%, and ``sswd``
+and ``sswd42`` keep it. ``sswd_compact`` departs from that figure on purpose,
+to cut the die area of each of the modem's four instances by 13.6%, and it
+meets every target of the requirements. Its outline was fixed from its own
+synthesized netlist before its first layout (specification, chapter
+*sswd_compact (release 3.0)*).
+
+Every pin is on the same edge and in the same order along it as in ``sswd``,
+on the same layer. Each pin sits at the same share of its edge
+(``flow/pin_order.txt``), on the nearest free track, so its position scales
+with the edge's length: a pin at 40% of the east edge is about 50.1 um from
+the die's south-east corner instead of 53.9 um. The block is therefore not a
+footprint drop-in for ``sswd``, and a chip floorplan made for ``sswd`` must be
+changed for it. The ports, the clocks, the resets, the test mode, the port
+budgets and the load limit of 60 fF on ``rec_clk`` are those of ``sswd``.
+
+Your software tells the layouts apart by ``ID``: bits 15:8 and 19:16 read 21
+lanes and a highest cap of 4 in both, and the revision in bits 7:0 reads 0x30,
+since the base layers were laid out again (interface specification, Register
+map).
+
+The views are written under the same names as ``sswd``'s, with
+``sswd_compact`` in place of ``sswd`` in every file name
+(``sswd_compact.lef``, ``sswd_compact_func_slow.lib`` and so on). Keep them in
+a library of their own.
+
+.. LEAD: confirm the views' file names in build/sswd_compact/views and the cell name inside the LEF, GDS and Liberty files.
+
+.. LEAD: sswd_compact's crossing note (every crossing with its skew and slack), as a section included like integration_crossings_sswd42.rst, from the release run.
+
+.. LEAD: sswd_compact's worst paths and exception counts (run record titles), from the release run.
+
+.. LEAD: sswd_compact's power at the workload by unit, clock network power, and static IR drop on VDD and VSS against the block's 1.75%, with the bump array used, from the release run.
+
+.. LEAD: sswd_compact's clock figures for the Clock quality section (worst register and SRAM clock pin slew at SS, rec_clk pin slew at 60 fF) and the scan output hold at FF, from the release run.
+
 Clocks
 ------
 
