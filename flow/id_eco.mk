@@ -181,19 +181,46 @@ id-signoff-config:
 	  $(MAKE) --no-print-directory id-checks || status=1; exit $$status
 
 # The rebuilt base layouts against the releases that the ECO starts from: the
-# synthesized netlist and routed DEF byte for byte, the GDS by its shapes
+# synthesized netlist and routed DEF byte for byte, the GDS by its shapes. The
+# ECO layouts against their release by the routed DEF, from a table of their
+# own (eco/released_eco.txt), since the ECO stage reads eco/released.txt and
+# its content stamp. RELEASE_BUILDS names the rows to check (default: all);
+# a named build with no row fails. Every row is checked, then the target
+# fails if any did.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-.PHONY: release-check
+RELEASE_BUILDS ?=
+RELEASE_TABLE = eco/released.txt
+RELEASE_ECO_TABLE = eco/released_eco.txt
+.PHONY: release-check release-check-eco
+
+# The rows of a table for the builds in RELEASE_BUILDS, with a missing one named
+define release_rows
+awk -v builds="$(RELEASE_BUILDS)" 'BEGIN { n = split(builds, wanted) } \
+  /^#/ || NF == 0 { next } \
+  { rows++; if (n == 0) print; else for (i = 1; i <= n; i++) if ($$1 == wanted[i]) { print; seen[$$1] = 1 } } \
+  END { for (i = 1; i <= n; i++) if (!(wanted[i] in seen)) print "missing", wanted[i]; if (rows == 0) print "missing", "any build" }' $(1)
+endef
+
+# Compare the sha256 of file $$1 with $$2 for release $$release
+define release_hash
+actual=$$(sha256sum $$1 2>/dev/null | cut -d' ' -f1); \
+if [ "$$actual" = "$$2" ]; then echo "release_check: PASS $$1 is release $$release's ($$(echo $$2 | cut -c1-8))"; \
+else echo "release_check: FAIL $$1 is not release $$release's"; status=1; fi
+endef
+
 release-check:
-	status=0; grep -v '^#' eco/released.txt | while read config release netlist def gds; do \
-	  for pair in "$(BUILD)/$$config/synth/sswd.v $$netlist" "$(BUILD)/$$config/final/sswd.def $$def"; do \
-	    set -- $$pair; actual=$$(sha256sum $$1 2>/dev/null | cut -d' ' -f1); \
-	    if [ "$$actual" = "$$2" ]; then echo "release_check: PASS $$1 is release $$release's ($${2%%????????????????????????????????????????????????????????})"; \
-	    else echo "release_check: FAIL $$1 is not release $$release's"; status=1; fi; \
-	  done; \
+	$(call release_rows,$(RELEASE_TABLE)) | { status=0; while read config release netlist def gds; do \
+	  if [ "$$config" = missing ]; then echo "release_check: FAIL $(RELEASE_TABLE) holds no row for $$release"; status=1; continue; fi; \
+	  set -- $(BUILD)/$$config/synth/sswd.v $$netlist; $(release_hash); \
+	  set -- $(BUILD)/$$config/final/sswd.def $$def; $(release_hash); \
 	  $(KLAYOUT_PYTHON) scripts/gds_digest.py $(BUILD)/$$config/final/sswd.gds --expect $$gds || status=1; \
-	  test $$status -eq 0 || exit 1; \
-	done
+	done; exit $$status; }
+
+release-check-eco:
+	$(call release_rows,$(RELEASE_ECO_TABLE)) | { status=0; while read config release def; do \
+	  if [ "$$config" = missing ]; then echo "release_check: FAIL $(RELEASE_ECO_TABLE) holds no row for $$release"; status=1; continue; fi; \
+	  set -- $(BUILD)/$$config/final/sswd.def $$def; $(release_hash); \
+	done; exit $$status; }
 
 # Picture of the ECO layout around the new cells, from its GDS and DEF
 .PHONY: id-picture
