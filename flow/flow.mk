@@ -25,10 +25,11 @@ space := $(empty) $(empty)
 
 .PHONY: synth floorplan place place-pictures check-floorplan equiv early macro-views
 
-# Run one stage script of the layout, keep its log and show its own lines
+# Run one stage script of the layout on the build's cores (BACKEND_CPUS, as
+# the back end), keep its log and show its own lines
 define place_stage
 	mkdir -p $(PLACE_LOGS)
-	$(PLACE_ENV) $(RUN_PNR) flow/$(1).tcl > $(PLACE_LOGS)/$(1).log 2>&1 || (tail -30 $(PLACE_LOGS)/$(1).log; exit 1)
+	$(PLACE_ENV) taskset -c $(BACKEND_CPUS) $(RUN_PNR) flow/$(1).tcl > $(PLACE_LOGS)/$(1).log 2>&1 || (tail -30 $(PLACE_LOGS)/$(1).log; exit 1)
 	grep -E '^$(1):' $(PLACE_LOGS)/$(1).log || true
 endef
 
