@@ -93,38 +93,189 @@ backend-checks:
 	status=0; for check in check-clocks check-vt check-scan check-reset check-views; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
-# Rebuild both configurations from a clean checkout, one after the other,
-# hold them to the releases that the ECO starts from, then apply the release
-# 2.1 ECO to each released layout and sign it off (flow/id_eco.mk), going on
-# after a failure
-signoff:
-	status=0; for config in $(CONFIGS); do \
-	  $(MAKE) --no-print-directory signoff-config CONFIG=$$config || status=1; \
-	done; \
-	$(MAKE) --no-print-directory release-check || status=1; \
-	for config in $(CONFIGS); do \
-	  $(MAKE) --no-print-directory id-signoff-config CONFIG=$$config || status=1; \
-	done; exit $$status
+# The release run, make signoff: rebuild the base layouts from RTL
+# (SIGNOFF_BASES: sswd and sswd42, releases 1.2 and 2.0, and sswd_compact),
+# hold sswd and sswd42 to their releases, apply the release 2.1 ECO to each of
+# them (SIGNOFF_ECOS), hold the ECO layouts to theirs, and sign off and check
+# all five layouts.
+#
+# Structure. The patched copy (make id-source) is written once, before any
+# build starts, since the compact build's synthesis and both ECOs read it.
+# The rest runs as parts, side by side wherever one does not need another.
+# Each part is a make of its own, pinned to its cores, with its output in
+# $(SIGNOFF_LOGS)/PART.log and its result in PART.status. The console shows a
+# line as each part starts and ends, then the sign-off verdicts, the release
+# checks and a table of the parts. A part runs once the parts that it waits
+# for have ended, and only if those that it needs have passed; one that is
+# not run counts as failed. Every other part runs, and make signoff fails at
+# the end if any part failed.
+#
+#   part           make (CONFIG=B)       needs       also waits for
+#   build-B        signoff-build         id-source   -
+#                                        (compact)
+#   run-B          signoff-run           build-B     -
+#   reports-B      signoff-reports       build-B     run-B
+#   checks-B       signoff-checks        build-B     -
+#   release-B      release-check, B      build-B     -
+#   eco-B          signoff-eco-build     release-B,  the other ECO base's
+#                                        id-source   build, which the stop reads
+#   eco-release-B  release-check-eco,    eco-B       -
+#                  B-id
+#   eco-checks-B   id-checks             eco-B       -
+#   eco-run-B      id-signoff-run        eco-B       every run-B, so that the
+#                                                    base runs, with reports
+#                                                    after them, go first
+#
+# Sign-off runs go one at a time: the run parts take the lock $(SIGNOFF_LOCK)
+# with flock.
+#
+# CPU plan, 15 cores. A base build and its ECO run in a lane of five cores
+# (SIGNOFF_CPUS_B); taskset pins every tool of their parts to it. The layout
+# stages keep eight threads (PNR_THREADS), with which the releases were
+# built, on those five cores. The sign-off run runs a dozen tools at once and
+# is the serial path (five runs of about 14 minutes), so it may use all 15
+# cores (SIGNOFF_RUN_CPUS), beside the lanes, whose parts run at a lower
+# priority (nice 5) and take the cycles that it leaves.
+#   cores 0-4    sswd, then sswd-id
+#   cores 5-9    sswd42, then sswd42-id
+#   cores 10-14  sswd_compact
+#
+# Memory, 47 GB. Seen on this machine: a sign-off run up to about 20 GB, a
+# layout stage up to 5.1 GB (clock trees), a timing session 1.2 GB, and the
+# rec_clk check four of those at once. The three builds take about 15 GB
+# together; later, one sign-off run with the lanes' checks and reports stays
+# near 40 GB at worst, when every lane's rec_clk check meets that run.
+#
+# SIGNOFF_PART_MAKE is the make that runs a part; a test of this structure
+# may give a stand-in that builds nothing.
+SIGNOFF_BASES = sswd sswd42 sswd_compact
+SIGNOFF_ECOS = sswd sswd42
+SIGNOFF_CPUS_sswd ?= 0-4
+SIGNOFF_CPUS_sswd42 ?= 5-9
+SIGNOFF_CPUS_sswd_compact ?= 10-14
+SIGNOFF_RUN_CPUS ?= 0-14
+SIGNOFF_LANE_NICE ?= 5
+SIGNOFF_LOGS = $(BUILD)/signoff-logs
+SIGNOFF_LOCK = $(BUILD)/signoff.lock
+SIGNOFF_PART_MAKE ?= $(MAKE) -j1 -S --no-print-directory
+SIGNOFF_RUNS = $(addprefix run-,$(SIGNOFF_BASES)) $(addprefix eco-run-,$(SIGNOFF_ECOS))
+SIGNOFF_PARTS = id-source $(foreach base,$(SIGNOFF_BASES),build-$(base) run-$(base) reports-$(base) checks-$(base)) \
+  $(foreach base,$(SIGNOFF_ECOS),release-$(base) eco-$(base) eco-release-$(base) eco-checks-$(base) eco-run-$(base))
+signoff_lane = BACKEND_CPUS=$(SIGNOFF_CPUS_$(1)) REPORT_CPUS=$(SIGNOFF_CPUS_$(1))
 
-# Rebuild one configuration to GDS, then run sign-off, the power by unit, the
-# own checks, the load steps on rec_clk, the equivalence of the routed netlist
-# and the timing reports
-signoff-config:
+.PHONY: signoff signoff-build signoff-checks signoff-reports signoff-eco-build $(addprefix signoff-part-,$(SIGNOFF_PARTS))
+
+signoff:
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: $(words $(SIGNOFF_PARTS)) parts, logs in $(SIGNOFF_LOGS)"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j$(words $(SIGNOFF_PARTS)) $(addprefix signoff-part-,$(SIGNOFF_PARTS)); \
+	echo "signoff: sign-off verdicts"; \
+	for part in $(SIGNOFF_RUNS); do \
+	  grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$part.log 2>/dev/null || echo "$$part: no verdict"; done; \
+	echo "signoff: release checks"; \
+	for part in $(addprefix release-,$(SIGNOFF_ECOS)) $(addprefix eco-release-,$(SIGNOFF_ECOS)); do \
+	  grep -h -E '^(release_check|gds_digest): (PASS|FAIL)' $(SIGNOFF_LOGS)/$$part.log 2>/dev/null || echo "$$part: no result"; done; \
+	echo "signoff: parts"; failed=0; \
+	for part in $(SIGNOFF_PARTS); do \
+	  result=$$(cat $(SIGNOFF_LOGS)/$$part.status 2>/dev/null || echo "no result"); \
+	  printf '  %-26s %s\n' $$part "$$result"; \
+	  case "$$result" in PASS*) ;; *) failed=$$((failed + 1));; esac; \
+	done; \
+	echo "signoff: $$(( $(words $(SIGNOFF_PARTS)) - failed )) of $(words $(SIGNOFF_PARTS)) parts passed in $$(( ($$(date +%s) - start) / 60 )) min"; \
+	test $$failed -eq 0
+
+# Part $(1): once the parts in $(4) have passed, run make $(3) pinned to the
+# cores $(2): under the sign-off lock if $(5) is given, else at a lower
+# priority, so that the sign-off run keeps the cores that it shares
+define signoff_part
+@need=""; for part in $(4); do grep -q '^PASS' $(SIGNOFF_LOGS)/$$part.status 2>/dev/null || need="$$need $$part"; done; \
+if [ -n "$$need" ]; then echo "not run, needs$$need" > $(SIGNOFF_LOGS)/$(1).status; \
+  echo "signoff: $(1) not run, needs$$need"; exit 0; fi; \
+start=$$(date +%s); echo "signoff: $(1) started at $$(date +%H:%M)"; \
+if $(if $(5),flock $(SIGNOFF_LOCK) ,nice -n $(SIGNOFF_LANE_NICE) )sh -c "$(if $(5),date +'signoff: sign-off lock taken at %H:%M:%S'; )taskset -c $(2) $(SIGNOFF_PART_MAKE) $(3)" \
+  > $(SIGNOFF_LOGS)/$(1).log 2>&1; then result=PASS; else result=FAIL; fi; \
+minutes=$$(( ($$(date +%s) - start + 30) / 60 )); \
+echo "$$result, $$minutes min" > $(SIGNOFF_LOGS)/$(1).status; \
+echo "signoff: $(1) $$result after $$minutes min ($(SIGNOFF_LOGS)/$(1).log)"
+endef
+
+signoff-part-id-source:
+	$(call signoff_part,id-source,$(SIGNOFF_RUN_CPUS),id-source)
+
+define signoff_base_parts
+signoff-part-build-$(1): signoff-part-id-source
+	$$(call signoff_part,build-$(1),$$(SIGNOFF_CPUS_$(1)),signoff-build CONFIG=$(1) $$(call signoff_lane,$(1)),$$(if $$(filter $$(COPY_BUILDS),$(1)),id-source))
+signoff-part-run-$(1): signoff-part-build-$(1)
+	$$(call signoff_part,run-$(1),$$(SIGNOFF_RUN_CPUS),signoff-run CONFIG=$(1),build-$(1),lock)
+signoff-part-reports-$(1): signoff-part-run-$(1)
+	$$(call signoff_part,reports-$(1),$$(SIGNOFF_CPUS_$(1)),signoff-reports CONFIG=$(1) $$(call signoff_lane,$(1)),build-$(1))
+signoff-part-checks-$(1): signoff-part-build-$(1)
+	$$(call signoff_part,checks-$(1),$$(SIGNOFF_CPUS_$(1)),signoff-checks CONFIG=$(1) $$(call signoff_lane,$(1)),build-$(1))
+endef
+$(foreach base,$(SIGNOFF_BASES),$(eval $(call signoff_base_parts,$(base))))
+
+define signoff_eco_parts
+signoff-part-release-$(1): signoff-part-build-$(1)
+	$$(call signoff_part,release-$(1),$$(SIGNOFF_CPUS_$(1)),release-check RELEASE_BUILDS=$(1),build-$(1))
+signoff-part-eco-$(1): signoff-part-release-$(1) $$(addprefix signoff-part-build-,$$(SIGNOFF_ECOS))
+	$$(call signoff_part,eco-$(1),$$(SIGNOFF_CPUS_$(1)),signoff-eco-build CONFIG=$(1) $$(call signoff_lane,$(1)),id-source release-$(1))
+signoff-part-eco-release-$(1): signoff-part-eco-$(1)
+	$$(call signoff_part,eco-release-$(1),$$(SIGNOFF_CPUS_$(1)),release-check-eco RELEASE_BUILDS=$(1)-id,eco-$(1))
+signoff-part-eco-checks-$(1): signoff-part-eco-$(1)
+	$$(call signoff_part,eco-checks-$(1),$$(SIGNOFF_CPUS_$(1)),id-checks CONFIG=$(1) $$(call signoff_lane,$(1)),eco-$(1))
+signoff-part-eco-run-$(1): signoff-part-eco-$(1) $$(addprefix signoff-part-,$$(addprefix run-,$$(SIGNOFF_BASES)))
+	$$(call signoff_part,eco-run-$(1),$$(SIGNOFF_RUN_CPUS),id-signoff-run CONFIG=$(1),eco-$(1),lock)
+endef
+$(foreach base,$(SIGNOFF_ECOS),$(eval $(call signoff_eco_parts,$(base))))
+
+# Rebuild one configuration to GDS, with the SRAM views that sign-off reads,
+# the hand-off views and the pictures
+signoff-build:
 	rm -rf $(FLOW_BUILD) $(CHECK_DIR) $(REPORT_DIR) $(LOAD_DIR) $(POWER_TABLE)
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory macro-views
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory picture
 	$(MAKE) --no-print-directory unit-picture
 	$(MAKE) --no-print-directory clock-picture
 	$(MAKE) --no-print-directory congestion-map
-	status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
-	  $(MAKE) --no-print-directory power-units || status=1; \
-	  $(MAKE) --no-print-directory check-floorplan || status=1; \
+
+# The own checks of the final layout: floorplan and pin order, the load steps
+# on rec_clk, the equivalence of the routed netlist, and the back-end checks,
+# going on after a failure
+signoff-checks:
+	status=0; $(MAKE) --no-print-directory check-floorplan || status=1; \
 	  $(MAKE) --no-print-directory check-rec-clk || status=1; \
 	  $(MAKE) --no-print-directory equiv-final || status=1; \
-	  $(MAKE) --no-print-directory backend-checks || status=1; \
+	  $(MAKE) --no-print-directory backend-checks || status=1; exit $$status
+
+# The power by unit and the timing reports, from the sign-off run's output
+signoff-reports:
+	status=0; $(MAKE) --no-print-directory power-units || status=1; \
+	  $(MAKE) --no-print-directory timing-reports || status=1; exit $$status
+
+# The ECO of one build from its released layout, up to its views: the steps
+# of id-signoff-config (flow/id_eco.mk) before its sign-off and checks
+signoff-eco-build:
+	rm -rf $(ID_BUILD) $(ID_CHECK_DIR) $(ID_SIGNOFF_OUT)
+	$(MAKE) --no-print-directory id-source
+	$(MAKE) --no-print-directory id-synth
+	$(MAKE) --no-print-directory id-eco
+	$(MAKE) --no-print-directory id-eco-stop
+	$(MAKE) --no-print-directory id-views
+
+# Rebuild one configuration to GDS, then run sign-off, the power by unit, the
+# own checks and the timing reports, going on after a failure once the layout
+# is built
+signoff-config:
+	$(MAKE) --no-print-directory signoff-build
+	status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
+	  $(MAKE) --no-print-directory power-units || status=1; \
+	  $(MAKE) --no-print-directory signoff-checks || status=1; \
 	  $(MAKE) --no-print-directory timing-reports || status=1; exit $$status
 
 signoff-run: $(FLOW_BUILD)/final/sswd.gds macro-views
