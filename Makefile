@@ -55,50 +55,60 @@ help:
 	@echo "                (CONFIG=sswd42 with any target above: the derivative; make signoff-config: one build)"
 
 # Checks run at every landing: the proofs and documents once, and each
-# configuration's function, placement, floorplan and scan, equivalence and
-# early sign-off, the two configurations side by side. make proofs reads
-# both builds' synthesized netlists, so it runs once the builds are done.
+# build's function, placement, floorplan and scan, equivalence and early
+# sign-off, the three builds side by side, the layout stages of each pinned to
+# cores of its own (CI_CPUS_B, 15 cores in all). make proofs reads the
+# synthesized netlists of sswd and sswd42, so it runs once the builds are done.
 .PHONY: ci ci-config ci-function docs
+CI_CONFIGS = sswd sswd42 sswd_compact
+CI_CPUS_sswd ?= 0-4
+CI_CPUS_sswd42 ?= 5-9
+CI_CPUS_sswd_compact ?= 10-14
 CI_CHECKS = docs proofs-decoder-apb proofs-correlator
 CI_LATER_CHECKS = proofs
-CI_CONFIG_CHECKS = ci-function ci-id-function place check-floorplan equiv early
+# sswd and sswd42: the function checks of the frozen RTL and of release 2.1's
+# patched copy; sswd_compact: those of its own description (the patched copy
+# at revision 0x30)
+CI_FUNCTION_CHECKS = $(if $(filter sswd_compact,$(CONFIG)),ci-function,ci-function ci-id-function)
+CI_CONFIG_CHECKS = $(CI_FUNCTION_CHECKS) place check-floorplan equiv early
 
 # Run every check even after one fails, and count the results
 ci:
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory id-source > $(BUILD)/ci-id-source.log 2>&1 || (cat $(BUILD)/ci-id-source.log; exit 1)
-	@for config in $(CONFIGS); do \
-	    $(MAKE) --no-print-directory ci-config CONFIG=$$config > $(BUILD)/ci-$$config.log 2>&1 & \
-	done; \
-	passed=0; failed=0; \
+	@$(foreach config,$(CI_CONFIGS),$(MAKE) --no-print-directory ci-config CONFIG=$(config) BACKEND_CPUS=$(CI_CPUS_$(config)) \
+	    > $(BUILD)/ci-$(config).log 2>&1 & ) \
+	start=$$(date +%s); passed=0; failed=0; \
 	for check in $(CI_CHECKS); do \
 	    echo "ci: make $$check"; \
 	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
 	    else echo "ci: make $$check FAILED"; failed=$$((failed + 1)); fi; \
 	done; \
 	wait; \
+	echo "ci: the builds' checks ended after $$(( $$(date +%s) - start )) s"; \
 	for check in $(CI_LATER_CHECKS); do \
 	    echo "ci: make $$check"; \
 	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
 	    else echo "ci: make $$check FAILED"; failed=$$((failed + 1)); fi; \
 	done; \
-	for config in $(CONFIGS); do \
+	for config in $(CI_CONFIGS); do \
 	    cat $(BUILD)/ci-$$config.log; \
 	    counts=$$(grep -E "^ci: $$config [0-9]+ passed, [0-9]+ failed$$" $(BUILD)/ci-$$config.log); \
 	    if [ -z "$$counts" ]; then echo "ci: $$config did not finish"; failed=$$((failed + 1)); continue; fi; \
 	    passed=$$((passed + $$(echo "$$counts" | cut -d' ' -f3))); \
 	    failed=$$((failed + $$(echo "$$counts" | cut -d' ' -f5))); \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "ci: $$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
 
 # One configuration's checks, in order
 ci-config:
 	@passed=0; failed=0; \
 	for check in $(CI_CONFIG_CHECKS); do \
-	    echo "ci: $(CONFIG): make $$check"; \
+	    echo "ci: $(CONFIG): make $$check"; start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
 	    else echo "ci: $(CONFIG): make $$check FAILED"; failed=$$((failed + 1)); fi; \
+	    echo "ci: $(CONFIG): make $$check took $$(( $$(date +%s) - start )) s"; \
 	done; \
 	echo "ci: $(CONFIG) $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
