@@ -5,8 +5,8 @@
 # tools/synth.tcl).
 
 foreach word $argv {
-    lassign [split $word =] name value
-    set option($name) $value
+    set split [string first = $word]
+    set option([string range $word 0 [expr {$split - 1}]]) [string range $word [expr {$split + 1}] end]
 }
 set platform $option(platform)
 file mkdir [file dirname $option(out)]

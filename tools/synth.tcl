@@ -2,8 +2,8 @@
 
 # Read the arguments: name=value words from tools/tools.mk
 foreach word $argv {
-    lassign [split $word =] name value
-    set option($name) $value
+    set split [string first = $word]
+    set option([string range $word 0 [expr {$split - 1}]]) [string range $word [expr {$split + 1}] end]
 }
 set platform $option(platform)
 set out_dir $option(out)
