@@ -223,6 +223,12 @@ proc size_for_slew {inst ladder aim} {
 # leaves room for the routed wires. The tree builder takes its own leaf aim
 # from that limit (46.2 ps, in its log).
 set slew_aim 45.0
+
+# An SRAM's feed net runs from one delay cell to the SRAM's leaf buffer beside
+# its pins; a build's settings may give that net an aim of its own
+if {![info exists feed_slew_aim]} {
+    set feed_slew_aim $slew_aim
+}
 set buffer_ladder [lmap size {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24} { string cat $size _ASAP7_75t_SL }]
 set gate_ladder {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_SL}
 set macro_buffer BUFx16f_ASAP7_75t_SL
@@ -546,7 +552,7 @@ proc build_feed {buffer root clock target x y inst_name best_name best_arrival} 
             if {$closest eq "" || $error < [lindex $closest 0]} {
                 set closest [list $error $net $arrival $cell $side $reached]
             }
-            if {$error <= $::feed_tolerance && $slew <= $::slew_aim && ($best eq "" || $error < [lindex $best 0])} {
+            if {$error <= $::feed_tolerance && $slew <= $::feed_slew_aim && ($best eq "" || $error < [lindex $best 0])} {
                 set best [list $error $net $arrival $cell $side $reached]
             }
         }
