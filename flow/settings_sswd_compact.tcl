@@ -7,6 +7,14 @@ set die_width 186.678
 set die_height 125.280
 set target_utilization 0.65
 
+# Utilization bands at placement, taps not counted, moved up with the sized
+# utilization: sswd's bands stand 1 point under and 4 over its 56% for the
+# core, and 11 under and 9 over for each region; the compact build keeps
+# those distances from 65%. The trial placement measured 65.6% for the core
+# and 57.0%, 67.1% and 70.2% for the regions (run record sswd_compact).
+set core_band {0.64 0.69}
+set region_bands {west {0.54 0.74} middle {0.54 0.74} east {0.54 0.74}}
+
 # Pins in release 1.2's order along each edge (scripts/pin_order.py)
 set pin_order_file flow/pin_order.txt
 
@@ -17,3 +25,17 @@ set synchronizer_domains {u_resets.u_log_sync {u_clocks.u_log_mux.u_mux Y}}
 # Guide the receiver's units into the west region while the placer spreads
 # the cells, as in sswd42
 set placement_guides {west {u_frontend u_correlator u_despreader}}
+
+# The decoder's layer buffer and column collector are not guided to the ends
+# of the decoder channel: guided there (channel_end_guides, flow/place.tcl)
+# in a trial, they pushed the check unit east, raised the channel's vertical
+# usage from 26% to 35% mean and cut clk_dec and clk_log setup on the global
+# routes by half (run record sswd_compact, trial 2)
+
+# Slew aim of an SRAM's clock feed net (flow/cts.tcl, build_feed), from its
+# delay cell to the SRAM's leaf buffer: 55 ps, inside the 60 ps limit at every
+# tree pin. In the compact layout the north-east log macro's one feed within
+# reach met its arrival aim only through the low-leakage HB3 at 53 ps, over
+# the tree's 45 ps aim; HB2 reached 13 ps early, and the regular-threshold
+# delay cells gave 61 to 70 ps (run record sswd_compact)
+set feed_slew_aim 55.0

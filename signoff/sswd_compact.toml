@@ -1,0 +1,14 @@
+include = ["signoff/sswd_compact.limits.toml", "signoff/sswd_compact_power_sources.toml", "signoff/sswd_setup.toml"]
+design = "designs/sswd_compact.json"
+
+# Release 3.0: release 2.1's 21-lane function laid out again in an outline
+# sized at 65% starting utilization. The design description reads the
+# patched copy of the RTL, the bench and the model (make id-source), with the
+# revision 0x30. A new layout: no [frozen] table.
+[vars]
+config = "sswd_compact"
+
+[files]
+synth = "build/sswd_compact/synth/sswd.v"
+def = "build/sswd_compact/final/sswd.def"
+gds = "build/sswd_compact/final/sswd.gds"
