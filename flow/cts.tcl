@@ -143,6 +143,30 @@ foreach inst $root_cells {
     $inst setPlacementStatus PLACED
 }
 
+# Where the build's settings ask (root_selects_on_port), hang the select pins
+# of the root's muxes and select inverters on the test_mode port's net again.
+# Placement repair buffers that net, which case analysis holds, as a tree
+# built where the muxes then stood; moved to the root, they can end at the far
+# end of one of its nets, whose slew repair does not see under case analysis
+# (sswd_compact: 137 um from an INVx1, 574 ps at sign-off). The port's net is
+# buffered again below (repair_design -case_ports) with the root among its
+# loads.
+if {[info exists root_selects_on_port] && $root_selects_on_port} {
+    set select_port_net [[$block findBTerm test_mode] getNet]
+    set select_pins 0
+    foreach mux {u_samp_mux u_dec_mux u_log_mux} {
+        foreach {inst pin} [list u_clocks.$mux.u_mux B2 u_clocks.$mux.u_select_inverter A] {
+            set iterm [pin_net $inst $pin]
+            if {[$iterm getNet] ne $select_port_net} {
+                $iterm disconnect
+                $iterm connect $select_port_net
+                incr select_pins
+            }
+        }
+    }
+    puts "cts: $select_pins select pins of the root hung on the test_mode port's net"
+}
+
 # Make the three multiplexers LVT alike, and the divider flops and their
 # inverters SLVT, because every divided tree carries the divider's delay;
 # four cells weigh nothing in the SLVT share
@@ -298,6 +322,28 @@ $forward_port connect $forward_net
 set scan_enable [[$block findBTerm scan_en] getNet]
 puts "cts: scan_en drives [llength [$scan_enable getITerms]] pins"
 repair_design -case_ports
+
+# Where the build's settings ask (held_net_wire_length), repair the nets that
+# case analysis holds constant as well, which repair otherwise leaves with all
+# their loads: the test-mode selects of the clock muxes and of the reset
+# synchronizers' bypasses, which run across the die from one driver. Their
+# slew on a long wire is read far lower here than sign-off reads it (190
+# against 574 ps over 137 um from an INVx1), so this call also cuts every
+# wire longer than the given length. The cases of the constraints (func:
+# test_mode and scan_en 0; shift: test_mode 1) are lifted for this one call
+# and set again after it.
+if {[info exists held_net_wire_length]} {
+    set_mode func
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    set_mode shift
+    unset_case_analysis [get_ports test_mode]
+    set_mode func
+    repair_design -case_ports -max_wire_length $held_net_wire_length
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    set_mode shift
+    set_case_analysis 1 [get_ports test_mode]
+    set_mode func
+}
 
 # Price and route the trunks on M5 to M7, whose wires are the fastest
 set_routing_layers -signal M2-M7 -clock M5-M7

@@ -39,3 +39,16 @@ set placement_guides {west {u_frontend u_correlator u_despreader}}
 # the tree's 45 ps aim; HB2 reached 13 ps early, and the regular-threshold
 # delay cells gave 61 to 70 ps (run record sswd_compact)
 set feed_slew_aim 55.0
+
+# Hang the clock muxes' select pins on the test_mode port's net when the
+# clock-tree stage moves the muxes to the root (flow/cts.tcl). Left on the
+# buffer net that placement repair built for them in the east, they ended
+# 137 um from its INVx1 at the west edge, 574 ps of slew at sign-off against
+# its 320 ps limit (run record sswd_compact)
+set root_selects_on_port 1
+
+# Repair the nets that case analysis holds as well, cutting wires longer than
+# 60 um (flow/cts.tcl): with the muxes' selects moved, sign-off still read
+# 527 ps on a reset synchronizer's bypass select, a held net that runs across
+# the die, where the repair read no violation (run record sswd_compact)
+set held_net_wire_length 60
