@@ -79,3 +79,23 @@ sswd42-id,setup_slack_ns,0.070842
 sswd42-id,synth_cells,58549
 sswd42-id,timed_endpoints,94026
 sswd42-id,wire_length_um,422010
+sswd_compact,bench_decode_cycles,539
+sswd_compact,bench_decode_cycles_at_cap,539
+sswd_compact,bench_iterations_run,4
+sswd_compact,bench_ppdu_gap_ns,999
+sswd_compact,bench_record_latency_ns,943
+sswd_compact,bench_records_at_cap,1
+sswd_compact,bench_records_lost,0
+sswd_compact,cell_area_um2,10753
+sswd_compact,core_area_um2,22717.9
+sswd_compact,die_area_um2,23387
+sswd_compact,excepted_endpoints,39200
+sswd_compact,exceptions,13
+sswd_compact,hold_slack_ns,0.004926
+sswd_compact,max_delays_ns,14.26
+sswd_compact,period_ns,0.852
+sswd_compact,power_mw,60.3458
+sswd_compact,setup_slack_ns,0.094526
+sswd_compact,synth_cells,54292
+sswd_compact,timed_endpoints,92510
+sswd_compact,wire_length_um,371216
