@@ -5,7 +5,7 @@ sswd_compact (release 3.0)
 out again as a new build in a smaller outline. Its core is sized for 65%
 starting utilization instead of 56%, which gives a die of 186.678 x 125.280 um
 against ``sswd``'s 200.988 x 134.730 um. It is a new layout of the block, not
-an ECO, and a chip takes it in place of ``sswd-id``. Units, ports, pin edges
+an ECO, and a chip takes it in place of ``sswd`` (release 2.1's ``sswd-id``). Units, ports, pin edges
 and the order of pins along each edge, clocks, modes, constraints, the 20
 macros and their masters, the 16 scan chains, every limit but the outline, and
 every own check with its margin are those of ``sswd``.
@@ -99,8 +99,11 @@ of its scan flip-flop, plus the macros, fill 65% of a 3:2 core. The width and
 height are rounded up to whole sites (0.054 um) and rows (0.27 um), and a
 margin of 1.08 um for the pins separates the core from the die edge.
 ``scripts/derive_outline.py`` applies the rule to a synthesized netlist. It
-gives ``sswd``'s outline exactly from release 1.2's netlist, and it was run
-once on this build's netlist before its first layout.
+gives ``sswd``'s outline exactly from release 1.2's netlist. It was run on
+this build's first netlist before its first layout, and again on the netlist
+of the corrected synthesis, whose revision define the first had cut (run
+record *sswd_compact: outline, trial placements and closure*); both give the
+same outline.
 ``flow/settings_sswd_compact.tcl`` holds the result as fixed figures.
 
 .. list-table::
@@ -110,13 +113,13 @@ once on this build's netlist before its first layout.
      - sswd_compact
      - sswd (release 1.2)
    * - Synthesized cells
-     - 54,353 (decoder 33,154)
+     - 54,292
      - 54,337
    * - Flip-flops
      - 17,970, of which 10 are kept plain
      - 17,970
    * - Standard cells after the scan swap
-     - 9,787.8 um2
+     - 9,787.6 um2
      - 9,797.7 um2
    * - Macros (7 x 64x64, 5 x 32x46, 8 x 256x32)
      - 4,958.2 um2
@@ -125,8 +128,8 @@ once on this build's netlist before its first layout.
      - 65%
      - 56%
    * - Core at that utilization, 3:2
-     - 22,686.2 um2, 184.470 x 122.980 um
-     - 26,349.8 um2, 198.808 x 132.539 um
+     - 22,685.9 um2, 184.469 x 122.979 um
+     - 26,349.9 um2, 198.809 x 132.539 um
    * - Sites by rows
      - 3,417 by 456
      - 3,682 by 491
@@ -166,9 +169,11 @@ by master and unit and the pins by name, with the build's figures in
   leaves about 30 um of rows north and south of it together in the 123.12 um
   core, against 39.8 um in ``sswd``.
 - The layer buffer (6,048 scan flip-flops, about 2,200 um2) does not fit those
-  rows. It and the column collector are placed at the channel's north and
-  south ends, and their area is counted when the channel's width is derived
-  (design review, row C6).
+  rows. The plan put it and the column collector at the channel's north and
+  south ends and counted their area when deriving the channel's width
+  (design review, row C6). The trials below placed them there and found it
+  worse; the layout leaves them unguided, and the placer puts about half of
+  the layer buffer in the east band beside the log banks.
 - The sweep-log banks keep their corners and their 12.96 um setback from the
   east edge. The field unit and the APB stand in the east band between them,
   next to their pins, with the clk_log reset synchronizer among the clk_log
@@ -193,19 +198,87 @@ the congestion map in ``build/sswd_compact/trial``. The unit picture and the
 floorplan check's region utilizations of the same placement show where the
 layer buffer and the collector went.
 
-.. LEAD: trial placement(s): channel width chosen, with the receiver share and log setback that give it, and the reason.
+Three trial placements were judged this way (run record *sswd_compact:
+outline, trial placements and closure*, Trial placements). Trial 1 and trial
+3 (the corrected netlist) keep the released receiver share and log setback;
+trial 2 guides the layer buffer and the collector to the channel's ends.
 
-.. LEAD: trial global route: channel usage H / V mean, 95th percentile and worst gcell off the macros, gcells over 90% / 100%, overflow, against sswd's figures above.
+.. list-table::
+   :header-rows: 1
 
-.. LEAD: trial placement: region utilizations (west, middle, east) and the share of the layer buffer and collector at the channel's ends, from the unit picture.
+   * - Figure
+     - Trial 2 (guided)
+     - Trial 3 (final)
+     - ``sswd``, release 1.2
+   * - Channel width
+     - 50.8 um
+     - 50.8 um
+     - 61.4 um
+   * - Channel usage H: mean / 95th percentile / worst off the macros
+     - 34.2 / 58.7 / 80.0%
+     - 31.2 / 56.2 / 75.7%
+     - 34.3 / 56.3 / 75.9%
+   * - Channel usage V: mean / 95th percentile / worst off the macros
+     - 35.0 / 66.4 / 89.2%
+     - 25.6 / 46.6 / 71.3%
+     - 24.9 / 44.9 / 77.9%
+   * - Gcells of the channel over 90% / overflow
+     - 0 / none
+     - 0 / none
+     - 1 / none
+   * - Setup on the global routes after repair, clk_samp / clk_dec / clk_log
+     - +26.1 / +210.4 / +135.6 ps
+     - +108.1 / +307.2 / +331.8 ps
+     -
+   * - Regions west / middle / east at placement
+     - 57.5 / 76.9 / 63.0%
+     - 57.4 / 71.6 / 69.6%
+     - 50.3 / 62.4 / 41.9%
+   * - Layer buffer at the channel's ends / in the east band
+     - 97.5 / 0.0%
+     - 28.4 / 51.3%
+     -
 
-.. LEAD: the core and region bands of the floorplan check for sswd_compact (table: area, band, at placement), with their reason; sswd's core band of 55% to 60% was set for 56%.
+The channel keeps the width that the released receiver share (26%) and log
+setback (12.96 um) give, 50.8 um. The estimate of a worst gcell near 94% did
+not come about: the trials read 71 to 76% off the macros, and the channel's
+means stay at release 1.2's, because the placer moves about half of the
+layer buffer and 40% of the rest of the decoder's logic into the east band,
+which the field unit leaves nearly empty. Guiding the layer buffer and the
+collector to the channel's ends, as planned, pushed half of the check unit
+east instead, raised the channel's vertical usage from 26% to 35% mean and
+its worst gcell to 89%, and halved clk_dec and clk_log setup on the global
+routes, so the layout leaves them unguided. This departs from row C6 of the
+design review, which planned them at the channel's ends.
 
-In ``sswd`` the core band runs from one point below the sizing target to four
-points above it, for placement repair, and a region's upper bound stays three
-points under the placer's target density of 68% (Floorplan, Checks). At 65%
-those bounds no longer leave room for each other, so the compact build's bands
-are set from the trial placement and written here with their reason.
+The floorplan check's bands move up with the sized utilization and keep
+``sswd``'s distances from it: the core from one point under to four over
+(64% to 69% around 65%), each region from 11 under to 9 over (54% to 74%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Band
+     - Final placement
+   * - Core
+     - 64% to 69%
+     - 65.6%
+   * - West region (receiver)
+     - 54% to 74%
+     - 56.9%
+   * - Middle region (decoder)
+     - 54% to 74%
+     - 67.2%
+   * - East region (field unit, APB)
+     - 54% to 74%
+     - 70.2%
+
+In ``sswd`` a region's upper bound of 65% stood three points under the
+placer's target density of 68% (Floorplan, Checks). At a sizing of 65% that
+relation cannot hold: the east region reads 70.2% at placement, where the
+placer packs the decoder's spill beside the log banks. The bands therefore
+keep their distance from the sized utilization instead.
 
 Power grid
 ----------
@@ -219,7 +292,15 @@ drop must stay within 2% per rail, with 1.75% for the block's own grid. The
 M9 strap pitch is therefore derived again from an estimate of the drop on the
 trial placement.
 
-.. LEAD: M9 (and M8 if changed) strap pitch and width for sswd_compact, and the IR estimate on the trial placement against 1.75%, with the bump positions used (scripts/power_sources.py).
+The straps keep their pitch: M9 0.48 um on 1.6 um, M8 0.12 um along every
+row. Release 1.2's estimate of 1.40% on VDD (Floorplan, Power grid), scaled by the
+power density, gives 1.62%, inside the block's 1.75%. The bumps over the
+smaller die number 18 for VDD and 17 for VSS (``scripts/power_sources.py``,
+from the build's DEF), against 20 each. Sign-off's IR check on the first
+full pass of the compact layout read 1.44% on VDD and 1.43% on VSS, both at
+the posterior macro ``g_post[1]`` in the middle of the west column, inside
+the 1.75%, so the pitch stays. A finer pitch would add via stacks, each of
+which blocks vertical tracks on M3, M5 and M7, over the narrower channel.
 
 Risks
 -----
