@@ -362,3 +362,21 @@ the clock tree it is with ideal clocks. Area is the cells, taps and macros.
      - n/a
      - n/a
      - n/a
+   * - ``worst_paths_sswd_compact.rst``
+     - sswd_compact: the routed layout of 12a6c44 timed again on its sign-off run's parasitics (SIGNOFF
+       PASS, 28 checks), both modes
+     - +94.5 (func), +4,429.5 (shift)
+     - 0
+     - +4.9 (func FF), +4.9 (shift FF)
+     - n/a
+     - n/a
+     - n/a
+   * - ``exceptions_sswd_compact.rst``
+     - sswd_compact: what the 13 exceptions reach on the same layout (39,200 endpoints, 92,510 timed for
+       setup) and the path ends of each crossing, every count as in ``sswd``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
