@@ -122,9 +122,16 @@ a library of their own.
 
 .. LEAD: confirm the views' file names in build/sswd_compact/views and the cell name inside the LEF, GDS and Liberty files.
 
-.. LEAD: sswd_compact's crossing note (every crossing with its skew and slack), as a section included like integration_crossings_sswd42.rst, from the release run.
-
-.. LEAD: sswd_compact's worst paths and exception counts (run record titles), from the release run.
+Run record *Worst paths of sswd_compact* gives the worst paths of every
+clock, the hold paths and the paths between the bypassed trees in scan shift.
+At SS the worst setup slack is +94.5 ps in the functional mode and 4,429.5 ps
+in scan shift. The worst hold slack is +4.9 ps at FF in both modes, at a
+write-data pin of a posterior SRAM, and it is an estimate, since the SRAM
+views are typical only. Run record *Exception and crossing counts of
+sswd_compact* gives what the 13 exceptions reach: 39,200 endpoints summed
+over the path exceptions, with 92,510 endpoints timed for setup in the two
+modes, exactly as in ``sswd``. The crossing note of ``sswd_compact`` is the
+section Crossings of sswd_compact below.
 
 .. LEAD: sswd_compact's power at the workload by unit, clock network power, and static IR drop on VDD and VSS against the block's 1.75%, with the bump array used, from the release run.
 
@@ -290,3 +297,5 @@ slew limit*).
 .. include:: integration_crossings.rst
 
 .. include:: integration_crossings_sswd42.rst
+
+.. include:: integration_crossings_sswd_compact.rst
