@@ -492,8 +492,8 @@ numbered C1 to C6.
        for all three, and its cases are in a folder of their own, where only
        the ``id`` run's script differs.
      - Bench run ``id`` on ``sswd_compact`` (0x0004_1530) and on both ECO
-       builds (revision 0x21); ``make release-check`` holding both ECO
-       layouts' routed DEFs byte for byte (4f9d7f4a... and 575c0c63...) in
+       builds (revision 0x21); ``make release-check-eco`` holding both
+       ECO layouts' routed DEFs byte for byte (4f9d7f4a... and 575c0c63...) in
        the release run.
    * - C2
      - The requirements give the block a starting utilization of 56% with the
@@ -525,7 +525,7 @@ numbered C1 to C6.
        where they read the revision, and that diff is shown in the run
        record.
      - Bench on all three 21-lane and 42-lane builds; the diff in run record
-       *sswd_compact*.
+       *sswd_compact: outline, trial placements and closure*.
    * - C5
      - The plan quoted the decoder channel's usage (34% / 25% mean, 56% /
        45% at the 95th percentile) as the whole die's. With the released
@@ -538,14 +538,21 @@ numbered C1 to C6.
        at global route, before detailed routing.
      - Congestion map of the trial placement (``make trial-route
        CONFIG=sswd_compact``) and of the final layout (``make congestion-map
-       CONFIG=sswd_compact``), in run record *sswd_compact*.
+       CONFIG=sswd_compact``), in run record *sswd_compact: outline, trial placements and closure*.
    * - C6
      - On the macro grid a posterior column is 88.5 um tall, which leaves
        about 30 um of rows north and south of it in a 123.1 um core. The
        layer buffer alone (6,048 scan flip-flops, about 2,200 um2) does not
        fit there.
      - minor
-     - The layer buffer and the column collector are placed at the channel's
-       ends and counted when the channel's width is derived.
-     - Unit picture and region utilizations of the trial placement, in run
-       record *sswd_compact*.
+     - Planned: the layer buffer and the column collector at the channel's
+       ends, counted when the channel's width is derived. Tried in trial 2
+       and not kept: guided there, they pushed half of the check unit into
+       the east band, raised the channel's vertical usage from 26% to 35%
+       mean and halved clk_dec and clk_log setup on the global routes.
+       Unguided, about half of the layer buffer lies in the east band beside
+       the log banks and 28% at the channel's ends; the channel keeps
+       50.8 um. A departure from the fix as planned.
+     - Unit spread, region utilizations, congestion and timing of trials 1
+       to 3 (``make trial-route``, ``scripts/unit_spread.py``), in run record
+       *sswd_compact: outline, trial placements and closure*.
