@@ -201,7 +201,8 @@ Register map
 address. Reads of reserved bits return 0. Writes honour ``pstrb``. The block
 ignores ``pprot`` and ``paddr[1:0]``, and no register has bits in
 ``pwdata[31:16]``, so ``pstrb[3:2]`` has no effect. Registers marked *bus* are held on the pclk side, or
-fixed there (``ID``), and answer with no wait state. Registers marked *core* and the log window are read from the
+fixed there (``ID``), and answer with no wait state, except a transfer set up in the first pclk cycle
+after ``presetn`` rises, which takes two (Resets). Registers marked *core* and the log window are read from the
 field unit through a handshake into clk_log, with wait states. An access to
 an address that is not listed, a write to a read-only register, or a read of a
 *core* register or the log window while the core is in reset, ends with
