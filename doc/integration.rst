@@ -120,7 +120,12 @@ The views are written under the same names as ``sswd``'s, with
 (``sswd_compact.lef``, ``sswd_compact_func_slow.lib`` and so on). Keep them in
 a library of their own.
 
-.. LEAD: confirm the views' file names in build/sswd_compact/views and the cell name inside the LEF, GDS and Liberty files.
+The folder holds ``sswd_compact.gds``, ``.lef``, ``.v``, ``.spef`` and
+``.def``, a Liberty model for each mode and corner
+(``sswd_compact_func_slow.lib`` to ``sswd_compact_shift_fast.lib``) and the
+constraints of each mode (``sswd_compact_func.sdc``, ``sswd_compact_shift.sdc``).
+Inside them the cell is named ``sswd``, as in every build, which is why a
+library holds one build or the other.
 
 Run record *Worst paths of sswd_compact* gives the worst paths of every
 clock, the hold paths and the paths between the bypassed trees in scan shift.
@@ -133,9 +138,28 @@ over the path exceptions, with 92,510 endpoints timed for setup in the two
 modes, exactly as in ``sswd``. The crossing note of ``sswd_compact`` is the
 section Crossings of sswd_compact below.
 
-.. LEAD: sswd_compact's power at the workload by unit, clock network power, and static IR drop on VDD and VSS against the block's 1.75%, with the bump array used, from the release run.
+At the bench's workload (functional mode, TT) the block draws 60.3 mW, against
+``sswd``'s 60.4 mW: the macros 42.6 mW (decoder SRAMs 31.3, correlator SRAMs
+6.3, log SRAMs 5.0), the correlator 9.5, the front end 2.2, the clock network
+3.9, the despreader 0.8, the decoder's logic 0.9, and everything else under
+0.5 mW; these are estimates, since the macros' power is assumed. The same
+power on 13.6% less area is 16% denser. Fed from the chip's bumps (16 um pads
+on a 25 um checkerboard centred on the die, each net's bumps 50 um apart: 18
+for VDD and 17 for VSS over this die), the static drop is 1.44% on VDD and
+1.43% on VSS, both at a posterior SRAM in the middle of the west column,
+inside the block's 1.75% share of the 2% budget. The grid's straps keep
+``sswd``'s widths and pitches.
 
-.. LEAD: sswd_compact's clock figures for the Clock quality section (worst register and SRAM clock pin slew at SS, rec_clk pin slew at 60 fF) and the scan output hold at FF, from the release run.
+Clock quality at SS on the release layout: the worst slew at a register clock
+pin is 46.9 ps and at an SRAM clock pin 40.4 ps; the worst anywhere in the
+trees is 55.1 ps, at the leaf buffer of the north-east log SRAM's feed, under
+the 60 ps limit. Insertion at the registers is 328.0 / 384.7 / 351.9 ps for
+clk_samp / clk_dec / clk_log (limits 340 / 410 / 410 ps) and at the SRAM
+clock pins 329.0 / 367.0 / 370.4 ps. The skew within clk_dec is 59.7 ps
+(``sswd``: 38.4 ps) and at the registers of any crossing at most 42.1 ps,
+under 70 ps. The slew at ``rec_clk`` with 60 fF on the pin is 54.3 ps at SS, and the 60 ps limit holds to 67.7 fF.
+In scan shift at FF, ``det_strobe`` holds 13.2 ps and the scan outputs at
+least 20.5 ps from the mean arrival.
 
 Clocks
 ------

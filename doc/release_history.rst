@@ -34,11 +34,9 @@ byte, so a chip that stays on an earlier layout keeps its views.
      - ``sswd``, ``sswd42``, ``sswd-id``, ``sswd42-id``
      - SIGNOFF PASS, 29, 29, 30 and 30 checks, 236 minutes
    * - 3.0
-     - open
+     - 572d6eb
      - the four layouts of 2.1 and ``sswd_compact``
-     - open
-
-.. LEAD: release 3.0 row: the release commit, and the five sign-off verdicts and the time of its clean make signoff.
+     - SIGNOFF PASS on all five (29, 29, 29, 30 and 30 checks), 84 minutes with the five layouts side by side
 
 The run records named below are in ``runs/``, listed with every other run in
 *Runs*.
@@ -194,7 +192,7 @@ layers moves the revision's major field to 3. The specification, chapter
 *sswd_compact (release 3.0)*, gives the reason and the derivation, and
 states the departure from the requirements' 56%.
 
-What is in place:
+The release adds:
 
 - The RTL patch, the bench patch and the model read the layout revision from
   the define ``SSWD_REVISION``, which defaults to 0x21. The patched copies of
@@ -203,26 +201,57 @@ What is in place:
   bench and the model, and reads its 21-lane cases from a folder of its own,
   ``build/id-source/compact/tests/cases``, where only the ``id`` run's
   script differs.
-- ``scripts/derive_outline.py`` sized the outline once from the build's
+- ``scripts/derive_outline.py`` sizes the outline from the build's
   synthesized netlist, and ``flow/settings_sswd_compact.tcl`` holds it as
-  fixed figures. The same script gives ``sswd``'s outline exactly from
-  release 1.2's netlist.
-- ``make trial-route CONFIG=sswd_compact`` routes the clock-tree stage
-  globally and draws its congestion map, to judge the floorplan before
-  detailed routing.
+  fixed figures with the build's floorplan bands and clock-tree settings.
+  The same script gives ``sswd``'s outline exactly from release 1.2's
+  netlist.
+- ``make trial-route`` routes the clock-tree stage globally, times the
+  global routes before and after the route stage's repairs and draws the
+  congestion map, to judge a floorplan before detailed routing.
+- ``make signoff`` builds the three base layouts side by side and runs the
+  five sign-off runs one at a time; ``make release-check-eco`` holds both
+  ECO layouts' routed DEFs to release 2.1's.
+- The synthesis scripts read a define with a value whole (the first
+  compact netlist had taken its revision as 1).
 
 Commands::
 
-    make synth place CONFIG=sswd_compact
-    make trial-route CONFIG=sswd_compact
     make signoff
+    make signoff-config CONFIG=sswd_compact
+    make trial-route CONFIG=sswd_compact
+    make release-check release-check-eco
 
-``make signoff`` builds all five layouts.
+The clean ``make signoff`` of 572d6eb took 84 minutes and ended
+with status 0:
 
-.. LEAD: release 3.0: the release commit, the clean make signoff's time, and the five SIGNOFF PASS lines with their check counts.
+::
 
-.. LEAD: release 3.0: byte-for-byte lines of the release run (release-check for sswd, sswd42 and both ECO layouts' routed DEFs 4f9d7f4a... and 575c0c63...).
+    SIGNOFF PASS sswd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sswd42: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sswd_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sswd-id: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS sswd42-id: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    release_check: PASS build/sswd/synth/sswd.v is release 1.2's (b0f621d2)
+    release_check: PASS build/sswd/final/sswd.def is release 1.2's (167ce367)
+    gds_digest: PASS the shapes match e9f4f2c2...
+    release_check: PASS build/sswd42/synth/sswd.v is release 2.0's (572e428c)
+    release_check: PASS build/sswd42/final/sswd.def is release 2.0's (1e3c9c9d)
+    gds_digest: PASS the shapes match 87a8cc93...
+    release_check: PASS build/sswd-id/final/sswd.def is release 2.1's (4f9d7f4a)
+    release_check: PASS build/sswd42-id/final/sswd.def is release 2.1's (575c0c63)
+    signoff: 23 of 23 parts passed in 84 min
 
-.. LEAD: release 3.0: sswd_compact's die area, utilization after placement and after routing, and congestion figures from the release run.
+The sign-off runs took 15, 23, 35, 17 and 33 minutes one at a time, each
+beside the other builds' checks and reports; every own check passed on all
+five layouts in both modes. ``sswd_compact``'s routed DEF equals the one
+that its run record closed (``c2f1b0f6...``).
 
-.. LEAD: release 3.0: run records of sswd_compact (title of runs/sswd_compact.rst) and of the release run.
+``sswd_compact``: die 23,387.0 um2 (goal 23,450 um2), 65.6% of the core after
+placement and 69.8% after routing; decoder channel usage 31.0% / 25.6% mean
+and 56.0% / 46.5% at the 95th percentile (H / V), worst gcell off the macros
+75.1%, none over 90%; setup +94.5 ps (func SS), hold +4.9 ps (FF), static IR
+1.44% / 1.43%, 60.3 mW at the workload.
+
+Run records: *sswd_compact: outline, trial placements and closure*, *Worst
+paths of sswd_compact*, *Exception and crossing counts of sswd_compact*.

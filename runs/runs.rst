@@ -380,3 +380,63 @@ the clock tree it is with ideal clocks. Area is the cells, taps and macros.
      - n/a
      - n/a
      - n/a
+   * - ``sswd_compact.rst``, trial 1
+     - sswd_compact: first netlist, released receiver share and log setback, global route of the
+       clock-tree stage with the route stage's repairs; channel 50.8 um, usage V 25.9% mean
+     - +16.1
+     - 0
+     - +7.6
+     - 0
+     - not routed
+     - n/a
+   * - ``sswd_compact.rst``, trial 2
+     - layer buffer and collector guided to the channel's ends: channel V usage 35.0% mean, clk_dec and
+       clk_log setup halved; not kept
+     - +26.1
+     - 0
+     - +7.7
+     - 0
+     - not routed
+     - n/a
+   * - ``sswd_compact.rst``, trial 3
+     - corrected netlist, settings of trial 1; channel usage H 31.2% / V 25.6% mean
+     - +108.1
+     - 0
+     - +7.7
+     - 0
+     - not routed
+     - n/a
+   * - ``sswd_compact.rst``, run 1
+     - first full pass; sign-off FAIL on the cut revision define (rtl, gatesim)
+     - +47.3
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 10,703
+   * - ``sswd_compact.rst``, run 4
+     - corrected netlist; sign-off FAIL, electrical only: 574 ps of slew on a held test-mode select net
+       (run 5: 527 ps on another)
+     - +111.6
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 10,716
+   * - ``sswd_compact.rst``, run 7
+     - held nets repaired with wires over 60 um cut: SIGNOFF PASS 28 (recording run)
+     - +94.5
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 10,753
+   * - ``release_history.rst``, clean ``make signoff`` of 572d6eb
+     - release 3.0: all five layouts side by side in 84 minutes, SIGNOFF PASS 29, 29, 29, 30, 30;
+       releases 1.2, 2.0 and both 2.1 ECO layouts byte for byte; sswd_compact as run 7
+     - +94.5 (sswd_compact)
+     - 0
+     - +4.9 (sswd_compact)
+     - 0
+     - 0
+     - 10,753 (sswd_compact)

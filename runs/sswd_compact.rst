@@ -185,7 +185,8 @@ Full passes
    * - 1
      - first full pass, trial 1's layout (commit 6139cad with trial settings)
      - flow: setup +42.1 ps, hold +7.6 ps. Sign-off FAIL: ``rtl`` and ``gatesim`` on the cut define
-       (above), ``record`` (no row yet); IR 1.44% / 1.43%, utilization 69.6% after routing, 26 passed
+       (above), ``record`` (no row yet); setup +47.3 ps, hold +7.4 ps, IR 1.44% / 1.43%, utilization
+       69.6% after routing, 26 passed
    * - 2
      - corrected synthesis (da70eb0), trial 3's placement
      - stopped in the clock-tree stage: no feed within 10 ps of the aim for the north-east log macro
@@ -196,7 +197,8 @@ Full passes
      - the same stop: HB2, HB3 and HB4 (R) gave 61 to 70 ps of slew
    * - 4
      - ``feed_slew_aim`` 55 ps for SRAM feed nets (commit 30b9ad0); the cells of run 3 dropped
-     - flow: setup +107.0 ps, hold +7.7 ps. Sign-off FAIL, ``electrical`` only: 574 ps of slew at SS
+     - flow: setup +107.0 ps, hold +7.7 ps. Sign-off: setup +111.6 ps, hold +7.2 ps; FAIL,
+       ``electrical`` only: 574 ps of slew at SS
        on 12 pins of the clock muxes' select, a net that placement repair had built in the east and
        that the clock-tree stage left 137 um long when it moved the muxes to the root; the flow's timer
        read 190 ps there, and repair leaves nets that case analysis holds
@@ -219,7 +221,223 @@ Full passes
        +7.3 ps on the flow's extraction) next to no nearer, and was undone; setup and hold as run 7.
        Dropped: the release keeps run 7's settings
 
-.. LEAD-FINAL
+Sign-off and hand-off
+---------------------
+
+The layout of run 7 is the release's: a rebuild from the committed settings gave the same routed DEF
+(sha256 ``c2f1b0f6...``), and the release run, the clean ``make signoff`` of 572d6eb (release history,
+Release 3.0), built it again: ``SIGNOFF PASS sswd_compact: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults``, the record of its figures among the 29. The figures
+below are the release run's; ``sswd``'s are release 1.2's, from the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - sswd_compact
+     - sswd
+   * - Die
+     - 23,387.0 um2
+     - 27,079.1 um2
+   * - Core utilization after placement / after routing
+     - 65.6% / 69.8%
+     - 56.5% / 59.96%
+   * - Placed cells, cell area
+     - 66,820, 10,753.0 um2
+     - 65,937, 10,686.7 um2
+   * - Hold cells in the routed layout
+     - 7,594
+     - 7,021
+   * - Wire length, vias
+     - 371,216 um, 639,305
+     - 381,764 um, 634,869
+   * - Setup, func SS / shift SS
+     - +94.5 ps / +4,429.5 ps
+     - +45.0 ps / +4,494.3 ps
+   * - Hold, FF
+     - +4.9 ps
+     - +7.5 ps
+   * - Static IR, VDD / VSS
+     - 1.44% / 1.43%
+     - 1.42% / 0.96%
+   * - Power at the workload, clock network
+     - 60.3 mW, 3.93 mW
+     - 60.4 mW, 3.98 mW
+   * - Insertion at the registers, clk_samp / clk_dec / clk_log (SS)
+     - 328.0 / 384.7 / 351.9 ps
+     - 322 / 375 / 361 ps
+   * - Skew within a domain / at crossings, worst
+     - 59.7 / 42.1 ps
+     - 38 / 49 ps
+
+Where they differ, and why:
+
+- Utilization: the core was sized for 65% against 56%; clock-tree, hold and repair cells add 4.2 points
+  after placement, against 3.4 in ``sswd``, with the held-net repair's 372 buffers among them.
+- Hold cells: 573 more. The compact layout's wires are shorter, so short paths carry less wire delay,
+  and the clock trees differ; the share of each cause was not measured.
+- Setup: ``sswd``'s worst path, through the correlator's frequency-offset estimate, is not among the
+  compact build's worst; its worst is in the correlator's control at +94.5 ps. The receiver region is 14%
+  smaller in area, so its wires are shorter; the paths were not compared one by one.
+- Hold: the worst end is a posterior SRAM's write-data pin in the east column, whose pins face the
+  narrower channel; the ECO stage's hold repair could not move it (run 8). In ``sswd`` the divider's
+  toggle was the worst end, at +7.5 ps, and is fifth here at +7.1 ps.
+- IR: VSS rises from 0.96% to 1.43%: 17 VSS bumps land on the smaller die against 20, and the worst
+  point is a posterior SRAM in the middle of the west column.
+- Skew within clk_dec: 59.7 ps, against at most 38 ps in any domain of ``sswd``, within the 70 ps limit; the clk_dec SRAM clock pins spread
+  by the same amount. Not traced further.
+
+Own checks of the release layout, both modes: clock (slew, skew, insertion, crossings, shift output
+hold), load on ``rec_clk``, floorplan and pin order, scan shift through all 16 chains, four-state reset,
+SLVT share 4.6%, views (flat and model sessions), routed-netlist equivalence with the patched RTL: all
+pass. The views are in ``build/sswd_compact/views``, each file named for the build.
+
+Power at the workload by unit, as ``make power-units CONFIG=sswd_compact`` writes it from the sign-off
+run (func, TT):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 9 9 9 9 9 7
+
+   * - Unit
+     - Instances
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
+     - Assumed (mW)
+     - Total (mW)
+     - Share
+   * - Front end (``u_frontend``)
+     - 2,942
+     - 1.590
+     - 0.564
+     - 0.002
+     -
+     - 2.156
+     - 3.6%
+   * - Correlator (``u_correlator``)
+     - 12,214
+     - 7.507
+     - 1.942
+     - 0.009
+     -
+     - 9.458
+     - 15.7%
+   * - Correlator SRAMs
+     - 2
+     - 0.000
+     - 0.039
+     - 0.258
+     - 6.000
+     - 6.297
+     - 10.4%
+   * - Despreader (``u_despreader``)
+     - 2,717
+     - 0.647
+     - 0.115
+     - 0.004
+     -
+     - 0.765
+     - 1.3%
+   * - Decoder (``u_decoder``)
+     - 32,956
+     - 0.832
+     - 0.065
+     - 0.006
+     -
+     - 0.904
+     - 1.5%
+   * - Decoder SRAMs
+     - 10
+     - 0.000
+     - 0.002
+     - 1.289
+     - 30.000
+     - 31.291
+     - 51.9%
+   * - Field unit (``u_field``)
+     - 2,167
+     - 0.074
+     - 0.001
+     - 0.001
+     -
+     - 0.075
+     - 0.1%
+   * - Field unit SRAMs
+     - 8
+     - 0.000
+     - 0.000
+     - 1.031
+     - 4.000
+     - 5.031
+     - 8.3%
+   * - APB (``u_apb``)
+     - 883
+     - 0.011
+     - 0.000
+     - 0.000
+     -
+     - 0.011
+     - 0.0%
+   * - Clock dividers and bypass multiplexers (``u_clocks``)
+     - 11
+     - 0.015
+     - 0.011
+     - 0.000
+     -
+     - 0.027
+     - 0.0%
+   * - Reset synchronizers (``u_resets``)
+     - 36
+     - 0.006
+     - 0.000
+     - 0.000
+     -
+     - 0.006
+     - 0.0%
+   * - Clock network
+     - 1,115
+     - 1.324
+     - 2.522
+     - 0.074
+     -
+     - 3.919
+     - 6.5%
+   * - Other: repair, hold and port buffers, top-level gates
+     - 11,779
+     - 0.165
+     - 0.237
+     - 0.004
+     -
+     - 0.405
+     - 0.7%
+   * - Fill and tap cells
+     - 142,315
+     - 0.000
+     - 0.000
+     - 0.000
+     -
+     - 0.000
+     - 0.0%
+   * - Sum
+     - 209,155
+     - 12.171
+     - 5.497
+     - 2.678
+     - 40.000
+     - 60.346
+     - 100.0%
+   * - Sign-off total
+     -
+     -
+     -
+     -
+     -
+     - 60.346
+     -
+
+From the sign-off output ``build/signoff-full-sswd_compact`` of ``build/sswd_compact/final/sswd.def`` (sha256 ``c2f1b0f67c37``): activity of the run ``test=workload`` (116.3 us), mode func, corner TT.
+
 
 Weaknesses
 ----------
