@@ -27,61 +27,60 @@ This is a deliberate departure from the requirements' 56%, for die cost.
 requirements applies to all builds (specification, chapter *sswd_compact
 (release 3.0)*).
 
-<!-- LEAD: swap in the routed picture of sswd_compact from the release 3.0 run, with its make target in the caption -->
-
-![The routed layout of sswd, release 1.2 (make picture)](doc/layout.png)
+![The routed layout of sswd_compact, release 3.0 (make picture CONFIG=sswd_compact)](doc/layout_sswd_compact.png)
 
 ## Targets and results
 
-The columns of the four released layouts come from `make signoff` in a
-clean clone of release 2.1, commit d39c837, with the flow's extraction for
-the own checks. `sswd` and `sswd42` are releases 1.2 and 2.0 rebuilt byte
-for byte. The `sswd_compact` column waits for the release 3.0 run.
-
-<!-- LEAD: fill the sswd_compact column from the release 3.0 run (every row marked open), and name the commit of that run in the sentence above -->
+Every column comes from `make signoff` in a clean clone of release 3.0,
+commit 572d6eb, with the flow's extraction for the own checks.
+`sswd` and `sswd42` are releases 1.2 and 2.0 rebuilt byte for byte, and the
+ECO layouts are release 2.1's, their routed DEFs byte for byte.
 
 | Target | Limit | sswd | sswd42 | sswd-id | sswd42-id | sswd_compact | Judged by |
 |---|---|---|---|---|---|---|---|
-| Setup slack, SS 0.63 V 100 C, 5% OCV, functional / shift | >= 0 | +45.0 ps / +4.49 ns | +70.8 ps / +4.48 ns | +45.0 ps / +4.46 ns | +70.8 ps / +4.45 ns | open | sign-off `slack` |
-| Hold slack, functional / shift (worst corner FF) | >= 0 | +7.5 / +7.5 ps | +8.1 / +8.1 ps | +7.5 / +7.5 ps | +8.1 / +8.1 ps | open | sign-off `slack` |
-| Clock slew at every pin of the trees, every corner and mode | <= 60 ps | 52.1 ps (tree, SS); register pins 47.1, SRAM pins 39.2 ps | 48.1 ps (tree, SS); register pins 47.4, SRAM pins 40.3 ps | as sswd | as sswd42 | open | own clock check |
-| Skew within a domain / at the registers of every crossing, 10 ps inside 80 ps | <= 70 ps | 38 / 49 ps | 43.5 / 38.0 ps | as sswd | as sswd42 | open | own clock check |
-| Insertion delay clk_samp / clk_dec / clk_log, registers (SS), 10 ps inside | <= 340 / 410 / 410 ps | 322 / 375 / 361 ps | 335.6 / 387.3 / 369.5 ps | as sswd | as sswd42 | open | own clock check |
-| Insertion delay at the SRAM clock pins (SS), 10 ps inside | <= 340 / 410 / 410 ps | 327.7 / 381.8 / 348.0 ps | 328.7 / 384.3 / 374.6 ps | as sswd | as sswd42 | open | own clock check |
-| Skew of the SRAM clock pins with their domain's registers | <= 70 ps | 16.9 / 44.8 / 27.1 ps | 16.3 / 43.5 / 17.4 ps | as sswd | as sswd42 | open | own clock check |
-| Shift output hold at FF from the mean arrival, `det_strobe` / scan outputs | >= 0 | +17.4 / +9.7 ps | +41.7 / +23.6 ps | as sswd | as sswd42 | open | own clock check |
-| 10 to 60 fF on `rec_clk` (the maximum load): slew at the pin, SS and FF, both modes | <= 60 ps | 48.4 ps at 60 fF (SS); 60 ps holds to 70.8 fF | 48.2 ps at 60 fF (SS); 60 ps holds to 71.2 fF | as sswd | as sswd42 | open | own load check |
-| 10 to 100 fF on `rec_clk`: move of any clk_log register or SRAM clock / record port slack at the pin | <= 1 ps / > 0 | 0.00 ps / +33.3 ps least | 0.00 ps / +34.3 ps least | as sswd | as sswd42 | open | own load check |
-| SLVT share of cells | <= 25% | 5.4% | 3.8% | 5.4% | 3.8% | open | own check |
-| Static IR drop per rail, fed from the chip's bumps | <= 2% (block's share 1.75%) | 1.42% VDD, 0.96% VSS | 1.47% VDD, 0.99% VSS | 1.42% VDD, 0.96% VSS | 1.47% VDD, 0.99% VSS | open | sign-off `ir`, feed points from scripts/power_sources.py |
-| Record latency after a PPDU's last sample | <= 2.0 us | 943 ns | 941 ns | 943 ns | 941 ns | open | bench workload |
-| Decode cycles at the iteration cap | <= 560 | 539 (cap 4) | 538 (cap 8, 5 of 12 codewords at the cap) | 539 (cap 4) | 538 (cap 8) | open | bench workload |
-| Back-to-back PPDUs, gap in the workload / records lost | <= 1 us / 0 | 999 ns / 0 | 999 ns / 0 | 999 ns / 0 | 999 ns / 0 | open | bench workload |
-| DRC markers beyond a stock block's | 0 | 0 | 0 | 0 | 0 | open | sign-off `drc` |
-| Lines / branches covered | >= 90% | 99.6% / 98.9% | 99.6% / 98.8% | 99.6% / 98.9% | 99.6% / 98.8% | open | sign-off `coverage` |
-| Mutants caught, all / control | >= 85% / 70% | 90% / 90% | 90% / 90% | 90% / 90% | 90% / 90% | open | sign-off `mutants` |
-| Die area, outline fixed | <= 27,079.2 / 28,185.8 / 23,450 um2 | 27,079.1 um2 | 28,185.8 um2 | 27,079.1 um2 | 28,185.8 um2 | 23,387.0 um2 (outline); sign-off open | sign-off `goals` |
-| Cells, synthesized | planned 52,000 | 54,337 | 58,623 | 54,249 (patched RTL) | 58,549 (patched RTL) | 54,353 (patched RTL) | synthesis |
-| Clock network: cells / power at the workload (estimate) |  | 1,092 / 3.98 mW | 1,126 / 4.19 mW | as sswd | as sswd42 | open | own clock check / sign-off `power` |
-| Power at the workload (estimate) |  | 60.4 mW (macros 42.6 mW) | 61.3 mW (macros 42.6 mW) | 60.4 mW | 61.3 mW | open | sign-off `power` |
-| ID register, a read of 0x018 | interface specification | ends with `pslverr` | ends with `pslverr` | 0x0004_1521 | 0x0008_2A21 | open (0x0004_1530 specified) | bench run `id` |
+| Setup slack, SS 0.63 V 100 C, 5% OCV, functional / shift | >= 0 | +45.0 ps / +4.49 ns | +70.8 ps / +4.48 ns | +45.0 ps / +4.46 ns | +70.8 ps / +4.45 ns | +94.5 ps / +4.43 ns | sign-off `slack` |
+| Hold slack, functional / shift (worst corner FF) | >= 0 | +7.5 / +7.5 ps | +8.1 / +8.1 ps | +7.5 / +7.5 ps | +8.1 / +8.1 ps | +4.9 / +4.9 ps | sign-off `slack` |
+| Clock slew at every pin of the trees, every corner and mode | <= 60 ps | 52.1 ps (tree, SS); register pins 47.1, SRAM pins 39.2 ps | 48.1 ps (tree, SS); register pins 47.4, SRAM pins 40.3 ps | as sswd | as sswd42 | 55.1 ps (tree, SS: an SRAM's feed); register pins 46.9, SRAM pins 40.4 ps | own clock check |
+| Skew within a domain / at the registers of every crossing, 10 ps inside 80 ps | <= 70 ps | 38 / 49 ps | 43.5 / 38.0 ps | as sswd | as sswd42 | 59.7 / 42.1 ps | own clock check |
+| Insertion delay clk_samp / clk_dec / clk_log, registers (SS), 10 ps inside | <= 340 / 410 / 410 ps | 322 / 375 / 361 ps | 335.6 / 387.3 / 369.5 ps | as sswd | as sswd42 | 328.0 / 384.7 / 351.9 ps | own clock check |
+| Insertion delay at the SRAM clock pins (SS), 10 ps inside | <= 340 / 410 / 410 ps | 327.7 / 381.8 / 348.0 ps | 328.7 / 384.3 / 374.6 ps | as sswd | as sswd42 | 329.0 / 367.0 / 370.4 ps | own clock check |
+| Skew of the SRAM clock pins with their domain's registers | <= 70 ps | 16.9 / 44.8 / 27.1 ps | 16.3 / 43.5 / 17.4 ps | as sswd | as sswd42 | 15.9 / 59.7 / 44.6 ps | own clock check |
+| Shift output hold at FF from the mean arrival, `det_strobe` / scan outputs | >= 0 | +17.4 / +9.7 ps | +41.7 / +23.6 ps | as sswd | as sswd42 | +13.2 / +20.5 ps | own clock check |
+| 10 to 60 fF on `rec_clk` (the maximum load): slew at the pin, SS and FF, both modes | <= 60 ps | 48.4 ps at 60 fF (SS); 60 ps holds to 70.8 fF | 48.2 ps at 60 fF (SS); 60 ps holds to 71.2 fF | as sswd | as sswd42 | 54.3 ps at 60 fF (SS); 60 ps holds to 67.7 fF | own load check |
+| 10 to 100 fF on `rec_clk`: move of any clk_log register or SRAM clock / record port slack at the pin | <= 1 ps / > 0 | 0.00 ps / +33.3 ps least | 0.00 ps / +34.3 ps least | as sswd | as sswd42 | 0.00 ps / +4.2 ps least | own load check |
+| SLVT share of cells | <= 25% | 5.4% | 3.8% | 5.4% | 3.8% | 4.6% | own check |
+| Static IR drop per rail, fed from the chip's bumps | <= 2% (block's share 1.75%) | 1.42% VDD, 0.96% VSS | 1.47% VDD, 0.99% VSS | 1.42% VDD, 0.96% VSS | 1.47% VDD, 0.99% VSS | 1.44% VDD, 1.43% VSS | sign-off `ir`, feed points from scripts/power_sources.py |
+| Record latency after a PPDU's last sample | <= 2.0 us | 943 ns | 941 ns | 943 ns | 941 ns | 943 ns | bench workload |
+| Decode cycles at the iteration cap | <= 560 | 539 (cap 4) | 538 (cap 8, 5 of 12 codewords at the cap) | 539 (cap 4) | 538 (cap 8) | 539 (cap 4) | bench workload |
+| Back-to-back PPDUs, gap in the workload / records lost | <= 1 us / 0 | 999 ns / 0 | 999 ns / 0 | 999 ns / 0 | 999 ns / 0 | 999 ns / 0 | bench workload |
+| DRC markers beyond a stock block's | 0 | 0 | 0 | 0 | 0 | 0 | sign-off `drc` |
+| Lines / branches covered | >= 90% | 99.6% / 98.9% | 99.6% / 98.8% | 99.6% / 98.9% | 99.6% / 98.8% | 99.6% / 98.9% | sign-off `coverage` |
+| Mutants caught, all / control | >= 85% / 70% | 90% / 90% | 90% / 90% | 90% / 90% | 90% / 90% | 90% / 90% | sign-off `mutants` |
+| Die area, outline fixed | <= 27,079.2 / 28,185.8 / 23,450 um2 | 27,079.1 um2 | 28,185.8 um2 | 27,079.1 um2 | 28,185.8 um2 | 23,387.0 um2 | sign-off `goals` |
+| Cells, synthesized | planned 52,000 | 54,337 | 58,623 | 54,249 (patched RTL) | 58,549 (patched RTL) | 54,292 (patched RTL) | synthesis |
+| Clock network: cells / power at the workload (estimate) |  | 1,092 / 3.98 mW | 1,126 / 4.19 mW | as sswd | as sswd42 | 1,118 / 3.93 mW | own clock check / sign-off `power` |
+| Power at the workload (estimate) |  | 60.4 mW (macros 42.6 mW) | 61.3 mW (macros 42.6 mW) | 60.4 mW | 61.3 mW | 60.3 mW (macros 42.6 mW) | sign-off `power` |
+| ID register, a read of 0x018 | interface specification | ends with `pslverr` | ends with `pslverr` | 0x0004_1521 | 0x0008_2A21 | 0x0004_1530 | bench run `id` |
 | ECO: cells added / released cells moved or removed / nets rerouted | | | | 33 / 0 / 66 | 33 / 0 / 64 | new layout | sign-off `frozen` |
 
 ## Status
 
-Release 2.1 is signed off. The clean `make signoff` of d39c837 took 236
-minutes and ended with status 0. It rebuilt releases 1.2 and 2.0 byte for
-byte (netlist and DEF by hash, GDS by its shapes) and gave SIGNOFF PASS on
-all four layouts: `sswd` and `sswd42` with 29 checks each, `sswd-id` and
-`sswd42-id` with 30 each, the `frozen` check and the record among them.
-Every own check passed on all four in both modes. signoff/pending holds no
-row.
+Release 3.0 is signed off. The clean `make signoff` of 572d6eb took
+84 minutes and ended with status 0. It rebuilt releases 1.2 and
+2.0 byte for byte (netlist and DEF by hash, GDS by its shapes) and both 2.1
+ECO layouts (routed DEF by hash), and gave SIGNOFF PASS on all five layouts:
+`sswd`, `sswd42` and `sswd_compact` with 29 checks each, `sswd-id`
+and `sswd42-id` with 30 each (their `frozen` check among them), the record
+of each layout's figures included. Every own check passed on all five in both modes. signoff/pending
+holds no row.
 
-Release 3.0 is open, and `sswd_compact` is not signed off. Its function,
-design description, locked limits, outline and trial route are in place
-(release history, Release 3.0).
-
-<!-- LEAD: release 3.0 status: sswd_compact's SIGNOFF PASS line and check count, the release commit and clean run time, its own checks, utilization after placement and after routing, and the pending rows that remain; say "not signed off" if any target stays pending -->
+`sswd_compact` fills 65.6% of its core after placement and 69.8% after
+routing (`sswd`: 56.5% and 59.96%). The decoder channel's global-route
+usage is 31.0% / 25.6% mean and 56.0% / 46.5% at the 95th percentile (H /
+V), its worst gcell off the macros 75.1%, none over 90% (make
+congestion-map CONFIG=sswd_compact). It has 7,594 hold cells in the routed
+layout against `sswd`'s 7,021 (run record *sswd_compact: outline, trial
+placements and closure*).
 
 Open, and listed in the documents:
 
@@ -91,8 +90,23 @@ Open, and listed in the documents:
   their time. Mutant 9 starts a queued configuration transfer one pclk cycle
   early, and no specified behaviour tells the two apart (design review,
   closure findings 16 to 19 and 25).
-- Hold margins at FF are thin: +7.5 ps (`sswd`) and +8.1 ps (`sswd42`).
-  `sswd42`'s clk_samp registers end 4.4 ps inside their 340 ps bound at SS.
+- Hold margins at FF are thin: +7.5 ps (`sswd`), +8.1 ps (`sswd42`) and
+  +4.9 ps (`sswd_compact`, into a posterior SRAM's write data, whose timing
+  view is typical only). A hold margin of 15 ps in the compact build's ECO
+  stage gained nothing and was dropped. `sswd42`'s clk_samp registers end
+  4.4 ps inside their 340 ps bound at SS.
+- `sswd_compact`'s record outputs hold 23.9 ps after `rec_clk` at FF with
+  10 fF on the pin and 4.2 ps with 100 fF (`sswd`: 54.4 and 33.3 ps), from
+  the project's load check; sign-off reads +23.6 ps.
+- In `sswd_compact` the layer buffer and the collector are not at the ends
+  of the decoder channel, as the plan had them: guided there in a trial,
+  they raised the channel's congestion and halved the decoder's setup
+  slack. About half of the layer buffer lies in the east band, and 34.9% of
+  the decoder's cell area lies outside its region (routed layout). The flow's timer reads
+  the slew of a long net that case analysis holds far under sign-off's, so
+  the compact build cuts every wire over 60 um in one repair call; one SRAM
+  clock feed there drives its leaf buffer at 55 ps, over the tree's 45 ps
+  aim and under the 60 ps limit.
 - The clock check reads the flow's extraction. On the sign-off's SS
   parasitics the latest arrivals move by up to 6.3 ps, inside the 10 ps
   margins. The sign-off command does not judge the load on `rec_clk`, so
@@ -141,19 +155,23 @@ steps they run.
     make help                            the other targets
 
 `make ci` builds the documents, runs the proofs of the surviving mutants,
-and for each build runs the sign-off command's lock, design, bench,
-coverage and mutant checks (on the frozen design and on release 2.1's
-patched copy), synthesizes and places the block, holds the placement to
-the floorplan, pin-order and scan targets, proves the placed netlist equal
-to the RTL and runs the early sign-off in both modes, in about 15 minutes.
+and for each of `sswd`, `sswd42` and `sswd_compact`, side by side, runs the
+sign-off command's lock, design, bench, coverage and mutant checks (for the
+first two on the frozen design and on release 2.1's patched copy, for the
+compact build on its own description), synthesizes and places the block,
+holds the placement to the floorplan, pin-order and scan targets, proves the
+placed netlist equal to the RTL and runs the early sign-off in both modes,
+in about 14 minutes (21 checks in 810 s in a dry run of 7c96e09 from a
+fresh clone with an empty HOME).
 
-`make signoff` rebuilds `sswd` and `sswd42` to GDS with their views,
-pictures, sign-off, own checks (clock, load on `rec_clk`, SLVT share, scan
+`make signoff` builds `sswd`, `sswd42` and `sswd_compact` side by side, each
+on five pinned cores at the eight layout threads of the releases, with their
+views, pictures, own checks (clock, load on `rec_clk`, SLVT share, scan
 shift, four-state reset, views, floorplan, routed-netlist equivalence) and
-timing reports. It then holds both to releases 1.2 and 2.0, and applies,
-signs off and checks the release 2.1 ECO of each.
-
-<!-- LEAD: what make signoff and make ci run for sswd_compact, and their times -->
+timing reports. It holds `sswd` and `sswd42` to releases 1.2 and 2.0, then
+applies and checks the release 2.1 ECO of each and holds their routed DEFs
+to release 2.1's. The five sign-off runs go one at a time. It logs each part
+to build/signoff-logs and prints the verdicts and a table of the parts.
 
 ## Documents
 
