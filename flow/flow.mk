@@ -3,17 +3,19 @@
 FLOW_BUILD = $(BUILD)/$(CONFIG)
 SIGNOFF_CONFIG = signoff/$(CONFIG).toml
 CONFIG_SUFFIX = $(if $(filter sswd,$(CONFIG)),,-$(CONFIG))
-FLOW_SETTINGS = $(strip flow/settings.tcl $(wildcard flow/settings_$(CONFIG).tcl))
+FLOW_SETTINGS = $(strip flow/settings.tcl $(if $(filter sswd_lp,$(CONFIG)),flow/settings_sswd_compact.tcl) $(wildcard flow/settings_$(CONFIG).tcl))
 DESIGN_JSON = $(if $(filter sswd,$(CONFIG)),design.json,designs/$(CONFIG).json)
 DESIGN_DEFINES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines") or []))' $(DESIGN_JSON))
 FROZEN_RTL_FILES = $(sort $(wildcard rtl/*.v))
 
 # Release 3.0's compact build lays out the RTL of release 2.1's patched copy
-# (flow/id_eco.mk), which make writes before its synthesis
-COPY_BUILDS = sswd_compact
+# (flow/id_eco.mk), which make writes before its synthesis; release 4.0's
+# sswd_lp that copy with the correlator's clock gate (id-source/lp)
+COPY_BUILDS = sswd_compact sswd_lp
 COPY_BUILD = $(filter $(COPY_BUILDS),$(CONFIG))
-RTL_FILES = $(if $(COPY_BUILD),$(patsubst rtl/%,$(BUILD)/id-source/rtl/%,$(FROZEN_RTL_FILES)),$(FROZEN_RTL_FILES))
-SYNTH_SOURCE = $(if $(COPY_BUILD),$(BUILD)/id-source/sswd.json)
+COPY_RTL = $(if $(filter sswd_lp,$(CONFIG)),$(BUILD)/id-source/lp/rtl,$(BUILD)/id-source/rtl)
+RTL_FILES = $(if $(COPY_BUILD),$(patsubst rtl/%,$(COPY_RTL)/%,$(FROZEN_RTL_FILES)),$(FROZEN_RTL_FILES))
+SYNTH_SOURCE = $(if $(COPY_BUILD),$(if $(filter sswd_lp,$(CONFIG)),$(BUILD)/id-source/lp/sources.txt,$(BUILD)/id-source/sswd.json))
 FUNC_SDC = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
 PLACE_SCRIPTS = $(FLOW_SETTINGS) flow/open.tcl $(FUNC_SDC) $(SHIFT_SDC)

@@ -14,7 +14,7 @@ ID_RTL_FILES = $(patsubst rtl/%,$(ID_SOURCE)/rtl/%,$(FROZEN_RTL_FILES))
 
 .PHONY: id-source
 
-id-source: $(ID_SOURCE)/sswd.json
+id-source: $(ID_SOURCE)/sswd.json $(ID_SOURCE)/lp/sources.txt
 
 $(eval $(call content_stamp,id_source,$(ID_COPIED) $(ID_PATCHES) design.json designs/sswd42.json designs/sswd_compact.json scripts/id_design.py,,$(ID_STAMPS)))
 
@@ -48,6 +48,32 @@ $(ID_SOURCE)/sswd.json: $(ID_STAMPS)/id_source.sha
 	for file in $(ID_SOURCE)/tests/cases/*; do \
 	  cmp -s $$file $(COMPACT_SOURCE)/tests/cases/$${file##*/} || echo "id-source: compact build's case differs: $${file##*/}"; done
 	$(PYTHON) scripts/id_design.py design.json $(ID_SOURCE) $(addprefix --test=,$(ID_BENCH_TESTS)) > $@
+
+# Release 4.0's sswd_lp: release 3.0's copy (RTL, bench, model and cases of
+# the compact build) with the correlator's clock gate (lp/*.patch) applied
+# after the ID patch, the revision that its design description sets, and the
+# id run's cases written by the model with that revision. Its own stamp, so
+# that a change of the gate leaves the other builds' copy as it is.
+LP_SOURCE = $(ID_SOURCE)/lp
+LP_PATCHES = $(sort $(wildcard lp/*.patch))
+LP_REVISION := $(shell $(PYTHON) -c 'import json; print(" ".join(d.split("=", 1)[1] for d in json.load(open("designs/sswd_lp.json"))["defines"] if d.startswith("SSWD_REVISION=")))')
+
+$(eval $(call content_stamp,lp_source,$(LP_PATCHES) designs/sswd_lp.json,$(ID_STAMPS)/id_source.sha,$(ID_STAMPS)))
+
+$(LP_SOURCE)/sources.txt: $(ID_SOURCE)/sswd.json $(ID_STAMPS)/lp_source.sha
+	rm -rf $(LP_SOURCE)
+	mkdir -p $(LP_SOURCE)/tests
+	cp -r $(ID_SOURCE)/rtl $(COMPACT_SOURCE)/tb $(COMPACT_SOURCE)/model $(LP_SOURCE)/
+	cp -r $(COMPACT_SOURCE)/tests/cases $(LP_SOURCE)/tests/
+	for patch in $(LP_PATCHES); do \
+	  patch -d $(LP_SOURCE) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
+	sed -i 's|"$(COMPACT_SOURCE)/tests/cases"|"$(LP_SOURCE)/tests/cases"|' $(LP_SOURCE)/tb/sswd_tb_body.sv
+	test $$(grep -c '"$(LP_SOURCE)/tests/cases"' $(LP_SOURCE)/tb/sswd_tb_body.sv) -eq 1
+	test -n "$(LP_REVISION)"
+	cd $(LP_SOURCE)/model && SSWD_REVISION=$(LP_REVISION) $(PYTHON) make_cases.py --only id --lanes 21
+	for file in $(COMPACT_SOURCE)/tests/cases/*; do \
+	  cmp -s $$file $(LP_SOURCE)/tests/cases/$${file##*/} || echo "id-source: sswd_lp's case differs: $${file##*/}"; done
+	cd $(LP_SOURCE) && sha256sum rtl/*.v tb/*.sv model/*.py tests/cases/* > sources.txt
 
 # Synthesis of the patched RTL with the frozen synthesis script: the netlist
 # that sign-off's equivalence check holds the ECO layout to

@@ -1,0 +1,84 @@
+{
+  "top": "sswd",
+  "files": [
+    "build/id-source/lp/rtl/*.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_samp",
+      "period_ns": 0.852,
+      "target_ns": 0.852
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_32x46",
+    "fakeram7_256x32"
+  ],
+  "bench": {
+    "top": "sswd_tb",
+    "files": [
+      "build/id-source/lp/tb/sswd_tb.sv"
+    ],
+    "inc": [
+      "build/id-source/lp/tb"
+    ],
+    "data": [
+      "build/id-source/lp/tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=rst_core",
+      "+test=rst_bus",
+      "+test=rst_both +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=ready",
+      "+test=bad_frames",
+      "+test=sweeps",
+      "+test=unreleased",
+      "+test=config",
+      "+test=id"
+    ],
+    "defines": [
+      "SSWD_REVISION=64"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/id-source/lp/model/sswd_model.py",
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_record_latency_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "defines": [
+    "SSWD_REVISION=64"
+  ]
+}
