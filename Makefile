@@ -44,11 +44,13 @@ help:
 	@echo "make unit-picture  the placed block by unit, doc/layout_units.png"
 	@echo "make clock-picture  the routed clock trees, doc/layout_clocks.png"
 	@echo "make congestion-map  the global route's usage by gcell, doc/layout_congestion.png"
-	@echo "make signoff    the release run: rebuild sswd, sswd42 and sswd_compact from RTL to GDS, hold sswd and"
-	@echo "                sswd42 to their releases, apply the release 2.1 ECO to each, hold the ECO layouts to"
-	@echo "                theirs, and run sign-off, the own checks, the views and the reports on all five, side"
-	@echo "                by side (logs in build/signoff-logs)"
-	@echo "make release-check  the rebuilt sswd and sswd42 against releases 1.2 and 2.0; release-check-eco: the ECO layouts"
+	@echo "make signoff    the release run: rebuild sswd, sswd42, sswd_compact and sswd_lp from RTL to GDS, hold"
+	@echo "                the first three to their releases, apply the release 2.1 ECO to sswd and sswd42, hold the"
+	@echo "                ECO layouts to theirs, compare sswd_lp's RTL with release 3.0's, and run sign-off, the own"
+	@echo "                checks, the views and the reports on all six, side by side (logs in build/signoff-logs)"
+	@echo "make release-check  the rebuilt sswd, sswd42 and sswd_compact against releases 1.2, 2.0 and 3.0;"
+	@echo "                release-check-eco: the ECO layouts"
+	@echo "make compare-lef  CONFIG=sswd_lp: its abstract's outline and pins against sswd_compact's"
 	@echo "make id-eco     the release 2.1 ECO (ID register) on the build's released layout"
 	@echo "make id-checks  the own checks on the ECO layout; make id-signoff-run its sign-off"
 	@echo "make id-picture the ECO layout around its new cells, doc/layout_id_eco.png"
@@ -56,20 +58,21 @@ help:
 
 # Checks run at every landing: the proofs and documents once, and each
 # build's function, placement, floorplan and scan, equivalence and early
-# sign-off, the three builds side by side, the layout stages of each pinned to
+# sign-off, the four builds side by side, the layout stages of each pinned to
 # cores of its own (CI_CPUS_B, 15 cores in all). make proofs reads the
 # synthesized netlists of sswd and sswd42, so it runs once the builds are done.
 .PHONY: ci ci-config ci-function docs
-CI_CONFIGS = sswd sswd42 sswd_compact
-CI_CPUS_sswd ?= 0-4
-CI_CPUS_sswd42 ?= 5-9
-CI_CPUS_sswd_compact ?= 10-14
+CI_CONFIGS = sswd sswd42 sswd_compact sswd_lp
+CI_CPUS_sswd ?= 0-3
+CI_CPUS_sswd42 ?= 4-7
+CI_CPUS_sswd_compact ?= 8-11
+CI_CPUS_sswd_lp ?= 12-14
 CI_CHECKS = docs proofs-decoder-apb proofs-correlator
 CI_LATER_CHECKS = proofs
 # sswd and sswd42: the function checks of the frozen RTL and of release 2.1's
-# patched copy; sswd_compact: those of its own description (the patched copy
-# at revision 0x30)
-CI_FUNCTION_CHECKS = $(if $(filter sswd_compact,$(CONFIG)),ci-function,ci-function ci-id-function)
+# patched copy; sswd_compact and sswd_lp: those of their own descriptions (the
+# patched copy at revision 0x30, the gated copy at 0x40)
+CI_FUNCTION_CHECKS = $(if $(filter sswd_compact sswd_lp,$(CONFIG)),ci-function,ci-function ci-id-function)
 CI_CONFIG_CHECKS = $(CI_FUNCTION_CHECKS) place check-floorplan equiv early
 
 # Run every check even after one fails, and count the results

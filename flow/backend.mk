@@ -94,13 +94,16 @@ backend-checks:
 	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 # The release run, make signoff: rebuild the base layouts from RTL
-# (SIGNOFF_BASES: sswd and sswd42, releases 1.2 and 2.0, and sswd_compact),
-# hold sswd and sswd42 to their releases, apply the release 2.1 ECO to each of
-# them (SIGNOFF_ECOS), hold the ECO layouts to theirs, and sign off and check
-# all five layouts.
+# (SIGNOFF_BASES: sswd and sswd42, releases 1.2 and 2.0, sswd_compact,
+# release 3.0, and sswd_lp), hold the first three to their releases
+# (SIGNOFF_RELEASED), apply the release 2.1 ECO to sswd and sswd42
+# (SIGNOFF_ECOS), hold the ECO layouts to theirs, compare sswd_lp's RTL with
+# release 3.0's on every bench run (make lp-compare), and sign off and check
+# all six layouts.
 #
-# Structure. The patched copy (make id-source) is written once, before any
-# build starts, since the compact build's synthesis and both ECOs read it.
+# Structure. The patched copies (make id-source) are written once, before any
+# build starts, since the synthesis of sswd_compact and sswd_lp and both ECOs
+# read them.
 # The rest runs as parts, side by side wherever one does not need another.
 # Each part is a make of its own, pinned to its cores, with its output in
 # $(SIGNOFF_LOGS)/PART.log and its result in PART.status. The console shows a
@@ -112,11 +115,14 @@ backend-checks:
 #
 #   part           make (CONFIG=B)       needs       also waits for
 #   build-B        signoff-build         id-source   -
-#                                        (compact)
+#                                        (copies)
 #   run-B          signoff-run           build-B     -
 #   reports-B      signoff-reports       build-B     run-B
 #   checks-B       signoff-checks        build-B     -
 #   release-B      release-check, B      build-B     -
+#   compare-lp     lp-compare            id-source   -
+#   lef-lp         compare-lef,          build-sswd_lp,
+#                  sswd_lp               build-sswd_compact
 #   eco-B          signoff-eco-build     release-B,  the other ECO base's
 #                                        id-source   build, which the stop reads
 #   eco-release-B  release-check-eco,    eco-B       -
@@ -129,38 +135,42 @@ backend-checks:
 # Sign-off runs go one at a time: the run parts take the lock $(SIGNOFF_LOCK)
 # with flock.
 #
-# CPU plan, 15 cores. A base build and its ECO run in a lane of five cores
+# CPU plan, 15 cores. A base build and its ECO run in a lane of its own
 # (SIGNOFF_CPUS_B); taskset pins every tool of their parts to it. The layout
 # stages keep eight threads (PNR_THREADS), with which the releases were
-# built, on those five cores. The sign-off run runs a dozen tools at once and
-# is the serial path (five runs of about 14 minutes), so it may use all 15
+# built, on the lane's cores. The sign-off run runs a dozen tools at once and
+# is the serial path (six runs of 15 to 35 minutes), so it may use all 15
 # cores (SIGNOFF_RUN_CPUS), beside the lanes, whose parts run at a lower
 # priority (nice 5) and take the cycles that it leaves.
-#   cores 0-4    sswd, then sswd-id
-#   cores 5-9    sswd42, then sswd42-id
-#   cores 10-14  sswd_compact
+#   cores 0-3    sswd, then sswd-id
+#   cores 4-7    sswd42, then sswd42-id
+#   cores 8-11   sswd_compact
+#   cores 12-14  sswd_lp and the comparison of its RTL
 #
 # Memory, 47 GB. Seen on this machine: a sign-off run up to about 20 GB, a
 # layout stage up to 5.1 GB (clock trees), a timing session 1.2 GB, and the
-# rec_clk check four of those at once. The three builds take about 15 GB
+# rec_clk check four of those at once. The four builds take about 20 GB
 # together; later, one sign-off run with the lanes' checks and reports stays
-# near 40 GB at worst, when every lane's rec_clk check meets that run.
+# near 40 GB at worst, when two lanes' rec_clk checks meet that run.
 #
 # SIGNOFF_PART_MAKE is the make that runs a part; a test of this structure
 # may give a stand-in that builds nothing.
-SIGNOFF_BASES = sswd sswd42 sswd_compact
+SIGNOFF_BASES = sswd sswd42 sswd_compact sswd_lp
+SIGNOFF_RELEASED = sswd sswd42 sswd_compact
 SIGNOFF_ECOS = sswd sswd42
-SIGNOFF_CPUS_sswd ?= 0-4
-SIGNOFF_CPUS_sswd42 ?= 5-9
-SIGNOFF_CPUS_sswd_compact ?= 10-14
+SIGNOFF_CPUS_sswd ?= 0-3
+SIGNOFF_CPUS_sswd42 ?= 4-7
+SIGNOFF_CPUS_sswd_compact ?= 8-11
+SIGNOFF_CPUS_sswd_lp ?= 12-14
 SIGNOFF_RUN_CPUS ?= 0-14
 SIGNOFF_LANE_NICE ?= 5
 SIGNOFF_LOGS = $(BUILD)/signoff-logs
 SIGNOFF_LOCK = $(BUILD)/signoff.lock
 SIGNOFF_PART_MAKE ?= $(MAKE) -j1 -S --no-print-directory
 SIGNOFF_RUNS = $(addprefix run-,$(SIGNOFF_BASES)) $(addprefix eco-run-,$(SIGNOFF_ECOS))
-SIGNOFF_PARTS = id-source $(foreach base,$(SIGNOFF_BASES),build-$(base) run-$(base) reports-$(base) checks-$(base)) \
-  $(foreach base,$(SIGNOFF_ECOS),release-$(base) eco-$(base) eco-release-$(base) eco-checks-$(base) eco-run-$(base))
+SIGNOFF_PARTS = id-source compare-lp lef-lp $(foreach base,$(SIGNOFF_BASES),build-$(base) run-$(base) reports-$(base) checks-$(base)) \
+  $(addprefix release-,$(SIGNOFF_RELEASED)) \
+  $(foreach base,$(SIGNOFF_ECOS),eco-$(base) eco-release-$(base) eco-checks-$(base) eco-run-$(base))
 signoff_lane = BACKEND_CPUS=$(SIGNOFF_CPUS_$(1)) REPORT_CPUS=$(SIGNOFF_CPUS_$(1))
 
 .PHONY: signoff signoff-build signoff-checks signoff-reports signoff-eco-build $(addprefix signoff-part-,$(SIGNOFF_PARTS))
@@ -175,7 +185,7 @@ signoff:
 	for part in $(SIGNOFF_RUNS); do \
 	  grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$part.log 2>/dev/null || echo "$$part: no verdict"; done; \
 	echo "signoff: release checks"; \
-	for part in $(addprefix release-,$(SIGNOFF_ECOS)) $(addprefix eco-release-,$(SIGNOFF_ECOS)); do \
+	for part in $(addprefix release-,$(SIGNOFF_RELEASED)) $(addprefix eco-release-,$(SIGNOFF_ECOS)); do \
 	  grep -h -E '^(release_check|gds_digest): (PASS|FAIL)' $(SIGNOFF_LOGS)/$$part.log 2>/dev/null || echo "$$part: no result"; done; \
 	echo "signoff: parts"; failed=0; \
 	for part in $(SIGNOFF_PARTS); do \
@@ -204,6 +214,12 @@ endef
 signoff-part-id-source:
 	$(call signoff_part,id-source,$(SIGNOFF_RUN_CPUS),id-source)
 
+signoff-part-compare-lp: signoff-part-id-source
+	$(call signoff_part,compare-lp,$(SIGNOFF_CPUS_sswd_lp),lp-compare,id-source)
+
+signoff-part-lef-lp: signoff-part-build-sswd_lp signoff-part-build-sswd_compact
+	$(call signoff_part,lef-lp,$(SIGNOFF_CPUS_sswd_lp),compare-lef CONFIG=sswd_lp,build-sswd_lp build-sswd_compact)
+
 define signoff_base_parts
 signoff-part-build-$(1): signoff-part-id-source
 	$$(call signoff_part,build-$(1),$$(SIGNOFF_CPUS_$(1)),signoff-build CONFIG=$(1) $$(call signoff_lane,$(1)),$$(if $$(filter $$(COPY_BUILDS),$(1)),id-source))
@@ -216,9 +232,13 @@ signoff-part-checks-$(1): signoff-part-build-$(1)
 endef
 $(foreach base,$(SIGNOFF_BASES),$(eval $(call signoff_base_parts,$(base))))
 
-define signoff_eco_parts
+define signoff_release_part
 signoff-part-release-$(1): signoff-part-build-$(1)
 	$$(call signoff_part,release-$(1),$$(SIGNOFF_CPUS_$(1)),release-check RELEASE_BUILDS=$(1),build-$(1))
+endef
+$(foreach base,$(SIGNOFF_RELEASED),$(eval $(call signoff_release_part,$(base))))
+
+define signoff_eco_parts
 signoff-part-eco-$(1): signoff-part-release-$(1) $$(addprefix signoff-part-build-,$$(SIGNOFF_ECOS))
 	$$(call signoff_part,eco-$(1),$$(SIGNOFF_CPUS_$(1)),signoff-eco-build CONFIG=$(1) $$(call signoff_lane,$(1)),id-source release-$(1))
 signoff-part-eco-release-$(1): signoff-part-eco-$(1)

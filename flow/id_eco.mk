@@ -206,8 +206,9 @@ id-signoff-config:
 	status=0; $(MAKE) --no-print-directory id-signoff-run || status=1; \
 	  $(MAKE) --no-print-directory id-checks || status=1; exit $$status
 
-# The rebuilt base layouts against the releases that the ECO starts from: the
-# synthesized netlist and routed DEF byte for byte, the GDS by its shapes. The
+# The rebuilt base layouts against their releases (eco/released.txt: the two
+# that the ECO starts from and release 3.0's sswd_compact): the synthesized
+# netlist and routed DEF byte for byte, the GDS by its shapes. The
 # ECO layouts against their release by the routed DEF, from a table of their
 # own (eco/released_eco.txt), since the ECO stage reads eco/released.txt and
 # its content stamp. RELEASE_BUILDS names the rows to check (default: all);

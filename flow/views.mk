@@ -68,3 +68,10 @@ check-views:
 	  done; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "check_views: FAIL"; exit 1; fi; echo "check_views: PASS"
+
+# sswd_lp goes in place of sswd_compact: its abstract's outline and pins
+# against sswd_compact's (scripts/compare_lef.py; obstructions not compared)
+.PHONY: compare-lef
+LEF_REFERENCE ?= $(BUILD)/sswd_compact/views/sswd_compact.lef
+compare-lef:
+	$(PYTHON) scripts/compare_lef.py $(LEF_REFERENCE) $(VIEW_DIR)/$(VIEW_NAME).lef
