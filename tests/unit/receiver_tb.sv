@@ -50,6 +50,9 @@ module receiver_tb;
         .cfg_det_threshold (cfg_det_threshold),
         .cfg_rx_enable     (cfg_rx_enable),
         .ds_done           (ds_done),
+`ifdef SSWD_GATED_CORRELATOR
+        .scan_en           (1'b0),
+`endif
         .det_strobe        (det_strobe),
         .nco_step          (nco_step),
         .ds_start          (ds_start),
@@ -118,6 +121,18 @@ module receiver_tb;
     reg [27:0] theta_expected;
     reg [133:0] inside_got;
     reg [133:0] inside_expected;
+    reg [50:0]  metric_got;
+    integer     metric_cycles;
+    integer     skipped_cycles;
+
+    // Compare the lane metrics only in SEARCH, PEAK, TRACK and GA_CHECK,
+    // where the control reads them. The gated correlator holds them from the
+    // carrier step's load to the re-arm, while the model goes on computing.
+`ifdef SSWD_GATED_CORRELATOR
+    wire metric_read = (u_correlator.u_control.state >= 3'd1) && (u_correlator.u_control.state <= 3'd4);
+`else
+    wire metric_read = 1'b1;
+`endif
 
     // Play one case file and compare every output in every cycle
     task automatic play(input string name);
@@ -172,8 +187,13 @@ module receiver_tb;
                     end
 
                     // Check the interfaces among the units once the pipeline has filled
+                    metric_got = metric_read ? u_correlator.u_detect.metric_p : metric_expected;
+                    if (cycle >= 256) begin
+                        metric_cycles = metric_cycles + (metric_read ? 1 : 0);
+                        skipped_cycles = skipped_cycles + (metric_read ? 0 : 1);
+                    end
                     inside_got = {fe_valid, fe_i, fe_q, nco_step, ds_start, ds_lane, ds_done,
-                                  u_correlator.u_detect.metric_p, u_correlator.u_detect.theta};
+                                  metric_got, u_correlator.u_detect.theta};
                     inside_expected = {fe_valid_expected[0], fe_i_expected, fe_q_expected, nco_step_expected,
                                        ds_start_expected[0], ds_lane_expected[1:0], ds_done_expected[0],
                                        metric_expected, theta_expected};
@@ -224,6 +244,8 @@ module receiver_tb;
         detections = 0;
         frames = 0;
         aborts = 0;
+        metric_cycles = 0;
+        skipped_cycles = 0;
         rst = 1'b1;
         samp_valid = 1'b0;
         samp_i = 18'd0;
@@ -234,6 +256,9 @@ module receiver_tb;
             play(names[index]);
         end
         $display("%0d cycles, %0d detections, %0d frames, %0d aborts", total_cycles, detections, frames, aborts);
+`ifdef SSWD_GATED_CORRELATOR
+        $display("lane metrics compared in %0d cycles after warm-up, skipped in %0d", metric_cycles, skipped_cycles);
+`endif
         if (errors == 0 && frames > 0) begin
             $display("RECEIVER UNIT PASS");
         end else begin
