@@ -556,3 +556,89 @@ numbered C1 to C6.
      - Unit spread, region utilizations, congestion and timing of trials 1
        to 3 (``make trial-route``, ``scripts/unit_spread.py``), in run record
        *sswd_compact: outline, trial placements and closure*.
+
+Release 4.0
+-----------
+
+The release 4.0 change, the correlator's datapath behind a clock gate from
+the cycle that loads ``nco_step`` to the re-arm, as the build ``sswd_lp`` in
+place of ``sswd_compact``, was read by a reader who had only the
+requirements, the plan and the implemented design. Its findings are numbered
+L1 to L5. The reader also recomputed the budget, 54.7% of the workload's time
+gated and about 55.3 mW against the 56.5 mW goal, and found it sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - Any confirmed PPDU. The control enters CEF_WAIT with ``cfo_start``
+       and ``cfo_final`` set, and the angle engine needs 19 more cycles to
+       load ``nco_step``. A gate that closes on entering CEF_WAIT holds back
+       the engine's start, so ``nco_step`` stays 0, every frame is derotated
+       wrongly and decoding fails at 5.5 MHz of offset. Closed one cycle
+       later, the engine starts and freezes in its run. The run goes on after
+       the re-arm, whose cancel the closed gate held back, and its
+       ``pair_done`` in WARM corrupts the next PPDU's reference.
+     - serious
+     - The enable register is set on the cycle that loads ``nco_step``
+       (``cfo_done`` with ``cfo_final``). That edge still reaches the
+       engine, so the engine is idle whenever the gate closes.
+     - Bench run ``workload`` on ``sswd_lp``, whose sweep has PPDUs at +5.5
+       and -5.5 MHz (CDOWN 7 and 1); ``make lp-compare`` on every bench run,
+       which must fail on a gate set on entering CEF_WAIT.
+   * - L2
+     - The energy block count runs from reset in blocks of 64 cycles. Gated
+       through a PPDU of about 6,230 cycles, it would shift every later
+       block boundary by about 20 cycles for good, so ``E``, the threshold
+       product and ``passed`` differ at the next STF's rising edge. The
+       energy window also reaches further back than WARM's 128 cycles.
+     - serious
+     - The whole energy path stays on the free clock: the sample squares,
+       the block sum and its count, ``E``, the threshold copy and the
+       product ``T x E``.
+     - ``make lp-compare``, which compares the detect unit's outputs in
+       every cycle of SEARCH, PEAK, TRACK and GA_CHECK, over the workload's
+       second and later PPDUs; the receiver unit testbench in its ``lp``
+       mode.
+   * - L3
+     - If the despreader is gated with ``ds_done``, its last soft bit is
+       still pending and ``sb_last_xd`` is never sent, so the codeword never
+       completes and its record is lost. The next PPDU's correlator then
+       reads a stale ``ds_done`` in its first FRAME cycle and re-arms under
+       the data.
+     - serious if built so
+     - The despreader is not gated in this build, since the budget is met
+       without it (specification, chapter *sswd_lp*, Despreader). If it is
+       gated later, its hand-off registers (the pending soft bit,
+       ``ds_done``, ``sb_valid_xd``, ``sb_last_xd`` and the abort flags)
+       stay on the free clock, or its gate closes only after the hand-off
+       has ended.
+     - Bench run ``workload`` (back-to-back PPDUs, no record lost) and
+       ``make lp-compare``; sign-off ``power`` on ``sswd_lp``, which decides
+       whether the despreader is gated, in run record *sswd_lp*.
+   * - L4
+     - With ``test_mode`` in the enable, case analysis holds ``test_mode``
+       at 1 in shift timing and leaves the gated registers without a clock
+       there, so CI fails on unconstrained endpoints. The enable's logic
+       would also be untestable in capture.
+     - medium
+     - The gate's test input opens it on ``scan_en``, as for the decoder's
+       gates. ``test_mode`` is not in the enable, and the enable register
+       ``datapath_idle`` is a scan flip-flop.
+     - CI's placement of ``sswd_lp``, which fails on an unconstrained
+       endpoint, and its early sign-off in both modes; scan shift through
+       all 16 chains (``make check-scan``); sign-off timing in shift.
+   * - L5
+     - The cycle-for-cycle port comparison fails on every ``ID`` read, since
+       release 3.0 reads 0x0004_1530 and ``sswd_lp`` 0x0004_1540.
+     - minor
+     - Both builds are built at the same ``SSWD_REVISION`` for the
+       comparison. The bench's ``id`` run checks each build's own value.
+     - ``make lp-compare``, the ``id`` run included; bench run ``id`` on
+       ``sswd_lp`` (0x0004_1540).

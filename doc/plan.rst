@@ -259,6 +259,8 @@ high, for any gap between PPDUs, including none.
 
 .. include:: plan_compact.rst
 
+.. include:: plan_lp.rst
+
 Test
 ====
 
