@@ -23,6 +23,8 @@ include formal/formal.mk
 include formal/decoder_apb/decoder_apb.mk
 include formal/correlator/correlator.mk
 include flow/id_eco.mk
+include tests/compare/compare.mk
+include tests/unit/receiver.mk
 
 .PHONY: help
 help:
@@ -51,6 +53,10 @@ help:
 	@echo "make release-check  the rebuilt sswd, sswd42 and sswd_compact against releases 1.2, 2.0 and 3.0;"
 	@echo "                release-check-eco: the ECO layouts"
 	@echo "make compare-lef  CONFIG=sswd_lp: its abstract's outline and pins against sswd_compact's"
+	@echo "make lp-compare  every bench run on release 3.0's RTL and on sswd_lp's at one revision: the port trace"
+	@echo "                in every cycle and the correlator's datapath where its control reads it;"
+	@echo "                lp-compare-wrong-gate: the same with two wrong gates, which must fail"
+	@echo "make receiver-unit  the receiver's unit bench on the frozen RTL and on sswd_lp's gated copy"
 	@echo "make id-eco     the release 2.1 ECO (ID register) on the build's released layout"
 	@echo "make id-checks  the own checks on the ECO layout; make id-signoff-run its sign-off"
 	@echo "make id-picture the ECO layout around its new cells, doc/layout_id_eco.png"
@@ -67,7 +73,7 @@ CI_CPUS_sswd ?= 0-3
 CI_CPUS_sswd42 ?= 4-7
 CI_CPUS_sswd_compact ?= 8-11
 CI_CPUS_sswd_lp ?= 12-14
-CI_CHECKS = docs proofs-decoder-apb proofs-correlator
+CI_CHECKS = docs proofs-decoder-apb proofs-correlator lp-compare receiver-unit
 CI_LATER_CHECKS = proofs
 # sswd and sswd42: the function checks of the frozen RTL and of release 2.1's
 # patched copy; sswd_compact and sswd_lp: those of their own descriptions (the
