@@ -17,6 +17,7 @@ include tools/id_eco_tools.mk
 include tb/tb.mk
 include flow/flow.mk
 include flow/backend.mk
+include flow/power_gated.mk
 include flow/views.mk
 include flow/reports.mk
 include formal/formal.mk

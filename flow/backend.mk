@@ -273,10 +273,24 @@ signoff-checks:
 	  $(MAKE) --no-print-directory equiv-final || status=1; \
 	  $(MAKE) --no-print-directory backend-checks || status=1; exit $$status
 
-# The power by unit and the timing reports, from the sign-off run's output
+# The power by unit and the timing reports, from the sign-off run's output,
+# and for sswd_lp the clock-gating check of the correlator's gates
 signoff-reports:
 	status=0; $(MAKE) --no-print-directory power-units || status=1; \
-	  $(MAKE) --no-print-directory timing-reports || status=1; exit $$status
+	  $(MAKE) --no-print-directory timing-reports || status=1; \
+	  $(if $(filter sswd_lp,$(CONFIG)),$(MAKE) --no-print-directory gate-check || status=1;) exit $$status
+
+# Setup and hold at the enables of sswd_lp's correlator gates, SS and FF in
+# the functional mode, one session each (scripts/gate_check.tcl)
+.PHONY: gate-check
+gate-check: $(LAYOUT)/final/sswd.gds
+	mkdir -p $(CHECK_DIR)
+	status=0; for corner in slow fast; do \
+	  GATE_MODE=func GATE_CORNER=$$corner GATE_NETLIST=$(LAYOUT)/final/sswd.v GATE_SPEF=$(CHECK_SPEF) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) sta -no_init -exit scripts/gate_check.tcl > $(CHECK_DIR)/gate_check_$$corner.log 2>&1 || status=1; \
+	  grep -E '^gate_check' $(CHECK_DIR)/gate_check_$$corner.log; \
+	  grep -q '^gate_check: worst' $(CHECK_DIR)/gate_check_$$corner.log || status=1; \
+	done; exit $$status
 
 # The ECO of one build from its released layout, up to its views: the steps
 # of id-signoff-config (flow/id_eco.mk) before its sign-off and checks

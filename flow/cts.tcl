@@ -461,10 +461,56 @@ proc nearest_leaf {root x y} {
     return $best
 }
 
+# Split the loads of a tree net between its driver and a copy of it, placed
+# amid the second half and fed from the driver's own inputs, so that the
+# split adds no level to the branch (slew_split_clone). A buffer inserted
+# below the driver instead adds one, about 27 ps at SS, and the branches that
+# took one ended sswd_compact's clk_dec tree, 59.7 ps of skew (run record
+# sswd_lp).
+proc clone_driver {inst net} {
+    set block [ord::get_db_block]
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend pins [list $iterm {*}[location_of $iterm]]
+        }
+    }
+    lassign [split_by_place $pins 1] first second
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+    foreach term [$inst getITerms] {
+        if {[$term getIoType] eq "INPUT" && [$term getNet] ne "NULL"} {
+            [$copy findITerm [[$term getMTerm] getName]] connect [$term getNet]
+        }
+    }
+    set copy_net [odb::dbNet_create $block [$net getName]_split]
+    $copy_net setSigType CLOCK
+    foreach term [$copy getITerms] {
+        if {[$term getIoType] eq "OUTPUT"} {
+            $term connect $copy_net
+        }
+    }
+    foreach {group target} [list $first $inst $second $copy] {
+        set sum_x 0
+        set sum_y 0
+        foreach pin $group {
+            lassign $pin iterm x y
+            if {$target eq $copy} {
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $target setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $target setPlacementStatus PLACED
+    }
+}
+
 # Size up the driver of every net of the trees below the roots whose loads
 # see more slew than the aim at the slow corner. A net that the strongest
 # cell cannot drive within the aim has its loads split between two new
-# buffers, each placed amid its half.
+# buffers, each placed amid its half, or with slew_split_clone between the
+# driver and a copy of it.
 proc tighten_slews {roots} {
     set db [ord::get_db]
     estimate_parasitics -placement
@@ -492,7 +538,14 @@ proc tighten_slews {roots} {
             set before [net_slew $net]
             set after [size_for_slew $inst $ladder $::slew_aim]
             incr changes
-            if {$after > $::slew_aim} {
+            set loads [llength [lsearch -all -inline [lmap iterm [$net getITerms] { $iterm getIoType }] INPUT]]
+            if {$after > $::slew_aim && [info exists ::slew_split_clone] && $::slew_split_clone && $loads > 1} {
+                clone_driver $inst $net
+                estimate_parasitics -placement
+                set after [net_slew $net]
+                puts [format "cts: %s %s, slew %.1f ps, loads split with a copy of the driver, %.1f ps" \
+                    [$inst getName] [[$inst getMaster] getName] $before $after]
+            } elseif {$after > $::slew_aim} {
                 set pins {}
                 foreach iterm [$net getITerms] {
                     if {[$iterm getIoType] eq "INPUT"} {
@@ -637,7 +690,54 @@ proc build_feed {buffer root clock target x y inst_name best_name best_arrival} 
 # by its wire alone or through one delay cell (build_feed). Where that fails
 # too, it stops and names the SRAM, its best feed and that feed's estimate.
 set means [tree_means]
-set buffer_delay 30.0
+set buffer_delay [expr {[info exists macro_buffer_delay] ? $macro_buffer_delay : 30.0}]
+
+# Return the mean arrival at the slow corner of the registers whose outputs
+# reach an SRAM's data, address and enable pins through at most six cells,
+# and their count, or nothing where none is found (sram_launch_aim). Hold at
+# an SRAM's write data is set by its clock pin against these registers, not
+# against the tree's mean.
+proc launch_arrival {inst_name clock} {
+    set block [ord::get_db_block]
+    set queue {}
+    foreach iterm [[$block findInst $inst_name] getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [string match "*clk*" [[$iterm getMTerm] getName]]} continue
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+        lappend queue [list [$iterm getNet] 0]
+    }
+    set seen {}
+    set registers {}
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] net depth
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set cell [$driver getInst]
+        if {[$cell findITerm CLK] ne "NULL"} {
+            dict set registers [$cell getName] 1
+            continue
+        }
+        if {$depth >= 6} continue
+        foreach term [$cell getITerms] {
+            if {[$term getIoType] eq "INPUT" && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"} {
+                lappend queue [list [$term getNet] [expr {$depth + 1}]]
+            }
+        }
+    }
+    set times {}
+    foreach name [dict keys $registers] {
+        set arrival [arrival_at $name/CLK $clock slow]
+        if {$arrival ne ""} {
+            lappend times $arrival
+        }
+    }
+    if {![llength $times]} {
+        return ""
+    }
+    return [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]]
+}
 set feed_reach 80000
 set feed_cost 0.0003
 set feed_tolerance 10.0
@@ -670,6 +770,14 @@ dict for {key iterms} $macro_groups {
         error "cts: no synchronous clock reaches the clock net of $inst_name"
     }
     set target [expr {[dict get $means $clock] - $buffer_delay}]
+    if {[info exists sram_launch_aim] && $sram_launch_aim} {
+        set launch [launch_arrival $inst_name $clock]
+        if {$launch ne ""} {
+            puts [format "cts: %s aimed at its %d launching registers, %.1f ps, against the tree's mean %.1f ps" \
+                $inst_name [lindex $launch 1] [lindex $launch 0] [dict get $means $clock]]
+            set target [expr {[lindex $launch 0] - $buffer_delay}]
+        }
+    }
     set feed ""
     set best_score 1e18
     foreach candidate [tree_nets $root] {
