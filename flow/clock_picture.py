@@ -159,6 +159,57 @@ for tree, (kind, root), _ in trees:
                 sinks["other"] += 1
     members[tree] = (tree_nets, cells, sinks)
 
+# Walk the nets behind the correlator's datapath gates, one gate at a time.
+# A build without these gates leaves the list empty and the picture as it was.
+datapath_gates = sorted(name for name, (master, _, _, _) in instances.items()
+                        if "u_datapath_gate" in name and master.startswith("ICG"))
+gated_nets = set()
+gated_cells = set()
+gated_sinks = {"register": 0, "sram": 0, "other": 0}
+gated_tree = None
+for gate in datapath_gates:
+    clock_net = net_of.get((gate, "CLK"))
+    tree = owner.get(clock_net)
+    if tree is None:
+        print(f"clock_picture: FAIL, datapath gate {gate} is on no clock tree")
+        sys.exit(1)
+    if gated_tree not in (None, tree):
+        print(f"clock_picture: FAIL, datapath gates on both {gated_tree} and {tree}")
+        sys.exit(1)
+    gated_tree = tree
+    queue = [net_of[(gate, output)] for output in sorted(masters[instances[gate][0]]["outputs"])
+             if (gate, output) in net_of]
+    if not queue:
+        print(f"clock_picture: FAIL, datapath gate {gate} drives no net")
+        sys.exit(1)
+    registers = 0
+    while queue:
+        index = queue.pop()
+        if index in gated_nets:
+            print(f"clock_picture: FAIL, net {nets[index][0]} is reached from two datapath gates")
+            sys.exit(1)
+        gated_nets.add(index)
+        for name, pin in nets[index][1]:
+            if name == "PIN":
+                continue
+            master = instances[name][0]
+            outputs = masters[master]["outputs"]
+            if pin in outputs:
+                continue
+            if passes_clock(master, pin):
+                gated_cells.add(name)
+                queue += [net_of[(name, output)] for output in outputs if (name, output) in net_of]
+            elif is_macro_clock(name, pin):
+                gated_sinks["sram"] += 1
+            elif pin == "CLK":
+                gated_sinks["register"] += 1
+                registers += 1
+            else:
+                gated_sinks["other"] += 1
+    _, x, y, _ = instances[gate]
+    print(f"clock_picture: datapath gate {gate} at ({x / 1000:.3f}, {y / 1000:.3f}) um,"
+          f" clock from {nets[clock_net][0]}, {registers} register clock pins behind it")
+
 # Pick out the SRAM clock leaves, the nets to a macro clock pin and their drivers
 leaf_nets = set()
 leaf_cells = set()
@@ -198,8 +249,28 @@ for tree in tree_names:
         sys.exit(1)
 print(f"clock_picture: rec_clk port net {nets[rec_clk_net][0]}, in the {owner.get(rec_clk_net, 'no')} tree")
 
+# Count the gated branch apart from the rest of its tree
+if datapath_gates:
+    gated_leaves = len(gated_nets & leaf_nets)
+    gated_buffers = sum(1 for name in gated_cells
+                        if not instances[name][0].startswith("ICG") and name not in leaf_cells)
+    inner_gates = sum(1 for name in gated_cells if instances[name][0].startswith("ICG"))
+    counts["gated"] = (len(gated_nets) - gated_leaves - (rec_clk_net in gated_nets), gated_buffers,
+                       len(datapath_gates) + inner_gates)
+    tree_nets, buffers, gates = counts[gated_tree]
+    counts[gated_tree] = (tree_nets - counts["gated"][0], buffers - gated_buffers, gates - counts["gated"][2])
+    tree_registers = members[gated_tree][2]["register"]
+    share = 100 * gated_sinks["register"] / tree_registers
+    print(f"clock_picture: behind the {len(datapath_gates)} datapath gates, {len(gated_nets)} nets,"
+          f" {gated_buffers} buffers, {inner_gates} further clock gates, {gated_sinks['register']} of the"
+          f" {tree_registers} register clock pins of {gated_tree} ({share:.1f}%), {gated_sinks['sram']} SRAM"
+          f" and {gated_sinks['other']} other pins")
+
 # Give each drawn net its colour, the SRAM leaves and the port's net their own
 style_of = {index: tree for index, tree in owner.items()}
+if datapath_gates:
+    colours["gated"] = 0xd62728
+style_of.update({index: "gated" for index in gated_nets})
 style_of.update({index: "sram" for index in leaf_nets})
 style_of[rec_clk_net] = "rec_clk"
 wanted = {nets[index][0]: key for index, key in style_of.items()}
@@ -247,6 +318,14 @@ with open(def_file) as text:
 print("clock_picture: wire segments by colour: " + ", ".join(f"{key} {len(value)}" for key, value in wires.items())
       + f" ({time.time() - start:.1f} s)")
 
+# Compare the routed length behind the gates with the rest of their tree
+if datapath_gates:
+    length = {key: sum(abs(head.x - tail.x) + abs(head.y - tail.y)
+                       for _, points in wires[key] for head, tail in zip(points, points[1:])) / 1000
+              for key in ("gated", gated_tree)}
+    print(f"clock_picture: routed length behind the datapath gates {length['gated']:.0f} um,"
+          f" rest of {gated_tree} outside its SRAM leaves {length[gated_tree]:.0f} um")
+
 # Build the drawing: faint cells, macros, wires by tree, buffers as dots
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -254,6 +333,8 @@ top = layout.create_cell("sswd_clocks")
 layer_names = ["cells", "macro", "die", "text", "label"]
 for key in colours:
     layer_names += [f"{key}_thin", f"{key}_thick", f"{key}_dot"]
+if datapath_gates:
+    layer_names.append("gate_mark")
 layer = {key: layout.layer(index + 1, 0) for index, key in enumerate(layer_names)}
 
 def cell_box(master, x, y, orient):
@@ -284,7 +365,18 @@ def draw_dot(key, centre):
 for tree in tree_names:
     for name in members[tree][1]:
         key = "rec_clk" if name in rec_clk_drivers else "sram" if name in leaf_cells else tree
+        if key == tree and (name in gated_cells or name in datapath_gates):
+            key = "gated"
         draw_dot(key, cell_box(*instances[name]).center())
+
+# Frame each datapath gate with a square
+mark = 3600
+
+def draw_mark(centre):
+    top.shapes(layer["gate_mark"]).insert(pya.Box(centre, centre).enlarged(mark // 2, mark // 2))
+
+for name in datapath_gates:
+    draw_mark(cell_box(*instances[name]).center())
 
 # Write text as polygons, so that it scales with the picture
 font = pya.TextGenerator.default_generator()
@@ -341,6 +433,20 @@ for position, (key, label) in enumerate(entries):
     draw_dot(key, pya.Point(x + swatch // 2, y))
     write(label, text_size, x + swatch + 1500, y, centre=False)
 y = top_row - ((len(entries) + 1) // 2) * row_pitch
+
+# Give the gated branch a row of its own, since its label is long
+if datapath_gates:
+    x = die.left
+    nets_drawn, buffers, gates = counts["gated"]
+    top.shapes(layer["gated_thick"]).insert(pya.Edge(x, y, x + swatch, y))
+    draw_dot("gated", pya.Point(x + swatch // 2, y))
+    draw_mark(pya.Point(x + swatch // 2, y))
+    write(f"{gated_tree} behind the correlator's {gates} clock gates (framed): {nets_drawn} nets, {buffers} buffers",
+          text_size, x + swatch + 1500, y, centre=False)
+    y -= row_pitch
+    write(f"{gated_sinks['register']} of the {tree_registers} {gated_tree} register clock pins"
+          f" ({round(share)}%) are behind the gates", text_size, die.left, y, centre=False)
+    y -= row_pitch
 write("routed clock wires, thicker on M5 to M7, with buffers and clock gates as dots", text_size, die.left, y, centre=False)
 write(f"{macro_count} SRAM macros outlined, standard cells in grey", text_size, die.left, y - row_pitch, centre=False)
 
@@ -371,6 +477,9 @@ for key, colour in colours.items():
     styles[f"{key}_dot"] = (colour, colour, 0, 1)
 order = ["die", "cells", "macro", "label"]
 order += [f"{key}_thin" for key in colours] + [f"{key}_thick" for key in colours] + [f"{key}_dot" for key in colours]
+if datapath_gates:
+    styles["gate_mark"] = (0x000000, 0x000000, 1, 2)
+    order.append("gate_mark")
 order += ["text"]
 for key in order:
     fill, outline, dither, line_width = styles[key]
