@@ -538,8 +538,17 @@ proc tighten_slews {roots} {
             set before [net_slew $net]
             set after [size_for_slew $inst $ladder $::slew_aim]
             incr changes
+            # A copy loads the driver's input net with a second input: not
+            # where a port drives that net, whose slew the constraints' driving
+            # cell sets (the pclk port reached 75 ps with two root buffers)
             set loads [llength [lsearch -all -inline [lmap iterm [$net getITerms] { $iterm getIoType }] INPUT]]
-            if {$after > $::slew_aim && [info exists ::slew_split_clone] && $::slew_split_clone && $loads > 1} {
+            set from_port 0
+            foreach term [$inst getITerms] {
+                if {[$term getIoType] eq "INPUT" && [$term getNet] ne "NULL" && [llength [[$term getNet] getBTerms]]} {
+                    set from_port 1
+                }
+            }
+            if {$after > $::slew_aim && [info exists ::slew_split_clone] && $::slew_split_clone && $loads > 1 && !$from_port} {
                 clone_driver $inst $net
                 estimate_parasitics -placement
                 set after [net_slew $net]
