@@ -23,6 +23,7 @@ include flow/reports.mk
 include formal/formal.mk
 include formal/decoder_apb/decoder_apb.mk
 include formal/correlator/correlator.mk
+include formal/lp/lp.mk
 include flow/id_eco.mk
 include tests/compare/compare.mk
 include tests/unit/receiver.mk
@@ -44,6 +45,7 @@ help:
 	@echo "make power-units  power at the workload by unit, from a sign-off run"
 	@echo "make picture    the routed block, doc/layout.png"
 	@echo "make proofs     the proofs of the surviving mutants"
+	@echo "make proofs-lp  the proofs of the surviving mutants on sswd_lp's gated RTL"
 	@echo "make unit-picture  the placed block by unit, doc/layout_units.png"
 	@echo "make clock-picture  the routed clock trees, doc/layout_clocks.png"
 	@echo "make congestion-map  the global route's usage by gcell, doc/layout_congestion.png"
@@ -74,7 +76,7 @@ CI_CPUS_sswd ?= 0-3
 CI_CPUS_sswd42 ?= 4-7
 CI_CPUS_sswd_compact ?= 8-11
 CI_CPUS_sswd_lp ?= 12-14
-CI_CHECKS = docs proofs-decoder-apb proofs-correlator lp-compare receiver-unit
+CI_CHECKS = docs proofs-decoder-apb proofs-correlator proofs-lp lp-compare receiver-unit
 CI_LATER_CHECKS = proofs
 # sswd and sswd42: the function checks of the frozen RTL and of release 2.1's
 # patched copy; sswd_compact and sswd_lp: those of their own descriptions (the
