@@ -396,7 +396,11 @@ Unit testbench
 cycle it compares ``det_strobe`` and every ``sb_*_xd`` output with the model, and after the 256
 warm-up cycles also the front-end output, ``nco_step``, ``ds_start``, ``ds_lane``, ``ds_done``, the
 three lane metrics and the scaled threshold. The last line is ``RECEIVER UNIT PASS`` or
-``RECEIVER UNIT FAIL``.
+``RECEIVER UNIT FAIL``. ``make receiver-unit`` runs it on the frozen RTL and on ``sswd_lp``'s gated
+copy. For the gated copy (define ``SSWD_GATED_CORRELATOR``, ``scan_en`` tied low) it compares the lane
+metrics only while the correlator's control is in SEARCH, PEAK, TRACK or GA_CHECK, the states in which
+the control reads them, since the gated registers hold their values in the rest (chapter sswd_lp);
+every other comparison stays as for the frozen RTL.
 
 .. list-table::
    :header-rows: 1
