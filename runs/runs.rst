@@ -440,3 +440,21 @@ the clock tree it is with ideal clocks. Area is the cells, taps and macros.
      - 0
      - 0
      - 10,753 (sswd_compact)
+   * - ``worst_paths_sswd_lp.rst``
+     - sswd_lp: the routed layout of 426cd91 timed again on its sign-off run's parasitics (SIGNOFF PASS,
+       28 checks), both modes; the same clk_samp paths on sswd_compact's layout; the gates' enables
+     - +33.7 (func), +4,386.2 (shift)
+     - 0
+     - +7.5 (func FF), +7.5 (shift FF)
+     - n/a
+     - n/a
+     - n/a
+   * - ``exceptions_sswd_lp.rst``
+     - sswd_lp: what the 13 exceptions reach on the same layout (39,236 endpoints, 92,539 timed for
+       setup), every difference from sswd_compact on the eight gates and the enable register
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
