@@ -161,6 +161,190 @@ under 70 ps. The slew at ``rec_clk`` with 60 fF on the pin is 54.3 ps at SS, and
 In scan shift at FF, ``det_strobe`` holds 13.2 ps and the scan outputs at
 least 20.5 ps from the mean arrival.
 
+Release 4.0: sswd_lp
+--------------------
+
+``sswd_lp`` is ``sswd_compact`` with the correlator's datapath behind a clock
+gate for the part of each PPDU in which the correlator's control reads
+nothing of it, from the cycle that loads the carrier offset to the re-arm
+(specification, chapter *sswd_lp*). It has the same function at the ports,
+cycle for cycle, the same register map, and the same outline, macros, pins
+and pin order. Your chip takes it in place of ``sswd_compact`` with no change
+to the floorplan, the pin connections, the constraints or the software. It is
+a new layout with base masks of its own, so a library holds one build or the
+other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``sswd_lp``
+     - ``sswd_compact``
+   * - Die
+     - 186.678 x 125.280 um, the same abstract
+     - 186.678 x 125.280 um
+   * - A read of ``ID`` (0x018)
+     - 0x0004_1540
+     - 0x0004_1530
+   * - Power at the workload (functional mode, TT)
+     - 55.2 mW
+     - 60.3 mW
+   * - Views
+     - ``build/sswd_lp/views/``
+     - ``build/sswd_compact/views/``
+
+``make compare-lef CONFIG=sswd_lp`` compares the die size, the pin names and
+every port shape of the two abstracts (obstructions are not compared). Run on
+the views of this layout and on ``sswd_compact``'s, whose LEF is byte for
+byte that of release 3.0's clean run, it reports::
+
+    compare_lef: build/sswd_compact/views/sswd_compact.lef and build/sswd_lp/views/sswd_lp.lef: size 186.678 BY 125.28 against 186.678 BY 125.28, 234 and 234 pins, 922 port shapes in the first; 0 missing, 0 extra, 0 changed
+    compare_lef: PASS
+
+``ID`` reads 21 lanes in bits 15:8 and a highest cap of 4 in bits 19:16, as
+in ``sswd_compact``. The revision in bits 7:0 reads 0x40, since the netlist
+and the base layers are new (interface specification, Register map). Nothing
+else at the ports differs.
+
+The views are written under ``sswd_compact``'s names with ``sswd_lp`` in
+place of ``sswd_compact`` in every file name: ``sswd_lp.gds``, ``.lef``,
+``.v``, ``.spef`` and ``.def``, a Liberty model for each mode and corner
+(``sswd_lp_func_slow.lib`` to ``sswd_lp_shift_fast.lib``) and the constraints
+of each mode (``sswd_lp_func.sdc``, ``sswd_lp_shift.sdc``). Inside them the
+cell is named ``sswd``, as in every build.
+
+The figures below come from the sign-off run of the layout of commit 426cd91
+(SIGNOFF PASS, 28 checks passed) and from the reports and checks made on
+that layout.
+
+In scan shift ``scan_en`` opens the correlator's gate at its test input, so
+every register behind it shifts with its chain at each shift clock, as behind
+the decoder's gates. The gate is also open while the clk_samp domain's reset
+is asserted, so a reset reaches every gated register, also when it comes
+while the gate is closed. In capture, with ``scan_en`` at 0, the gate is
+open while ``rst_n`` is low and otherwise follows the enable register
+``datapath_idle``, which is on a scan chain, so the pattern that you load
+decides whether the gated registers take the capture pulse. ``test_mode`` is
+not part of the enable.
+
+Run record *Worst paths of sswd_lp* gives the worst paths of every clock,
+the hold paths and the paths between the bypassed trees in scan shift. At SS
+the worst setup slack is +33.7 ps in the functional mode, in the despreader
+(``mul_y[2]`` into ``product_low[11]``), and +4,386.2 ps in scan shift. The
+worst hold slack is +7.5 ps at FF in both modes, the clock divider's own
+toggle (``u_clocks.divide_by_2`` into itself). The posterior SRAMs' write
+data, the least hold slack of ``sswd_compact`` at +4.9 ps, keeps at least
++18.6 ps at FF, an estimate since the SRAM views are typical only. The
+datapath gates' enables meet setup by 334.8 ps at SS and hold by 127.8 ps at
+FF. Run record *Exception and crossing counts of sswd_lp* gives what the 13
+exceptions reach: 39,236 endpoints summed over the path exceptions, with
+92,539 endpoints timed for setup in the two modes. The endpoints added
+against ``sswd_compact`` are the pins of the eight gate cells and of
+``datapath_idle``. The crossing note of ``sswd_lp`` is the section Crossings
+of sswd_lp below.
+
+At the bench's workload the block draws 55.2 mW, 5.1 mW less than
+``sswd_compact``, under the 56.5 mW goal of the build's sign-off limits.
+These are estimates, since the macros' power is assumed. By unit, from
+``make power-units`` on both sign-off runs (``sswd_compact`` from release
+3.0's clean run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - ``sswd_lp`` (mW)
+     - ``sswd_compact`` (mW)
+   * - Correlator (``u_correlator``)
+     - 4.870
+     - 9.458
+   * - Clock network
+     - 3.616
+     - 3.919
+   * - Front end (``u_frontend``)
+     - 2.138
+     - 2.156
+   * - Despreader (``u_despreader``)
+     - 0.736
+     - 0.765
+   * - Decoder logic (``u_decoder``)
+     - 0.906
+     - 0.904
+   * - Repair, hold and port buffers, top-level gates
+     - 0.246
+     - 0.405
+   * - Field unit, APB, clocks and resets
+     - 0.116
+     - 0.119
+   * - Macros (20), assumed power and leakage
+     - 42.596
+     - 42.619
+   * - Total
+     - 55.226
+     - 60.346
+
+``make power-gated CONFIG=sswd_lp`` splits the correlator and the clock
+network into the part behind the gates and the free part. It traces the
+registers behind the gates in the routed netlist, finds the same registers
+by name in ``sswd_compact``, and places each logic cell of the correlator by
+the registers that it feeds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ``sswd_lp`` (mW)
+     - ``sswd_compact`` (mW)
+   * - Correlator registers behind the gates (3,162)
+     - 3.394
+     - 7.204
+   * - Correlator logic that feeds only those registers
+     - 0.639
+     - 1.366
+   * - Correlator registers on the free clock (374 and 373)
+     - 0.629
+     - 0.630
+   * - Other correlator logic
+     - 0.208
+     - 0.258
+   * - Clock network behind the gates, the eight gates included
+     - 1.169
+     - 1.273
+   * - Clock network, the rest
+     - 2.447
+     - 2.646
+
+The gates are closed for 54.6% of the workload's clk_samp edges. They hold
+3,162 of the correlator's 3,536 registers, 67.9% of the registers on
+clk_samp. The gated registers' power falls by 3.81 mW and their logic's by
+0.73 mW, so the correlator draws 4.59 mW less. The clock network draws
+0.30 mW less, 0.10 mW of it behind the gates, where ``sswd_compact``'s row
+counts only the 61 buffers whose sinks are all gated registers. Stage 1's
+adders and the lane comparisons go on switching while the gate is closed,
+since they take the front-end samples and ``theta`` from the free clock.
+
+Fed from the same bumps as ``sswd_compact``, the static drop is 1.43% on VDD
+(10.0 mV) and 1.42% on VSS (9.96 mV), both at the posterior SRAM
+``u_decoder.g_post[1]`` (55.4, 65.8 um), inside the block's 1.75% share of
+the 2% budget.
+
+Clock quality at SS on this layout, from the own clock check: the worst slew
+at a register clock pin is 44.8 ps, at an SRAM clock pin 40.7 ps and at a
+clock gate 44.3 ps. At the root of the pclk tree it is over the 60 ps limit
+in both modes: 75.1 ps at the ``pclk`` pin and 80.0 ps at the input of the
+root buffer ``clkbuf_0_pclk``. The port drives that buffer and a copy of it
+(``clkbuf_0_pclk_split``, 75.3 ps), where ``sswd_compact``'s port drives one
+root buffer at 27.4 ps, and the constraints' driving cell sets the slew on
+that net. The check therefore fails at SS in both modes on this layout. At TT
+the pclk pin sees 49.2 ps and at FF 35.6 ps. Insertion at the registers is
+325.5 / 349.5 / 349.4 ps for clk_samp / clk_dec / clk_log (limits 340 / 410 /
+410 ps) and at the SRAM clock pins 319.3 / 343.1 / 365.0 ps. The skew within
+clk_dec is 34.1 ps (``sswd_compact``: 59.7 ps), with its SRAM clock pins at
+328.2 to 343.1 ps, and at the registers of any crossing at most 37.5 ps,
+under 70 ps. The slew at ``rec_clk`` with 60 fF on the pin is 49.0 ps at SS,
+and the 60 ps limit holds to 76.0 fF. In scan shift at FF, ``det_strobe``
+holds 15.1 ps and the scan outputs at least 30.4 ps from the mean arrival.
+
 Clocks
 ------
 
@@ -323,3 +507,5 @@ slew limit*).
 .. include:: integration_crossings_sswd42.rst
 
 .. include:: integration_crossings_sswd_compact.rst
+
+.. include:: integration_crossings_sswd_lp.rst
