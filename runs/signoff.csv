@@ -106,16 +106,16 @@ sswd_lp,bench_ppdu_gap_ns,999
 sswd_lp,bench_record_latency_ns,943
 sswd_lp,bench_records_at_cap,1
 sswd_lp,bench_records_lost,0
-sswd_lp,cell_area_um2,10669.5
+sswd_lp,cell_area_um2,10668.9
 sswd_lp,core_area_um2,22717.9
 sswd_lp,die_area_um2,23387
 sswd_lp,excepted_endpoints,39236
 sswd_lp,exceptions,13
-sswd_lp,hold_slack_ns,0.007495
+sswd_lp,hold_slack_ns,0.007534
 sswd_lp,max_delays_ns,14.26
 sswd_lp,period_ns,0.852
-sswd_lp,power_mw,55.2256
-sswd_lp,setup_slack_ns,0.033654
+sswd_lp,power_mw,55.2222
+sswd_lp,setup_slack_ns,0.027958
 sswd_lp,synth_cells,53942
 sswd_lp,timed_endpoints,92539
-sswd_lp,wire_length_um,361762
+sswd_lp,wire_length_um,361712
