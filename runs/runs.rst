@@ -440,6 +440,51 @@ the clock tree it is with ideal clocks. Area is the cells, taps and macros.
      - 0
      - 0
      - 10,753 (sswd_compact)
+   * - ``sswd_lp_function.rst``
+     - sswd_lp: function checks of the gated RTL, bench, coverage and mutants, survivors proved again
+       (make proofs-lp), receiver unit bench in its lp mode
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``sswd_lp.rst``, pass 1
+     - sswd_lp: first layout with sswd_compact's settings; sign-off 28 passed, record missing; power
+       55.564 mW; SRAM clock pins 0 to 28.6 ps after their launching registers
+     - +68.1
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 10,823
+   * - ``sswd_lp.rst``, pass 3
+     - trial: split with a copy of the driver, SRAM feeds aimed at their launching registers with 46 ps
+       for the leaf buffer; least SRAM write-data hold +21.3 ps at FF (flow's figures)
+     - +25.6
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - n/a
+   * - ``sswd_lp.rst``, pass 4
+     - SIGNOFF PASS 28, power 55.226 mW; own clock check FAIL at the pclk port (75.1 ps), the root
+       buffer's copy on the port net
+     - +33.7
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 10,670
+   * - ``sswd_lp.rst``, pass 5
+     - no copy where a port drives the input: SIGNOFF PASS 28 (recording run), power 55.222 mW, clk_dec
+       skew 34.0 ps; the release layout
+     - +28.0
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 10,669
    * - ``worst_paths_sswd_lp.rst``
      - sswd_lp: the routed layout of 426cd91 timed again on its sign-off run's parasitics (SIGNOFF PASS,
        28 checks), both modes; the same clk_samp paths on sswd_compact's layout; the gates' enables

@@ -33,6 +33,21 @@ and the gate's test input is ``scan_en``.
 - Surviving mutants: proved on the gated RTL by ``make proofs-lp`` (``formal/lp``), as listed in the
   review table; a changed gate enable stops the pair proof before it runs.
 
+Abstract against sswd_compact's
+-------------------------------
+
+``make compare-lef CONFIG=sswd_lp`` (``scripts/compare_lef.py``) holds the build's LEF to
+``sswd_compact``'s: the macro's name, class, origin and size, and every pin's name, direction, use and
+port shapes; obstructions are not compared. On release 3.0's LEF against a copy with the ``clk_samp``
+pin moved by 0.72 um along the west edge it fails::
+
+    compare_lef: pin clk_samp: ('INPUT', 'SIGNAL', (('M4', 'RECT', (0.0, 73.824, 0.084, 73.848)),)) against ('INPUT', 'SIGNAL', (('M4', 'RECT', (0.0, 74.544, 0.084, 74.568)),))
+    compare_lef: build/sswd_compact/views/sswd_compact.lef and /var/cache/lp-dev/moved_pin.lef: size 186.678 BY 125.28 against 186.678 BY 125.28, 234 and 234 pins, 922 port shapes in the first; 0 missing, 0 extra, 1 changed
+    compare_lef: FAIL
+
+and it fails on ``sswd``'s LEF (another outline, 234 pins changed). On release 3.0's LEF against
+itself from another build folder it passes.
+
 Layout passes
 -------------
 
