@@ -486,17 +486,19 @@ the clock tree it is with ideal clocks. Area is the cells, taps and macros.
      - 0
      - 10,669
    * - ``worst_paths_sswd_lp.rst``
-     - sswd_lp: the routed layout of 426cd91 timed again on its sign-off run's parasitics (SIGNOFF PASS,
-       28 checks), both modes; the same clk_samp paths on sswd_compact's layout; the gates' enables
-     - +33.7 (func), +4,386.2 (shift)
+     - sswd_lp: the release layout (pass 5, clean ``make signoff`` of 351e97f) timed again on its
+       sign-off run's parasitics (SIGNOFF PASS, 29 checks), both modes; its worst clk_samp endpoints
+       against sswd_compact's; the gates' enables
+     - +28.0 (func), +4,381.1 (shift)
      - 0
      - +7.5 (func FF), +7.5 (shift FF)
      - n/a
      - n/a
      - n/a
    * - ``exceptions_sswd_lp.rst``
-     - sswd_lp: what the 13 exceptions reach on the same layout (39,236 endpoints, 92,539 timed for
-       setup), every difference from sswd_compact on the eight gates and the enable register
+     - sswd_lp: what the 13 exceptions reach on the release layout (39,236 endpoints, 92,539 timed for
+       setup, as on 426cd91's), every difference from sswd_compact on the eight gates and the enable
+       register
      - n/a
      - n/a
      - n/a
