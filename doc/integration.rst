@@ -213,9 +213,10 @@ place of ``sswd_compact`` in every file name: ``sswd_lp.gds``, ``.lef``,
 of each mode (``sswd_lp_func.sdc``, ``sswd_lp_shift.sdc``). Inside them the
 cell is named ``sswd``, as in every build.
 
-The figures below come from the sign-off run of the layout of commit 426cd91
-(SIGNOFF PASS, 28 checks passed) and from the reports and checks made on
-that layout.
+The figures below come from the release layout of ``sswd_lp`` from the clean
+``make signoff`` of 351e97f (DEF sha256 ``86f367ae...``, the layout of pass 5
+in its run record), its sign-off (SIGNOFF PASS, 29 checks passed) and the
+reports and own checks of that run.
 
 In scan shift ``scan_en`` opens the correlator's gate at its test input, so
 every register behind it shifts with its chain at each shift clock, as behind
@@ -229,19 +230,19 @@ not part of the enable.
 
 Run record *Worst paths of sswd_lp* gives the worst paths of every clock,
 the hold paths and the paths between the bypassed trees in scan shift. At SS
-the worst setup slack is +33.7 ps in the functional mode, in the despreader
-(``mul_y[2]`` into ``product_low[11]``), and +4,386.2 ps in scan shift. The
+the worst setup slack is +28.0 ps in the functional mode, in the despreader
+(``mul_x[3]`` into ``product_low[11]``), and +4,381.1 ps in scan shift. The
 worst hold slack is +7.5 ps at FF in both modes, the clock divider's own
 toggle (``u_clocks.divide_by_2`` into itself). The posterior SRAMs' write
 data, the least hold slack of ``sswd_compact`` at +4.9 ps, keeps at least
-+18.6 ps at FF, an estimate since the SRAM views are typical only. The
-datapath gates' enables meet setup by 334.8 ps at SS and hold by 127.8 ps at
-FF. Run record *Exception and crossing counts of sswd_lp* gives what the 13
-exceptions reach: 39,236 endpoints summed over the path exceptions, with
-92,539 endpoints timed for setup in the two modes. The endpoints added
-against ``sswd_compact`` are the pins of the eight gate cells and of
-``datapath_idle``. The crossing note of ``sswd_lp`` is the section Crossings
-of sswd_lp below.
++20.3 ps at FF, an estimate since the SRAM views are typical only. The
+datapath gates' enables meet setup by 324.1 ps at SS and hold by 129.2 ps at
+FF (``make gate-check``). Run record *Exception and crossing counts of
+sswd_lp* gives what the 13 exceptions reach: 39,236 endpoints summed over the
+path exceptions, with 92,539 endpoints timed for setup in the two modes. The
+endpoints added against ``sswd_compact`` are the pins of the eight gate cells
+and of ``datapath_idle``. The crossing note of ``sswd_lp`` is the section
+Crossings of sswd_lp below.
 
 At the bench's workload the block draws 55.2 mW, 5.1 mW less than
 ``sswd_compact``, under the 56.5 mW goal of the build's sign-off limits.
@@ -256,13 +257,13 @@ These are estimates, since the macros' power is assumed. By unit, from
      - ``sswd_lp`` (mW)
      - ``sswd_compact`` (mW)
    * - Correlator (``u_correlator``)
-     - 4.870
+     - 4.871
      - 9.458
    * - Clock network
-     - 3.616
+     - 3.615
      - 3.919
    * - Front end (``u_frontend``)
-     - 2.138
+     - 2.140
      - 2.156
    * - Despreader (``u_despreader``)
      - 0.736
@@ -271,16 +272,16 @@ These are estimates, since the macros' power is assumed. By unit, from
      - 0.906
      - 0.904
    * - Repair, hold and port buffers, top-level gates
-     - 0.246
+     - 0.241
      - 0.405
    * - Field unit, APB, clocks and resets
-     - 0.116
+     - 0.117
      - 0.119
    * - Macros (20), assumed power and leakage
      - 42.596
      - 42.619
    * - Total
-     - 55.226
+     - 55.222
      - 60.346
 
 ``make power-gated CONFIG=sswd_lp`` splits the correlator and the clock
@@ -305,10 +306,10 @@ the registers that it feeds:
      - 0.629
      - 0.630
    * - Other correlator logic
-     - 0.208
+     - 0.209
      - 0.258
    * - Clock network behind the gates, the eight gates included
-     - 1.169
+     - 1.168
      - 1.273
    * - Clock network, the rest
      - 2.447
@@ -318,32 +319,34 @@ The gates are closed for 54.6% of the workload's clk_samp edges. They hold
 3,162 of the correlator's 3,536 registers, 67.9% of the registers on
 clk_samp. The gated registers' power falls by 3.81 mW and their logic's by
 0.73 mW, so the correlator draws 4.59 mW less. The clock network draws
-0.30 mW less, 0.10 mW of it behind the gates, where ``sswd_compact``'s row
+0.30 mW less, 0.105 mW of it behind the gates, where ``sswd_compact``'s row
 counts only the 61 buffers whose sinks are all gated registers. Stage 1's
 adders and the lane comparisons go on switching while the gate is closed,
 since they take the front-end samples and ``theta`` from the free clock.
 
 Fed from the same bumps as ``sswd_compact``, the static drop is 1.43% on VDD
-(10.0 mV) and 1.42% on VSS (9.96 mV), both at the posterior SRAM
+(10.0 mV) and 1.42% on VSS (9.97 mV), both at the posterior SRAM
 ``u_decoder.g_post[1]`` (55.4, 65.8 um), inside the block's 1.75% share of
 the 2% budget.
 
-Clock quality at SS on this layout, from the own clock check: the worst slew
-at a register clock pin is 44.8 ps, at an SRAM clock pin 40.7 ps and at a
-clock gate 44.3 ps. At the root of the pclk tree it is over the 60 ps limit
-in both modes: 75.1 ps at the ``pclk`` pin and 80.0 ps at the input of the
-root buffer ``clkbuf_0_pclk``. The port drives that buffer and a copy of it
-(``clkbuf_0_pclk_split``, 75.3 ps), where ``sswd_compact``'s port drives one
-root buffer at 27.4 ps, and the constraints' driving cell sets the slew on
-that net. The check therefore fails at SS in both modes on this layout. At TT
-the pclk pin sees 49.2 ps and at FF 35.6 ps. Insertion at the registers is
-325.5 / 349.5 / 349.4 ps for clk_samp / clk_dec / clk_log (limits 340 / 410 /
-410 ps) and at the SRAM clock pins 319.3 / 343.1 / 365.0 ps. The skew within
-clk_dec is 34.1 ps (``sswd_compact``: 59.7 ps), with its SRAM clock pins at
-328.2 to 343.1 ps, and at the registers of any crossing at most 37.5 ps,
-under 70 ps. The slew at ``rec_clk`` with 60 fF on the pin is 49.0 ps at SS,
-and the 60 ps limit holds to 76.0 fF. In scan shift at FF, ``det_strobe``
-holds 15.1 ps and the scan outputs at least 30.4 ps from the mean arrival.
+Clock quality at SS on this layout, from the own clock check of the release
+run, which passes in both modes at SS, TT and FF: the worst slew at a
+register clock pin is 44.9 ps, at an SRAM clock pin 40.5 ps, at a clock gate
+43.8 ps and anywhere in the trees 50.9 ps, at the input of a decoder leaf
+buffer (``clkbuf_leaf_7_u_decoder__13160_``). The ``pclk`` port drives one
+root buffer, as in ``sswd_compact``, and sees 26.3 ps. The layout of 426cd91
+had put a copy of that buffer on the port net, 75.1 ps at the pin and over
+the 60 ps limit, and the clock-tree stage no longer copies a driver whose
+input a port drives (run record *sswd_lp*, pass 5). In the functional mode
+the insertion at the registers is 324.7 / 350.2 / 347.9 ps for clk_samp /
+clk_dec / clk_log (limits 340 / 410 / 410 ps) and at the SRAM clock pins
+319.2 / 344.5 / 364.2 ps. The skew within clk_dec is 34.0 ps
+(``sswd_compact``: 59.7 ps), with its SRAM clock pins at 329.0 to 344.5 ps,
+and at the registers of any crossing at most 37.7 ps (from clk_log into
+clk_samp, in scan shift), under 70 ps. The slew at ``rec_clk`` with 60 fF on the pin is 49.0 ps at SS, and
+the 60 ps limit holds to 76.0 fF in both modes. In scan shift at FF,
+``det_strobe`` holds 14.6 ps and the scan outputs at least 30.5 ps from the
+mean arrival.
 
 Clocks
 ------
