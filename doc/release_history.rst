@@ -255,3 +255,93 @@ and 56.0% / 46.5% at the 95th percentile (H / V), worst gcell off the macros
 
 Run records: *sswd_compact: outline, trial placements and closure*, *Worst
 paths of sswd_compact*, *Exception and crossing counts of sswd_compact*.
+
+Release 4.0
+-----------
+
+Release 4.0 adds a sixth layout, ``sswd_lp``: ``sswd_compact`` with the
+correlator's datapath behind a clock gate while its output is unused, from
+the cycle that loads ``nco_step`` in CEF_WAIT to the re-arm. A chip takes it
+in place of ``sswd_compact`` without a change: the outline, macros, pins and
+pin order are ``sswd_compact``'s, and the two abstracts compare equal in
+outline and pins. ``ID`` reads 0x0004_1540. Its power at the workload is
+55.2 mW against ``sswd_compact``'s 60.3 mW and the goal of 56.5 mW in its
+locked limits. The specification, chapter *sswd_lp*, gives the gated set,
+the enable, the budget and the depth of every store that the control reads.
+
+The release adds:
+
+- ``lp/correlator_gate.patch``, applied by ``make id-source`` after the ID
+  patch to a copy of release 3.0's RTL in ``build/id-source/lp``, with
+  ``designs/sswd_lp.json`` at revision 0x40. The frozen RTL, release 2.1's
+  patches and ``sswd_compact``'s description are unchanged.
+- ``make lp-compare``: every bench run on release 3.0's RTL and on
+  ``sswd_lp``'s at one revision, the port trace in every cycle and the
+  correlator's datapath where its control reads it; ``make
+  lp-compare-wrong-gate`` shows it failing on two wrong gates.
+- ``make receiver-unit``: the receiver's unit bench on both RTLs, the lane
+  metrics of the gated copy compared in the states in which the control
+  reads them; ``make proofs-lp``: the surviving mutants proved again on the
+  gated RTL.
+- Clock-tree fixes of two findings of release 3.0, set only for
+  ``sswd_lp``: the slew step splits a net with a copy of its driver, and each
+  SRAM's feed aims at its launching registers with 46 ps for its leaf buffer
+  (run record *sswd_lp*). ``sswd_compact`` rebuilds byte for byte.
+- ``make compare-lef``, ``make gate-check`` and ``make power-gated``: the
+  abstract against ``sswd_compact``'s, the clock-gating check at the gates'
+  enables, and the power with the correlator and clock network split into
+  gated and free parts.
+- ``make signoff`` builds the four base layouts in four lanes, compares the
+  gated RTL and the abstracts, and runs the six sign-off runs one at a time;
+  ``make release-check`` holds ``sswd_compact`` to release 3.0 as well.
+
+Commands::
+
+    make signoff
+    make signoff-config CONFIG=sswd_lp
+    make lp-compare receiver-unit proofs-lp
+    make release-check release-check-eco
+
+The clean ``make signoff`` of 351e97f took 114 minutes and ended with
+status 0:
+
+::
+
+    SIGNOFF PASS sswd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sswd42: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sswd_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sswd_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sswd-id: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS sswd42-id: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    release_check: PASS build/sswd/synth/sswd.v is release 1.2's (b0f621d2)
+    release_check: PASS build/sswd/final/sswd.def is release 1.2's (167ce367)
+    gds_digest: PASS the shapes match e9f4f2c2...
+    release_check: PASS build/sswd42/synth/sswd.v is release 2.0's (572e428c)
+    release_check: PASS build/sswd42/final/sswd.def is release 2.0's (1e3c9c9d)
+    gds_digest: PASS the shapes match 87a8cc93...
+    release_check: PASS build/sswd_compact/synth/sswd.v is release 3.0's (dd0c7e03)
+    release_check: PASS build/sswd_compact/final/sswd.def is release 3.0's (c2f1b0f6)
+    gds_digest: PASS the shapes match cf941fe3...
+    release_check: PASS build/sswd-id/final/sswd.def is release 2.1's (4f9d7f4a)
+    release_check: PASS build/sswd42-id/final/sswd.def is release 2.1's (575c0c63)
+    signoff: 30 of 30 parts passed in 114 min
+
+The four base builds ran in lanes of four, four, four and three cores, the
+six sign-off runs one at a time (17, 42, 24, 53, 35 and 18 minutes from each
+part's start, waits for the lock included); the comparison of the gated RTL
+(``compare-lp``) and the abstracts (``lef-lp``) passed, and every own check
+passed on all six layouts in both modes. ``sswd_lp``'s routed DEF equals the
+one that its run record closed (``86f367ae...``).
+
+``sswd_lp``: power at the workload 55.2 mW (goal 56.5 mW; ``sswd_compact``
+60.3 mW), the correlator 4.87 mW against 9.46 mW and the clock network 3.62
+mW against 3.92 mW; setup +28.0 ps (func SS), hold +7.5 ps (FF), the gates'
+enables +330.3 ps setup at SS; clk_dec skew 34.0 ps (``sswd_compact`` 59.7
+ps), least write-data hold into a posterior SRAM +20.3 ps (+4.9 ps); static
+IR 1.43% / 1.42%; 53,942 cells after synthesis; 3,162 of the 4,655 clk_samp
+registers (68%) behind the gates.
+
+Run records: *sswd_lp: the gated correlator, its layouts and the two clock
+findings of release 3.0*, *sswd_lp: function checks, surviving mutants and the
+receiver unit bench*, *Worst paths of sswd_lp*, *Exception and crossing counts
+of sswd_lp*.

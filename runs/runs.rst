@@ -505,3 +505,12 @@ the clock tree it is with ideal clocks. Area is the cells, taps and macros.
      - n/a
      - n/a
      - n/a
+   * - ``release_history.rst``, clean ``make signoff`` of 351e97f
+     - release 4.0: all six layouts in four lanes in 114 minutes, 30 of 30 parts, SIGNOFF PASS 29, 29,
+       29, 29, 30, 30; releases 1.2, 2.0, 3.0 and both 2.1 ECO layouts byte for byte; sswd_lp as pass 5
+     - +28.0 (sswd_lp)
+     - 0
+     - +7.5 (sswd_lp)
+     - 0
+     - 0
+     - 10,669 (sswd_lp)

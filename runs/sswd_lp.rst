@@ -96,8 +96,10 @@ stage splits over eight copies of about 395 registers each, in the west region.
      - No copy of a driver whose input a port drives: pclk's root keeps the buffers below it. The own
        clock check passes at SS in both modes: pclk 26.3 ps, clk_dec skew 34.0 ps, clk_samp 12.9 ps,
        insertion 324.7 / 350.2 ps at the clk_samp / clk_dec registers. Flow setup +20.1 ps, hold +7.7
-       ps. Sign-off with ``--record`` (the row of ``runs/signoff.csv``): SIGNOFF PASS, 28 passed;
-       power at the workload 55.222 mW, setup +28.0 ps, hold +7.5 ps. This is the release layout.
+       ps. Sign-off with ``--record`` (the row of ``runs/signoff.csv``): SIGNOFF PASS, 28 passed and
+       ``record`` not applicable in a recording run; power at the workload 55.222 mW, setup +28.0 ps,
+       hold +7.5 ps. This is the release layout: the clean ``make signoff`` of 351e97f rebuilt it
+       byte for byte (DEF sha256 ``86f367ae...``) and gave SIGNOFF PASS with 29 passed.
 
 The two findings of release 3.0
 -------------------------------
@@ -132,5 +134,6 @@ So the two findings do not share one late SRAM pin: the skew came from the slew 
 under one gate copy, the write-data hold from the SRAM feeds' aim. Both are steps that the clock-tree
 stage takes after the tree builder, and both fixes stay in that stage, set only for ``sswd_lp``;
 ``sswd_compact`` rebuilds byte for byte with the changed script (``make release-check``). The block's
-least hold slack is no longer at an SRAM: it is +7.5 ps at sign-off on pass 4, at FF (run record
-*Worst paths of sswd_lp*).
+least hold slack is no longer at an SRAM: on the release layout it is +7.5 ps at FF, on the divider's
+own toggle, and the least hold into a posterior SRAM's write data is +20.3 ps (run record *Worst
+paths of sswd_lp*).
