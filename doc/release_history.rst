@@ -345,3 +345,10 @@ Run records: *sswd_lp: the gated correlator, its layouts and the two clock
 findings of release 3.0*, *sswd_lp: function checks, surviving mutants and the
 receiver unit bench*, *Worst paths of sswd_lp*, *Exception and crossing counts
 of sswd_lp*.
+
+CI (``.ci/run`` from a fresh clone of 1174c42 with an empty ``HOME``): 29
+checks passed, 0 failed, in 1,485 s, 25 minutes in all, with the four builds
+side by side on lanes of four, four, four and three cores; the builds' checks
+took 1,374 s, the function checks about 520 to 550 s a build. That is 5
+minutes over the 20 minutes aimed at; no check of any build was moved to the
+release run.
