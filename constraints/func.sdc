@@ -85,8 +85,9 @@ dict for {clock chains} $chain_clocks {
 }
 
 # Bound the asynchronous resets instead of timing them to a clock. Their
-# release is synchronized in each domain, so no edge relation applies, but
-# assertion must reach every synchronizer within one sample clock period.
+# release is synchronized in each domain, and the core reset's assertion on
+# pclk as well, so no edge relation applies, but assertion must reach every
+# synchronizer within one sample clock period.
 set_max_delay 852 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

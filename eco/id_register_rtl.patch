@@ -1,20 +1,20 @@
 Release 2.1 RTL change, applied by make to a copy of rtl/
 
 The APB unit answers a read-only ID register at offset 0x018 (word 6) on the
-bus side: bits 7:0 the layout revision 0x21, 15:8 the decoder's lane count,
+bus side: bits 7:0 the layout revision, 15:8 the decoder's lane count,
 19:16 the build's highest iteration cap, 31:20 zero (interface
 specification, Register map). The top passes its LANES parameter down to the
 APB unit, which takes the cap from it as the decoder's collector does. A read
 of word 6 is a bus read, as CONFIG_STATUS is; a write to it stays refused.
 
-The revision is read from the define SSWD_REVISION, 8'h21 unless the build's
-design description sets another (release 3.0's compact build sets 0x30).
+The revision is read from the define SSWD_REVISION, 8'h22 unless the build's
+design description sets another (sswd_compact sets 0x31, sswd_lp 0x41).
 
 diff -ru a/rtl/sswd.v b/rtl/sswd.v
---- a/rtl/sswd.v	2026-12-26 09:26:04.654320816 +0000
-+++ b/rtl/sswd.v	2026-12-26 09:26:15.020520094 +0000
-@@ -203,7 +203,9 @@
-         .core_rd_data      (core_rd_data)
+--- a/rtl/sswd.v
++++ b/rtl/sswd.v
+@@ -205,7 +205,9 @@
+         .core_rd_kept      (core_rd_kept)
      );
  
 -    sswd_apb u_apb (
@@ -25,8 +25,8 @@ diff -ru a/rtl/sswd.v b/rtl/sswd.v
          .rst_pclk          (rst_pclk),
          .core_rst_pclk     (core_rst_pclk),
 diff -ru a/rtl/sswd_apb.v b/rtl/sswd_apb.v
---- a/rtl/sswd_apb.v	2026-12-26 09:26:04.654394334 +0000
-+++ b/rtl/sswd_apb.v	2026-12-26 09:26:15.020753901 +0000
+--- a/rtl/sswd_apb.v
++++ b/rtl/sswd_apb.v
 @@ -1,5 +1,8 @@
  // APB registers and crossings to clk_log
 -module sswd_apb (
@@ -37,7 +37,7 @@ diff -ru a/rtl/sswd_apb.v b/rtl/sswd_apb.v
      input  wire        pclk,
      input  wire        rst_pclk,
      input  wire        core_rst_pclk,
-@@ -41,7 +44,9 @@
+@@ -43,7 +46,9 @@
      wire [22:0] unused_bits = {pprot, paddr[1:0], pwdata[31:16], pstrb[3:2]};
  
      // Bus side on pclk
@@ -49,8 +49,8 @@ diff -ru a/rtl/sswd_apb.v b/rtl/sswd_apb.v
          .rst_pclk         (rst_pclk),
          .core_rst_pclk    (core_rst_pclk),
 diff -ru a/rtl/sswd_apb_bus.v b/rtl/sswd_apb_bus.v
---- a/rtl/sswd_apb_bus.v	2026-12-26 09:26:04.654450629 +0000
-+++ b/rtl/sswd_apb_bus.v	2026-12-26 09:26:15.020976297 +0000
+--- a/rtl/sswd_apb_bus.v
++++ b/rtl/sswd_apb_bus.v
 @@ -1,5 +1,8 @@
  // APB slave and pclk side of the handshakes
 -module sswd_apb_bus (
@@ -61,7 +61,7 @@ diff -ru a/rtl/sswd_apb_bus.v b/rtl/sswd_apb_bus.v
      input  wire        pclk,
      input  wire        rst_pclk,
      input  wire        core_rst_pclk,
-@@ -34,6 +37,19 @@
+@@ -35,6 +38,19 @@
      localparam [10:0] SWEEP_TIMEOUT = 11'h003;
      localparam [10:0] COMMAND = 11'h004;
      localparam [10:0] CONFIG_STATUS = 11'h005;
@@ -69,10 +69,10 @@ diff -ru a/rtl/sswd_apb_bus.v b/rtl/sswd_apb_bus.v
 +
 +    // Identity of the build: layout revision (major, minor), decoder lanes
 +    // and the highest iteration cap that the decoder clamps to
-+    // The revision comes from the define SSWD_REVISION, 8'h21 unless the
++    // The revision comes from the define SSWD_REVISION, 8'h22 unless the
 +    // build's design description sets it
 +`ifndef SSWD_REVISION
-+`define SSWD_REVISION 8'h21
++`define SSWD_REVISION 8'h22
 +`endif
 +    localparam [7:0]  REVISION = `SSWD_REVISION;
 +    localparam [7:0]  ID_LANES = LANES;
@@ -81,7 +81,7 @@ diff -ru a/rtl/sswd_apb_bus.v b/rtl/sswd_apb_bus.v
  
      // Synchronize the acknowledges
      wire cfg_acknowledge_seen;
-@@ -74,14 +90,15 @@
+@@ -75,14 +91,15 @@
      wire        is_config = (word == DET_THRESHOLD) | (word == RX_ENABLE) | (word == ITER_CAP) | (word == SWEEP_TIMEOUT);
      wire        is_command = word == COMMAND;
      wire        is_status = word == CONFIG_STATUS;
@@ -99,7 +99,7 @@ diff -ru a/rtl/sswd_apb_bus.v b/rtl/sswd_apb_bus.v
      wire        held = ~dirty & ~cfg_request & ~core_rst_pclk;
  
      // Move the configuration transfer
-@@ -276,6 +293,7 @@
+@@ -280,6 +297,7 @@
              ITER_CAP: bus_value = {28'd0, iter_cap};
              SWEEP_TIMEOUT: bus_value = {16'd0, sweep_timeout};
              CONFIG_STATUS: bus_value = {30'd0, core_rst_pclk, held};

@@ -59,6 +59,7 @@ module sswd #(
     wire [10:0] core_rd_addr;
     wire        core_rd_ack;
     wire [31:0] core_rd_data;
+    wire        core_rd_kept;
 
     // Derotated samples and frame timing
     wire        fe_valid;
@@ -200,7 +201,8 @@ module sswd #(
         .core_rd_req       (core_rd_req),
         .core_rd_addr      (core_rd_addr),
         .core_rd_ack       (core_rd_ack),
-        .core_rd_data      (core_rd_data)
+        .core_rd_data      (core_rd_data),
+        .core_rd_kept      (core_rd_kept)
     );
 
     sswd_apb u_apb (
@@ -229,7 +231,8 @@ module sswd #(
         .core_rd_req       (core_rd_req),
         .core_rd_addr      (core_rd_addr),
         .core_rd_ack       (core_rd_ack),
-        .core_rd_data      (core_rd_data)
+        .core_rd_data      (core_rd_data),
+        .core_rd_kept      (core_rd_kept)
     );
 
     // Scan chains are stitched after placement; scan_in is read there

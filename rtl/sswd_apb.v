@@ -25,7 +25,8 @@ module sswd_apb (
     output wire        core_rd_req,
     output wire [10:0] core_rd_addr,
     input  wire        core_rd_ack,
-    input  wire [31:0] core_rd_data
+    input  wire [31:0] core_rd_data,
+    input  wire        core_rd_kept
 );
 
     wire        cfg_request;
@@ -36,6 +37,7 @@ module sswd_apb (
     wire        read_acknowledge;
     wire [31:0] read_data_first;
     wire [31:0] read_data_second;
+    wire        read_kept;
 
     // Bus bits that no register uses (byte offset, upper data, protection)
     wire [22:0] unused_bits = {pprot, paddr[1:0], pwdata[31:16], pstrb[3:2]};
@@ -62,7 +64,8 @@ module sswd_apb (
         .read_address     (read_address),
         .read_acknowledge (read_acknowledge),
         .read_data_first  (read_data_first),
-        .read_data_second (read_data_second)
+        .read_data_second (read_data_second),
+        .read_kept        (read_kept)
     );
 
     // Core side on clk_log
@@ -78,6 +81,7 @@ module sswd_apb (
         .read_acknowledge  (read_acknowledge),
         .read_data_first   (read_data_first),
         .read_data_second  (read_data_second),
+        .read_kept         (read_kept),
         .cfg_det_threshold (cfg_det_threshold),
         .cfg_rx_enable     (cfg_rx_enable),
         .cfg_iter_cap      (cfg_iter_cap),
@@ -87,7 +91,8 @@ module sswd_apb (
         .core_rd_req       (core_rd_req),
         .core_rd_addr      (core_rd_addr),
         .core_rd_ack       (core_rd_ack),
-        .core_rd_data      (core_rd_data)
+        .core_rd_data      (core_rd_data),
+        .core_rd_kept      (core_rd_kept)
     );
 
 endmodule

@@ -20,7 +20,8 @@ module sswd_apb_bus (
     output reg  [10:0] read_address,
     input  wire        read_acknowledge,
     input  wire [31:0] read_data_first,
-    input  wire [31:0] read_data_second
+    input  wire [31:0] read_data_second,
+    input  wire        read_kept
 );
 
     localparam [15:0] RESET_DET_THRESHOLD = 16'h1000;
@@ -92,6 +93,7 @@ module sswd_apb_bus (
     wire read_start = read_waiting & ~read_request & ~read_returning & ~read_acknowledge_seen & ~dirty & ~cfg_request & ~core_rst_pclk;
     wire read_done = read_request & read_acknowledge_seen;
     wire read_abort = read_waiting & core_rst_pclk;
+    wire read_complete = read_done & read_waiting & ~core_rst_pclk;
 
     // Gate the configuration registers to writes
     wire config_clock;
@@ -161,17 +163,17 @@ module sswd_apb_bus (
         end
     end
 
-    // Hold the set being sent
+    // Hold the set being sent. The bus reset does not open this gate: it
+    // asserts at once, and clk_log may be sampling the hold.
     wire hold_clock;
 
     sswd_clock_gate u_hold_gate (
         .clk     (pclk),
-        .enable  (cfg_load | rst_pclk),
+        .enable  (cfg_load),
         .scan_en (scan_en),
         .gclk    (hold_clock)
     );
 
-    // Keep the hold stable through a reset, because clk_log may be sampling it
     always @(posedge hold_clock) begin
         if (cfg_load) begin
             cfg_hold <= {command_release, command_end, sweep_timeout, iter_cap, rx_enable, det_threshold};
@@ -209,8 +211,10 @@ module sswd_apb_bus (
         end
     end
 
-    // Keep the second word of a log read (entry 0 follows entry 1023)
-    wire cache_load = read_done & read_address[10];
+    // Keep the second word of a log read (entry 0 follows entry 1023) when the
+    // core marks it as read from a drained bank. The window stays on that bank
+    // until a RELEASE command or a core reset, and both discard the word.
+    wire cache_load = read_done & read_address[10] & read_kept;
     wire cache_drop = write_command & pwdata[1];
 
     always @(posedge pclk) begin
@@ -225,7 +229,7 @@ module sswd_apb_bus (
 
     sswd_clock_gate u_cache_gate (
         .clk     (pclk),
-        .enable  (cache_load | rst_pclk),
+        .enable  (cache_load),
         .scan_en (scan_en),
         .gclk    (cache_clock)
     );
@@ -254,12 +258,12 @@ module sswd_apb_bus (
         end else if (setup & ~core_read) begin
             pready <= 1'b1;
             pslverr <= refused | (quick_read & core_rst_pclk);
-        end else if (read_done & read_waiting) begin
-            pready <= 1'b1;
-            pslverr <= 1'b0;
         end else if (read_abort) begin
             pready <= 1'b1;
             pslverr <= 1'b1;
+        end else if (read_complete) begin
+            pready <= 1'b1;
+            pslverr <= 1'b0;
         end else if (psel & penable & pready) begin
             pready <= 1'b0;
             pslverr <= 1'b0;
@@ -283,7 +287,7 @@ module sswd_apb_bus (
         end
     end
 
-    wire data_load = bus_read | quick_read | refused | (read_done & read_waiting);
+    wire data_load = bus_read | quick_read | refused | read_complete;
     wire data_clock;
 
     sswd_clock_gate u_data_gate (
@@ -296,7 +300,7 @@ module sswd_apb_bus (
     always @(posedge data_clock) begin
         if (rst_pclk) begin
             prdata <= 32'd0;
-        end else if (read_done & read_waiting) begin
+        end else if (read_complete) begin
             prdata <= read_data_first;
         end else begin
             prdata <= refused ? 32'd0 : bus_value;

@@ -11,6 +11,7 @@ module sswd_apb_core (
     output reg         read_acknowledge,
     output reg  [31:0] read_data_first,
     output reg  [31:0] read_data_second,
+    output reg         read_kept,
     output reg  [15:0] cfg_det_threshold,
     output reg         cfg_rx_enable,
     output reg  [3:0]  cfg_iter_cap,
@@ -20,7 +21,8 @@ module sswd_apb_core (
     output reg         core_rd_req,
     output reg  [10:0] core_rd_addr,
     input  wire        core_rd_ack,
-    input  wire [31:0] core_rd_data
+    input  wire [31:0] core_rd_data,
+    input  wire        core_rd_kept
 );
 
     localparam [15:0] RESET_DET_THRESHOLD = 16'h1000;
@@ -132,20 +134,21 @@ module sswd_apb_core (
         end
     end
 
-    // Gate the returned words
+    // Gate the returned words to their reads only, so that a core reset leaves
+    // the words of a completing read as they were
     wire first_clock;
     wire second_clock;
 
     sswd_clock_gate u_first_gate (
         .clk     (clk),
-        .enable  (first_done | rst),
+        .enable  (first_done),
         .scan_en (scan_en),
         .gclk    (first_clock)
     );
 
     sswd_clock_gate u_second_gate (
         .clk     (clk),
-        .enable  (second_done | rst),
+        .enable  (second_done),
         .scan_en (scan_en),
         .gclk    (second_clock)
     );
@@ -156,6 +159,7 @@ module sswd_apb_core (
 
     always @(posedge second_clock) begin
         read_data_second <= core_rd_data;
+        read_kept <= core_rd_kept;
     end
 
 endmodule

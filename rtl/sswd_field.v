@@ -18,7 +18,8 @@ module sswd_field (
     input  wire        core_rd_req,
     input  wire [10:0] core_rd_addr,
     output wire        core_rd_ack,
-    output wire [31:0] core_rd_data
+    output wire [31:0] core_rd_data,
+    output wire        core_rd_kept
 );
 
     wire        frame_valid;
@@ -137,6 +138,7 @@ module sswd_field (
         .core_rd_addr            (core_rd_addr),
         .core_rd_ack             (core_rd_ack),
         .core_rd_data            (core_rd_data),
+        .core_rd_kept            (core_rd_kept),
         .sweep_status            (sweep_status),
         .best_word               (best_word),
         .count_frames            (count_frames),

@@ -12,6 +12,7 @@ module sswd_field_log (
     input  wire [10:0] core_rd_addr,
     output reg         core_rd_ack,
     output reg  [31:0] core_rd_data,
+    output reg         core_rd_kept,
     input  wire [26:0] sweep_status,
     input  wire [31:0] best_word,
     input  wire [15:0] count_frames,
@@ -58,6 +59,7 @@ module sswd_field_log (
     reg        read_from_log;
     reg [2:0]  read_macro;
     reg [10:0] read_address;
+    reg        read_drained;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -72,6 +74,7 @@ module sswd_field_log (
             read_from_log <= core_rd_addr[10];
             read_macro <= {~write_bank, core_rd_addr[9:8]};
             read_address <= core_rd_addr;
+            read_drained <= sweep_status[11];
         end
     end
 
@@ -111,8 +114,13 @@ module sswd_field_log (
         .gclk    (read_clock)
     );
 
+    // A log word may be kept on the pclk side only if a bank was drained when
+    // its macro was read. The log window then stays on that bank until a
+    // RELEASE command or a core reset, which both discard the kept word; while
+    // nothing is drained, a sweep end can swap the window at any cycle.
     always @(posedge read_clock) begin
         core_rd_data <= read_value;
+        core_rd_kept <= read_from_log & read_drained;
     end
 
 endmodule

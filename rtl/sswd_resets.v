@@ -44,8 +44,9 @@ module sswd_resets (
         .reset     (rst_pclk)
     );
 
-    // Core reset as seen by the bus side of the handshakes
-    sswd_reset_sync u_core_seen_sync (
+    // Core reset as seen by the bus side of the handshakes. Its loads on pclk
+    // are not reset by it, so it asserts through the synchronizer as well.
+    sswd_reset_seen u_core_seen_sync (
         .clk       (pclk),
         .reset_n   (rst_n),
         .test_mode (test_mode),

@@ -38,7 +38,9 @@ stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched by location after placement; functional mode holds scan_en low"
 
 # Resets: rst_n and presetn reach only their two-flop synchronizers in the
-# functional mode. In scan shift the tester drives them through the bypass,
+# functional mode: rst_n the asynchronous clears of those of clk_samp, clk_dec
+# and clk_log and the first stage's input of the one on pclk, presetn the
+# clears of the one on pclk. In scan shift the tester drives them through the bypass,
 # so that mode has an entry of its own.
 [[crossing]]
 scheme = "other"
@@ -50,7 +52,7 @@ reason = "in scan shift the reset synchronizers are bypassed and the tester driv
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "asynchronous resets from outside pins, released through a two-flop synchronizer in each domain"
+reason = "asynchronous resets from outside pins; each domain's reset is released through a two-flop synchronizer, and the core reset's copy on pclk, whose loads it does not reset, is also asserted through one"
 
 # APB handshakes: four-phase request and acknowledge levels, each into a
 # two-flop synchronizer, and the words that they qualify
@@ -61,8 +63,8 @@ reason = "request and acknowledge levels of the configuration transfer and the l
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.u_bus.cfg_hold", "u_apb.u_bus.read_address", "u_apb.u_core.read_data_first", "u_apb.u_core.read_data_second"]
-reason = "held from before the request rises until the acknowledge returns; the far side loads them only on its synchronized request or acknowledge"
+from = ["u_apb.u_bus.cfg_hold", "u_apb.u_bus.read_address", "u_apb.u_core.read_data_first", "u_apb.u_core.read_data_second", "u_apb.u_core.read_kept"]
+reason = "held from before the request rises until the acknowledge returns, through either reset as well, since no reset loads them; the far side loads them only on its synchronized request or acknowledge"
 
 # APB inputs that no register uses
 [[allow]]
