@@ -58,7 +58,7 @@
       "+test=id"
     ],
     "defines": [
-      "SSWD_REVISION=48"
+      "SSWD_REVISION=49"
     ]
   },
   "spec": "doc/plan.rst",
@@ -79,6 +79,6 @@
     "documents": []
   },
   "defines": [
-    "SSWD_REVISION=48"
+    "SSWD_REVISION=49"
   ]
 }

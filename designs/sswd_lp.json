@@ -58,7 +58,7 @@
       "+test=id"
     ],
     "defines": [
-      "SSWD_REVISION=64"
+      "SSWD_REVISION=65"
     ]
   },
   "spec": "doc/plan.rst",
@@ -79,6 +79,6 @@
     "documents": []
   },
   "defines": [
-    "SSWD_REVISION=64"
+    "SSWD_REVISION=65"
   ]
 }

@@ -20,7 +20,7 @@ and Resets).
 
 The bench and the model read the layout revision from the define
 SSWD_REVISION (the model from the environment variable of that name, which
-make sets from the build's design description), 0x21 unless it is set.
+make sets from the build's design description), 0x22 unless it is set.
 
 diff -ruN a/tb/sswd_tb_apb.sv b/tb/sswd_tb_apb.sv
 --- a/tb/sswd_tb_apb.sv	2026-12-26 09:32:15.062960031 +0000
@@ -71,10 +71,10 @@ diff -ruN a/tb/sswd_tb_body.sv b/tb/sswd_tb_body.sv
  
 +// ID register of release 2.1
 +localparam logic [12:0] ID_ADDRESS = 13'h018;
-+// The revision comes from the define SSWD_REVISION, 8'h21 unless the build's
++// The revision comes from the define SSWD_REVISION, 8'h22 unless the build's
 +// design description sets it
 +`ifndef SSWD_REVISION
-+`define SSWD_REVISION 8'h21
++`define SSWD_REVISION 8'h22
 +`endif
 +localparam logic [7:0]  LAYOUT_REVISION = `SSWD_REVISION;
 +localparam logic [31:0] ID_VALUE = {12'd0, 4'(ITERATION_LIMIT), 8'(DECODER_LANES), LAYOUT_REVISION};
@@ -293,8 +293,8 @@ diff -ruN a/model/sswd_model.py b/model/sswd_model.py
  
 +# ID register: layout revision (major, minor) in bits 7:0, decoder lanes in 15:8, the highest
 +# iteration cap in 19:16. The revision comes from the environment variable SSWD_REVISION, which
-+# make sets from the define of that name in the build's design description: 0x21 unless it is set.
-+LAYOUT_REVISION = int(os.environ.get("SSWD_REVISION", "0x21"), 0)
++# make sets from the define of that name in the build's design description: 0x22 unless it is set.
++LAYOUT_REVISION = int(os.environ.get("SSWD_REVISION", "0x22"), 0)
 +
 +
 +def identity(lanes):

@@ -8,14 +8,17 @@ DESIGN_JSON = $(if $(filter sswd,$(CONFIG)),design.json,designs/$(CONFIG).json)
 DESIGN_DEFINES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines") or []))' $(DESIGN_JSON))
 FROZEN_RTL_FILES = $(sort $(wildcard rtl/*.v))
 
-# Release 3.0's compact build lays out the RTL of release 2.1's patched copy
-# (flow/id_eco.mk), which make writes before its synthesis; release 4.0's
-# sswd_lp that copy with the correlator's clock gate (id-source/lp)
-COPY_BUILDS = sswd_compact sswd_lp
+# Every build lays out the patched copy of the RTL with the ID register
+# (flow/id_eco.mk), which make writes before its synthesis; sswd_lp that copy
+# with the correlator's clock gate (id-source/lp)
+COPY_BUILDS = sswd sswd42 sswd_compact sswd_lp
 COPY_BUILD = $(filter $(COPY_BUILDS),$(CONFIG))
 COPY_RTL = $(if $(filter sswd_lp,$(CONFIG)),$(BUILD)/id-source/lp/rtl,$(BUILD)/id-source/rtl)
 RTL_FILES = $(if $(COPY_BUILD),$(patsubst rtl/%,$(COPY_RTL)/%,$(FROZEN_RTL_FILES)),$(FROZEN_RTL_FILES))
-SYNTH_SOURCE = $(if $(COPY_BUILD),$(if $(filter sswd_lp,$(CONFIG)),$(BUILD)/id-source/lp/sources.txt,$(BUILD)/id-source/sswd.json))
+# The copy's RTL digest orders synthesis after make id-source; the stamp
+# reads the RTL and the defines only, so that a change of the bench or of the
+# tests that a design description lists leaves the layout as it is
+SYNTH_SOURCE = $(if $(COPY_BUILD),$(if $(filter sswd_lp,$(CONFIG)),$(BUILD)/id-source/lp/rtl.sha,$(BUILD)/id-source/rtl.sha))
 FUNC_SDC = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
 PLACE_SCRIPTS = $(FLOW_SETTINGS) flow/open.tcl $(FUNC_SDC) $(SHIFT_SDC)
@@ -50,13 +53,18 @@ $(or $(4),$(STAMPS))/$(1).sha: FORCE $(3)
 	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
-$(eval $(call content_stamp,synth,$(RTL_FILES) $(DESIGN_JSON) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk scripts/unit_cells.py scripts/sync_registers.py,$(SYNTH_SOURCE)))
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(STAMPS)/defines.txt $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk scripts/unit_cells.py scripts/sync_registers.py,$(SYNTH_SOURCE)))
 $(eval $(call content_stamp,floorplan,flow/floorplan.tcl $(PLACE_SCRIPTS),$(STAMPS)/synth.sha))
 $(eval $(call content_stamp,pdn,flow/pdn.tcl $(PLACE_SCRIPTS),$(STAMPS)/floorplan.sha))
 $(eval $(call content_stamp,scan_swap,flow/scan_swap.tcl $(PLACE_SCRIPTS),$(STAMPS)/pdn.sha))
 $(eval $(call content_stamp,place,flow/place.tcl $(PLACE_SCRIPTS),$(STAMPS)/scan_swap.sha))
 $(eval $(call content_stamp,scan_stitch,flow/scan_stitch.tcl $(PLACE_SCRIPTS),$(STAMPS)/place.sha))
 $(eval $(call content_stamp,place_repair,flow/place_repair.tcl $(PLACE_SCRIPTS),$(STAMPS)/scan_stitch.sha))
+
+# The build's defines, rewritten only when they change
+$(STAMPS)/defines.txt: FORCE
+	@mkdir -p $(STAMPS)
+	@echo '$(DESIGN_DEFINES)' > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Synthesis, with the cell count of each unit and the synchronizers' names
 synth: $(FLOW_BUILD)/synth/sswd.v

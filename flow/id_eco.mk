@@ -48,6 +48,10 @@ $(ID_SOURCE)/sswd.json: $(ID_STAMPS)/id_source.sha
 	for file in $(ID_SOURCE)/tests/cases/*; do \
 	  cmp -s $$file $(COMPACT_SOURCE)/tests/cases/$${file##*/} || echo "id-source: compact build's case differs: $${file##*/}"; done
 	$(PYTHON) scripts/id_design.py design.json $(ID_SOURCE) $(addprefix --test=,$(ID_BENCH_TESTS)) > $@
+	cd $(ID_SOURCE) && sha256sum rtl/*.v > rtl.sha
+
+# The digest of the copy's RTL, which synthesis stamps (flow/flow.mk)
+$(ID_SOURCE)/rtl.sha: $(ID_SOURCE)/sswd.json
 
 # Release 4.0's sswd_lp: release 3.0's copy (RTL, bench, model and cases of
 # the compact build) with the correlator's clock gate (lp/*.patch) applied
@@ -74,6 +78,9 @@ $(LP_SOURCE)/sources.txt: $(ID_SOURCE)/sswd.json $(ID_STAMPS)/lp_source.sha
 	for file in $(COMPACT_SOURCE)/tests/cases/*; do \
 	  cmp -s $$file $(LP_SOURCE)/tests/cases/$${file##*/} || echo "id-source: sswd_lp's case differs: $${file##*/}"; done
 	cd $(LP_SOURCE) && sha256sum rtl/*.v tb/*.sv model/*.py tests/cases/* > sources.txt
+	cd $(LP_SOURCE) && sha256sum rtl/*.v > rtl.sha
+
+$(LP_SOURCE)/rtl.sha: $(LP_SOURCE)/sources.txt
 
 # Synthesis of the patched RTL with the frozen synthesis script: the netlist
 # that sign-off's equivalence check holds the ECO layout to

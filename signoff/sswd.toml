@@ -1,6 +1,10 @@
 include = ["signoff/sswd.limits.toml", "signoff/power_sources.toml", "signoff/sswd_setup.toml"]
-design = "design.json"
+design = "build/id-source/sswd.json"
 
+# Release 4.1: sswd laid out again from the patched copy of the RTL (make
+# id-source: the ID register at the revision 0x22 and the APB unit's mends).
+# The design description reads that copy, its bench and its model. A new
+# layout: no [frozen] table.
 [vars]
 config = "sswd"
 

@@ -1,6 +1,10 @@
 include = ["signoff/sswd42.limits.toml", "signoff/sswd42_power_sources.toml", "signoff/sswd_setup.toml"]
-design = "designs/sswd42.json"
+design = "build/id-source/sswd42.json"
 
+# Release 4.1: sswd42 laid out again from the patched copy of the RTL (make
+# id-source: the ID register at the revision 0x22 and the APB unit's mends).
+# The design description reads that copy, its bench and its model. A new
+# layout: no [frozen] table.
 [vars]
 config = "sswd42"
 
@@ -8,4 +12,3 @@ config = "sswd42"
 synth = "build/sswd42/synth/sswd.v"
 def = "build/sswd42/final/sswd.def"
 gds = "build/sswd42/final/sswd.gds"
-

@@ -1,10 +1,10 @@
 include = ["signoff/sswd_compact.limits.toml", "signoff/sswd_compact_power_sources.toml", "signoff/sswd_setup.toml"]
 design = "designs/sswd_compact.json"
 
-# Release 3.0: release 2.1's 21-lane function laid out again in an outline
-# sized at 65% starting utilization. The design description reads the
-# patched copy of the RTL, the bench and the model (make id-source), with the
-# revision 0x30. A new layout: no [frozen] table.
+# The 21-lane function in an outline sized at 65% starting utilization
+# (release 3.0), laid out again in release 4.1. The design description reads
+# the patched copy of the RTL, the bench and the model (make id-source), with
+# the revision 0x31. A new layout: no [frozen] table.
 [vars]
 config = "sswd_compact"
 

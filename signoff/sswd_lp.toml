@@ -1,10 +1,11 @@
 include = ["signoff/sswd_lp.limits.toml", "signoff/sswd_compact_power_sources.toml", "signoff/sswd_setup.toml"]
 design = "designs/sswd_lp.json"
 
-# Release 4.0: sswd_compact with the correlator's datapath behind a clock
-# gate while its output is unused, in sswd_compact's outline, macros and
-# pins. The design description reads the gated copy of the RTL, the bench and
-# the model (make id-source, id-source/lp), with the revision 0x40. The power
+# sswd_compact with the correlator's datapath behind a clock gate while its
+# output is unused (release 4.0), in sswd_compact's outline, macros and pins,
+# laid out again in release 4.1. The design description reads the gated copy
+# of the RTL, the bench and the model (make id-source, id-source/lp), with
+# the revision 0x41. The power
 # grid and its supply points are sswd_compact's. A new layout: no [frozen]
 # table.
 [vars]
