@@ -53,7 +53,7 @@ $(or $(4),$(STAMPS))/$(1).sha: FORCE $(3)
 	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
-$(eval $(call content_stamp,synth,$(RTL_FILES) $(STAMPS)/defines.txt $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk scripts/unit_cells.py scripts/sync_registers.py,$(SYNTH_SOURCE)))
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk scripts/unit_cells.py scripts/sync_registers.py,$(SYNTH_SOURCE) $(STAMPS)/defines.txt))
 $(eval $(call content_stamp,floorplan,flow/floorplan.tcl $(PLACE_SCRIPTS),$(STAMPS)/synth.sha))
 $(eval $(call content_stamp,pdn,flow/pdn.tcl $(PLACE_SCRIPTS),$(STAMPS)/floorplan.sha))
 $(eval $(call content_stamp,scan_swap,flow/scan_swap.tcl $(PLACE_SCRIPTS),$(STAMPS)/pdn.sha))

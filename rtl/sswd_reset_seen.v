@@ -1,4 +1,4 @@
-// Reset synchronizer that asserts and releases on clk
+// Reset synchronizer with a synchronous output
 module sswd_reset_seen (
     input  wire clk,
     input  wire reset_n,
@@ -6,13 +6,27 @@ module sswd_reset_seen (
     output wire reset
 );
 
-    // Both edges of reset_n pass a two-flop synchronizer, so that every load
-    // on clk sees the assertion at the same edge
+    reg stage1;
+    reg stage2;
+
+    // Clear at once, release after two edges of clk
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            stage1 <= 1'b0;
+            stage2 <= 1'b0;
+        end else begin
+            stage1 <= 1'b1;
+            stage2 <= stage1;
+        end
+    end
+
+    // Pass the cleared level through two more flops, because the loads of
+    // reset are not reset by it and must all see its assertion at one edge
     wire seen_n;
 
     sswd_sync u_sync (
         .clk (clk),
-        .d   (reset_n),
+        .d   (stage2),
         .q   (seen_n)
     );
 

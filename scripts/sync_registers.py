@@ -7,7 +7,7 @@ module_pattern = re.compile(r"^\s*module\s+(\w+)", re.M)
 instance_pattern = re.compile(r"^\s*(\w+)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*(\w+)\s*\(", re.M)
 keywords = {"module", "always", "assign", "if", "else", "case", "for", "begin", "end", "wire", "reg",
             "input", "output", "inout", "generate", "function", "task", "localparam", "parameter"}
-synchronizers = {"sswd_sync", "sswd_reset_sync"}
+synchronizers = {"sswd_sync", "sswd_reset_sync", "sswd_reset_seen"}
 
 
 def read_modules(paths):

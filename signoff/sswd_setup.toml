@@ -38,9 +38,9 @@ stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched by location after placement; functional mode holds scan_en low"
 
 # Resets: rst_n and presetn reach only their two-flop synchronizers in the
-# functional mode: rst_n the asynchronous clears of those of clk_samp, clk_dec
-# and clk_log and the first stage's input of the one on pclk, presetn the
-# clears of the one on pclk. In scan shift the tester drives them through the bypass,
+# functional mode, at their asynchronous clears. The core reset's copy on
+# pclk passes two more flops after its synchronizer, since its loads there
+# are not reset by it. In scan shift the tester drives them through the bypass,
 # so that mode has an entry of its own.
 [[crossing]]
 scheme = "other"
@@ -52,7 +52,7 @@ reason = "in scan shift the reset synchronizers are bypassed and the tester driv
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "asynchronous resets from outside pins; each domain's reset is released through a two-flop synchronizer, and the core reset's copy on pclk, whose loads it does not reset, is also asserted through one"
+reason = "asynchronous resets from outside pins, released through a two-flop synchronizer in each domain; the core reset's copy on pclk, whose loads it does not reset, then passes a two-flop synchronizer on pclk, so that it also asserts at a pclk edge"
 
 # APB handshakes: four-phase request and acknowledge levels, each into a
 # two-flop synchronizer, and the words that they qualify
