@@ -16,8 +16,8 @@ proof: abc pdr
 reach: smtbmc yices
 
 [script]
-as_designed: read_slang -G MUTANT=0 --top config_handshake_probe config_handshake_probe.sv sswd_resets.v sswd_reset_sync.v sswd_apb.v sswd_apb_bus.v sswd_apb_core.v sswd_sync.v sswd_clock_gate.v icg_model.v cells_model.v
-as_mutated: read_slang -G MUTANT=1 --top config_handshake_probe config_handshake_probe.sv sswd_resets.v sswd_reset_sync.v sswd_apb_m9.v sswd_apb_bus_m9.v sswd_apb_core.v sswd_sync.v sswd_clock_gate.v icg_model.v cells_model.v
+as_designed: read_slang -G MUTANT=0 --top config_handshake_probe config_handshake_probe.sv sswd_resets.v sswd_reset_sync.v sswd_reset_seen.v sswd_apb.v sswd_apb_bus.v sswd_apb_core.v sswd_sync.v sswd_clock_gate.v icg_model.v cells_model.v
+as_mutated: read_slang -G MUTANT=1 --top config_handshake_probe config_handshake_probe.sv sswd_resets.v sswd_reset_sync.v sswd_reset_seen.v sswd_apb_m9.v sswd_apb_bus_m9.v sswd_apb_core.v sswd_sync.v sswd_clock_gate.v icg_model.v cells_model.v
 read_verilog -formal -sv config_handshake.sv
 as_mutated: chparam -set MUTANT 1 config_handshake
 prep -top config_handshake
@@ -30,6 +30,7 @@ setundef -init -zero
 @FORMAL@/cells_model.v
 @RTL@/sswd_resets.v
 @RTL@/sswd_reset_sync.v
+@RTL@/sswd_reset_seen.v
 @RTL@/sswd_apb.v
 @RTL@/sswd_apb_bus.v
 @RTL@/sswd_apb_core.v

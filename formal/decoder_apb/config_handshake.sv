@@ -13,7 +13,8 @@ module config_handshake #(
     input  wire [31:0] pwdata,
     input  wire [3:0]  pstrb,
     input  wire        core_rd_ack,
-    input  wire [31:0] core_rd_data
+    input  wire [31:0] core_rd_data,
+    input  wire        core_rd_kept
 );
 
     wire        rst_log;
@@ -45,6 +46,7 @@ module config_handshake #(
         .pstrb            (pstrb),
         .core_rd_ack      (core_rd_ack),
         .core_rd_data     (core_rd_data),
+        .core_rd_kept     (core_rd_kept),
         .rst_log          (rst_log),
         .rst_pclk         (rst_pclk),
         .core_rst_pclk    (core_rst_pclk),
@@ -90,21 +92,27 @@ module config_handshake #(
     wire clk_log_rise = clk_log & ~clk_log_before;
 
     // Hold each reset low for its minimum length of the interface
-    // specification, counted in edges: the first pclk edge after the reset
-    // falls drops the requests, then three clk_log edges (rst_n) or four
-    // (presetn) let the clk_log side see the low request and, for presetn,
-    // drop its acknowledge. An edge in the step in which a reset falls still
-    // samples the state from before it.
+    // specification, counted in edges: the third pclk edge after rst_n falls
+    // (its synchronizer takes two) or the first after presetn falls drops the
+    // requests, then three clk_log edges (rst_n) or four (presetn) let the
+    // clk_log side see the low request and, for presetn, drop its
+    // acknowledge. An edge in the step in which a reset falls still samples
+    // the state from before it.
+    reg [1:0] core_pclk_edges = 2'd0;
     reg       core_dropped = 1'b0;
     reg [2:0] core_edges = 3'd0;
     reg       bus_dropped = 1'b0;
     reg [2:0] bus_edges = 3'd0;
     always @(posedge global_clock) begin
         if (rst_n) begin
+            core_pclk_edges <= 2'd0;
             core_dropped <= 1'b0;
             core_edges <= 3'd0;
         end else begin
-            if (pclk_rise & ~rst_n_before) begin
+            if (pclk_rise & ~rst_n_before & (core_pclk_edges != 2'd3)) begin
+                core_pclk_edges <= core_pclk_edges + 2'd1;
+            end
+            if (pclk_rise & ~rst_n_before & (core_pclk_edges == 2'd2)) begin
                 core_dropped <= 1'b1;
             end
             if (core_dropped & clk_log_rise & (core_edges != 3'd7)) begin

@@ -14,6 +14,7 @@ module config_handshake_probe #(
     input  wire [3:0]  pstrb,
     input  wire        core_rd_ack,
     input  wire [31:0] core_rd_data,
+    input  wire        core_rd_kept,
     output wire        rst_log,
     output wire        rst_pclk,
     output wire        core_rst_pclk,
@@ -71,7 +72,7 @@ module config_handshake_probe #(
                 .cfg_iter_cap (cfg_iter_cap), .cfg_sweep_timeout (cfg_sweep_timeout),
                 .cmd_end_sweep (cmd_end_sweep), .cmd_release_bank (cmd_release_bank),
                 .core_rd_req (core_rd_req), .core_rd_addr (core_rd_addr),
-                .core_rd_ack (core_rd_ack), .core_rd_data (core_rd_data)
+                .core_rd_ack (core_rd_ack), .core_rd_data (core_rd_data), .core_rd_kept (core_rd_kept)
             );
         end else begin : g_unit
             sswd_apb u_apb (
@@ -84,7 +85,7 @@ module config_handshake_probe #(
                 .cfg_iter_cap (cfg_iter_cap), .cfg_sweep_timeout (cfg_sweep_timeout),
                 .cmd_end_sweep (cmd_end_sweep), .cmd_release_bank (cmd_release_bank),
                 .core_rd_req (core_rd_req), .core_rd_addr (core_rd_addr),
-                .core_rd_ack (core_rd_ack), .core_rd_data (core_rd_data)
+                .core_rd_ack (core_rd_ack), .core_rd_data (core_rd_data), .core_rd_kept (core_rd_kept)
             );
         end
     endgenerate
