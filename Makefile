@@ -49,14 +49,11 @@ help:
 	@echo "make unit-picture  the placed block by unit, doc/layout_units.png"
 	@echo "make clock-picture  the routed clock trees, doc/layout_clocks.png"
 	@echo "make congestion-map  the global route's usage by gcell, doc/layout_congestion.png"
-	@echo "make signoff    the release run: rebuild sswd, sswd42, sswd_compact and sswd_lp from RTL to GDS, hold"
-	@echo "                the first three to their releases, apply the release 2.1 ECO to sswd and sswd42, hold the"
-	@echo "                ECO layouts to theirs, compare sswd_lp's RTL with release 3.0's, and run sign-off, the own"
-	@echo "                checks, the views and the reports on all six, side by side (logs in build/signoff-logs)"
-	@echo "make release-check  the rebuilt sswd, sswd42 and sswd_compact against releases 1.2, 2.0 and 3.0;"
-	@echo "                release-check-eco: the ECO layouts"
+	@echo "make signoff    the release run: rebuild sswd, sswd42, sswd_compact and sswd_lp from RTL to GDS, compare"
+	@echo "                sswd_lp's RTL and abstract with sswd_compact's, and run sign-off, the own checks, the views"
+	@echo "                and the reports on all four, side by side (logs in build/signoff-logs)"
 	@echo "make compare-lef  CONFIG=sswd_lp: its abstract's outline and pins against sswd_compact's"
-	@echo "make lp-compare  every bench run on release 3.0's RTL and on sswd_lp's at one revision: the port trace"
+	@echo "make lp-compare  every bench run on sswd_compact's RTL and on sswd_lp's at one revision: the port trace"
 	@echo "                in every cycle and the correlator's datapath where its control reads it;"
 	@echo "                lp-compare-wrong-gate: the same with two wrong gates, which must fail"
 	@echo "make receiver-unit  the receiver's unit bench on the frozen RTL and on sswd_lp's gated copy"
@@ -78,11 +75,9 @@ CI_CPUS_sswd_compact ?= 8-11
 CI_CPUS_sswd_lp ?= 12-14
 CI_CHECKS = docs proofs-decoder-apb proofs-correlator proofs-lp lp-compare receiver-unit
 CI_LATER_CHECKS = proofs
-# sswd and sswd42: the function checks of the frozen RTL and of release 2.1's
-# patched copy; sswd_compact and sswd_lp: those of their own descriptions (the
-# patched copy at revision 0x30, the gated copy at 0x40)
-CI_FUNCTION_CHECKS = $(if $(filter sswd_compact sswd_lp,$(CONFIG)),ci-function,ci-function ci-id-function)
-CI_CONFIG_CHECKS = $(CI_FUNCTION_CHECKS) place check-floorplan equiv early
+# Each build's function checks read its own design description: the
+# patched copy at the build's revision, or the gated copy for sswd_lp
+CI_CONFIG_CHECKS = ci-function place check-floorplan equiv early
 
 # Run every check even after one fails, and count the results
 ci:
@@ -134,6 +129,3 @@ docs:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function$(CONFIG_SUFFIX)
 
-# The same checks of release 2.1's patched copy (flow/id_eco.mk)
-ci-id-function: $(ID_SOURCE)/sswd.json
-	signoff run $(ID_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-id-function$(CONFIG_SUFFIX)

@@ -93,57 +93,43 @@ backend-checks:
 	status=0; for check in check-clocks check-vt check-scan check-reset check-views; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
-# The release run, make signoff: rebuild the base layouts from RTL
-# (SIGNOFF_BASES: sswd and sswd42, releases 1.2 and 2.0, sswd_compact,
-# release 3.0, and sswd_lp), hold the first three to their releases
-# (SIGNOFF_RELEASED), apply the release 2.1 ECO to sswd and sswd42
-# (SIGNOFF_ECOS), hold the ECO layouts to theirs, compare sswd_lp's RTL with
-# release 3.0's on every bench run (make lp-compare), and sign off and check
-# all six layouts.
+# The release run, make signoff: rebuild sswd, sswd42, sswd_compact and
+# sswd_lp from the patched copy of the RTL to GDS, compare sswd_lp's RTL with
+# sswd_compact's on every bench run (make lp-compare) and its abstract with
+# sswd_compact's (make compare-lef), and sign off and check all four layouts.
 #
 # Structure. The patched copies (make id-source) are written once, before any
-# build starts, since the synthesis of sswd_compact and sswd_lp and both ECOs
-# read them.
+# build starts, since every synthesis reads them.
 # The rest runs as parts, side by side wherever one does not need another.
 # Each part is a make of its own, pinned to its cores, with its output in
 # $(SIGNOFF_LOGS)/PART.log and its result in PART.status. The console shows a
-# line as each part starts and ends, then the sign-off verdicts, the release
-# checks and a table of the parts. A part runs once the parts that it waits
-# for have ended, and only if those that it needs have passed; one that is
-# not run counts as failed. Every other part runs, and make signoff fails at
-# the end if any part failed.
+# line as each part starts and ends, then the sign-off verdicts and a table
+# of the parts. A part runs once the parts that it waits for have ended, and
+# only if those that it needs have passed; one that is not run counts as
+# failed. Every other part runs, and make signoff fails at the end if any
+# part failed.
 #
 #   part           make (CONFIG=B)       needs       also waits for
 #   build-B        signoff-build         id-source   -
-#                                        (copies)
 #   run-B          signoff-run           build-B     -
 #   reports-B      signoff-reports       build-B     run-B
 #   checks-B       signoff-checks        build-B     -
-#   release-B      release-check, B      build-B     -
 #   compare-lp     lp-compare            id-source   -
 #   lef-lp         compare-lef,          build-sswd_lp,
 #                  sswd_lp               build-sswd_compact
-#   eco-B          signoff-eco-build     release-B,  the other ECO base's
-#                                        id-source   build, which the stop reads
-#   eco-release-B  release-check-eco,    eco-B       -
-#                  B-id
-#   eco-checks-B   id-checks             eco-B       -
-#   eco-run-B      id-signoff-run        eco-B       every run-B, so that the
-#                                                    base runs, with reports
-#                                                    after them, go first
 #
 # Sign-off runs go one at a time: the run parts take the lock $(SIGNOFF_LOCK)
 # with flock.
 #
-# CPU plan, 15 cores. A base build and its ECO run in a lane of its own
-# (SIGNOFF_CPUS_B); taskset pins every tool of their parts to it. The layout
+# CPU plan, 15 cores. Each build runs in a lane of its own (SIGNOFF_CPUS_B);
+# taskset pins every tool of its parts to it. The layout
 # stages keep eight threads (PNR_THREADS), with which the releases were
 # built, on the lane's cores. The sign-off run runs a dozen tools at once and
-# is the serial path (six runs of 15 to 35 minutes), so it may use all 15
+# is the serial path (four runs of 15 to 35 minutes), so it may use all 15
 # cores (SIGNOFF_RUN_CPUS), beside the lanes, whose parts run at a lower
 # priority (nice 5) and take the cycles that it leaves.
-#   cores 0-3    sswd, then sswd-id
-#   cores 4-7    sswd42, then sswd42-id
+#   cores 0-3    sswd
+#   cores 4-7    sswd42
 #   cores 8-11   sswd_compact
 #   cores 12-14  sswd_lp and the comparison of its RTL
 #
@@ -156,8 +142,6 @@ backend-checks:
 # SIGNOFF_PART_MAKE is the make that runs a part; a test of this structure
 # may give a stand-in that builds nothing.
 SIGNOFF_BASES = sswd sswd42 sswd_compact sswd_lp
-SIGNOFF_RELEASED = sswd sswd42 sswd_compact
-SIGNOFF_ECOS = sswd sswd42
 SIGNOFF_CPUS_sswd ?= 0-3
 SIGNOFF_CPUS_sswd42 ?= 4-7
 SIGNOFF_CPUS_sswd_compact ?= 8-11
@@ -167,13 +151,11 @@ SIGNOFF_LANE_NICE ?= 5
 SIGNOFF_LOGS = $(BUILD)/signoff-logs
 SIGNOFF_LOCK = $(BUILD)/signoff.lock
 SIGNOFF_PART_MAKE ?= $(MAKE) -j1 -S --no-print-directory
-SIGNOFF_RUNS = $(addprefix run-,$(SIGNOFF_BASES)) $(addprefix eco-run-,$(SIGNOFF_ECOS))
-SIGNOFF_PARTS = id-source compare-lp lef-lp $(foreach base,$(SIGNOFF_BASES),build-$(base) run-$(base) reports-$(base) checks-$(base)) \
-  $(addprefix release-,$(SIGNOFF_RELEASED)) \
-  $(foreach base,$(SIGNOFF_ECOS),eco-$(base) eco-release-$(base) eco-checks-$(base) eco-run-$(base))
+SIGNOFF_RUNS = $(addprefix run-,$(SIGNOFF_BASES))
+SIGNOFF_PARTS = id-source compare-lp lef-lp $(foreach base,$(SIGNOFF_BASES),build-$(base) run-$(base) reports-$(base) checks-$(base))
 signoff_lane = BACKEND_CPUS=$(SIGNOFF_CPUS_$(1)) REPORT_CPUS=$(SIGNOFF_CPUS_$(1))
 
-.PHONY: signoff signoff-build signoff-checks signoff-reports signoff-eco-build $(addprefix signoff-part-,$(SIGNOFF_PARTS))
+.PHONY: signoff signoff-build signoff-checks signoff-reports $(addprefix signoff-part-,$(SIGNOFF_PARTS))
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
@@ -184,9 +166,6 @@ signoff:
 	echo "signoff: sign-off verdicts"; \
 	for part in $(SIGNOFF_RUNS); do \
 	  grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$part.log 2>/dev/null || echo "$$part: no verdict"; done; \
-	echo "signoff: release checks"; \
-	for part in $(addprefix release-,$(SIGNOFF_RELEASED)) $(addprefix eco-release-,$(SIGNOFF_ECOS)); do \
-	  grep -h -E '^(release_check|gds_digest): (PASS|FAIL)' $(SIGNOFF_LOGS)/$$part.log 2>/dev/null || echo "$$part: no result"; done; \
 	echo "signoff: parts"; failed=0; \
 	for part in $(SIGNOFF_PARTS); do \
 	  result=$$(cat $(SIGNOFF_LOGS)/$$part.status 2>/dev/null || echo "no result"); \
@@ -232,24 +211,6 @@ signoff-part-checks-$(1): signoff-part-build-$(1)
 endef
 $(foreach base,$(SIGNOFF_BASES),$(eval $(call signoff_base_parts,$(base))))
 
-define signoff_release_part
-signoff-part-release-$(1): signoff-part-build-$(1)
-	$$(call signoff_part,release-$(1),$$(SIGNOFF_CPUS_$(1)),release-check RELEASE_BUILDS=$(1),build-$(1))
-endef
-$(foreach base,$(SIGNOFF_RELEASED),$(eval $(call signoff_release_part,$(base))))
-
-define signoff_eco_parts
-signoff-part-eco-$(1): signoff-part-release-$(1) $$(addprefix signoff-part-build-,$$(SIGNOFF_ECOS))
-	$$(call signoff_part,eco-$(1),$$(SIGNOFF_CPUS_$(1)),signoff-eco-build CONFIG=$(1) $$(call signoff_lane,$(1)),id-source release-$(1))
-signoff-part-eco-release-$(1): signoff-part-eco-$(1)
-	$$(call signoff_part,eco-release-$(1),$$(SIGNOFF_CPUS_$(1)),release-check-eco RELEASE_BUILDS=$(1)-id,eco-$(1))
-signoff-part-eco-checks-$(1): signoff-part-eco-$(1)
-	$$(call signoff_part,eco-checks-$(1),$$(SIGNOFF_CPUS_$(1)),id-checks CONFIG=$(1) $$(call signoff_lane,$(1)),eco-$(1))
-signoff-part-eco-run-$(1): signoff-part-eco-$(1) $$(addprefix signoff-part-,$$(addprefix run-,$$(SIGNOFF_BASES)))
-	$$(call signoff_part,eco-run-$(1),$$(SIGNOFF_RUN_CPUS),id-signoff-run CONFIG=$(1),eco-$(1),lock)
-endef
-$(foreach base,$(SIGNOFF_ECOS),$(eval $(call signoff_eco_parts,$(base))))
-
 # Rebuild one configuration to GDS, with the SRAM views that sign-off reads,
 # the hand-off views and the pictures
 signoff-build:
@@ -291,16 +252,6 @@ gate-check: $(LAYOUT)/final/sswd.gds
 	  grep -E '^gate_check' $(CHECK_DIR)/gate_check_$$corner.log; \
 	  grep -q '^gate_check: worst' $(CHECK_DIR)/gate_check_$$corner.log || status=1; \
 	done; exit $$status
-
-# The ECO of one build from its released layout, up to its views: the steps
-# of id-signoff-config (flow/id_eco.mk) before its sign-off and checks
-signoff-eco-build:
-	rm -rf $(ID_BUILD) $(ID_CHECK_DIR) $(ID_SIGNOFF_OUT)
-	$(MAKE) --no-print-directory id-source
-	$(MAKE) --no-print-directory id-synth
-	$(MAKE) --no-print-directory id-eco
-	$(MAKE) --no-print-directory id-eco-stop
-	$(MAKE) --no-print-directory id-views
 
 # Rebuild one configuration to GDS, then run sign-off, the power by unit, the
 # own checks and the timing reports, going on after a failure once the layout
