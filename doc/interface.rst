@@ -101,7 +101,8 @@ Minimum input and output delays are 0.
 
 ``pclk`` may run at any frequency up to 100 MHz and at any phase to
 ``clk_samp``, because the APB side reaches the core only through four-phase
-handshakes. The latencies of the register map are given at 100 MHz and grow
+handshakes. pclk may stop between and during transfers, but not during a
+reset. The latencies of the register map are given at 100 MHz and grow
 with the pclk period, and each reset must then stay low for at least three
 pclk periods as well as its minimum length.
 
@@ -112,9 +113,16 @@ Each clk_samp cycle with ``samp_valid`` high carries three complex samples at
 3.52 GS/s, two samples per chip. Sample 0, the earliest, is in bits 5:0 of
 ``samp_i`` and ``samp_q``, sample 1 in bits 11:6 and sample 2 in bits 17:12.
 Each component is a 6-bit two's complement value. A cycle with ``samp_valid``
-low carries no samples. The receiver treats such a cycle inside a PPDU as the
-end of that PPDU (a truncated PPDU, abandoned), and outside a PPDU as a gap in
-the stream.
+low carries no samples, and the receiver sees it as silence. Between PPDUs it
+is a gap in the stream. Inside a PPDU its effect depends on where it falls:
+
+- A gap before the -Ga128 check, which raises ``det_strobe``, ends the
+  detection in progress, and the search that follows WARM can still find the
+  PPDU in the rest of its STF (specification, *Receiver*, *Frame timing*).
+- A gap from the check up to the last chip at the chosen phase truncates the
+  PPDU. It is abandoned and gets no record.
+- A gap after the last chip at the chosen phase, in the cycle that still
+  carries the PPDU's last sample, keeps the frame.
 
 ``det_strobe`` is high for one clk_samp cycle when a PPDU is detected.
 

@@ -116,7 +116,7 @@ record and is counted in ``DROPS``.
    * - 55
      - Logged: the frame has a log entry
    * - 56
-     - Log bank of that entry
+     - Log bank of that entry, 0 when bit 55 is 0
    * - 57
      - Sweep start: this good frame opened a sweep
    * - 58
@@ -201,8 +201,8 @@ Register map
 address. Reads of reserved bits return 0. Writes honour ``pstrb``. The block
 ignores ``pprot`` and ``paddr[1:0]``, and no register has bits in
 ``pwdata[31:16]``, so ``pstrb[3:2]`` has no effect. Registers marked *bus* are held on the pclk side, or
-fixed there (``ID``), and answer with no wait state, except a transfer set up in the first pclk cycle
-after ``presetn`` rises, which takes two (Resets). Registers marked *core* and the log window are read from the
+fixed there (``ID``), and answer with no wait state, except a transfer set up in the first two pclk
+cycles after ``presetn`` rises (Resets). Registers marked *core* and the log window are read from the
 field unit through a handshake into clk_log, with wait states. An access to
 an address that is not listed, a write to a read-only register, or a read of a
 *core* register or the log window while the core is in reset, ends with
@@ -266,7 +266,8 @@ an address that is not listed, a write to a read-only register, or a read of a
      - ``SWEEP_STATUS``
      - core
      - R
-     - 10:0 entries in the drained bank; 11 ``DRAINED``: the drained bank
+     - 10:0 entries in the drained bank, and while nothing is drained the
+       count of the last drained sweep; 11 ``DRAINED``: the drained bank
        holds a completed sweep that is not released; 12 ``PENDING``; 13
        ``LOGGING``: the open or next sweep is logged; 14 ``OPEN``; 15 write
        bank; 26:16 entries in the write bank
@@ -316,7 +317,8 @@ sends the whole configuration to the core after every change, after the core
 leaves reset and after ``presetn``, and ``CONFIG_STATUS.HELD`` is 1 once the
 core holds every value written so far. A command or value reaches the core
 about 40 ns after its write. Entries of the drained bank beyond its entry
-count hold older data.
+count hold older data. While no bank is drained, a log read returns undefined
+data.
 
 ``ITER_CAP`` reads back the value written. The decoder takes 0 as 1 and a
 value above the build's highest cap as that cap. The highest cap is 8 in
@@ -412,7 +414,8 @@ Ordering and requests that meet
        takes the iteration cap at the start of each codeword.
    * - Two writes before the transfer completes
      - The configuration held at the start of the next transfer is sent, so the
-       last value wins. ``HELD`` stays 0 until it has arrived.
+       last value wins. ``HELD`` stays 0 until it has arrived. Commands written
+       before their transfer starts are sent together, each once.
    * - Command while the core is in reset
      - Discarded; the core reset has already ended the sweep and freed both
        banks.
@@ -452,20 +455,8 @@ Resets
        (``rec_valid`` low) and the core's configuration copies to the reset
        values of the table. The APB side keeps its configuration, shows
        ``CONFIG_STATUS.CORE_RESET``, discards commands and sends the whole
-       configuration when the core leaves reset. ``rec_clk`` keeps running.
-       From the third ``rec_clk`` edge after ``rst_n`` rises until the next
-       record, ``rec_data`` shows the fields of an empty frame (bits 54:0
-       decoded from an all-zero codeword), never those of a record from
-       before the reset.
-       While ``rst_n`` is low, bits 59:55 are 0 from the first ``rec_clk``
-       edge after it falls. Bits 54:0 keep the value that they had when
-       ``rst_n`` fell through that edge, and show the empty frame from the
-       third. When ``rst_n`` falls between 0.9 ns and 1.5 ns before a
-       ``rec_clk`` edge, they keep that value through the second edge too.
-       A frame that the field unit has decoded but not yet presented when
-       ``rst_n`` falls (on its way to the port, or dropped because the port
-       was full) can show in place of the held value at those edges, with
-       its sweep flags at the first.
+       configuration when the core leaves reset. ``rec_clk`` keeps running,
+       and the record port follows the reset as given below.
      - 30 ns
      - Record port (``rec_valid`` low). APB reads of *core* registers and the
        log window end at once with ``pslverr``. APB writes and reads of
@@ -506,7 +497,33 @@ asserted, the pclk side drops its requests at the next pclk edge, within
 Both figures are rounded up to three pclk periods, 30 ns.
 
 The pclk side leaves reset on the third pclk edge after ``presetn`` rises. An
-APB transfer whose setup phase falls before that edge is taken in its first
-access-phase cycle after it, and completes with two wait states
-(``pready`` stays low until then). So an access that starts in the first pclk
-cycle after ``presetn`` rises always completes.
+APB transfer set up before that edge is taken at it, and ``pready`` stays low
+until then. It completes with two wait states when its setup phase is in the
+first pclk cycle after ``presetn`` rises, and with one when it is in the
+second. So an access that starts in the first pclk cycle after ``presetn``
+rises always completes.
+
+Record port in a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Here an edge is the ``rec_clk`` edge at which ``rec_valid`` and ``rec_data``
+take a new value, and the MAC samples that value at the next edge. The first
+edge is the first ``rec_clk`` edge after ``rst_n`` falls.
+
+- ``rec_valid`` falls at the first edge, so a record held when ``rst_n`` falls
+  can still be taken at that edge.
+- Bits 59:55 are 0 from the second edge, and at the first unless a frame on
+  its way shows there.
+- Bits 54:0 keep the value that they had when ``rst_n`` fell through the
+  first edge. At the second edge either they still keep it or they show the
+  empty frame. They keep it when ``rst_n`` falls between 0.9 ns and 1.5 ns
+  before the first edge.
+- From the third edge until the next record, bits 54:0 show the empty frame,
+  never the fields of a record from before the reset.
+- A frame that the field unit has decoded but not yet presented when
+  ``rst_n`` falls (on its way to the port, or dropped because the port was
+  full) can show in place of the held value at the first two edges, with its
+  sweep flags at the first.
+
+The empty frame is bits 54:0 decoded from an all-zero codeword. It has SNR 0,
+iterations 0 and parity 0.

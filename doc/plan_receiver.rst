@@ -21,7 +21,7 @@ Cycle ``c`` is the clk_samp cycle whose ending edge samples the ports. Each cycl
 samples, lane 0 the earliest, so sample ``t = 3c + l`` sits in lane ``l``. There are two samples a
 chip, and the receiver does not know the chip phase until it has found the STF. All values are two's
 complement unless called unsigned. A right shift of a signed value is arithmetic (it rounds towards
-minus infinity), and "round(v, n)" means ``(v + 2^(n-1)) >> n``.
+minus infinity). "round(v, n)" means ``(v + 2^(n-1)) >> n`` for n > 0, and round(v, 0) = v.
 
 Signals among the three units
 -----------------------------
@@ -134,7 +134,7 @@ leaves the front end as zero samples with ``fe_valid`` = 0, so the correlator se
 The front end's output is 7 cycles after the ports: samples taken at the end of cycle ``c`` leave the
 front end in cycle ``c + 7``. A value of ``nco_step`` that first appears in cycle ``c`` sets the lane
 phases of the samples taken at the end of cycle ``c + 2`` and later. ``nco_step`` is 0 after reset and after every re-arm, so the search runs without
-correction.
+correction. The accumulator is 0 after reset, and a re-arm keeps its phase.
 
 Golay correlator
 ----------------
@@ -298,9 +298,10 @@ reference by a quarter turn or more (the top two bits of the 10-bit difference d
 peak passes, marks the STF's last Gb128, because the sign change adds a half turn to the phase
 step. The front end runs without correction through the whole STF, so the test holds at every
 carrier offset the angle can express. Two tracked peaks in a row that fail, or 56 tracked peaks
-without the sign change, are taken as a false detection. A PPDU found at its 48th Gb128 has no
-reference for the sign change and is given up this way. After the sign change at sample ``t_f``
-the correlator reads ``a_7(t_f + 256)`` and squares it with the same multipliers. If
+without the sign change, the first included, are taken as a false detection. A false detection in
+TRACK re-arms when the failing pair's angle is ready, 22 cycles after its peak. A PPDU found at its
+48th Gb128 has no reference for the sign change and is given up this way. After the sign change at
+sample ``t_f`` the correlator reads ``a_7(t_f + 256)`` and squares it with the same multipliers. If
 ``512 |a_7|^2 > T E`` holds the frame goes on, otherwise the detection was false.
 
 The CEF starts at ``t_f + 258`` and the data at ``t_f + 2562``. The despreader starts with the last
@@ -314,20 +315,23 @@ CEF_WAIT. A false detection sends nothing to the decoder.
 Carrier offset
 --------------
 
-The products ``p`` of the first four tracked pairs are summed, the product at the sign change
-negated, into 20 bits a component. The sum is turned into an angle once the -Ga128 is confirmed.
-The angle engine, used for each pair and for the sum, scales both components down by one bit at a
-time, in eight cycles, until both fit in 12 bits, turns the vector by a half turn if its real part
-is negative, and runs eight CORDIC vectoring iterations with the angles 128, 76, 40, 20, 10, 5, 3
-and 1 (units of 2 pi / 1024). The angle ``z`` of the sum (10 bits, signed) is the phase step over
-256 samples, and
+The products ``p`` of the tracked pairs up to and including the sign change, at most the first
+four, are summed, the product at the sign change negated, into 20 bits a component. The sum is
+turned into an angle once the -Ga128 is confirmed. The angle engine, used for each pair and for the
+sum, scales both components down by one bit at a time, in eight cycles, until both fit in 12 bits,
+turns the vector by a half turn if its real part is negative, and runs eight CORDIC vectoring
+iterations with the angles 128, 76, 40, 20, 10, 5, 3 and 1 (units of 2 pi / 1024). Each iteration
+turns the vector towards the real axis by the sign of its imaginary part ``y``, and a ``y`` of 0 is
+turned as a positive one. The angle ``z`` of the sum (10 bits, signed) is the phase step over 256
+samples, and
 
 ``nco_step = min(127, (z + 2) >> 2)``
 
 in units of 2 pi / 65536 a sample (53.7 kHz). The range is -6.9 to +6.8 MHz, beyond which the step
 over 256 samples passes a half turn. Towards the ends of the range the uncorrected STF loses up to
-4 dB of correlation, since its phase turns by up to a half turn over a Gb128. The step is applied
-20 cycles after the -Ga128 check, early in the CEF and well before the despreader starts.
+4 dB of correlation, since its phase turns by up to a half turn over a Gb128. ``nco_step`` takes its
+new value 19 cycles after ``det_strobe`` rises, early in the CEF and well before the despreader
+starts.
 
 Despreader
 ----------
