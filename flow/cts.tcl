@@ -615,6 +615,11 @@ set ::clock_tree_built 1
 proc build_feed {buffer root clock target x y inst_name best_name best_arrival} {
     set input [$buffer findITerm A]
     set input_pin [$buffer getName]/A
+
+    # Time the tree without the leaf buffer, which loads the net that the
+    # first search gave it, and all of the tree when that net is the root
+    $input disconnect
+    estimate_parasitics -placement
     set candidates {}
     foreach candidate [tree_nets $root] {
         set net [lindex $candidate 0]
