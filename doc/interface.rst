@@ -103,8 +103,8 @@ Minimum input and output delays are 0.
 ``clk_samp``, because the APB side reaches the core only through four-phase
 handshakes. pclk may stop between and during transfers, but not during a
 reset. The latencies of the register map are given at 100 MHz and grow
-with the pclk period, and each reset must then stay low for at least three
-pclk periods as well as its minimum length.
+with the pclk period, and so do the minimum reset lengths, which are four pclk
+periods for ``rst_n`` and three for ``presetn`` (Resets).
 
 Samples
 -------

@@ -205,8 +205,8 @@ fixed there (``ID``), and answer with no wait state, except a transfer set up in
 cycles after ``presetn`` rises (Resets). Registers marked *core* and the log window are read from the
 field unit through a handshake into clk_log, with wait states. An access to
 an address that is not listed, a write to a read-only register, or a read of a
-*core* register or the log window while the core is in reset, ends with
-``pslverr`` high and changes nothing.
+*core* register or the log window while the APB side sees the core in reset
+(Resets), ends with ``pslverr`` high and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +253,7 @@ an address that is not listed, a write to a read-only register, or a read of a
      - bus
      - R
      - 0 ``HELD``: the core holds the current configuration; 1 ``CORE_RESET``:
-       the core is in reset
+       the APB side sees the core in reset (Resets)
      - 0, core dependent
    * - 0x018
      - ``ID``
@@ -383,11 +383,15 @@ which software can take as a layout from before release 2.1.
 Reading the log
 ~~~~~~~~~~~~~~~
 
-Each handshake for a log window read returns two entries, the one addressed and
-the next (entry 0 after entry 1023). The pclk side keeps the second, so a read of the next address
+Each handshake for a log window read returns two entries, the one addressed
+and the next (entry 0 after entry 1023). The pclk side keeps the second if the
+field unit read it while a bank was drained, so a read of the next address
 completes with no wait state and no handshake. Draining 1,024 entries in order
 therefore takes 512 handshakes. The kept entry is discarded by any other log
-read, by a write to ``COMMAND`` with ``RELEASE`` set and by either reset.
+read, by a write to ``COMMAND`` with ``RELEASE`` set, by ``presetn`` and by
+``rst_n`` from the third pclk edge after it falls (Resets). A log read made
+while no bank is drained keeps no entry, so the read of the next address takes
+a handshake of its own.
 
 Ordering and requests that meet
 -------------------------------
@@ -417,8 +421,9 @@ Ordering and requests that meet
        last value wins. ``HELD`` stays 0 until it has arrived. Commands written
        before their transfer starts are sent together, each once.
    * - Command while the core is in reset
-     - Discarded; the core reset has already ended the sweep and freed both
-       banks.
+     - Discarded, and so is every command written in a transfer set up before
+       the fifth pclk cycle after ``rst_n`` rises (Resets). The core reset has
+       already ended the sweep and freed both banks.
    * - Read after a write
      - A read of a *core* register or the log window waits until every earlier
        configuration and command write has reached the core.
@@ -455,12 +460,14 @@ Resets
        (``rec_valid`` low) and the core's configuration copies to the reset
        values of the table. The APB side keeps its configuration, shows
        ``CONFIG_STATUS.CORE_RESET``, discards commands and sends the whole
-       configuration when the core leaves reset. ``rec_clk`` keeps running,
-       and the record port follows the reset as given below.
-     - 30 ns
+       configuration once it sees the core leave reset. ``rec_clk`` keeps
+       running. The record port and the APB side follow the reset as given
+       below.
+     - 40 ns
      - Record port (``rec_valid`` low). APB reads of *core* registers and the
-       log window end at once with ``pslverr``. APB writes and reads of
-       *bus* registers, ``ID`` included, complete normally.
+       log window that meet the core reset end with ``pslverr`` (below). APB
+       writes and reads of *bus* registers, ``ID`` included, complete
+       normally.
    * - ``presetn`` alone
      - Resets the APB side: the configuration registers to their reset values,
        an APB transfer in progress, pending commands, the kept log entry and
@@ -472,29 +479,36 @@ Resets
    * - Both
      - Both of the above. The core starts with the reset configuration, so
        ``HELD`` becomes 1 after the first transfer.
-     - 30 ns each
+     - 40 ns and 30 ns, as alone
      - Both ports.
 
-The minimum lengths come from the two handshakes. When either reset is
-asserted, the pclk side drops its requests at the next pclk edge, within
-10 ns.
+The minimum lengths come from the two handshakes, at pclk 10 ns and clk_log
+3.408 ns.
 
 - ``rst_n`` also holds the clk_log side of both handshakes in reset, and that
   side must see the low request through its two-flop synchronizer before it
-  leaves reset. The request is seen low at most 10 ns + 3 x 3.408 ns = 20.2 ns
-  after ``rst_n`` falls, and the clk_log side leaves reset at least one clk_log
-  period after ``rst_n`` rises, so ``rst_n`` must be low for 16.8 ns.
-- ``presetn`` leaves the clk_log side running. It finishes a transfer that it
-  has already seen and drops its acknowledge once it sees the low request,
-  at most 20.2 ns + 3.408 ns = 23.6 ns after ``presetn`` falls. The pclk side
-  leaves reset on the third pclk edge after ``presetn`` rises, and its
-  acknowledge synchronizers then show the acknowledge as it was when
-  ``presetn`` rose, so ``presetn`` must be low for 23.6 ns. A read that the
-  clk_log side was still fetching can acknowledge later than that, but the
+  leaves reset. The pclk side sees ``rst_n`` through a synchronizer of its own
+  and drops its requests at the third pclk edge after the fall, at most 30 ns
+  later. The request is seen low at most 30 ns + 3 x 3.408 ns = 40.2 ns after
+  ``rst_n`` falls, and the clk_log side leaves reset at least one clk_log
+  period after ``rst_n`` rises, so ``rst_n`` must be low for 36.8 ns. The pclk
+  side sees every such pulse, because its synchronizer is cleared at once and
+  released only at the second pclk edge after ``rst_n`` rises.
+- ``presetn`` resets the pclk side at once, which drops its requests at the
+  next pclk edge, within 10 ns. The clk_log side keeps running. It finishes a
+  transfer that it has already seen and drops its acknowledge once it sees
+  the low request, at most 10 ns + 4 x 3.408 ns = 23.6 ns after ``presetn``
+  falls. The pclk side leaves reset on the third pclk edge after ``presetn``
+  rises, and its acknowledge synchronizers then show the acknowledge as it was
+  when ``presetn`` rose, so ``presetn`` must be low for 23.6 ns. A read that
+  the clk_log side was still fetching can acknowledge later than that, but the
   pclk side starts no read before the configuration transfer that follows
   ``presetn`` has finished, which takes longer.
 
-Both figures are rounded up to three pclk periods, 30 ns.
+The figures are rounded up to four pclk periods for ``rst_n``, 40 ns, and to
+three for ``presetn``, 30 ns. With a slower pclk the counts stay the same:
+``rst_n`` needs three pclk periods and 6.8 ns, and ``presetn`` one pclk period
+and 13.6 ns, which four and three periods cover at any pclk up to 100 MHz.
 
 The pclk side leaves reset on the third pclk edge after ``presetn`` rises. An
 APB transfer set up before that edge is taken at it, and ``pready`` stays low
@@ -527,3 +541,40 @@ edge is the first ``rec_clk`` edge after ``rst_n`` falls.
 
 The empty frame is bits 54:0 decoded from an all-zero codeword. It has SNR 0,
 iterations 0 and parity 0.
+
+APB side in a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB side sees ``rst_n`` through a synchronizer on pclk, so it sees the core
+reset start two pclk edges after ``rst_n`` falls and end four edges after it
+rises. Here cycle n after a change of ``rst_n`` is the pclk cycle that ends at
+the n-th pclk edge after the change, and a transfer is set up in the cycle that
+holds its setup phase. A change within the setup time of a pclk edge can count
+from the next edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer set up in
+     - ``CONFIG_STATUS``
+     - Read of a *core* register or the log window
+   * - cycle 1 or 2 after ``rst_n`` falls
+     - ``CORE_RESET`` 0
+     - Ends with ``pslverr`` after two or one wait states (``pready`` and
+       ``pslverr`` rise at the third edge). A read of the kept entry
+       completes with no wait state.
+   * - cycle 3 after ``rst_n`` falls, up to cycle 4 after it rises
+     - ``CORE_RESET`` 1, ``HELD`` 0
+     - Ends with ``pslverr`` and no wait state
+   * - cycle 5 after ``rst_n`` rises, or later
+     - ``CORE_RESET`` 0. ``HELD`` becomes 1 once the configuration has been
+       sent.
+     - Waits for the configuration transfer and completes normally
+
+A *core* read that is already waiting when ``rst_n`` falls completes normally
+if ``pready`` rises by the second pclk edge after the fall, with the word that
+the field unit read before the reset. Otherwise ``pready`` and ``pslverr`` rise
+at the third edge. The kept log entry is discarded at the third edge. A
+``COMMAND`` write that has not reached the core when ``rst_n`` falls is
+discarded, and so is every ``COMMAND`` write set up before cycle 5 after
+``rst_n`` rises.

@@ -180,11 +180,16 @@ Resets
 
 ``rst_n`` resets the three synchronous domains and ``presetn`` the APB domain.
 Each is asserted asynchronously and released through a synchronizer in each
-of its domains, two edges of that domain's clock after the input rises. All
-other registers use a synchronous reset, so they map to scan flip-flops.
-Clock gates are open while their domain's reset is asserted. In scan shift
-the synchronizers are bypassed. What each reset does at the ports, and its
-minimum length, is in the interface specification.
+of its domains, two edges of that domain's clock after the input rises. The
+copy of ``rst_n`` that the APB unit's pclk side reads (``core_rst_pclk``)
+passes two more flops on pclk, because its loads are not reset by it and must
+all see it change at one edge. It rises two pclk edges after ``rst_n`` falls
+and falls four after ``rst_n`` rises. All other registers use a synchronous
+reset, so they map to scan flip-flops. Clock gates are open while their
+domain's reset is asserted, except those of the APB unit's configuration
+hold, kept log word and returned read words, which no reset may change. In
+scan shift the synchronizers are bypassed. What each reset does at the ports,
+and its minimum length, is in the interface specification.
 
 Budgets
 =======

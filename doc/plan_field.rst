@@ -137,12 +137,14 @@ direction:
    * - read
      - 11-bit word address, request
      - acknowledge with two 32-bit words (the addressed one and, for the log
-       window, the next)
+       window, the next) and the kept flag of the second
 
 The hold register and the address are loaded at the pclk edge at which the
 request rises and do not change until the acknowledge has fallen again, so
 the clk_log side samples stable data. The returned words are likewise stable
-while the acknowledge is high. A configuration transfer starts whenever
+while the acknowledge is high. Their clock gates open only for their reads, so
+a core reset does not rewrite them, and a read that completes during it
+returns the words read before it. A configuration transfer starts whenever
 ``dirty`` is set, the previous transfer has finished and the core is out of
 reset. ``dirty`` is set by every write of a configuration register or
 ``COMMAND``, by ``presetn`` and for as long as ``core_rst_pclk`` is high. A
@@ -150,11 +152,25 @@ read handshake starts only when ``dirty`` is clear and no configuration
 transfer waits for its acknowledge, which gives reads their order after
 writes.
 
-When ``core_rst_pclk`` rises, the pclk side drops both requests, discards the
-commands, ends a waiting read with ``pslverr`` and refuses new *core* reads
-until ``core_rst_pclk`` falls. ``rst_log`` resets the clk_log side, including
-the configuration copies. The clk_log side only follows the request levels, so
-``presetn`` reaches it as a falling request and it needs no reset of its own
+The field unit marks the second word of a log read as kept (``core_rd_kept``)
+when a bank was drained at its macro read, and the pclk side keeps the word
+only with that mark. While a bank is drained, the log window moves only by
+``RELEASE`` or a core reset, which both discard the kept word. While nothing
+is drained, a sweep end can swap the window in any cycle, so a word read then
+is not kept.
+
+``core_rst_pclk`` is ``rst_n`` as the pclk side sees it (``sswd_reset_seen``).
+``rst_n`` clears two flops at once, and their level passes a two-flop
+synchronizer, so ``core_rst_pclk`` changes only at pclk edges, two after
+``rst_n`` falls and four after it rises. Its loads on pclk are not reset by
+it, and they all see it change at the same edge. When ``core_rst_pclk`` rises,
+the pclk side drops both requests, discards the commands and the kept word,
+ends a waiting read with ``pslverr`` and refuses new *core* reads until
+``core_rst_pclk`` falls. The abort is tested before the completion, so a read
+completes only if its acknowledge is seen while ``core_rst_pclk`` is still
+low. ``rst_log`` resets the clk_log side, including the configuration
+copies. The clk_log side only follows the request levels, so ``presetn``
+reaches it as a falling request and it needs no reset of its own
 from the bus side, and the core keeps its configuration through ``presetn``. Note that a reset from the bus side
 would replay a request that the stopped pclk side had not yet dropped. The
 hold register is meant to load only with a new transfer, because the clk_log
@@ -252,9 +268,14 @@ mutated copy of the RTL (for example CDOWN compared with greater instead of
 greater or equal, the release applied in a frame cycle, the kept entry not
 dropped at a release, the dirty flag not set in core reset).
 
-The configuration, hold, read data, kept entry, frame, best sector and
-record registers load rarely and sit behind ``sswd_clock_gate`` instances
-whose enables are ORed with their domain's reset. Every crossing into clk_log
+The configuration, hold, read data, returned word, kept entry, frame, best
+sector and record registers load rarely and sit behind ``sswd_clock_gate``
+instances. The enables of the configuration, read data, frame, best sector
+and record gates are ORed with their domain's reset. Those of the hold
+register, the returned words and the kept entry are not, because these
+registers have no reset: clk_log may be sampling the hold when ``presetn``
+falls, the kept entry is dropped by its valid flag, and a read that completes
+in a core reset returns the words from before it. Every crossing into clk_log
 from pclk passes through ``sswd_sync`` on its request or acknowledge, and the
 data it qualifies is stable while that handshake signal is high, so the data
 paths between pclk and clk_log registers are constrained with a maximum delay
