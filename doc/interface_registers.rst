@@ -343,42 +343,42 @@ reads normally while the core is in reset. A write to it ends with
      - 19:16 highest cap
      - Reads
    * - ``sswd``
-     - 0x21
+     - 0x22
      - 21 (0x15)
      - 4
-     - 0x0004_1521
+     - 0x0004_1522
    * - ``sswd42``
-     - 0x21
+     - 0x22
      - 42 (0x2A)
      - 8
-     - 0x0008_2A21
+     - 0x0008_2A22
    * - ``sswd_compact``
-     - 0x30
+     - 0x31
      - 21 (0x15)
      - 4
-     - 0x0004_1530
+     - 0x0004_1531
    * - ``sswd_lp``
-     - 0x40
+     - 0x41
      - 21 (0x15)
      - 4
-     - 0x0004_1540
+     - 0x0004_1541
 
-Bits 31:20 read 0. The revision gives the release of the layout, with the
-major number in 7:4 and the minor number in 3:0. It is set by the build, by
-the RTL define ``SSWD_REVISION`` (0x21 unless the build's design description
-sets it), and cannot be written. The ECO layouts of release 2.1 (``sswd-id``
-and ``sswd42-id``) read 0x21. ``sswd_compact`` is a new layout of the base
-layers in release 3.0, not an ECO of a released layout, so its major field
-moves to 3 and it reads 0x30. ``sswd_lp``, release 4.0, is ``sswd_compact``
-with the correlator's datapath behind a clock gate, a new netlist and a new
-layout, so its major field moves to 4 and it reads 0x40. Nothing else that
-you can see at its ports differs from ``sswd_compact``. Its ports, their
-budgets and every register behave the same, cycle for cycle, so a testbench
-that passes on one build passes on the other once it expects that build's
-``ID``. A later revision of a layout changes bits 7:0 only. ``ID`` was added
-in release 2.1. In releases 1.2 (``sswd``) and 2.0 (``sswd42``)
-offset 0x018 is not listed, so a read of it ends with ``pslverr`` high,
-which software can take as a layout from before release 2.1.
+Bits 31:20 read 0. The revision gives the layout, with the major number in
+7:4 and the minor number in 3:0. The major number is the release in which the
+build's layout first took its form: 2 for ``sswd`` and ``sswd42``, whose
+``ID`` came in release 2.1, 3 for ``sswd_compact`` (release 3.0, a new
+outline) and 4 for ``sswd_lp`` (release 4.0, the correlator's datapath behind
+a clock gate). The minor number counts the layouts of that form, so each build
+of release 4.1, laid out again with the APB unit's mends, reads one more than
+before (0x21 for the release 2.1 ECO layouts, 0x30 and 0x40). The revision is
+set by the RTL define ``SSWD_REVISION`` (0x22 unless the build's design
+description sets it) and cannot be written. Nothing that you can see at the
+ports of ``sswd_lp`` differs from ``sswd_compact``. Their ports, budgets and
+registers behave the same, cycle for cycle, so a testbench that passes on one
+build passes on the other once it expects that build's ``ID``. In releases
+1.2 (``sswd``) and 2.0 (``sswd42``) offset 0x018 is not listed, so a read of
+it ends with ``pslverr`` high, which software can take as a layout from before
+release 2.1.
 
 Reading the log
 ~~~~~~~~~~~~~~~
