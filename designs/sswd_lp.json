@@ -55,7 +55,9 @@
       "+test=sweeps",
       "+test=unreleased",
       "+test=config",
-      "+test=id"
+      "+test=id",
+      "+test=log_swap",
+      "+test=rst_read"
     ],
     "defines": [
       "SSWD_REVISION=65"

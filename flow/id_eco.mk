@@ -8,7 +8,7 @@ ID_SOURCE = $(BUILD)/id-source
 ID_STAMPS = $(BUILD)/id-stamps
 ID_PATCHES = $(sort $(wildcard eco/*.patch))
 ID_COPIED = $(FROZEN_RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.mk tb/macros/*.v model/*.py tests/cases/* tests/cases42/*))
-ID_BENCH_TESTS ?= +test=id
+ID_BENCH_TESTS ?= +test=id +test=log_swap +test=rst_read
 ID_DESIGN = $(ID_SOURCE)/$(CONFIG).json
 ID_RTL_FILES = $(patsubst rtl/%,$(ID_SOURCE)/rtl/%,$(FROZEN_RTL_FILES))
 
@@ -31,7 +31,7 @@ $(ID_SOURCE)/sswd.json: $(ID_STAMPS)/id_source.sha
 	cp -r tests/cases tests/cases42 $(ID_SOURCE)/tests/
 	for patch in $(ID_PATCHES); do \
 	  patch -d $(ID_SOURCE) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
-	cd $(ID_SOURCE)/model && env -u SSWD_REVISION $(PYTHON) make_cases.py --only id
+	cd $(ID_SOURCE)/model && env -u SSWD_REVISION $(PYTHON) make_cases.py --only id log_swap rst_read
 	for file in tests/cases/* tests/cases42/*; do \
 	  cmp -s $$file $(ID_SOURCE)/$$file || { echo "id-source: the patched model changed $$file"; exit 1; }; done
 	sed -i 's|"tests/cases|"$(ID_SOURCE)/tests/cases|' $(ID_SOURCE)/tb/sswd_tb_body.sv
