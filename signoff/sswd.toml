@@ -12,3 +12,9 @@ config = "sswd"
 synth = "build/sswd/synth/sswd.v"
 def = "build/sswd/final/sswd.def"
 gds = "build/sswd/final/sswd.gds"
+
+# Reset bypass in test mode, from the ports
+[[extra_bench]]
+top = "sswd_test_mode_tb"
+files = ["tests/test_mode/sswd_test_mode_tb.sv"]
+plusargs = ["+test=core_reset", "+test=bus_reset", "+test=functional"]
