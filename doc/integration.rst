@@ -448,7 +448,10 @@ Resets
 ------
 
 ``rst_n`` and ``presetn`` are asynchronous, active low, and may be asserted
-and released independently. The block synchronizes the release itself.
+and released independently. The block synchronizes the release itself, and
+the APB side also takes the assertion of ``rst_n`` through a synchronizer on
+pclk, so it sees the core reset from the third pclk edge after ``rst_n``
+falls to the fourth after it rises.
 
 .. list-table::
    :header-rows: 1
@@ -457,14 +460,16 @@ and released independently. The block synchronizes the release itself.
      - Minimum low time
      - Clocks during reset
    * - ``rst_n``
-     - 30 ns
+     - 40 ns
      - ``clk_samp`` and ``pclk`` running
    * - ``presetn``
      - 30 ns
      - ``pclk`` and ``clk_samp`` running
 
-The minimum lengths come from the two handshakes between pclk and clk_log
-(interface specification, Resets). ``rec_clk`` keeps running through both.
+The minimum lengths come from the two handshakes between pclk and clk_log at
+a 10 ns pclk (interface specification, Resets). With a slower pclk they are
+four pclk periods for ``rst_n`` and three for ``presetn``. ``rec_clk`` keeps
+running through both.
 
 Test
 ----
