@@ -31,7 +31,8 @@ $(ID_SOURCE)/sswd.json: $(ID_STAMPS)/id_source.sha
 	cp -r tests/cases tests/cases42 $(ID_SOURCE)/tests/
 	for patch in $(ID_PATCHES); do \
 	  patch -d $(ID_SOURCE) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
-	cd $(ID_SOURCE)/model && env -u SSWD_REVISION $(PYTHON) make_cases.py --only id log_swap rst_read
+	cd $(ID_SOURCE)/model && env -u SSWD_REVISION $(PYTHON) make_cases.py --only id log_swap rst_read \
+	  rst_core rst_both rst_core_40ns rst_both_40ns
 	for file in tests/cases/* tests/cases42/*; do \
 	  cmp -s $$file $(ID_SOURCE)/$$file || { echo "id-source: the patched model changed $$file"; exit 1; }; done
 	sed -i 's|"tests/cases|"$(ID_SOURCE)/tests/cases|' $(ID_SOURCE)/tb/sswd_tb_body.sv

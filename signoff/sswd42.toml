@@ -18,3 +18,12 @@ gds = "build/sswd42/final/sswd.gds"
 top = "sswd_test_mode_tb"
 files = ["tests/test_mode/sswd_test_mode_tb.sv"]
 plusargs = ["+test=core_reset", "+test=bus_reset", "+test=functional"]
+
+# rst_n at its minimum length of 40 ns, alone and with presetn at 30 ns. The
+# main bench has its twelve runs, so it is built again for these two.
+[[extra_bench]]
+top = "sswd_tb"
+files = ["build/id-source/tb/sswd_tb.sv"]
+inc = ["build/id-source/tb"]
+plusargs = ["+test=rst_core_40ns", "+test=rst_both_40ns +verilator+rand+reset+2 +verilator+seed+4"]
+defines = ["SSWD42"]
