@@ -27,6 +27,7 @@ include formal/lp/lp.mk
 include flow/id_eco.mk
 include tests/compare/compare.mk
 include tests/unit/receiver.mk
+include tests/crossing/crossing.mk
 
 .PHONY: help
 help:
@@ -57,6 +58,7 @@ help:
 	@echo "                in every cycle and the correlator's datapath where its control reads it;"
 	@echo "                lp-compare-wrong-gate: the same with two wrong gates, which must fail"
 	@echo "make receiver-unit  the receiver's unit bench on the frozen RTL and on sswd_lp's gated copy"
+	@echo "make reset-crossing  the reset runs of the patched bench with its check of the core reset on pclk"
 	@echo "make id-eco     the release 2.1 ECO (ID register) on the build's released layout"
 	@echo "make id-checks  the own checks on the ECO layout; make id-signoff-run its sign-off"
 	@echo "make id-picture the ECO layout around its new cells, doc/layout_id_eco.png"
@@ -73,7 +75,7 @@ CI_CPUS_sswd ?= 0-3
 CI_CPUS_sswd42 ?= 4-7
 CI_CPUS_sswd_compact ?= 8-11
 CI_CPUS_sswd_lp ?= 12-14
-CI_CHECKS = docs proofs-decoder-apb proofs-correlator proofs-lp lp-compare receiver-unit
+CI_CHECKS = docs proofs-decoder-apb proofs-correlator proofs-lp lp-compare receiver-unit reset-crossing
 CI_LATER_CHECKS = proofs
 # Each build's function checks read its own design description: the
 # patched copy at the build's revision, or the gated copy for sswd_lp

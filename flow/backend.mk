@@ -232,7 +232,7 @@ signoff-checks:
 	status=0; $(MAKE) --no-print-directory check-floorplan || status=1; \
 	  $(MAKE) --no-print-directory check-rec-clk || status=1; \
 	  $(MAKE) --no-print-directory equiv-final || status=1; \
-	  $(MAKE) --no-print-directory backend-checks || status=1; exit $$status
+	  $(MAKE) --no-print-directory backend-checks || status=1; $(MAKE) --no-print-directory reset-crossing || status=1; exit $$status
 
 # The power by unit and the timing reports, from the sign-off run's output,
 # and for sswd_lp the clock-gating check of the correlator's gates
