@@ -25,7 +25,7 @@ proofs:
 proof-detect:
 	rm -rf $(FORMAL_BUILD)/detect
 	mkdir -p $(FORMAL_BUILD)/detect
-	$(PYTHON) formal/mutate.py --list $(SURVIVORS) --number 11 --rtl $(RTL_FILES) --out $(FORMAL_BUILD)/detect/mutant
+	$(PYTHON) formal/mutate.py --list $(SURVIVORS) --number 11 --rtl $(FROZEN_RTL_FILES) --out $(FORMAL_BUILD)/detect/mutant
 	$(FORMAL_FILL) -e 's|@MUTANT@|$(abspath $(FORMAL_BUILD))/detect/mutant|g' formal/detect.eqy \
 	    > $(FORMAL_BUILD)/detect/detect.eqy
 	cd $(FORMAL_BUILD)/detect && eqy -f -j $(FORMAL_JOBS) detect.eqy > detect.log 2>&1; \
@@ -35,7 +35,7 @@ proof-detect:
 proof-clocks:
 	rm -rf $(FORMAL_BUILD)/clocks
 	mkdir -p $(FORMAL_BUILD)/clocks
-	$(PYTHON) formal/mutate.py --list $(SURVIVORS) --number 20 --rtl $(RTL_FILES) --out $(FORMAL_BUILD)/clocks/mutant
+	$(PYTHON) formal/mutate.py --list $(SURVIVORS) --number 20 --rtl $(FROZEN_RTL_FILES) --out $(FORMAL_BUILD)/clocks/mutant
 	$(FORMAL_FILL) -e 's|@MUTANT@|$(abspath $(FORMAL_BUILD))/clocks/mutant|g' formal/clocks.sby \
 	    > $(FORMAL_BUILD)/clocks/clocks.sby
 	cd $(FORMAL_BUILD)/clocks && sby -f -j $(FORMAL_JOBS) clocks.sby > clocks.log 2>&1; \
@@ -83,7 +83,7 @@ PAIR_RUNS = $(subst +verilator+rand+reset+2,,$(TB_RUNS))
 mutant-pair:
 	rm -rf $(PAIR_DIR)
 	mkdir -p $(PAIR_DIR)
-	$(PYTHON) formal/mutate.py --list $(SURVIVORS) --number $(MUTANT) --rtl $(RTL_FILES) --out $(PAIR_DIR)/mutant
+	$(PYTHON) formal/mutate.py --list $(SURVIVORS) --number $(MUTANT) --rtl $(FROZEN_RTL_FILES) --out $(PAIR_DIR)/mutant
 	$(VERILATOR) $(TB_FLAGS) -DMUTANT_TOP=sswd_mutant$(MUTANT) --top-module sswd_tb -Mdir $(PAIR_DIR)/bench \
 	    formal/pair_tb.sv formal/pair.sv $(PAIR_DIR)/mutant/design_original.v \
 	    $(PAIR_DIR)/mutant/design_mutant$(MUTANT).v $(wildcard tb/macros/*.v) $(TB_CELLS) \
