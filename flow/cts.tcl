@@ -907,6 +907,33 @@ for {set round 0} {$round < 12} {incr round} {
             set best_error $error
         }
     }
+
+    # Where no delay cell on clk_samp's root net keeps the slew aim, because
+    # the tree's first buffer lies far from the root buffer, delay the root
+    # buffer's input instead, which is a short net
+    if {$best_cell eq "" && $earliest eq "clk_samp"} {
+        set root_input [$samp_tree_buffer getName]/A
+        foreach cell $delay_cells {
+            begin_trial
+            insert_buffer -buffer_cell $cell -load_pins [list $root_input] -buffer_name clk_samp_balance \
+                -net_name clk_samp_balanced
+            set trial [dict get [tree_means] clk_samp]
+            set slew [net_slew [[$samp_tree_buffer findITerm A] getNet]]
+            end_trial -undo
+            set error [expr {abs($target - $trial)}]
+            if {$error < $best_error && $trial <= $target + $balance_tolerance / 2 && $slew <= $slew_aim} {
+                set best_cell $cell
+                set best_error $error
+            }
+        }
+        if {$best_cell ne ""} {
+            insert_buffer -buffer_cell $best_cell -load_pins [list $root_input] -buffer_name clk_samp_balance \
+                -net_name clk_samp_balanced
+            puts "cts: clk_samp delayed by $best_cell ahead of [$samp_tree_buffer getName]"
+            detailed_placement
+            continue
+        }
+    }
     if {$best_cell eq ""} break
     insert_buffer -buffer_cell $best_cell -net $root_net -buffer_name ${earliest}_balance -net_name ${earliest}_balanced
     detailed_placement
