@@ -37,6 +37,21 @@ report_tns
 repair_routed_timing -setup_margin 5 -hold_margin 10 -rounds 3 \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 
+# Hold the record outputs with rec_clk at the heaviest load that a chip may
+# hang on it, 100 fF, where the constraints give 10 fF: the heavier load
+# delays rec_clk at the port and takes from their hold. Repair again only
+# where that hold is under the margin, with the load held there meanwhile.
+set record_ports [get_ports {rec_valid rec_data[*]}]
+set_load 100 [get_ports rec_clk]
+set record_hold [get_property [lindex [find_timing_paths -path_delay min -to $record_ports -sort_by_slack] 0] slack]
+puts [format "eco: record port hold %.1f ps with 100 fF on rec_clk" $record_hold]
+if {$record_hold < 10.0} {
+    repair_routed_timing -hold_margin 10 -rounds 1 -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+    set record_hold [get_property [lindex [find_timing_paths -path_delay min -to $record_ports -sort_by_slack] 0] slack]
+    puts [format "eco: record port hold %.1f ps with 100 fF on rec_clk after repair" $record_hold]
+}
+set_load 10 [get_ports rec_clk]
+
 # Check the routing again after the changes
 detailed_route -check_only -output_drc $build_dir/reports/eco_drc.rpt
 set report [open $build_dir/reports/eco_drc.rpt]

@@ -52,3 +52,15 @@ set root_selects_on_port 1
 # 527 ps on a reset synchronizer's bypass select, a held net that runs across
 # the die, where the repair read no violation (run record sswd_compact)
 set held_net_wire_length 60
+
+# Split a net for slew between its driver and a copy of the driver, and aim
+# each SRAM's feed at its launching registers, allowing 46 ps for the leaf
+# buffer and its wire (flow/cts.tcl, clone_driver and launch_arrival; run
+# record sswd_lp). Release 4.0 set these for sswd_lp alone. On release 4.1's
+# layout of sswd_compact without them, clk_dec reached 402.4 ps at SS and the
+# clk_samp to clk_dec crossing spread 77.8 ps against its 70 ps limit, while
+# sswd_lp's trees with them ended 339.3 ps (clk_dec) against 326.5 ps
+# (clk_samp) at the clock-tree stage.
+set slew_split_clone 1
+set sram_launch_aim 1
+set macro_buffer_delay 46.0
