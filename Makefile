@@ -13,7 +13,6 @@ CONFIGS = sswd sswd42
 LAYOUT ?= $(FLOW_BUILD)
 
 include tools/tools.mk
-include tools/id_eco_tools.mk
 include tb/tb.mk
 include flow/flow.mk
 include flow/backend.mk
@@ -24,7 +23,7 @@ include formal/formal.mk
 include formal/decoder_apb/decoder_apb.mk
 include formal/correlator/correlator.mk
 include formal/lp/lp.mk
-include flow/id_eco.mk
+include flow/id_source.mk
 include tests/compare/compare.mk
 include tests/unit/receiver.mk
 include tests/crossing/crossing.mk
@@ -59,10 +58,8 @@ help:
 	@echo "                lp-compare-wrong-gate: the same with two wrong gates, which must fail"
 	@echo "make receiver-unit  the receiver's unit bench on the frozen RTL and on sswd_lp's gated copy"
 	@echo "make reset-crossing  the reset runs of the patched bench with its check of the core reset on pclk"
-	@echo "make id-eco     the release 2.1 ECO (ID register) on the build's released layout"
-	@echo "make id-checks  the own checks on the ECO layout; make id-signoff-run its sign-off"
-	@echo "make id-picture the ECO layout around its new cells, doc/layout_id_eco.png"
-	@echo "                (CONFIG=sswd42 with any target above: the derivative; make signoff-config: one build)"
+	@echo "                (CONFIG=sswd42, sswd_compact or sswd_lp with any target above: that build;"
+	@echo "                make signoff-config: one build)"
 
 # Checks run at every landing: the proofs and documents once, and each
 # build's function, placement, floorplan and scan, equivalence and early
