@@ -642,3 +642,69 @@ gated and about 55.3 mW against the 56.5 mW goal, and found it sound.
        comparison. The bench's ``id`` run checks each build's own value.
      - ``make lp-compare``, the ``id`` run included; bench run ``id`` on
        ``sswd_lp`` (0x0004_1540).
+
+Release 4.1
+-----------
+
+Three faults between the APB port and the field unit were shown at the ports
+of release 4.0's RTL, which every build shares. They are numbered A1 to A3.
+Release 4.1 mends them in the RTL and lays out every build again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A1
+     - The MAC releases a drained sweep, and while nothing is drained it reads
+       ``LOG[0]``, which keeps entry 1 of the released bank on the pclk side.
+       A sweep end (``END_SWEEP``, a good frame with CDOWN 0 or the timeout)
+       then swaps the banks, and a read of ``LOG[1]`` completes with no wait
+       state and returns the released sweep's entry 1, a word of the bank
+       now being written.
+     - serious
+     - The field unit marks a log word as kept only if it read it while a
+       bank was drained, and the APB unit keeps no other. While a bank is
+       drained, the window moves only by ``RELEASE`` or a core reset, and
+       both discard the kept word (interface specification, *Reading the
+       log*).
+     - Bench run ``log_swap`` on every build, one case for each kind of
+       swap; it fails on release 4.0's RTL in all three.
+   * - A2
+     - ``rst_n`` falls after a log or core register read's acknowledge has
+       reached the pclk side and before the edge that completes the read.
+       The returned words' clock gates open in a core reset, so both words
+       reload, and the read ends OKAY with the next log entry, or with the
+       register's value after the reset.
+     - serious
+     - The gates of the returned words open only on their reads, and the
+       pclk side tests the abort before the completion. A read that meets
+       the core reset ends with ``pslverr``, or OKAY with the word from
+       before the reset when its acknowledge had completed it (interface
+       specification, *APB side in a core reset*).
+     - Bench run ``rst_read`` on every build: ``rst_n`` falls at offsets of
+       2.5 ns or less across the whole handshake of a log read and of a
+       ``FRAMES`` read; it fails on release 4.0's RTL.
+   * - A3
+     - ``core_rst_pclk`` asserted at once, asynchronously to pclk, into
+       flip-flops that ``rst_n`` does not reset. With it reaching the
+       ``pready`` logic 300 ps after the ``read_waiting`` logic, a waiting
+       read lost ``read_waiting`` without ``pready``, and the bus hung until
+       ``presetn``.
+     - serious
+     - The core reset's copy on pclk clears two flip-flops at once and
+       passes a two-flop synchronizer on pclk (``sswd_reset_seen``), so it
+       changes only at pclk edges: two edges after ``rst_n`` falls and four
+       after it rises. The pclk side then drops its requests at the third
+       edge, so ``rst_n``'s minimum length rises from 30 ns to 40 ns. The
+       bus reset no longer opens the clock gates of the configuration hold
+       and the kept word, which it does not reset.
+     - ``make reset-crossing``: the reset runs with a check that the core
+       reset on pclk changes only at a pclk edge, which fails on release
+       4.0's RTL; the handshake proof with ``rst_n`` held to its new minimum
+       (``make proof-handshake``); sign-off ``crossings``; bench runs
+       ``rst_core_40ns`` and ``rst_both_40ns``.
