@@ -26,8 +26,18 @@ bank it maps. Those reads leave out the SNR, which differs between the two
 plays. FRAMES gets one frame before each reset, so that its count differs from
 its reset value.
 
-A new script word (opcode 0x0B) carries a read with its reset, and a read can
-ask for no wait state.
+More falls go into the pclk period before pready rises, where the bus side has
+seen the acknowledge and completes the read while the core side is already in
+reset. The word returned there must still be the one from before the reset. A
+read ends at one of two pclk edges, by its clk_log phase, so both periods are
+covered, each at three clk_log phases of the setup edge (0.5, 1.65 and 2.8 ns
+after a rec_clk rise): for the log window at 0.1, 3.4 and 6.7 ns into the
+period, and for FRAMES, whose wrong word would take three clk_log edges to
+reach the bus side, at 0.1 ns. The run fails when no read of a class
+completes with rst_n falling in that period.
+
+A new script word (opcode 0x0B) carries a read with its reset and may ask for
+a clk_log phase, and a read can ask for no wait state.
 
 With the define SSWD_RESET_CROSSING_CHECK the bench also checks that the core
 reset as the bus side sees it (u_apb.core_rst_pclk) changes only at a rising
@@ -36,8 +46,8 @@ do not allow and the gate netlists cannot serve, so the runs that sign-off
 makes leave it out. rst_read drops rst_n between pclk edges at every step.
 
 diff -ruN a/model/make_cases.py b/model/make_cases.py
---- a/model/make_cases.py	2026-12-27 09:52:03.600090089 +0000
-+++ b/model/make_cases.py	2026-12-27 10:29:40.846351483 +0000
+--- a/model/make_cases.py	2026-12-27 11:08:36.376459917 +0000
++++ b/model/make_cases.py	2026-12-27 11:24:29.033044786 +0000
 @@ -35,6 +35,7 @@
  OP_READY = 0x07
  OP_MARK = 0x08
@@ -46,7 +56,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  OP_LOAD = 0x10
  OP_END = 0xFF
  
-@@ -162,12 +163,37 @@
+@@ -162,12 +163,40 @@
              self.words.append(strobe << 36 | (0 if check_error else 1) << 33 | (1 if expect_error else 0) << 32)
          self.events.append(("write", self.position, address, value, strobe, expect_error))
  
@@ -63,32 +73,35 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 -        self.words.append((0 if check_error else 1) << 33 | (1 if expect_error else 0) << 32 | mask)
 +        self.words.append((1 if no_wait else 0) << 34 | (0 if check_error else 1) << 33
 +                          | (1 if expect_error else 0) << 32 | mask)
-+        self.events.append(("read", self.position, address, len(self.reads)))
+         self.events.append(("read", self.position, address, len(self.reads)))
+-        self.reads.append({"word": len(self.words) - 2, "address": address, "model": expected is None})
 +        self.reads.append({"word": len(self.words) - 2, "address": address,
 +                           "model": expected is None and entry_of is None, "entry_of": entry_of})
 +
-+    def read_reset(self, address, offset_ps, length_ns):
++    def read_reset(self, address, offset_ps, length_ns, phase_ps=None):
 +        """Read with rst_n low for length_ns from offset_ps after the pclk edge of its setup phase.
 +
 +        It must end with PSLVERR, or OKAY with the word that the bench's last read of that
-+        address returned.
++        address returned. phase_ps: the bench starts the read at a pclk edge that comes that
++        long after a rec_clk rise.
 +        """
 +        if not any(read["address"] == address for read in self.reads):
 +            raise ValueError("%s: no read of 0x%03x before the read with a reset" % (self.name, address))
 +        length_ps = int(round(length_ns * 1000))
-+        self.words.append(OP_READ_RESET << 56 | address << 32)
++        phase = 0 if phase_ps is None else 1 << 16 | phase_ps
++        self.words.append(OP_READ_RESET << 56 | address << 32 | phase)
 +        self.words.append(length_ps << 32 | offset_ps)
-         self.events.append(("read", self.position, address, len(self.reads)))
--        self.reads.append({"word": len(self.words) - 2, "address": address, "model": expected is None})
++        self.events.append(("read", self.position, address, len(self.reads)))
 +        self.reads.append({"word": len(self.words) - 2, "address": address, "model": False})
 +
 +        # For the model, the core reset falls after the bus has started the read
-+        self.events.append(("reset", self.position, True, False, length_ns, offset_ps + READ_START_PS,
++        start_ps = READ_START_PS if phase_ps is None else READ_PHASE_START_PS
++        self.events.append(("reset", self.position, True, False, length_ns, offset_ps + start_ps,
 +                            False, False))
  
      def poll(self, address, expected, mask, tries):
          self.words.append(OP_POLL << 56 | address << 32 | (expected & 0xFFFFFFFF))
-@@ -263,8 +289,12 @@
+@@ -263,8 +292,12 @@
                  if value is None:
                      raise RuntimeError("%s: the model has no value for read %d of 0x%03x"
                                         % (self.name, number, read["address"]))
@@ -103,7 +116,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          for word, position in self.detection_marks:
              self.words[word] |= expected["detections_before"](position) << 16
          script = self.script_words()
-@@ -285,6 +315,17 @@
+@@ -285,6 +318,17 @@
          (self.files.folder / (self.name + ".expect.hex")).write_text("\n".join(lines) + "\n")
  
  
@@ -121,7 +134,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  # Registers, byte addresses
  DET_THRESHOLD = 0x000
  RX_ENABLE = 0x004
-@@ -304,6 +345,7 @@
+@@ -304,6 +348,7 @@
  RELEASE = 2
  HELD = 1
  CORE_RESET = 2
@@ -129,7 +142,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
  # Minimum reset length of the specification, and a gap that lets a record out
  RESET_MIN_NS = 30
-@@ -942,11 +984,160 @@
+@@ -942,11 +987,204 @@
      return run
  
  
@@ -226,8 +239,20 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +READ_RESET_AFTER_PERIODS = 4
 +READ_GAP_NS = 200
 +
-+# Where the model puts the reset: the bench starts a read within two pclk edges
++# Where the model puts the reset: the bench starts a read within two pclk edges, and about
++# eight edges later on average where it waits for a clk_log phase
 +READ_START_PS = 20000
++READ_PHASE_START_PS = 100000
++
++# The window in which a core reset meets a read that the bus side already completes: the
++# pclk period before pready rises. A read ends at one of two edges, by the clk_log phase, so
++# both are covered. The core register's wrong word needs three clk_log edges between the
++# fall and pready, so its falls come at the start of the window; the log's needs one. Each
++# offset is taken at three clk_log phases of the setup edge.
++READ_WINDOW_LOG_STEPS_PS = (100, 3400, 6700)
++READ_WINDOW_REGISTER_STEPS_PS = (100,)
++READ_WINDOW_PHASES_PS = (500, 1650, 2800)
++READ_WINDOW_GAP_NS = 600
 +
 +# Log entry fields but the SNR: CDOWN, RF Chain ID, good and parity
 +ENTRY_WITHOUT_SNR = 0xFFFF0000
@@ -238,9 +263,19 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +    return list(range(READ_RESET_FIRST_PS, last_ps + READ_RESET_STEP_PS, READ_RESET_STEP_PS))
 +
 +
++def read_window_falls(periods, steps_ps):
++    """(offset, phase) pairs in the pclk period before pready, for both read lengths."""
++    falls = []
++    for ready_periods in (periods - 2, periods - 1):
++        for step_ps in steps_ps:
++            for phase_ps in READ_WINDOW_PHASES_PS:
++                falls.append(((ready_periods - 1) * 10000 + step_ps, phase_ps))
++    return falls
++
++
 +def rst_read(frames):
 +    """rst_n falling in each part of a log window read and of a core register read."""
-+    run = Run("rst_read", frames.files, watchdog_us=900)
++    run = Run("rst_read", frames.files, watchdog_us=1000)
 +    run.gap_ns(600)
 +
 +    # The same two frames in both banks, the second sweep drained. After a core reset nothing
@@ -268,6 +303,17 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +        run.poll(CONFIG_STATUS, HELD, HELD | CORE_RESET, 40)
 +        run.gap_ns(800)
 +
++    # Then falls inside the window, at set clk_log phases
++    for offset_ps, phase_ps in read_window_falls(LOG_READ_PERIODS, READ_WINDOW_LOG_STEPS_PS):
++        for entry, ppdu_id in enumerate(logged):
++            run.read(LOG + 4 * entry, mask=ENTRY_WITHOUT_SNR, entry_of=ppdu_id)
++            run.gap_ns(READ_GAP_NS)
++        run.read(FRAMES)
++        run.gap_ns(READ_GAP_NS)
++        run.read_reset(LOG, offset_ps, READ_RESET_NS, phase_ps)
++        run.poll(CONFIG_STATUS, HELD, HELD | CORE_RESET, 40)
++        run.gap_ns(800)
++
 +    # Core register: a frame before each reset, so that FRAMES holds a count and not its
 +    # reset value
 +    for offset_ps in read_reset_offsets(REGISTER_READ_PERIODS):
@@ -278,6 +324,17 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +        run.read_reset(FRAMES, offset_ps, READ_RESET_NS)
 +        run.poll(CONFIG_STATUS, HELD, HELD | CORE_RESET, 40)
 +        run.gap_ns(300)
++
++    # Then falls inside the window, at set clk_log phases. The wait for a phase can take
++    # 160 ns, so the next frame comes later.
++    for offset_ps, phase_ps in read_window_falls(REGISTER_READ_PERIODS, READ_WINDOW_REGISTER_STEPS_PS):
++        run.play(sweep_frame(frames, "b", 0))
++        settle(run)
++        run.read(FRAMES)
++        run.gap_ns(READ_GAP_NS)
++        run.read_reset(FRAMES, offset_ps, READ_RESET_NS, phase_ps)
++        run.poll(CONFIG_STATUS, HELD, HELD | CORE_RESET, 40)
++        run.gap_ns(READ_WINDOW_GAP_NS)
 +    run.end(drain_ns=500)
 +    return run
 +
@@ -292,19 +349,21 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
  def write_build(lanes, only):
 diff -ruN a/tb/sswd_tb_apb.sv b/tb/sswd_tb_apb.sv
---- a/tb/sswd_tb_apb.sv	2026-12-27 09:52:03.598979235 +0000
-+++ b/tb/sswd_tb_apb.sv	2026-12-27 10:21:21.554042106 +0000
-@@ -9,6 +9,9 @@
+--- a/tb/sswd_tb_apb.sv	2026-12-27 11:08:36.375285214 +0000
++++ b/tb/sswd_tb_apb.sv	2026-12-27 11:08:52.560744714 +0000
+@@ -9,6 +9,11 @@
      logic [3:0]  strobe;
      logic [15:0] tries;
      logic [15:0] line;
 +    logic        no_wait;
 +    logic [31:0] reset_offset_ps;
 +    logic [31:0] reset_length_ps;
++    logic        reset_phased;
++    logic [15:0] reset_phase_ps;
  } apb_request_t;
  
  localparam logic [1:0] APB_WRITE = 2'd0;
-@@ -24,6 +27,12 @@
+@@ -24,6 +29,13 @@
  int           apb_transfers = 0;
  logic [31:0]  apb_last_read = 32'd0;
  
@@ -313,11 +372,12 @@ diff -ruN a/tb/sswd_tb_apb.sv b/tb/sswd_tb_apb.sv
 +logic [31:0]  read_words [int];
 +real          read_reset_setup_ns = 0.0;
 +real          read_reset_fall_ns = 0.0;
++real          read_reset_phase_ns = 0.0;
 +
  // ITER_CAP as written on the bus; presetn restores its reset value
  localparam logic [10:0] ITER_CAP_WORD = 11'h002;
  logic [3:0]   bus_iter_cap = 4'd8;
-@@ -96,6 +105,21 @@
+@@ -96,6 +108,24 @@
      int          waited;
      int          attempt;
      attempt = 0;
@@ -331,6 +391,9 @@ diff -ruN a/tb/sswd_tb_apb.sv b/tb/sswd_tb_apb.sv
 +            fail($sformatf("script line %0d: no read of 0x%03x before the read with a reset", request.line,
 +                           request.addr));
 +        end
++        if (request.reset_phased) begin
++            wait_clk_log_phase(request.line, request.reset_phase_ps);
++        end
 +        read_reset_active = 1'b1;
 +        fork
 +            drop_core_reset(request.reset_offset_ps, request.reset_length_ps);
@@ -339,7 +402,7 @@ diff -ruN a/tb/sswd_tb_apb.sv b/tb/sswd_tb_apb.sv
      forever begin
          apb_transfer(request.kind == APB_WRITE, request.addr, request.data, request.strobe,
                       immediate && attempt == 0,
-@@ -117,11 +141,24 @@
+@@ -117,11 +147,24 @@
          end
          break;
      end
@@ -365,8 +428,8 @@ diff -ruN a/tb/sswd_tb_apb.sv b/tb/sswd_tb_apb.sv
      if (!immediate && waited != 0 && (request.kind == APB_WRITE || request.addr < 13'h040)) begin
          fail($sformatf("script line %0d: APB %s of 0x%03x took %0d wait states, expected none",
 diff -ruN a/tb/sswd_tb_body.sv b/tb/sswd_tb_body.sv
---- a/tb/sswd_tb_body.sv	2026-12-27 09:52:03.599245935 +0000
-+++ b/tb/sswd_tb_body.sv	2026-12-27 09:52:50.857178965 +0000
+--- a/tb/sswd_tb_body.sv	2026-12-27 11:08:36.375561312 +0000
++++ b/tb/sswd_tb_body.sv	2026-12-27 11:08:46.142185458 +0000
 @@ -42,6 +42,7 @@
  localparam logic [7:0] OP_READY  = 8'h07;
  localparam logic [7:0] OP_MARK   = 8'h08;
@@ -385,19 +448,21 @@ diff -ruN a/tb/sswd_tb_body.sv b/tb/sswd_tb_body.sv
 +`endif
  `include "sswd_tb_run.sv"
 diff -ruN a/tb/sswd_tb_player.sv b/tb/sswd_tb_player.sv
---- a/tb/sswd_tb_player.sv	2026-12-27 09:52:03.580034788 +0000
-+++ b/tb/sswd_tb_player.sv	2026-12-27 09:52:50.870860911 +0000
-@@ -140,6 +140,9 @@
+--- a/tb/sswd_tb_player.sv	2026-12-27 11:07:29.000000000 +0000
++++ b/tb/sswd_tb_player.sv	2026-12-27 11:08:52.561109088 +0000
+@@ -140,6 +140,11 @@
                  request.strobe = 4'hF;
                  request.tries = 16'd1;
                  request.line = 16'(script_index);
 +                request.no_wait = 1'b0;
 +                request.reset_offset_ps = 32'd0;
 +                request.reset_length_ps = 32'd0;
++                request.reset_phased = 1'b0;
++                request.reset_phase_ps = 16'd0;
                  if (word[63:56] != OP_WRITE || word[45]) begin
                      script_index = script_index + 1;
                      request.mask = script[script_index][31:0];
-@@ -149,9 +152,26 @@
+@@ -149,9 +154,28 @@
                          request.strobe = script[script_index][39:36];
                      end
                      request.tries = script[script_index][63:48] == 16'd0 ? 16'd1 : script[script_index][63:48];
@@ -416,6 +481,8 @@ diff -ruN a/tb/sswd_tb_player.sv b/tb/sswd_tb_player.sv
 +                request.tries = 16'd1;
 +                request.line = 16'(script_index);
 +                request.no_wait = 1'b0;
++                request.reset_phased = word[16];
++                request.reset_phase_ps = word[15:0];
 +                script_index = script_index + 1;
 +                request.reset_offset_ps = script[script_index][31:0];
 +                request.reset_length_ps = script[script_index][63:32];
@@ -426,8 +493,8 @@ diff -ruN a/tb/sswd_tb_player.sv b/tb/sswd_tb_player.sv
                  reset_request.access_after = word[34];
 diff -ruN a/tb/sswd_tb_read_reset.sv b/tb/sswd_tb_read_reset.sv
 --- a/tb/sswd_tb_read_reset.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/sswd_tb_read_reset.sv	2026-12-27 10:29:40.839549293 +0000
-@@ -0,0 +1,148 @@
++++ b/tb/sswd_tb_read_reset.sv	2026-12-27 11:09:04.097980018 +0000
+@@ -0,0 +1,183 @@
 +// Reads with rst_n falling inside them
 +localparam int READ_CLASSES = 2;
 +localparam real READ_STEP_MAX_NS = PCLK_PERIOD_NS / 4.0;
@@ -436,9 +503,8 @@ diff -ruN a/tb/sswd_tb_read_reset.sv b/tb/sswd_tb_read_reset.sv
 +int  read_resets [0:READ_CLASSES - 1] = '{0, 0};
 +int  read_reset_errors [0:READ_CLASSES - 1] = '{0, 0};
 +int  read_reset_wrong [0:READ_CLASSES - 1] = '{0, 0};
-+real read_reset_first_ns [0:READ_CLASSES - 1] = '{-1.0, -1.0};
-+real read_reset_last_ns [0:READ_CLASSES - 1] = '{-1.0, -1.0};
-+real read_reset_widest_step_ns [0:READ_CLASSES - 1] = '{0.0, 0.0};
++int  read_reset_in_window [0:READ_CLASSES - 1] = '{0, 0};
++real read_reset_falls_ns [0:READ_CLASSES - 1][$];
 +int  read_periods [0:READ_CLASSES - 1] = '{0, 0};
 +real read_reset_pclk_rise_ns = -1.0;
 +int  falls_between_pclk_edges = 0;
@@ -455,10 +521,33 @@ diff -ruN a/tb/sswd_tb_read_reset.sv b/tb/sswd_tb_read_reset.sv
 +    return "core register";
 +endfunction
 +
++// Time of a pclk edge after the last rec_clk rise, within one clk_log period
++function automatic real clk_log_phase(input real edge_ns);
++    real phase_ns;
++    phase_ns = edge_ns - rec_clk_rise_ns;
++    return phase_ns - 4.0 * period_ns * $floor(phase_ns / (4.0 * period_ns));
++endfunction
++
++// Hold a read until the next pclk edge comes phase_ps after a rec_clk rise, within 120 ps.
++// Against clk_log the pclk edges move by 224 ps a period, so one comes within 16 periods.
++task automatic wait_clk_log_phase(input logic [15:0] line, input logic [15:0] phase_ps);
++    real distance_ns;
++    for (int edges = 0; edges < 32; edges = edges + 1) begin
++        @(posedge pclk);
++        distance_ns = clk_log_phase($realtime + PCLK_PERIOD_NS) - phase_ps / 1000.0;
++        distance_ns = distance_ns - 4.0 * period_ns * $floor(distance_ns / (4.0 * period_ns) + 0.5);
++        if (distance_ns <= 0.12 && distance_ns >= -0.12) begin
++            return;
++        end
++    end
++    fail($sformatf("script line %0d: no pclk edge at a clk_log phase of %0d ps in 32 periods", line, phase_ps));
++endtask
++
 +// Pull rst_n low for length_ps, offset_ps after the pclk edge that begins the read's setup phase
 +task automatic drop_core_reset(input int unsigned offset_ps, input int unsigned length_ps);
 +    @(posedge pclk);
 +    read_reset_setup_ns = $realtime;
++    read_reset_phase_ns = clk_log_phase($realtime);
 +    #(offset_ps / 1000.0);
 +    rst_n = 1'b0;
 +    read_reset_fall_ns = $realtime;
@@ -505,22 +594,21 @@ diff -ruN a/tb/sswd_tb_read_reset.sv b/tb/sswd_tb_read_reset.sv
 +    end else if (rdata !== request.data) begin
 +        read_reset_wrong[class_index] = read_reset_wrong[class_index] + 1;
 +    end
-+    if (read_reset_last_ns[class_index] >= 0.0
-+        && offset_ns - read_reset_last_ns[class_index] > read_reset_widest_step_ns[class_index]) begin
-+        read_reset_widest_step_ns[class_index] = offset_ns - read_reset_last_ns[class_index];
++    read_reset_falls_ns[class_index].push_back(offset_ns);
++
++    // Count reads that completed with rst_n falling in the pclk period before pready rose
++    if (!error && offset_ns < ready_ns && offset_ns > ready_ns - PCLK_PERIOD_NS) begin
++        read_reset_in_window[class_index] = read_reset_in_window[class_index] + 1;
 +    end
-+    if (read_reset_first_ns[class_index] < 0.0 || offset_ns < read_reset_first_ns[class_index]) begin
-+        read_reset_first_ns[class_index] = offset_ns;
-+    end
-+    read_reset_last_ns[class_index] = offset_ns;
 +    if (offset_ns > completion_ns) begin
 +        side = "after";
 +    end else begin
 +        side = "before";
 +    end
-+    note($sformatf("script line %0d: read of 0x%03x, rst_n fell %.1f ns after its setup edge (%.1f ns %s its completion): %s after %0d wait states",
++    note($sformatf("script line %0d: read of 0x%03x, rst_n fell %.1f ns after its setup edge (%.1f ns %s its completion, clk_log phase %.2f ns): %s after %0d wait states",
 +                   request.line, request.addr, offset_ns, offset_ns > completion_ns ? offset_ns - completion_ns
-+                   : completion_ns - offset_ns, side, error ? "PSLVERR" : $sformatf("OKAY 0x%08x", rdata), waited));
++                   : completion_ns - offset_ns, side, read_reset_phase_ns,
++                   error ? "PSLVERR" : $sformatf("OKAY 0x%08x", rdata), waited));
 +endfunction
 +
 +// Count rst_n's falls between pclk edges
@@ -535,8 +623,11 @@ diff -ruN a/tb/sswd_tb_read_reset.sv b/tb/sswd_tb_read_reset.sv
 +end
 +
 +// Each class's falls must reach from the setup phase to three pclk periods after a read's
-+// completion, in steps of a quarter period at most
++// completion, in steps of a quarter period at most, and some must meet a read in the pclk
++// period before pready rises
 +function automatic void judge_read_resets();
++    real falls_ns [$];
++    real widest_step_ns;
 +    for (int class_index = 0; class_index < READ_CLASSES; class_index = class_index + 1) begin
 +        if (read_resets[class_index] == 0) begin
 +            if (test_name == "rst_read") begin
@@ -544,26 +635,37 @@ diff -ruN a/tb/sswd_tb_read_reset.sv b/tb/sswd_tb_read_reset.sv
 +            end
 +            continue;
 +        end
-+        note($sformatf("%s: %0d reads with rst_n falling from %.1f to %.1f ns after the setup edge, widest step %.1f ns; %0d PSLVERR, %0d OKAY with the word from before the reset, %0d OKAY with another word; a read without reset takes %0d pclk periods",
-+                       read_class_name(class_index), read_resets[class_index], read_reset_first_ns[class_index],
-+                       read_reset_last_ns[class_index], read_reset_widest_step_ns[class_index],
++        falls_ns = read_reset_falls_ns[class_index];
++        falls_ns.sort();
++        widest_step_ns = 0.0;
++        for (int fall = 1; fall < falls_ns.size(); fall = fall + 1) begin
++            if (falls_ns[fall] - falls_ns[fall - 1] > widest_step_ns) begin
++                widest_step_ns = falls_ns[fall] - falls_ns[fall - 1];
++            end
++        end
++        note($sformatf("%s: %0d reads with rst_n falling from %.1f to %.1f ns after the setup edge, widest step %.1f ns; %0d PSLVERR, %0d OKAY with the word from before the reset, %0d OKAY with another word; %0d completed with rst_n falling in the pclk period before pready rose; a read without reset takes %0d pclk periods",
++                       read_class_name(class_index), read_resets[class_index], falls_ns[0], falls_ns[$], widest_step_ns,
 +                       read_reset_errors[class_index],
 +                       read_resets[class_index] - read_reset_errors[class_index] - read_reset_wrong[class_index],
-+                       read_reset_wrong[class_index], read_periods[class_index]));
++                       read_reset_wrong[class_index], read_reset_in_window[class_index], read_periods[class_index]));
 +        if (read_periods[class_index] == 0) begin
 +            fail($sformatf("no %s read without a reset to measure the handshake", read_class_name(class_index)));
 +        end
-+        if (read_reset_first_ns[class_index] > READ_STEP_MAX_NS) begin
++        if (falls_ns[0] > READ_STEP_MAX_NS) begin
 +            fail($sformatf("%s: the first fall is %.1f ns after the setup edge, not in its first quarter period",
-+                           read_class_name(class_index), read_reset_first_ns[class_index]));
++                           read_class_name(class_index), falls_ns[0]));
 +        end
-+        if (read_reset_widest_step_ns[class_index] > READ_STEP_MAX_NS + 0.001) begin
++        if (widest_step_ns > READ_STEP_MAX_NS + 0.001) begin
 +            fail($sformatf("%s: falls %.1f ns apart, more than a quarter pclk period",
-+                           read_class_name(class_index), read_reset_widest_step_ns[class_index]));
++                           read_class_name(class_index), widest_step_ns));
 +        end
-+        if (read_reset_last_ns[class_index] < (read_periods[class_index] + PERIODS_AFTER_COMPLETION) * PCLK_PERIOD_NS) begin
++        if (falls_ns[$] < (read_periods[class_index] + PERIODS_AFTER_COMPLETION) * PCLK_PERIOD_NS) begin
 +            fail($sformatf("%s: the last fall, %.1f ns after the setup edge, is not %0d pclk periods after a read's completion",
-+                           read_class_name(class_index), read_reset_last_ns[class_index], PERIODS_AFTER_COMPLETION));
++                           read_class_name(class_index), falls_ns[$], PERIODS_AFTER_COMPLETION));
++        end
++        if (test_name == "rst_read" && read_reset_in_window[class_index] == 0) begin
++            fail($sformatf("%s: no read completed with rst_n falling in the pclk period before pready rose",
++                           read_class_name(class_index)));
 +        end
 +    end
 +    if (test_name == "rst_read" && falls_between_pclk_edges == 0) begin
@@ -578,7 +680,7 @@ diff -ruN a/tb/sswd_tb_read_reset.sv b/tb/sswd_tb_read_reset.sv
 +endfunction
 diff -ruN a/tb/sswd_tb_reset_crossing.sv b/tb/sswd_tb_reset_crossing.sv
 --- a/tb/sswd_tb_reset_crossing.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/sswd_tb_reset_crossing.sv	2026-12-27 09:53:05.994855642 +0000
++++ b/tb/sswd_tb_reset_crossing.sv	2026-12-27 11:08:46.142220654 +0000
 @@ -0,0 +1,25 @@
 +// Core reset into the APB unit's bus side
 +real crossing_pclk_rise_ns = -1.0;
@@ -606,8 +708,8 @@ diff -ruN a/tb/sswd_tb_reset_crossing.sv b/tb/sswd_tb_reset_crossing.sv
 +    note($sformatf("core reset on pclk: %0d changes, %0d between pclk edges", crossing_changes, crossing_misses));
 +endfunction
 diff -ruN a/tb/sswd_tb_run.sv b/tb/sswd_tb_run.sv
---- a/tb/sswd_tb_run.sv	2026-12-27 09:52:03.599844308 +0000
-+++ b/tb/sswd_tb_run.sv	2026-12-27 09:52:50.871729300 +0000
+--- a/tb/sswd_tb_run.sv	2026-12-27 11:08:36.376200050 +0000
++++ b/tb/sswd_tb_run.sv	2026-12-27 11:08:46.142257443 +0000
 @@ -75,6 +75,7 @@
                     ppdus_played, detections, records_received, records_matched, apb_transfers, rec_clk_edges));
      note($sformatf("%0d core resets, %0d bus resets", core_resets, bus_resets));

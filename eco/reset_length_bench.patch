@@ -13,8 +13,8 @@ and presetn is then released before rst_n. Bits 55:48 of the script's
 header give rst_n's power-on length in ns where it differs from presetn's.
 
 diff -ruN a/model/make_cases.py b/model/make_cases.py
---- a/model/make_cases.py	2026-12-27 10:43:16.232946366 +0000
-+++ b/model/make_cases.py	2026-12-27 10:43:31.453612500 +0000
+--- a/model/make_cases.py	2026-12-27 11:24:29.033044786 +0000
++++ b/model/make_cases.py	2026-12-27 11:24:29.270374283 +0000
 @@ -105,12 +105,13 @@
  class Run:
      """One bench run: the stream, the bus and reset actions, and the expected records."""
@@ -30,7 +30,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          self.words = []
          self.loaded = set()
          self.events = []
-@@ -201,20 +202,32 @@
+@@ -204,20 +205,32 @@
          self.events.append(("poll", self.position, address))
  
      # Resets, ready, stalls and marks
@@ -68,7 +68,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
      def ready(self, mode, seed=1):
          self.words.append(OP_READY << 56 | seed << 8 | mode)
-@@ -245,7 +258,8 @@
+@@ -248,7 +261,8 @@
      def script_words(self):
          loads = [OP_LOAD << 56 | len(self.files.waves[n][0]) << 16 | n for n in sorted(self.loaded | {0})]
          body = loads + self.words
@@ -78,7 +78,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          return [header] + body
  
      def stream(self):
-@@ -347,8 +361,12 @@
+@@ -350,8 +364,12 @@
  CORE_RESET = 2
  DRAINED = 0x800
  
@@ -92,7 +92,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  GAP_MAX_NS = 1000
  SETTLE_NS = 1500
  
-@@ -474,9 +492,9 @@
+@@ -477,9 +495,9 @@
                         data_snr_db=data_snr_db)
  
  
@@ -104,7 +104,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      run.gap_ns(600)
  
      # Program, then pulse rst_n: the core must get the programmed set back
-@@ -486,7 +504,7 @@
+@@ -489,7 +507,7 @@
      run.poll(CONFIG_STATUS, HELD, HELD | CORE_RESET, 40)
      run.play(sweep_frame(frames, "b", 5), latency=True)
      settle(run)
@@ -113,7 +113,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      run.read(FRAMES, 0, expect_error=True)
      run.gap_ns(1000)
      run.poll(CONFIG_STATUS, HELD, HELD | CORE_RESET, 40)
-@@ -498,12 +516,12 @@
+@@ -501,12 +519,12 @@
  
      # rst_n in the middle of a codeword's data, then during a decode
      interrupted = run.play(sweep_frame(frames, "b", 4), count=MID_DATA, expect="optional")
@@ -128,7 +128,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      settle(run)
  
      # Write during a long core reset; the writes complete and reach the core afterwards
-@@ -527,7 +545,7 @@
+@@ -530,7 +548,7 @@
      # holds 16 bits, so the cycle count starts again after ten steps.
      for step in range(14):
          run.write(DET_THRESHOLD, 0x1100 + step)
@@ -137,7 +137,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          run.gap_ns(450)
          run.poll(CONFIG_STATUS, HELD, HELD | CORE_RESET, 40)
          run.read(DET_THRESHOLD, 0x1100 + step)
-@@ -536,7 +554,7 @@
+@@ -539,7 +557,7 @@
      run.gap_ns(300)
  
      # A write in the first pclk cycle after rst_n
@@ -146,7 +146,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      run.write(ITER_CAP, 8)
      run.gap_ns(1000)
      run.poll(CONFIG_STATUS, HELD, HELD | CORE_RESET, 40)
-@@ -605,15 +623,17 @@
+@@ -608,15 +626,17 @@
      return 16 + 2 * decoder.decode_cycles(1, lanes, 0) + FIELD_CYCLES
  
  
@@ -168,7 +168,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          run.gap_ns(500)
          run.poll(CONFIG_STATUS, HELD, HELD | CORE_RESET, 40)
          run.read(DET_THRESHOLD, 0x1000)
-@@ -624,7 +644,7 @@
+@@ -627,7 +647,7 @@
      # the PPDU is of no use after the reset, so noise follows
      for step in range(4):
          run.play(sweep_frame(frames, "b", 9 - step), count=MID_DATA + 3 * step, expect="none")
@@ -177,7 +177,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          run.gap_ns(600)
  
      # Sweep it over each cycle from the decoded codeword's crossing into the field unit to the
-@@ -632,7 +652,7 @@
+@@ -635,7 +655,7 @@
      for step in range(FIELD_CYCLES + 4):
          run.play(sweep_frame(frames, "b", 5), expect="optional")
          run.gap(3 * (record_cycles_one_iteration(run.lanes) - FIELD_CYCLES - 2 + step))
@@ -186,7 +186,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          run.gap_ns(600)
      run.play(sweep_frame(frames, "b", 0), latency=True)
      settle(run)
-@@ -1137,7 +1157,9 @@
+@@ -1184,7 +1204,9 @@
      frames = Frames(files)
      return [workload(frames), rst_core(frames), rst_bus(frames), rst_both(frames), ready(frames),
              bad_frames(frames, files), sweeps(frames), unreleased(frames), config(frames),
@@ -198,8 +198,8 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
  def write_build(lanes, only):
 diff -ruN a/model/sswd_model.py b/model/sswd_model.py
---- a/model/sswd_model.py	2026-12-27 10:43:16.227394943 +0000
-+++ b/model/sswd_model.py	2026-12-27 10:43:27.159587562 +0000
+--- a/model/sswd_model.py	2026-12-27 11:08:46.139330282 +0000
++++ b/model/sswd_model.py	2026-12-27 11:24:29.270789522 +0000
 @@ -88,6 +88,8 @@
      def __init__(self, run):
          self.run = run
@@ -236,8 +236,8 @@ diff -ruN a/model/sswd_model.py b/model/sswd_model.py
                  self.ready_changes.append((cycle, event[2]))
          self.sent.sort(key=lambda change: change[0])
 diff -ruN a/tb/sswd_tb_player.sv b/tb/sswd_tb_player.sv
---- a/tb/sswd_tb_player.sv	2026-12-27 10:43:16.234990080 +0000
-+++ b/tb/sswd_tb_player.sv	2026-12-27 10:43:37.027452131 +0000
+--- a/tb/sswd_tb_player.sv	2026-12-27 11:08:52.561109088 +0000
++++ b/tb/sswd_tb_player.sv	2026-12-27 11:24:29.271054449 +0000
 @@ -41,6 +41,7 @@
      logic        after_bus;
      logic [31:0] delay_ps;
@@ -246,7 +246,7 @@ diff -ruN a/tb/sswd_tb_player.sv b/tb/sswd_tb_player.sv
      logic [15:0] line;
  } reset_request_t;
  
-@@ -178,7 +179,12 @@
+@@ -182,7 +183,12 @@
                  reset_request.after_bus = word[35];
                  reset_request.delay_ps = {16'd0, word[55:40]};
                  reset_request.length_ps = word[31:0];
@@ -260,8 +260,8 @@ diff -ruN a/tb/sswd_tb_player.sv b/tb/sswd_tb_player.sv
                  if (word[34]) begin
                      apb_hold = 1'b1;
 diff -ruN a/tb/sswd_tb_resets.sv b/tb/sswd_tb_resets.sv
---- a/tb/sswd_tb_resets.sv	2026-12-27 10:43:16.226571167 +0000
-+++ b/tb/sswd_tb_resets.sv	2026-12-27 10:43:37.027821644 +0000
+--- a/tb/sswd_tb_resets.sv	2026-12-27 11:08:46.141996243 +0000
++++ b/tb/sswd_tb_resets.sv	2026-12-27 11:24:29.271282627 +0000
 @@ -17,9 +17,14 @@
          if (request.delay_ps != 0) begin
              #(request.delay_ps / 1000.0);
@@ -298,8 +298,8 @@ diff -ruN a/tb/sswd_tb_resets.sv b/tb/sswd_tb_resets.sv
          // Release 2 ns ahead of a pclk edge; the held access starts at that edge
          if (request.access_after) begin
 diff -ruN a/tb/sswd_tb_run.sv b/tb/sswd_tb_run.sv
---- a/tb/sswd_tb_run.sv	2026-12-27 10:43:16.235607919 +0000
-+++ b/tb/sswd_tb_run.sv	2026-12-27 10:43:37.028003655 +0000
+--- a/tb/sswd_tb_run.sv	2026-12-27 11:08:46.142257443 +0000
++++ b/tb/sswd_tb_run.sv	2026-12-27 11:24:29.271447957 +0000
 @@ -43,15 +43,27 @@
  // Load the run, release the power-on resets, play the script and judge
  initial begin
