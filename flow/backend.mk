@@ -226,8 +226,9 @@ signoff-build:
 	$(MAKE) --no-print-directory congestion-map
 
 # The own checks of the final layout: floorplan and pin order, the load steps
-# on rec_clk, the equivalence of the routed netlist, and the back-end checks,
-# going on after a failure
+# on rec_clk, the equivalence of the routed netlist and the back-end checks,
+# and the bench's check of the core reset on pclk (make reset-crossing), going
+# on after a failure
 signoff-checks:
 	status=0; $(MAKE) --no-print-directory check-floorplan || status=1; \
 	  $(MAKE) --no-print-directory check-rec-clk || status=1; \
