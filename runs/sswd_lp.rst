@@ -4,7 +4,7 @@ sswd_lp: the gated correlator, its layouts and the two clock findings of release
 Release 4.0 builds ``sswd_lp``: ``sswd_compact`` with the correlator's datapath behind a clock gate
 while its output is unused (specification, chapter sswd_lp). This record covers the gate's function
 checks, every layout pass to the release layout, failed ones included, and the two findings of release
-3.0 that the issue of this release asked to trace: the clk_dec skew of 59.7 ps within the domain and the
+3.0 that this release set out to trace: the clk_dec skew of 59.7 ps within the domain and the
 +4.9 ps hold at FF into a posterior SRAM's write data. Each figure names the run that gave it; the runs
 were made with ``make CONFIG=sswd_lp`` from the commits named below, on this machine, the layout stages
 on eight threads.
