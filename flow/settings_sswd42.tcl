@@ -25,3 +25,11 @@ set synchronizer_domains {u_resets.u_log_sync {u_clocks.u_log_mux.u_mux Y}}
 # tree ended 10 ps earlier and placed clk_samp setup improved by 10 ps
 # (runs/sswd42_closure.rst)
 set placement_guides {west {u_frontend u_correlator u_despreader}}
+
+# Split a net for slew between its driver and a copy of the driver
+# (flow/cts.tcl, clone_driver), as sswd_compact and sswd_lp do. On release
+# 4.1's first layout of sswd42 the slew step's split buffer slew_split8485
+# hung a level of about 32 ps under one clk_samp branch, and its registers
+# ended at 354.4 ps at SS against the 350 ps insertion limit
+# (run record Release 4.1).
+set slew_split_clone 1
