@@ -19,8 +19,13 @@ set region_bands {west {0.54 0.74} middle {0.54 0.74} east {0.54 0.74}}
 set pin_order_file flow/pin_order.txt
 
 # Keep the clk_log reset synchronizer among the clk_log registers in the
-# east, as in sswd42
-set synchronizer_domains {u_resets.u_log_sync {u_clocks.u_log_mux.u_mux Y}}
+# east, as in sswd42, and the core reset's synchronizer on pclk among the
+# pclk registers. pclk has no multiplexer, so a pclk register's clock pin
+# names its net. Placed at the rst_n pin in the west, the latter's cleared
+# pair pulled a pclk branch of 133 um across the die, 63.8 ps of slew at SS
+# at clkbuf_1_0__f_pclk on release 4.1's first sswd_lp layout.
+set synchronizer_domains {u_resets.u_log_sync {u_clocks.u_log_mux.u_mux Y}
+    u_resets.u_core_seen_sync {u_apb.u_bus.accepted$_SDFFE_PP0P_ CLK}}
 
 # Guide the receiver's units into the west region while the placer spreads
 # the cells, as in sswd42
