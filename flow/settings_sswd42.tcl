@@ -14,10 +14,14 @@ set pin_order_file flow/pin_order.txt
 # the middle region to about 62%, inside its band
 set region_bands {west {0.45 0.65} middle {0.45 0.65} east {0.45 0.65}}
 
-# Keep the clk_log reset synchronizer among the clk_log registers in the east:
-# placed at the reset pin in the west, it gave the clk_log tree a branch of
-# its own across the die and two more levels (runs/sswd42_closure.rst)
-set synchronizer_domains {u_resets.u_log_sync {u_clocks.u_log_mux.u_mux Y}}
+# Keep the reset synchronizers among the registers of their clocks: placed
+# at the reset pin in the west, the clk_log one gave the clk_log tree a
+# branch of its own across the die and two more levels (runs/sswd42_closure.rst),
+# and the core reset's one on pclk gave release 4.1's second sswd42 layout a
+# pclk branch across the die, 86.5 ps of slew at clkbuf_1_0__f_pclk at SS.
+# pclk has no multiplexer, so a pclk register's clock pin names its net.
+set synchronizer_domains {u_resets.u_log_sync {u_clocks.u_log_mux.u_mux Y}
+    u_resets.u_core_seen_sync {u_apb.u_bus.accepted$_SDFFE_PP0P_ CLK}}
 
 # Guide the receiver's units into the west region while the placer spreads
 # the cells. Unguided, the despreader lay 87.6% in the decoder region, and
