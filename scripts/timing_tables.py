@@ -200,7 +200,9 @@ def excerpt(text, group, slack, keep=3):
         for report in reports:
             lines = report.splitlines()
             found = [line for line in lines if line.strip().endswith(("(MET)", "(VIOLATED)"))]
-            if not found or abs(float(found[0].split()[0]) - float(slack)) > 0.05:
+            # The report prints one decimal, so a slack ending in 5 in the
+            # second decimal may round either way
+            if not found or abs(float(found[0].split()[0]) - float(slack)) > 0.05 + 1e-6:
                 continue
             chosen = [line for line in lines if line.startswith(("Startpoint:", "Endpoint:"))]
             arrival = [index for index, line in enumerate(lines) if line.strip().endswith("data arrival time")]
