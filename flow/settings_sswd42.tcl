@@ -37,3 +37,10 @@ set placement_guides {west {u_frontend u_correlator u_despreader}}
 # ended at 354.4 ps at SS against the 350 ps insertion limit
 # (run record Release 4.1).
 set slew_split_clone 1
+
+# Repair the nets that case analysis holds as well, cutting wires longer than
+# 60 um (flow/cts.tcl), as sswd_compact does: with the core reset's
+# synchronizer moved among the pclk registers in the east, sign-off read
+# 645 ps of slew at SS on the test_mode net at u_resets.u_samp_sync.u_bypass/B2
+# (limit 320 ps) on release 4.1's third sswd42 layout.
+set held_net_wire_length 60
