@@ -284,6 +284,14 @@ its second. Clock gates take their test enable from ``scan_en``.
 Release 2.1
 ===========
 
+Release 4.1 mends the APB unit and the field unit's read path in the RTL that
+every build shares, and lays out all four builds again from the patched copy
+(interface specification, *Resets* and *Reading the log*). Since then make
+no longer rebuilds the layouts of releases 1.2 and 2.0, and the ECO of this
+chapter, its sign-off configurations and its checks run at release 4.0's
+commit 351e97f. The ID patch and ``make id-source`` below are still how every
+build gets its ``ID`` register.
+
 Both builds answer the same register map, and ``ITER_CAP`` reads back the
 value written while the decoder clamps it, so software cannot tell whether it
 runs on ``sswd`` (21 lanes, highest cap 4) or ``sswd42`` (42 lanes, highest
