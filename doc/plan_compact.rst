@@ -74,16 +74,15 @@ settings.
 
 The RTL patch and the bench patch take the layout revision from the define
 ``SSWD_REVISION``, and the model from the environment variable of that name,
-which make sets from the build's design description. Both default to 0x21. No
-other line of the patches or the model changes, so both ECO builds of release
-2.1 still read 0x21 and still come out byte for byte. The design description ``designs/sswd_compact.json`` sets the
-revision to 0x30 (``SSWD_REVISION=48``) for the RTL, the bench and the model,
-so ``ID`` reads 0x0004_1530. The major field of the revision moves to 3
-because the base layers are laid out again (interface specification,
-Register map). The build's bench reads its cases from
-``build/id-source/compact/tests/cases``. ``make id-source`` writes that folder
-with the model at revision 0x30, and only the ``id`` run's script differs from
-the 21-lane cases of the ECO build.
+which make sets from the build's design description. Both default to 0x22,
+the revision of ``sswd`` and ``sswd42`` in release 4.1. The design description
+``designs/sswd_compact.json`` sets the revision to 0x31 (``SSWD_REVISION=49``)
+for the RTL, the bench and the model, so ``ID`` reads 0x0004_1531 (0x30 in
+release 3.0). The major field of the revision is 3 because release 3.0 laid
+out the base layers again (interface specification, Register map). The
+build's bench reads its cases from ``build/id-source/compact/tests/cases``.
+``make id-source`` writes that folder with the model at the build's revision,
+and only the ``id`` run's script differs from the 21-lane cases of ``sswd``.
 
 The sign-off configuration ``signoff/sswd_compact.toml`` includes the locked
 limits ``signoff/sswd_compact.limits.toml``: ``sswd``'s limits with the

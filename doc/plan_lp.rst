@@ -64,10 +64,10 @@ The gate is a patch, ``lp/correlator_gate.patch``, which ``make id-source``
 applies to a copy of release 3.0's patched RTL after the ``ID`` patch, in
 ``build/id-source/lp``. The frozen RTL, release 2.1's patches and
 ``sswd_compact``'s design description are not changed. The design
-description ``designs/sswd_lp.json`` sets ``SSWD_REVISION=64`` for the RTL,
-the bench and the model, so ``ID`` reads 0x0004_1540 (interface
-specification, Register map). The revision's major field moves to 4 because
-the netlist and the base layers are new.
+description ``designs/sswd_lp.json`` sets ``SSWD_REVISION=65`` for the RTL,
+the bench and the model, so ``ID`` reads 0x0004_1541 (0x0004_1540 in release
+4.0; interface specification, Register map). The revision's major field is 4
+because release 4.0 made the netlist and the base layers new.
 
 The locked testbench runs unchanged on ``sswd_lp`` and must pass every run.
 It sees a wrong gate only where the gate changes a port, so two checks of the
