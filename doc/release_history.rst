@@ -3,8 +3,10 @@ Release history
 
 Each release of SSWD is one commit. From it, ``make signoff`` in a clean
 checkout with an empty build folder rebuilds the release's layouts to GDS and
-signs them off. A later release rebuilds the layouts that it keeps byte for
-byte, so a chip that stays on an earlier layout keeps its views.
+signs them off. Up to release 4.0 a later release rebuilt the layouts that it
+kept byte for byte, so a chip that stayed on an earlier layout kept its
+views. Release 4.1 mends the RTL that every layout shares and keeps none of
+the earlier layouts; they are rebuilt at their own commits.
 
 .. list-table::
    :header-rows: 1
@@ -37,6 +39,14 @@ byte, so a chip that stays on an earlier layout keeps its views.
      - 572d6eb
      - the four layouts of 2.1 and ``sswd_compact``
      - SIGNOFF PASS on all five (29, 29, 29, 30 and 30 checks), 84 minutes with the five layouts side by side
+   * - 4.0
+     - 351e97f
+     - the five layouts of 3.0 and ``sswd_lp``
+     - SIGNOFF PASS on all six (29, 29, 29, 29, 30 and 30 checks), 114 minutes
+   * - 4.1
+     - 43f936a
+     - ``sswd``, ``sswd42``, ``sswd_compact`` and ``sswd_lp``, all laid out again
+     - SIGNOFF PASS on ``sswd``, ``sswd_compact`` and ``sswd_lp`` (28 checks each, recording runs); ``sswd42`` open
 
 The run records named below are in ``runs/``, listed with every other run in
 *Runs*.
@@ -352,3 +362,135 @@ side by side on lanes of four, four, four and three cores; the builds' checks
 took 1,374 s, the function checks about 520 to 550 s a build. That is 5
 minutes over the 20 minutes aimed at; no check of any build was moved to the
 release run.
+
+Release 4.1
+-----------
+
+Release 4.1 mends three faults between the APB port and the field unit, which
+every build shares (design review, *Release 4.1*), and lays out all four
+builds again. A kept log word is discarded when the log window can move, a
+core reset no longer rewrites a read that is completing, and the core reset
+reaches the pclk side through a synchronizer, so ``rst_n``'s minimum length
+rises from 30 ns to 40 ns and ``CONFIG_STATUS.CORE_RESET`` follows it by two
+pclk edges after the fall and four after the rise (interface specification,
+*Resets*). ``sswd`` and ``sswd42`` now build from the patched copy with the
+``ID`` register, as the other two builds do, so no build needs the release
+2.1 ECO: ``ID`` reads 0x0004_1522, 0x0008_2A22, 0x0004_1531 and 0x0004_1541.
+Every earlier layout has the faults, so a chip takes release 4.1's views of
+its build.
+
+The release adds:
+
+- The mends in ``rtl/`` (``sswd_apb_bus``, ``sswd_apb_core``,
+  ``sswd_field_log`` and the new ``sswd_reset_seen``), with the ID patch
+  rebased on them and the crossing entries' reasons written for them.
+- Bench runs ``log_swap`` and ``rst_read`` (``eco/log_read_bench.patch``),
+  the runs ``rst_core_40ns`` and ``rst_both_40ns`` with ``rst_n`` at its new
+  minimum and a test-mode bench of the reset bypass, both as extra benches of
+  each build, and ``make reset-crossing``, which runs the reset runs with a
+  check that the core reset on pclk changes only at a pclk edge. Each was
+  seen to fail on release 4.0's RTL.
+- Clock-tree and ECO changes found on the new layouts (run record *Release
+  4.1*): SRAM feeds timed without their leaf buffer, clk_samp delayed ahead
+  of its root buffer where its root net cannot take a delay cell, the record
+  outputs' hold repaired for 100 fF on ``rec_clk``, the split with a copy of
+  the driver for ``sswd42`` and ``sswd_compact`` as well, and the core
+  reset's synchronizer on pclk placed among the pclk registers in every build
+  but ``sswd``.
+- ``make signoff`` with the four builds and 19 parts. The release 2.1 ECO and
+  the checks against earlier releases (``make release-check``) leave the
+  build and run at 351e97f.
+
+Four clean clones rebuilt the layouts, with their own build folders, the layout
+stages on eight threads pinned to lanes of four, four, four and three cores:
+
+- ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 2af62e8 built
+  all four builds. ``sswd``'s layout is the release layout: SIGNOFF PASS with
+  28 passed and the record not applicable in a recording run, every own check
+  passing in both modes (89 minutes of checks on the loaded machine), its
+  reports regenerated. ``compare-lp`` passed. The other three failed own
+  checks there (run record *Release 4.1*, pass 4), and the run was stopped
+  before ``sswd_compact``'s sign-off.
+- In a clean clone of 556285e, ``make signoff-build``, ``signoff-run
+  SIGNOFF_FLAGS=--record``, ``signoff-checks`` and ``signoff-reports`` for
+  ``sswd_compact`` and ``sswd_lp``, one sign-off run at a time, then ``make
+  compare-lef CONFIG=sswd_lp`` (PASS: 234 and 234 pins, 0 changed).
+- The same parts for ``sswd42`` in a clean clone of 43f936a, started at
+  14:57; its build had not finished when this release landed, so
+  ``sswd42`` has no signed-off layout of release 4.1 yet (signoff/pending).
+  The table gives its pass 5 layout (556285e), which gave SIGNOFF PASS but
+  failed the own clock check with 86.5 ps of pclk slew.
+
+Between 2af62e8 and 43f936a only the settings of ``sswd42`` and
+``sswd_compact``, the timing tables' script and documents changed, so 43f936a
+rebuilds the three signed-off layouts; no single ``make signoff`` of 43f936a
+has run.
+
+Release 4.1's layouts, from their sign-off runs and own checks (``sswd42``:
+pass 5, not the release layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``sswd``
+     - ``sswd42``
+     - ``sswd_compact``
+     - ``sswd_lp``
+   * - SIGNOFF PASS, checks passed
+     - 28
+     - 28
+     - 28
+     - 28
+   * - Setup at SS, functional / shift
+     - +72.6 ps / +4,512.8 ps
+     - +41.8 ps / +4,412.1 ps
+     - +16.3 ps / +4,450.4 ps
+     - +54.4 ps / +4,399.2 ps
+   * - Hold at FF
+     - +7.5 ps
+     - +8.3 ps
+     - +7.5 ps
+     - +7.4 ps
+   * - Power at the workload
+     - 60.4 mW
+     - 61.0 mW
+     - 60.3 mW
+     - 55.4 mW
+   * - Static IR, VDD / VSS
+     - 1.44 / 0.96%
+     - 1.46 / 0.99%
+     - 1.44 / 1.43%
+     - 1.43 / 1.42%
+   * - Insertion at SS, clk_samp / clk_dec / clk_log
+     - 331.2 / 353.8 / 358.5 ps
+     - 336.3 / 366.0 / 357.6 ps
+     - 332.6 / 368.0 / 358.0 ps
+     - 329.5 / 373.0 / 354.8 ps
+   * - Worst skew in a domain / at a crossing
+     - 45.3 / 47.7 ps
+     - 27.8 / 50.9 ps
+     - 35.3 / 40.3 ps
+     - 38.7 / 49.9 ps
+   * - Worst clock slew at SS
+     - 52.6 ps
+     - 86.5 ps
+     - 59.5 ps
+     - 50.2 ps
+   * - Least record port slack, 10 to 100 fF on ``rec_clk``
+     - +48.9 ps
+     - +25.0 ps
+     - +13.8 ps
+     - +53.9 ps
+   * - Cells after synthesis
+     - 54,518
+     - 58,578
+     - 54,310
+     - 54,291
+
+Every build passes its function checks at its own revision: the 12 bench
+runs, coverage 99.8% of lines and 99.0% of branches, mutants 90% and 90%
+(survivors 7, 9, 11, 91 and 95, as before; mutant 29 caught by the test-mode
+bench).
+
+Run record: *Release 4.1: the APB unit's mends and four new layouts*.

@@ -514,3 +514,68 @@ the clock tree it is with ideal clocks. Area is the cells, taps and macros.
      - 0
      - 0
      - 10,669 (sswd_lp)
+   * - ``release_4_1.rst``, pass 1
+     - all four builds from the mended RTL with release 4.0's scripts: placed; ``sswd_lp`` stopped in
+       the clock-tree stage on log macro 0's feed (candidates timed with the leaf buffer on the root)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+   * - ``release_4_1.rst``, pass 2
+     - feeds timed without the leaf buffer: all four routed (flow's SS setup +44.5, +99.2, +72.1,
+       +23.0 ps for ``sswd``, ``sswd42``, ``sswd_compact``, ``sswd_lp``); ``sswd`` SIGNOFF PASS; own
+       checks failed on ``sswd`` (crossings 150.0 and 117.2 ps), ``sswd_compact`` (77.8 ps) and
+       ``sswd42`` (record output hold -1.1 ps at 100 fF)
+     - +44.5 (``sswd``)
+     - 0
+     - +9.3 (``sswd``)
+     - 0
+     - 0
+     - n/a
+   * - ``release_4_1.rst``, pass 3
+     - clk_samp delayed ahead of its root buffer, record output hold repaired at 100 fF in the ECO
+       stage, ``sswd_compact`` with ``sswd_lp``'s tree settings (checked in pass 4)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``release_4_1.rst``, pass 4
+     - clean ``make signoff`` of 2af62e8: ``sswd`` SIGNOFF PASS 28 (recording run), every own check
+       passing; ``sswd42``'s clk_samp insertion 354.4 ps and ``sswd_lp``'s pclk slew 63.8 ps failed
+       their own checks; stopped before ``sswd_compact``'s sign-off
+     - +72.6 (``sswd``)
+     - 0
+     - +7.5 (``sswd``)
+     - 0
+     - 0
+     - 10,673 (``sswd``)
+   * - ``release_4_1.rst``, pass 5
+     - clean clone of 556285e: ``sswd_compact`` and ``sswd_lp`` SIGNOFF PASS 28 (recording runs), every
+       own check passing; ``sswd42`` SIGNOFF PASS 28 with 86.5 ps of pclk slew in its own check
+     - +16.3, +54.4
+     - 0
+     - +7.5, +7.4
+     - 0
+     - 0
+     - 10,800, 10,675
+   * - ``release_4_1.rst``, pass 6
+     - ``sswd42`` with the synchronizer among the pclk registers: SIGNOFF FAIL, ``electrical`` (645 ps
+       on the held ``test_mode`` net)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - ``release_4_1.rst``, pass 7
+     - ``sswd42`` with the held-net repair (clean clone of 43f936a): still building when the release landed, not signed off
+     - n/a
+     - 0
+     - n/a
+     - 0
+     - 0
+     - n/a

@@ -6,19 +6,19 @@ sswd,bench_ppdu_gap_ns,999
 sswd,bench_record_latency_ns,943
 sswd,bench_records_at_cap,1
 sswd,bench_records_lost,0
-sswd,cell_area_um2,10686.7
+sswd,cell_area_um2,10672.7
 sswd,core_area_um2,26358.6
 sswd,die_area_um2,27079.1
-sswd,excepted_endpoints,39200
+sswd,excepted_endpoints,39206
 sswd,exceptions,13
-sswd,hold_slack_ns,0.007453
+sswd,hold_slack_ns,0.007454
 sswd,max_delays_ns,14.26
 sswd,period_ns,0.852
-sswd,power_mw,60.4004
-sswd,setup_slack_ns,0.04499
-sswd,synth_cells,54337
-sswd,timed_endpoints,92510
-sswd,wire_length_um,381764
+sswd,power_mw,60.3736
+sswd,setup_slack_ns,0.072607
+sswd,synth_cells,54518
+sswd,timed_endpoints,92529
+sswd,wire_length_um,376015
 sswd-id,bench_decode_cycles,539
 sswd-id,bench_decode_cycles_at_cap,539
 sswd-id,bench_iterations_run,4
@@ -86,19 +86,19 @@ sswd_compact,bench_ppdu_gap_ns,999
 sswd_compact,bench_record_latency_ns,943
 sswd_compact,bench_records_at_cap,1
 sswd_compact,bench_records_lost,0
-sswd_compact,cell_area_um2,10753
+sswd_compact,cell_area_um2,10800.3
 sswd_compact,core_area_um2,22717.9
 sswd_compact,die_area_um2,23387
-sswd_compact,excepted_endpoints,39200
+sswd_compact,excepted_endpoints,39206
 sswd_compact,exceptions,13
-sswd_compact,hold_slack_ns,0.004926
+sswd_compact,hold_slack_ns,0.007482
 sswd_compact,max_delays_ns,14.26
 sswd_compact,period_ns,0.852
-sswd_compact,power_mw,60.3458
-sswd_compact,setup_slack_ns,0.094526
-sswd_compact,synth_cells,54292
-sswd_compact,timed_endpoints,92510
-sswd_compact,wire_length_um,371216
+sswd_compact,power_mw,60.3331
+sswd_compact,setup_slack_ns,0.016332
+sswd_compact,synth_cells,54310
+sswd_compact,timed_endpoints,92529
+sswd_compact,wire_length_um,375888
 sswd_lp,bench_decode_cycles,539
 sswd_lp,bench_decode_cycles_at_cap,539
 sswd_lp,bench_iterations_run,4
@@ -106,16 +106,16 @@ sswd_lp,bench_ppdu_gap_ns,999
 sswd_lp,bench_record_latency_ns,943
 sswd_lp,bench_records_at_cap,1
 sswd_lp,bench_records_lost,0
-sswd_lp,cell_area_um2,10668.9
+sswd_lp,cell_area_um2,10675.4
 sswd_lp,core_area_um2,22717.9
 sswd_lp,die_area_um2,23387
-sswd_lp,excepted_endpoints,39236
+sswd_lp,excepted_endpoints,39242
 sswd_lp,exceptions,13
-sswd_lp,hold_slack_ns,0.007534
+sswd_lp,hold_slack_ns,0.007383
 sswd_lp,max_delays_ns,14.26
 sswd_lp,period_ns,0.852
-sswd_lp,power_mw,55.2222
-sswd_lp,setup_slack_ns,0.027958
-sswd_lp,synth_cells,53942
-sswd_lp,timed_endpoints,92539
-sswd_lp,wire_length_um,361712
+sswd_lp,power_mw,55.3606
+sswd_lp,setup_slack_ns,0.054449
+sswd_lp,synth_cells,54291
+sswd_lp,timed_endpoints,92558
+sswd_lp,wire_length_um,374582
