@@ -408,9 +408,9 @@ stages on eight threads pinned to lanes of four, four, four and three cores:
   all four builds. ``sswd``'s layout is the release layout: SIGNOFF PASS with
   28 passed and the record not applicable in a recording run, every own check
   passing in both modes (89 minutes of checks on the loaded machine), its
-  reports regenerated. ``compare-lp`` passed. The other three failed own
-  checks there (run record *Release 4.1*, pass 4), and the run was stopped
-  before ``sswd_compact``'s sign-off.
+  reports regenerated. ``compare-lp`` passed. ``sswd42`` and ``sswd_lp``
+  failed own clock checks there (run record *Release 4.1*, pass 4), and the
+  run was stopped before ``sswd_compact``'s sign-off.
 - In a clean clone of 556285e, ``make signoff-build``, ``signoff-run
   SIGNOFF_FLAGS=--record``, ``signoff-checks`` and ``signoff-reports`` for
   ``sswd_compact`` and ``sswd_lp``, one sign-off run at a time, then ``make
