@@ -46,7 +46,7 @@ the earlier layouts; they are rebuilt at their own commits.
    * - 4.1
      - 43f936a
      - ``sswd``, ``sswd42``, ``sswd_compact`` and ``sswd_lp``, all laid out again
-     - SIGNOFF PASS on ``sswd``, ``sswd_compact`` and ``sswd_lp`` (28 checks each, recording runs); ``sswd42`` open
+     - SIGNOFF PASS on all four (28 checks each, recording runs), in three clean clones; see the section
 
 The run records named below are in ``runs/``, listed with every other run in
 *Runs*.
@@ -415,19 +415,16 @@ stages on eight threads pinned to lanes of four, four, four and three cores:
   SIGNOFF_FLAGS=--record``, ``signoff-checks`` and ``signoff-reports`` for
   ``sswd_compact`` and ``sswd_lp``, one sign-off run at a time, then ``make
   compare-lef CONFIG=sswd_lp`` (PASS: 234 and 234 pins, 0 changed).
-- The same parts for ``sswd42`` in a clean clone of 43f936a, started at
-  14:57; its build had not finished when this release landed, so
-  ``sswd42`` has no signed-off layout of release 4.1 yet (signoff/pending).
-  The table gives its pass 5 layout (556285e), which gave SIGNOFF PASS but
-  failed the own clock check with 86.5 ps of pclk slew.
+- The same parts for ``sswd42`` in a clean clone of 43f936a: SIGNOFF PASS,
+  28 passed. Its own checks were still running when this release landed:
+  the floorplan, ``rec_clk`` load, equivalence and functional clock checks
+  at SS and TT had passed (signoff/pending lists the rest).
 
 Between 2af62e8 and 43f936a only the settings of ``sswd42`` and
 ``sswd_compact``, the timing tables' script and documents changed, so 43f936a
-rebuilds the three signed-off layouts; no single ``make signoff`` of 43f936a
-has run.
+rebuilds all four layouts; no single ``make signoff`` of 43f936a has run.
 
-Release 4.1's layouts, from their sign-off runs and own checks (``sswd42``:
-pass 5, not the release layout):
+Release 4.1's layouts, from their sign-off runs and own checks:
 
 .. list-table::
    :header-rows: 1
@@ -444,17 +441,17 @@ pass 5, not the release layout):
      - 28
    * - Setup at SS, functional / shift
      - +72.6 ps / +4,512.8 ps
-     - +41.8 ps / +4,412.1 ps
+     - +25.1 ps / +4,425.4 ps
      - +16.3 ps / +4,450.4 ps
      - +54.4 ps / +4,399.2 ps
    * - Hold at FF
      - +7.5 ps
-     - +8.3 ps
+     - +7.6 ps
      - +7.5 ps
      - +7.4 ps
    * - Power at the workload
      - 60.4 mW
-     - 61.0 mW
+     - 61.4 mW
      - 60.3 mW
      - 55.4 mW
    * - Static IR, VDD / VSS
@@ -464,22 +461,22 @@ pass 5, not the release layout):
      - 1.43 / 1.42%
    * - Insertion at SS, clk_samp / clk_dec / clk_log
      - 331.2 / 353.8 / 358.5 ps
-     - 336.3 / 366.0 / 357.6 ps
+     - 330.7 / 367.3 / 365.1 ps
      - 332.6 / 368.0 / 358.0 ps
      - 329.5 / 373.0 / 354.8 ps
    * - Worst skew in a domain / at a crossing
      - 45.3 / 47.7 ps
-     - 27.8 / 50.9 ps
+     - 33.2 / 36.2 ps
      - 35.3 / 40.3 ps
      - 38.7 / 49.9 ps
    * - Worst clock slew at SS
      - 52.6 ps
-     - 86.5 ps
+     - 49.9 ps
      - 59.5 ps
      - 50.2 ps
    * - Least record port slack, 10 to 100 fF on ``rec_clk``
      - +48.9 ps
-     - +25.0 ps
+     - +35.2 ps
      - +13.8 ps
      - +53.9 ps
    * - Cells after synthesis

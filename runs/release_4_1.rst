@@ -150,15 +150,14 @@ Layout passes
        net, which now also runs east to the moved synchronizer's bypass. Its own checks were stopped.
    * - 7 (43f936a)
      - ``sswd42`` repairs the held nets with wires cut at 60 um, as ``sswd_compact`` has since release
-       3.0. Started at 14:57 in a clean clone of 43f936a. Its build had not finished when this record landed, so it has no sign-off or own checks yet.
+       3.0. SIGNOFF PASS, 28 passed: setup +25.1 ps at func SS, hold +7.6 ps at FF, clk_samp at most 330.7 ps and pclk at 87.6 to 89.5 ps at SS. The floorplan, ``rec_clk`` load, equivalence and functional clock checks at SS and TT passed; its other own checks were still running when this record landed.
 
 Release layouts
 ---------------
 
 The release layouts are ``sswd``'s of pass 4 (routed DEF sha256 ``194babe6...``), ``sswd_compact``'s
-and ``sswd_lp``'s of pass 5 (``14bf65d0...`` and ``6265ef80...``). ``sswd42`` has none yet: pass 7
-was still building when this record landed. Their figures are in the release history, *Release 4.1*,
-with ``sswd42``'s pass 5 layout (``3d19d10f...``) beside them. Each sign-off ran with
+and ``sswd_lp``'s of pass 5 (``14bf65d0...`` and ``6265ef80...``) and ``sswd42``'s of pass 7
+(``0f605362...``). Their figures are in the release history, *Release 4.1*. Each sign-off ran with
 ``--record`` and wrote its figures to ``runs/signoff.csv``, so the record check was not applied to them.
 
 What the layout changes cost or gained, against release 4.0's layouts of the same builds:
@@ -172,23 +171,23 @@ What the layout changes cost or gained, against release 4.0's layouts of the sam
      - ``sswd42``
      - ``sswd_compact``
      - ``sswd_lp``
-   * - Setup at SS, functional (4.0 / 4.1; ``sswd42`` pass 5)
+   * - Setup at SS, functional (4.0 / 4.1)
      - +45.0 / +72.6 ps
-     - +70.8 / +41.8 ps
+     - +70.8 / +25.1 ps
      - +94.5 / +16.3 ps
      - +28.0 / +54.4 ps
    * - Worst skew at a crossing (4.0 / 4.1)
      - 49 / 47.7 ps
-     - 38.0 / 50.9 ps
+     - 38.0 / 36.2 ps
      - 42.1 / 40.3 ps
      - 37.7 / 49.9 ps
    * - Power at the workload (4.0 / 4.1)
      - 60.4 / 60.4 mW
-     - 61.3 / 61.0 mW
+     - 61.3 / 61.4 mW
      - 60.3 / 60.3 mW
      - 55.2 / 55.4 mW
 
-Not run: ``sswd42``'s sign-off and own checks on its pass 7 layout, a single ``make signoff`` of the
-release commit, CI's dry run from a fresh clone, and the SRAM write-data hold trace of release 4.0 on
-the new layouts.
+Not finished when this record landed: ``sswd42``'s own checks after the functional clock check at SS
+and TT, and its timing tables. Not run: a single ``make signoff`` of the release commit, CI's dry run
+from a fresh clone, and the SRAM write-data hold trace of release 4.0 on the new layouts.
 

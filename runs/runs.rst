@@ -572,10 +572,10 @@ the clock tree it is with ideal clocks. Area is the cells, taps and macros.
      - 0
      - n/a
    * - ``release_4_1.rst``, pass 7
-     - ``sswd42`` with the held-net repair (clean clone of 43f936a): still building when the release landed, not signed off
-     - n/a
+     - ``sswd42`` with the held-net repair (clean clone of 43f936a): SIGNOFF PASS 28 (recording run); own checks passed to the functional clock check at SS and TT, the rest still running at landing
+     - +25.1
      - 0
-     - n/a
+     - +7.6
      - 0
      - 0
-     - n/a
+     - 11,387

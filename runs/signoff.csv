@@ -46,19 +46,19 @@ sswd42,bench_ppdu_gap_ns,999
 sswd42,bench_record_latency_ns,941
 sswd42,bench_records_at_cap,5
 sswd42,bench_records_lost,0
-sswd42,cell_area_um2,11436.5
+sswd42,cell_area_um2,11387.1
 sswd42,core_area_um2,27450.6
 sswd42,die_area_um2,28185.8
-sswd42,excepted_endpoints,39762
+sswd42,excepted_endpoints,39768
 sswd42,exceptions,13
-sswd42,hold_slack_ns,0.008073
+sswd42,hold_slack_ns,0.007562
 sswd42,max_delays_ns,14.26
 sswd42,period_ns,0.852
-sswd42,power_mw,61.2794
-sswd42,setup_slack_ns,0.070842
-sswd42,synth_cells,58623
-sswd42,timed_endpoints,94026
-sswd42,wire_length_um,421911
+sswd42,power_mw,61.3604
+sswd42,setup_slack_ns,0.025123
+sswd42,synth_cells,58578
+sswd42,timed_endpoints,94045
+sswd42,wire_length_um,408952
 sswd42-id,bench_decode_cycles,538
 sswd42-id,bench_decode_cycles_at_cap,538
 sswd42-id,bench_iterations_run,8

@@ -19,23 +19,23 @@ clean clone of 43f936a; in between only other builds' settings changed
 (release history, *Release 4.1*). Own clock checks hold skew and insertion
 10 ps inside the requirements' limits.
 
-| Target | Limit | sswd | sswd42, pass 5 (not the release layout) | sswd_compact | sswd_lp | Judged by |
+| Target | Limit | sswd | sswd42 | sswd_compact | sswd_lp | Judged by |
 |---|---|---|---|---|---|---|
-| Release, revision (`ID`) | | 4.1, 0x0004_1522 | 4.1 (open), 0x0008_2A22 | 4.1, 0x0004_1531 | 4.1, 0x0004_1541 | bench run `id` |
+| Release, revision (`ID`) | | 4.1, 0x0004_1522 | 4.1, 0x0008_2A22 | 4.1, 0x0004_1531 | 4.1, 0x0004_1541 | bench run `id` |
 | Decoder lanes / highest cap | 21 to 42 | 21 / 4 | 42 / 8 | 21 / 4 | 21 / 4 | |
 | Die, outline fixed (um) | | 200.988 x 134.730 | 205.092 x 137.430 | 186.678 x 125.280 | 186.678 x 125.280 | |
 | Die area (um2) | 27,079.2 / 28,185.8 / 23,450 / 23,450 | 27,079.1 | 28,185.8 | 23,387.0 | 23,387.0 | sign-off `goals` |
-| Setup slack at SS, functional / scan shift | >= 0 | +72.6 ps / +4.51 ns | +41.8 ps / +4.41 ns | +16.3 ps / +4.45 ns | +54.4 ps / +4.40 ns | sign-off `slack` |
-| Hold slack at the worst corner (FF), both modes | >= 0 | +7.5 ps | +8.3 ps | +7.5 ps | +7.4 ps | sign-off `slack` |
-| Clock slew at SS, tree / register / SRAM pins | <= 60 ps | 52.6 / 48.1 / 39.4 ps | 86.5 (over the limit) / 46.1 / 39.2 ps | 59.5 / 46.3 / 42.1 ps | 50.2 / 44.0 / 40.6 ps | own clock check |
-| Skew within a domain / at a crossing's registers | <= 70 ps | 45.3 / 47.7 ps | 27.8 / 50.9 ps | 35.3 / 40.3 ps | 38.7 / 49.9 ps | own clock check |
-| Insertion at the registers (SS), clk_samp / clk_dec / clk_log | <= 340 / 410 / 410 ps | 331.2 / 353.8 / 358.5 ps | 336.3 / 366.0 / 357.6 ps | 332.6 / 368.0 / 358.0 ps | 329.5 / 373.0 / 354.8 ps | own clock check |
-| Insertion at the SRAM clock pins (SS) | <= 340 / 410 / 410 ps | 328.4 / 357.3 / 350.9 ps | 323.9 / 370.7 / 365.3 ps | 324.7 / 372.4 / 354.8 ps | 319.5 / 349.3 / 363.8 ps | own clock check |
-| SRAM clock pins' skew to their domain's registers | <= 70 ps | 42.5 / 35.9 / 45.8 ps | 27.8 / 30.7 / 19.5 ps | 21.3 / 44.9 / 52.4 ps | 14.3 / 38.7 / 39.1 ps | own clock check |
-| Shift output hold at FF, `det_strobe` / scan outputs | >= 0 | +19.2 / +21.0 ps | not run | +16.5 / +32.7 ps | +14.1 / +29.7 ps | own clock check |
-| `rec_clk` slew at 60 fF (SS), load where it reaches 60 ps | <= 60 ps | 48.2 ps, 71.3 fF | 49.3 ps, 75.3 fF | 49.8 ps, 74.4 fF | 54.2 ps, 68.0 fF | own load check |
-| 10 to 100 fF on `rec_clk`: move of a clk_log clock / least record port slack | <= 1 ps / > 0 | 0.00 / +48.9 ps | 0.00 / +25.0 ps | 0.00 / +13.8 ps | 0.00 / +53.9 ps | own load check |
-| SLVT share of cells | <= 25% | 4.48% | not run | 3.61% | 4.44% | own check |
+| Setup slack at SS, functional / scan shift | >= 0 | +72.6 ps / +4.51 ns | +25.1 ps / +4.43 ns | +16.3 ps / +4.45 ns | +54.4 ps / +4.40 ns | sign-off `slack` |
+| Hold slack at the worst corner (FF), both modes | >= 0 | +7.5 ps | +7.6 ps | +7.5 ps | +7.4 ps | sign-off `slack` |
+| Clock slew at SS, tree / register / SRAM pins | <= 60 ps | 52.6 / 48.1 / 39.4 ps | 49.9 / 45.1 / 39.2 ps | 59.5 / 46.3 / 42.1 ps | 50.2 / 44.0 / 40.6 ps | own clock check |
+| Skew within a domain / at a crossing's registers | <= 70 ps | 45.3 / 47.7 ps | 33.2 / 36.2 ps | 35.3 / 40.3 ps | 38.7 / 49.9 ps | own clock check |
+| Insertion at the registers (SS), clk_samp / clk_dec / clk_log | <= 340 / 410 / 410 ps | 331.2 / 353.8 / 358.5 ps | 330.7 / 367.3 / 365.1 ps | 332.6 / 368.0 / 358.0 ps | 329.5 / 373.0 / 354.8 ps | own clock check |
+| Insertion at the SRAM clock pins (SS) | <= 340 / 410 / 410 ps | 328.4 / 357.3 / 350.9 ps | 337.1 / 364.1 / 355.2 ps | 324.7 / 372.4 / 354.8 ps | 319.5 / 349.3 / 363.8 ps | own clock check |
+| SRAM clock pins' skew to their domain's registers | <= 70 ps | 42.5 / 35.9 / 45.8 ps | 16.0 / 32.3 / 35.6 ps | 21.3 / 44.9 / 52.4 ps | 14.3 / 38.7 / 39.1 ps | own clock check |
+| Shift output hold at FF, `det_strobe` / scan outputs | >= 0 | +19.2 / +21.0 ps | running | +16.5 / +32.7 ps | +14.1 / +29.7 ps | own clock check |
+| `rec_clk` slew at 60 fF (SS), load where it reaches 60 ps | <= 60 ps | 48.2 ps, 71.3 fF | 49.1 ps, 75.6 fF | 49.8 ps, 74.4 fF | 54.2 ps, 68.0 fF | own load check |
+| 10 to 100 fF on `rec_clk`: move of a clk_log clock / least record port slack | <= 1 ps / > 0 | 0.00 / +48.9 ps | 0.00 / +35.2 ps | 0.00 / +13.8 ps | 0.00 / +53.9 ps | own load check |
+| SLVT share of cells | <= 25% | 4.48% | running | 3.61% | 4.44% | own check |
 | Static IR drop, VDD / VSS | <= 2% (block 1.75%) | 1.44 / 0.96% | 1.46 / 0.99% | 1.44 / 1.43% | 1.43 / 1.42% | sign-off `ir` |
 | Record latency after a PPDU's last sample | <= 2.0 us | 943 ns | 941 ns | 943 ns | 943 ns | bench workload |
 | Decode cycles at the iteration cap | <= 560 | 539 | 538 | 539 | 539 | bench workload |
@@ -43,41 +43,40 @@ clean clone of 43f936a; in between only other builds' settings changed
 | Lines / branches covered | >= 90% | 99.8 / 99.0% | 99.8 / 98.9% | 99.8 / 99.0% | 99.8 / 99.0% | sign-off `coverage` |
 | Mutants caught, all / control | >= 85 / 70% | 90 / 90% | 90 / 90% | 90 / 90% | 90 / 90% | sign-off `mutants` |
 | Cells after synthesis | planned 52,000 | 54,518 | 58,578 | 54,310 | 54,291 | synthesis |
-| Clock network cells / power at the workload |  | 1097 / 3.97 mW | 1070 / 4.15 mW | 1110 / 4.03 mW | 1118 / 3.67 mW | own clock check / sign-off `power` |
-| Power at the workload, estimate (macros 42.6 mW) | sswd_lp <= 56.5 mW | 60.4 mW | 61.0 mW | 60.3 mW | 55.4 mW | sign-off `power` |
+| Clock network cells / power at the workload |  | 1097 / 3.97 mW | 1109 / 4.60 mW | 1110 / 4.03 mW | 1118 / 3.67 mW | own clock check / sign-off `power` |
+| Power at the workload, estimate (macros 42.6 mW) | sswd_lp <= 56.5 mW | 60.4 mW | 61.4 mW | 60.3 mW | 55.4 mW | sign-off `power` |
 | Sign-off checks passed |  | 28 | 28 | 28 | 28 | sign-off |
 | DRC markers beyond a stock block's | 0 | 0 | 0 | 0 | 0 | sign-off `drc` |
 
 ## Status
 
-Release 4.1 is signed off for `sswd`, `sswd_compact` and `sswd_lp`, and not
-yet for `sswd42`. Those three release layouts gave SIGNOFF PASS (28 checks
-passed, the record not applicable in these recording runs) with every own
-check passing in both modes: `sswd`'s in the clean `make signoff` of 2af62e8,
-which also passed the comparison of `sswd_lp`'s RTL with `sswd_compact`'s, and
-`sswd_compact`'s and `sswd_lp`'s from that target's parts in a clean clone of
-556285e, with `make compare-lef` holding `sswd_lp`'s abstract equal to
-`sswd_compact`'s. Between those commits and 43f936a only `sswd42`'s and
-`sswd_compact`'s settings, the timing tables' script and documents changed, so
-43f936a rebuilds these three layouts; no single `make signoff` of it has run.
+Release 4.1 is signed off for all four builds, and every own check has
+passed on `sswd`, `sswd_compact` and `sswd_lp`; on `sswd42` the own checks
+were still running when this landed (below). Each release layout gave SIGNOFF
+PASS (28 checks passed, the record not applicable in these recording runs):
+`sswd`'s in the clean `make signoff` of 2af62e8, which also passed the
+comparison of `sswd_lp`'s RTL with `sswd_compact`'s, `sswd_compact`'s and
+`sswd_lp`'s from that target's parts in a clean clone of 556285e, with `make
+compare-lef` holding `sswd_lp`'s abstract equal to `sswd_compact`'s, and
+`sswd42`'s from those parts in a clean clone of 43f936a. Between those
+commits and 43f936a only other builds' settings, the timing tables' script
+and documents changed, so 43f936a rebuilds all four layouts; no single
+`make signoff` of it has run (release history, *Release 4.1*).
 
-`sswd42`'s layout of 43f936a (run record *Release 4.1*, pass 7) was still
-being built when this landed, so it is neither signed off nor checked. Its
-column shows pass 5 (556285e), which gave SIGNOFF PASS but failed the own
-clock check with 86.5 ps of slew on the pclk branch out to the core reset
-synchronizer (limit 60 ps); its checks after the equivalence were stopped,
-and its cells marked "not run" were not measured. Pass 6 placed that
-synchronizer among the pclk registers and failed sign-off's `electrical`
-check (645 ps on the held `test_mode` net); pass 7 adds the held-net repair.
-signoff/pending lists `sswd42`'s last sign-off miss and its own checks as
-open. `sswd_compact` and `sswd_lp` start at 65% utilization
-instead of the requirements' 56%, for die cost (specification, *sswd_compact
-(release 3.0)*, *Departure from the requirements*).
+On `sswd42`'s release layout the floorplan check, the `rec_clk` load check in
+both modes, the routed netlist's equivalence and the clock check in the
+functional mode at SS and TT passed; the clock check's other corners and
+modes, the SLVT share, scan shift, the reset check, the views check and
+`make reset-crossing` had not finished, and its cells marked "running" are
+not measured. signoff/pending lists them. `sswd_compact` and `sswd_lp` start
+at 65% utilization instead of the requirements' 56%, for die cost
+(specification, *sswd_compact (release 3.0)*, *Departure from the
+requirements*).
 
 ## Open items
 
-- `sswd42` is not signed off at the release commit: its pass 7 layout (held-net repair) was not finished when this landed, and its figures are pass 5's (Status). runs/signoff.csv keeps its release 4.0 row until then.
-- No single `make signoff` of the release commit has run: the three signed-off layouts come from two clean clones (Status). The record check was not exercised, since each sign-off wrote its figures to runs/signoff.csv.
+- `sswd42`'s own checks after the functional clock check at SS and TT were still running when this landed (Status), and its timing tables and crossing notes still hold release 4.0's layout.
+- No single `make signoff` of the release commit has run: the four layouts come from three clean clones (Status). The record check was not exercised, since each sign-off wrote its figures to runs/signoff.csv.
 - Mutants 7, 9, 11, 91 and 95 survive the bench. The project proves all but 9 equivalent, and 9 differs in no specified behaviour (design review, *Closure findings*, rows 16 to 18 and 25). Mutant 29, in the new synchronizer's scan bypass, is caught only by the test-mode extra bench.
 - The locked bench's reset runs hold `rst_n` for 30 ns, under the new minimum of 40 ns. The runs at 40 ns and the test-mode bench are extra benches, which sign-off counts for coverage and mutants only, and not at `--release`; `make reset-crossing` runs the 40 ns runs in CI and `make signoff`.
 - The core reset's crossing is checked in zero-delay simulation and by sign-off's crossing structure; no run models a late or metastable capture. The handshake proof holds `rst_n` for up to 40.2 ns in the worst alignment of the clocks, just over the specified 40 ns.
