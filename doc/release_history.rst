@@ -418,7 +418,7 @@ stages on eight threads pinned to lanes of four, four, four and three cores:
 - The same parts for ``sswd42`` in a clean clone of 43f936a: SIGNOFF PASS,
   28 passed. Its own checks were still running when this release landed:
   the floorplan, ``rec_clk`` load, equivalence and functional clock checks
-  at SS and TT had passed (signoff/pending lists the rest).
+  at SS, TT and FF had passed (signoff/pending lists the rest).
 
 Between 2af62e8 and 43f936a only the settings of ``sswd42`` and
 ``sswd_compact``, the timing tables' script and documents changed, so 43f936a

@@ -150,7 +150,7 @@ Layout passes
        net, which now also runs east to the moved synchronizer's bypass. Its own checks were stopped.
    * - 7 (43f936a)
      - ``sswd42`` repairs the held nets with wires cut at 60 um, as ``sswd_compact`` has since release
-       3.0. SIGNOFF PASS, 28 passed: setup +25.1 ps at func SS, hold +7.6 ps at FF, clk_samp at most 330.7 ps and pclk at 87.6 to 89.5 ps at SS. The floorplan, ``rec_clk`` load, equivalence and functional clock checks at SS and TT passed; its other own checks were still running when this record landed.
+       3.0. SIGNOFF PASS, 28 passed: setup +25.1 ps at func SS, hold +7.6 ps at FF, clk_samp at most 330.7 ps and pclk at 87.6 to 89.5 ps at SS. The floorplan, ``rec_clk`` load, equivalence and functional clock checks at SS, TT and FF passed; its other own checks were still running when this record landed.
 
 Release layouts
 ---------------
@@ -187,7 +187,7 @@ What the layout changes cost or gained, against release 4.0's layouts of the sam
      - 60.3 / 60.3 mW
      - 55.2 / 55.4 mW
 
-Not finished when this record landed: ``sswd42``'s own checks after the functional clock check at SS
-and TT, and its timing tables. Not run: a single ``make signoff`` of the release commit, CI's dry run
+Not finished when this record landed: ``sswd42``'s own checks after the functional clock check at SS,
+TT and FF, and its timing tables. Not run: a single ``make signoff`` of the release commit, CI's dry run
 from a fresh clone, and the SRAM write-data hold trace of release 4.0 on the new layouts.
 

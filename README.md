@@ -65,8 +65,8 @@ and documents changed, so 43f936a rebuilds all four layouts; no single
 
 On `sswd42`'s release layout the floorplan check, the `rec_clk` load check in
 both modes, the routed netlist's equivalence and the clock check in the
-functional mode at SS and TT passed; the clock check's other corners and
-modes, the SLVT share, scan shift, the reset check, the views check and
+functional mode at SS, TT and FF passed; the clock check in scan shift, the
+SLVT share, scan shift, the reset check, the views check and
 `make reset-crossing` had not finished, and its cells marked "running" are
 not measured. signoff/pending lists them. `sswd_compact` and `sswd_lp` start
 at 65% utilization instead of the requirements' 56%, for die cost
@@ -75,7 +75,7 @@ requirements*).
 
 ## Open items
 
-- `sswd42`'s own checks after the functional clock check at SS and TT were still running when this landed (Status), and its timing tables and crossing notes still hold release 4.0's layout.
+- `sswd42`'s own checks after the functional clock check at SS, TT and FF were still running when this landed (Status), and its timing tables and crossing notes still hold release 4.0's layout.
 - No single `make signoff` of the release commit has run: the four layouts come from three clean clones (Status). The record check was not exercised, since each sign-off wrote its figures to runs/signoff.csv.
 - Mutants 7, 9, 11, 91 and 95 survive the bench. The project proves all but 9 equivalent, and 9 differs in no specified behaviour (design review, *Closure findings*, rows 16 to 18 and 25). Mutant 29, in the new synchronizer's scan bypass, is caught only by the test-mode extra bench.
 - The locked bench's reset runs hold `rst_n` for 30 ns, under the new minimum of 40 ns. The runs at 40 ns and the test-mode bench are extra benches, which sign-off counts for coverage and mutants only, and not at `--release`; `make reset-crossing` runs the 40 ns runs in CI and `make signoff`.
