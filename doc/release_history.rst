@@ -46,7 +46,7 @@ the earlier layouts; they are rebuilt at their own commits.
    * - 4.1
      - 43f936a
      - ``sswd``, ``sswd42``, ``sswd_compact`` and ``sswd_lp``, all laid out again
-     - SIGNOFF PASS on all four (28 checks each, recording runs), in three clean clones; see the section
+     - SIGNOFF PASS on all four (29 checks each), clean ``make signoff`` of 323737e, 82 minutes
 
 The run records named below are in ``runs/``, listed with every other run in
 *Runs*.
@@ -416,15 +416,28 @@ stages on eight threads pinned to lanes of four, four, four and three cores:
   ``sswd_compact`` and ``sswd_lp``, one sign-off run at a time, then ``make
   compare-lef CONFIG=sswd_lp`` (PASS: 234 and 234 pins, 0 changed).
 - The same parts for ``sswd42`` in a clean clone of 43f936a: SIGNOFF PASS,
-  28 passed. Its own checks were still running when this release landed:
-  the floorplan, ``rec_clk`` load, equivalence and functional clock checks
-  at SS, TT and FF had passed (signoff/pending lists the rest).
+  28 passed.
 
 Between 2af62e8 and 43f936a only the settings of ``sswd42`` and
-``sswd_compact``, the timing tables' script and documents changed, so 43f936a
-rebuilds all four layouts; no single ``make signoff`` of 43f936a has run.
+``sswd_compact``, the timing tables' script and documents changed, and after
+43f936a only records and documents. The release run is a clean ``make
+signoff`` of 323737e in a fresh clone with an empty build folder: 19 of 19
+parts passed in 82 minutes, and each of the four routed DEFs is byte for byte
+the one of the runs above (sha256 ``194babe6...``, ``0f605362...``,
+``14bf65d0...``, ``6265ef80...``). Every sign-off run compared its figures
+with ``runs/signoff.csv`` and passed the record check::
 
-Release 4.1's layouts, from their sign-off runs and own checks:
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS sswd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sswd42: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sswd_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sswd_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check passed in that run on all four builds, ``compare-lp`` and
+``make compare-lef CONFIG=sswd_lp`` too, and the timing tables of ``sswd42``
+were written again from its release layout.
+
+Release 4.1's layouts, from that run's sign-off runs and own checks:
 
 .. list-table::
    :header-rows: 1
@@ -435,10 +448,10 @@ Release 4.1's layouts, from their sign-off runs and own checks:
      - ``sswd_compact``
      - ``sswd_lp``
    * - SIGNOFF PASS, checks passed
-     - 28
-     - 28
-     - 28
-     - 28
+     - 29
+     - 29
+     - 29
+     - 29
    * - Setup at SS, functional / shift
      - +72.6 ps / +4,512.8 ps
      - +25.1 ps / +4,425.4 ps

@@ -579,3 +579,12 @@ the clock tree it is with ideal clocks. Area is the cells, taps and macros.
      - 0
      - 0
      - 11,387
+   * - ``release_4_1.rst``, pass 8
+     - release run, clean ``make signoff`` of 323737e: 19 of 19 parts in 82 minutes, SIGNOFF PASS 29 on
+       all four with the record check, every own check passing, DEFs byte for byte
+     - +72.6, +25.1, +16.3, +54.4
+     - 0
+     - +7.5, +7.6, +7.5, +7.4
+     - 0
+     - 0
+     - 10,673, 11,387, 10,800, 10,675
