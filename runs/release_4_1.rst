@@ -79,11 +79,17 @@ new bench patch) and on the mended RTL.
      - not run
      - with ``rst_n`` held to the old minimum (the first pclk edge after the fall, then three clk_log
        edges) the proof fails: the clk_log side takes a transfer that the pclk side has dropped.
-       Held for three pclk edges and then three clk_log edges it proves the design and mutant 9,
-       and every cover is reached.
+       Held for three pclk edges and then two clk_log edges, the interface specification's
+       36.8 ns, it proves the design and mutant 9, and every cover is reached.
 
-The proof's hold of ``rst_n`` lasts up to 40.2 ns in the worst alignment of the two clocks, so it
-does not reach the interface specification's 40 ns at that alignment.
+The proof's first version held ``rst_n`` for three clk_log edges after the third pclk edge, up to
+40.2 ns in the worst alignment of the two clocks, over the specified 40 ns. The specification's
+derivation needs two, since the clk_log side leaves reset through its own synchronizer at least one
+clk_log period after ``rst_n`` rises. Held for two the proof passes (design, mutant 9 and the covers,
+``make proof-handshake``), and so it covers ``rst_n`` up to 30 ns + 2 x 3.408 ns = 36.8 ns. Run once
+each on a copy of the proof with the count lowered: with one clk_log edge the design still proves,
+and with none it fails (the clk_log side takes a transfer that the pclk side has dropped, at step
+24), so the proof depends on the count and the specification's two edges keep one in hand.
 
 Sign-off's mutant draw on the mended RTL has mutant 29 in the new synchronizer's scan bypass
 (``asserted`` inverted), which the bench did not catch. The test-mode bench (``tests/test_mode``,
@@ -150,15 +156,25 @@ Layout passes
        net, which now also runs east to the moved synchronizer's bypass. Its own checks were stopped.
    * - 7 (43f936a)
      - ``sswd42`` repairs the held nets with wires cut at 60 um, as ``sswd_compact`` has since release
-       3.0. SIGNOFF PASS, 28 passed: setup +25.1 ps at func SS, hold +7.6 ps at FF, clk_samp at most 330.7 ps and pclk at 87.6 to 89.5 ps at SS. The floorplan, ``rec_clk`` load, equivalence and functional clock checks at SS, TT and FF passed; its other own checks were still running when this record landed.
+       3.0. SIGNOFF PASS, 28 passed: setup +25.1 ps at func SS, hold +7.6 ps at FF, clk_samp at most 330.7 ps and pclk at 87.6 to 89.5 ps at SS. The floorplan, ``rec_clk`` load, equivalence and functional clock checks at SS, TT and FF passed; its other own checks were still running when pass 7 landed (pass 8).
+   * - 8 (323737e)
+     - No change of design or scripts since 43f936a. The release run: ``make signoff`` in a fresh clone
+       with an empty build folder, all four builds in their lanes. 19 of 19 parts passed in 82
+       minutes, each routed DEF byte for byte its release layout (below), and each sign-off run
+       SIGNOFF PASS with 29 passed, the record check now applied against ``runs/signoff.csv`` (22 of
+       22 items). ``sswd42``'s own checks that pass 7 had left running all passed: the clock check
+       in scan shift at FF (``det_strobe`` hold +18.3 ps from the mean, scan outputs +32.1 ps), SLVT
+       share 3.35%, scan shift through 16 chains with no wrong bit, the reset check, the views check
+       and ``make reset-crossing`` (5 of 5 runs).
 
 Release layouts
 ---------------
 
 The release layouts are ``sswd``'s of pass 4 (routed DEF sha256 ``194babe6...``), ``sswd_compact``'s
 and ``sswd_lp``'s of pass 5 (``14bf65d0...`` and ``6265ef80...``) and ``sswd42``'s of pass 7
-(``0f605362...``). Their figures are in the release history, *Release 4.1*. Each sign-off ran with
-``--record`` and wrote its figures to ``runs/signoff.csv``, so the record check was not applied to them.
+(``0f605362...``). Their figures are in the release history, *Release 4.1*. Each of those sign-offs ran
+with ``--record`` and wrote its figures to ``runs/signoff.csv``; the release run of pass 8 rebuilt all
+four byte for byte and applied the record check to them.
 
 What the layout changes cost or gained, against release 4.0's layouts of the same builds:
 
@@ -187,7 +203,6 @@ What the layout changes cost or gained, against release 4.0's layouts of the sam
      - 60.3 / 60.3 mW
      - 55.2 / 55.4 mW
 
-Not finished when this record landed: ``sswd42``'s own checks after the functional clock check at SS,
-TT and FF, and its timing tables. Not run: a single ``make signoff`` of the release commit, CI's dry run
-from a fresh clone, and the SRAM write-data hold trace of release 4.0 on the new layouts.
+CI on the landing of 323737e passed in 1,614 seconds. Not run: the SRAM write-data hold trace of
+release 4.0 on the new layouts.
 

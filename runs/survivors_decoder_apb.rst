@@ -155,9 +155,11 @@ below, so no check of the specification can fail on this.
 ``proof-handshake`` checks the whole APB unit with its reset synchronizers,
 as designed and with the mutation, with pclk and clk_log as free clocks, so
 that every order of their edges is covered. The resets keep the minimum
-lengths of the interface specification counted in edges: after the first
-pclk edge that follows the reset, three clk_log edges for ``rst_n`` and four
-for ``presetn``. pclk is held to at most half the clk_log frequency, at any
+lengths of the interface specification counted in edges: two clk_log edges
+after the third pclk edge that follows the fall of ``rst_n``, and four after
+the first pclk edge that follows the fall of ``presetn`` (release 4.1; the
+first version counted three clk_log edges after the first pclk edge for
+both). pclk is held to at most half the clk_log frequency, at any
 phase (at least two clk_log edges per pclk cycle). Both versions prove:
 
 - a transfer starts only when the clk_log side has finished the last one

@@ -94,10 +94,13 @@ module config_handshake #(
     // Hold each reset low for its minimum length of the interface
     // specification, counted in edges: the third pclk edge after rst_n falls
     // (its synchronizer takes two) or the first after presetn falls drops the
-    // requests, then three clk_log edges (rst_n) or four (presetn) let the
+    // requests, then two clk_log edges (rst_n) or four (presetn) let the
     // clk_log side see the low request and, for presetn, drop its
-    // acknowledge. An edge in the step in which a reset falls still samples
-    // the state from before it.
+    // acknowledge. For rst_n the third clk_log edge of the request's
+    // synchronizer may come after the rise, since the clk_log side leaves
+    // reset only through its own reset synchronizer; the specification's
+    // 36.8 ns is 30 ns and two clk_log periods. An edge in the step in which a
+    // reset falls still samples the state from before it.
     reg [1:0] core_pclk_edges = 2'd0;
     reg       core_dropped = 1'b0;
     reg [2:0] core_edges = 3'd0;
@@ -134,7 +137,7 @@ module config_handshake #(
 
     always @(*) begin
         if (rst_n & ~rst_n_before) begin
-            assume (core_edges >= 3'd3);
+            assume (core_edges >= 3'd2);
         end
         if (presetn & ~presetn_before) begin
             assume (bus_edges >= 3'd4);

@@ -11,13 +11,12 @@ macros, one of four in the modem.
 
 ## Targets and results
 
-Release 4.1 lays out all four builds again with the APB unit's mends, and
-commit 43f936a rebuilds each layout below. `sswd`'s comes from the clean
-`make signoff` of 2af62e8, `sswd_compact`'s and `sswd_lp`'s from that
-target's parts in a clean clone of 556285e and `sswd42`'s from them in a
-clean clone of 43f936a; in between only other builds' settings changed
-(release history, *Release 4.1*). Own clock checks hold skew and insertion
-10 ps inside the requirements' limits.
+Release 4.1 lays out all four builds again with the APB unit's mends. Every
+figure below comes from the clean `make signoff` of 323737e (layout commit
+43f936a; later commits change records and documents only), which rebuilt the
+four layouts byte for byte and passed all 19 parts in 82 minutes (release
+history, *Release 4.1*). Own clock checks hold skew and insertion 10 ps
+inside the requirements' limits.
 
 | Target | Limit | sswd | sswd42 | sswd_compact | sswd_lp | Judged by |
 |---|---|---|---|---|---|---|
@@ -32,10 +31,10 @@ clean clone of 43f936a; in between only other builds' settings changed
 | Insertion at the registers (SS), clk_samp / clk_dec / clk_log | <= 340 / 410 / 410 ps | 331.2 / 353.8 / 358.5 ps | 330.7 / 367.3 / 365.1 ps | 332.6 / 368.0 / 358.0 ps | 329.5 / 373.0 / 354.8 ps | own clock check |
 | Insertion at the SRAM clock pins (SS) | <= 340 / 410 / 410 ps | 328.4 / 357.3 / 350.9 ps | 337.1 / 364.1 / 355.2 ps | 324.7 / 372.4 / 354.8 ps | 319.5 / 349.3 / 363.8 ps | own clock check |
 | SRAM clock pins' skew to their domain's registers | <= 70 ps | 42.5 / 35.9 / 45.8 ps | 16.0 / 32.3 / 35.6 ps | 21.3 / 44.9 / 52.4 ps | 14.3 / 38.7 / 39.1 ps | own clock check |
-| Shift output hold at FF, `det_strobe` / scan outputs | >= 0 | +19.2 / +21.0 ps | running | +16.5 / +32.7 ps | +14.1 / +29.7 ps | own clock check |
+| Shift output hold at FF, `det_strobe` / scan outputs | >= 0 | +19.2 / +21.0 ps | +18.3 / +32.1 ps | +16.5 / +32.7 ps | +14.1 / +29.7 ps | own clock check |
 | `rec_clk` slew at 60 fF (SS), load where it reaches 60 ps | <= 60 ps | 48.2 ps, 71.3 fF | 49.1 ps, 75.6 fF | 49.8 ps, 74.4 fF | 54.2 ps, 68.0 fF | own load check |
 | 10 to 100 fF on `rec_clk`: move of a clk_log clock / least record port slack | <= 1 ps / > 0 | 0.00 / +48.9 ps | 0.00 / +35.2 ps | 0.00 / +13.8 ps | 0.00 / +53.9 ps | own load check |
-| SLVT share of cells | <= 25% | 4.48% | running | 3.61% | 4.44% | own check |
+| SLVT share of cells | <= 25% | 4.48% | 3.35% | 3.61% | 4.44% | own check |
 | Static IR drop, VDD / VSS | <= 2% (block 1.75%) | 1.44 / 0.96% | 1.46 / 0.99% | 1.44 / 1.43% | 1.43 / 1.42% | sign-off `ir` |
 | Record latency after a PPDU's last sample | <= 2.0 us | 943 ns | 941 ns | 943 ns | 943 ns | bench workload |
 | Decode cycles at the iteration cap | <= 560 | 539 | 538 | 539 | 539 | bench workload |
@@ -45,41 +44,28 @@ clean clone of 43f936a; in between only other builds' settings changed
 | Cells after synthesis | planned 52,000 | 54,518 | 58,578 | 54,310 | 54,291 | synthesis |
 | Clock network cells / power at the workload |  | 1097 / 3.97 mW | 1109 / 4.60 mW | 1110 / 4.03 mW | 1118 / 3.67 mW | own clock check / sign-off `power` |
 | Power at the workload, estimate (macros 42.6 mW) | sswd_lp <= 56.5 mW | 60.4 mW | 61.4 mW | 60.3 mW | 55.4 mW | sign-off `power` |
-| Sign-off checks passed |  | 28 | 28 | 28 | 28 | sign-off |
+| Sign-off checks passed, record included |  | 29 | 29 | 29 | 29 | sign-off |
 | DRC markers beyond a stock block's | 0 | 0 | 0 | 0 | 0 | sign-off `drc` |
 
 ## Status
 
-Release 4.1 is signed off for all four builds, and every own check has
-passed on `sswd`, `sswd_compact` and `sswd_lp`; on `sswd42` the own checks
-were still running when this landed (below). Each release layout gave SIGNOFF
-PASS (28 checks passed, the record not applicable in these recording runs):
-`sswd`'s in the clean `make signoff` of 2af62e8, which also passed the
-comparison of `sswd_lp`'s RTL with `sswd_compact`'s, `sswd_compact`'s and
-`sswd_lp`'s from that target's parts in a clean clone of 556285e, with `make
-compare-lef` holding `sswd_lp`'s abstract equal to `sswd_compact`'s, and
-`sswd42`'s from those parts in a clean clone of 43f936a. Between those
-commits and 43f936a only other builds' settings, the timing tables' script
-and documents changed, so 43f936a rebuilds all four layouts; no single
-`make signoff` of it has run (release history, *Release 4.1*).
-
-On `sswd42`'s release layout the floorplan check, the `rec_clk` load check in
-both modes, the routed netlist's equivalence and the clock check in the
-functional mode at SS, TT and FF passed; the clock check in scan shift, the
-SLVT share, scan shift, the reset check, the views check and
-`make reset-crossing` had not finished, and its cells marked "running" are
-not measured. signoff/pending lists them. `sswd_compact` and `sswd_lp` start
-at 65% utilization instead of the requirements' 56%, for die cost
+Release 4.1 is signed off for all four builds, and every own check passes on
+each. In the clean `make signoff` of 323737e, from a fresh clone with an
+empty build folder, each build gave SIGNOFF PASS with 29 checks passed, the
+record check comparing its figures with runs/signoff.csv; every own check
+passed in both modes, as did the comparison of `sswd_lp`'s RTL with
+`sswd_compact`'s and `make compare-lef`, which holds `sswd_lp`'s abstract
+equal to `sswd_compact`'s. signoff/pending holds no row. CI passed on the
+landing of 323737e in 1,614 seconds. `sswd_compact` and `sswd_lp` start at
+65% utilization instead of the requirements' 56%, for die cost
 (specification, *sswd_compact (release 3.0)*, *Departure from the
 requirements*).
 
 ## Open items
 
-- `sswd42`'s own checks after the functional clock check at SS, TT and FF were still running when this landed (Status), and its timing tables and crossing notes still hold release 4.0's layout.
-- No single `make signoff` of the release commit has run: the four layouts come from three clean clones (Status). The record check was not exercised, since each sign-off wrote its figures to runs/signoff.csv.
 - Mutants 7, 9, 11, 91 and 95 survive the bench. The project proves all but 9 equivalent, and 9 differs in no specified behaviour (design review, *Closure findings*, rows 16 to 18 and 25). Mutant 29, in the new synchronizer's scan bypass, is caught only by the test-mode extra bench.
 - The locked bench's reset runs hold `rst_n` for 30 ns, under the new minimum of 40 ns. The runs at 40 ns and the test-mode bench are extra benches, which sign-off counts for coverage and mutants only, and not at `--release`; `make reset-crossing` runs the 40 ns runs in CI and `make signoff`.
-- The core reset's crossing is checked in zero-delay simulation and by sign-off's crossing structure; no run models a late or metastable capture. The handshake proof holds `rst_n` for up to 40.2 ns in the worst alignment of the clocks, just over the specified 40 ns.
+- The core reset's crossing is checked in zero-delay simulation and by sign-off's crossing structure; no run models a late or metastable capture.
 - `sswd`'s core reset synchronizer on pclk stands at the `rst_n` pin on the west edge, about 180 um from the other pclk registers; its pclk tree passes the clock check (pclk at 133.2 to 143.3 ps at SS), and the other builds place it among those registers.
 - In `sswd_lp` a mutant that holds the correlator's gate open would change no port; none was drawn, and no formal run proves it harmless, only `make lp-compare` on the bench runs (run record *sswd_lp: function checks, surviving mutants and the receiver unit bench*).
 - `sswd_compact`'s worst clock tree slew is 59.5 ps at SS against the 60 ps limit, and its setup slack +16.3 ps; its layer buffer and collector are off the channel's ends, the held nets' repair also cuts every wire over 60 um, and one SRAM feed is over the tree's slew aim (run record *sswd_compact: outline, trial placements and closure*, *Weaknesses*).
@@ -88,7 +74,8 @@ requirements*).
 - The decoder spreads east between the log banks, and the congestion map is the project's own model of the guides (specification, *sswd_compact (release 3.0)*, *Reason*).
 - The field layout and the scrambler seed rest on a public decode, not the standard's text (run record *Release 1.0*, *What stays open*).
 - The macros' timing views are typical only and their power assumed, about 10 mW high, so timing into them, power and IR drop are estimates (integration notes, *Power*).
-- CI's time on this commit was not measured before landing; release 4.0's dry run took 25 minutes, over the 20-minute aim.
+- CI took 1,614 seconds (27 minutes) on the landing of 323737e, over the 20-minute aim.
+- The run records of earlier layouts keep their text around tables that each release run writes again; each says which layout its tables now hold.
 
 ## Use
 
