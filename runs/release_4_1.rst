@@ -203,6 +203,12 @@ What the layout changes cost or gained, against release 4.0's layouts of the sam
      - 60.3 / 60.3 mW
      - 55.2 / 55.4 mW
 
-CI on the landing of 323737e passed in 1,614 seconds. Not run: the SRAM write-data hold trace of
-release 4.0 on the new layouts.
+CI on the landing of 323737e passed in 1,614 seconds. Two dry runs of ``.ci/run`` from a fresh clone of
+dede8d2 with an empty HOME took 1,042 and 1,047 seconds. The first failed 1 of 28 checks:
+sign-off's ``mutants`` check of ``sswd42`` stopped with ``ERROR mutants 0 of 1 items passed`` and
+``the bench did not start: prlimit: failed to execute
+/work/ci42/build/signoff-function-sswd42/mutants/bench1/test=functional.sh: Text file busy``, a
+script that the sign-off command had written in its own output folder and started while it was still
+open. The second passed 28 of 28 (``ci: 28 passed, 0 failed in 1047 s``). Not run: the SRAM write-data
+hold trace of release 4.0 on the new layouts.
 
