@@ -75,7 +75,7 @@ requirements*).
 - The field layout and the scrambler seed rest on a public decode, not the standard's text (run record *Release 1.0*, *What stays open*).
 - The macros' timing views are typical only and their power assumed, about 10 mW high, so timing into them, power and IR drop are estimates (integration notes, *Power*).
 - CI took 1,614 seconds (27 minutes) on the landing of 323737e, over the 20-minute aim; two dry runs of `.ci/run` on this machine, from a fresh clone of dede8d2 with an empty HOME, took 1,042 and 1,047 seconds.
-- In the first of those dry runs, sign-off's `mutants` check of `sswd42` stopped with an error, `the bench did not start: prlimit: failed to execute .../mutants/bench1/test=functional.sh: Text file busy`: the sign-off command started a script that it had just written, in its own output folder, while it was still held open. The second dry run passed 28 of 28, as did CI on the last landing. When that race occurs, CI fails; no pending row lists it, since the check passes whenever it runs.
+- In the first of those dry runs, sign-off's `mutants` check of `sswd42` stopped with an error, `the bench did not start: prlimit: failed to execute .../mutants/bench1/test=functional.sh: Text file busy`: the sign-off command started a script that it had just written, in its own output folder, while it was still held open. The second dry run passed 28 of 28, as did CI on the last landing. When that race occurs, CI fails; no pending row lists it, since the check passed in every run that started its benches.
 - The run records of earlier layouts keep their text around tables that each release run writes again; each says which layout its tables now hold.
 
 ## Use
