@@ -549,8 +549,9 @@ The APB side sees ``rst_n`` through a synchronizer on pclk, so it sees the core
 reset start two pclk edges after ``rst_n`` falls and end four edges after it
 rises. Here cycle n after a change of ``rst_n`` is the pclk cycle that ends at
 the n-th pclk edge after the change, and a transfer is set up in the cycle that
-holds its setup phase. A change within the setup time of a pclk edge can count
-from the next edge.
+holds its setup phase. A transfer that ``presetn`` holds counts as set up in
+the cycle that ends at the edge that takes it (Resets). A change within the
+setup time of a pclk edge can count from the next edge.
 
 .. list-table::
    :header-rows: 1
