@@ -203,7 +203,8 @@ What the layout changes cost or gained, against release 4.0's layouts of the sam
      - 60.3 / 60.3 mW
      - 55.2 / 55.4 mW
 
-CI on the landing of 323737e passed in 1,614 seconds. Two dry runs of ``.ci/run`` from a fresh clone of
+CI on the landing of 323737e passed in 1,614 seconds, and on the landing of ab5fe51 in 1,118
+seconds. Two dry runs of ``.ci/run`` from a fresh clone of
 dede8d2 with an empty HOME took 1,042 and 1,047 seconds. The first failed 1 of 28 checks:
 sign-off's ``mutants`` check of ``sswd42`` stopped with ``ERROR mutants 0 of 1 items passed`` and
 ``the bench did not start: prlimit: failed to execute
