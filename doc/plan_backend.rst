@@ -123,6 +123,19 @@ at 46.2 ps, where without it it aimed at 33.4 ps from the libraries' pace. The f
 net of the trees at 45 ps, 15 ps inside the limit, since in release 1.1 routing added about 10 ps to the
 register pins over the tree builder's aim (33.4 ps aimed, 43.0 ps routed at SS).
 
+The clock check and the ECO stage read the flow's extraction, and sign-off
+extracts its own parasitics. On release 4.1's layout of ``sswd_compact``,
+sign-off's SS parasitics put the slews of the clock pins at 0.97 times the
+flow's on average and at up to 1.114 times at a single pin; its worst tree
+buffer input read 61.7 ps there, over the limit, where the flow read 59.5 ps.
+Both therefore hold every clock pin 12% inside the limit, at 52.8 ps at
+every corner. The ECO stage (``flow/eco.tcl``) gives each clock net whose
+loads exceed 52.8 ps at SS a repeater, a ``BUFx12f`` SLVT buffer that drives
+those loads alone, placed midway between the driver and them, with the driver
+net's routing rule and on M5 to M7. It places and routes the edit and times
+the design again before the last timing repair, so that repair sees the
+repeater's delay.
+
 Every register and SRAM clock pin is held 10 ps inside its clock's insertion limit at SS (340 ps for
 ``clk_samp``, 410 ps for ``clk_dec`` and ``clk_log``). The SRAMs' timing views are typical only, and the
 clock check reads the flow's extraction, where the sign-off reads its own parasitics. On the 1.2 layout
@@ -138,7 +151,8 @@ Signals are routed on M2 to M7 and clock trunks on M5 to M7. M1 carries the cell
 and M9 carry the power grid. ``flow/route.tcl`` stops after global routing if any overflow is left, and saves
 ``route_failed.odb`` for the congestion map, because detailed routing of an overflowed design does not
 converge. After timing repair on the global routes and antenna checks, detailed routing runs, followed by
-timing repair on extracted wires, which reroutes what it changes. ``flow/eco.tcl`` repeats that repair with
+timing repair on extracted wires, which reroutes what it changes. ``flow/eco.tcl`` first gives clock
+loads over 52.8 ps a repeater (Clock slew and insertion margin), then repeats that repair with
 margins for what sign-off reads worse than the flow's extraction (5 ps setup, 10 ps hold), on sign-off's
 parasitics when ``ECO_PARASITICS`` names the ``parasitics`` folder of a run (SS.spef, FF.spef).
 
@@ -168,8 +182,9 @@ Each fails when its figure is over the limit, and ``make backend-checks`` runs t
 Target                      Script and make target                  What it reads
 ==========================  ======================================  ===============================================
 Clock slew at every pin,    ``scripts/check_clocks.tcl``,           final netlist, SPEF (``CHECK_SPEF``, default the
-60 ps; skew within each     ``make check-clocks``                   flow's extraction; sign-off's may be given), the
-domain and at crossings,                                            mode's SDC, the corner's Liberty
+60 ps, 12% inside; skew     ``make check-clocks``                   flow's extraction; sign-off's may be given), the
+within each domain and at                                           mode's SDC, the corner's Liberty
+crossings,
 70 ps; insertion 350 / 420
 ps, 10 ps inside at SS;
 shift output hold from the
@@ -207,7 +222,9 @@ parasitics moved the latest arrivals of release 1.2 by up to 6.3 ps against it, 
 passed its clk_log to clk_samp crossing in func at SS by 0.8 ps; with 70 ps it fails there and at its
 clk_samp to clk_dec crossing (74.2 ps in shift), as run on that layout (``runs/sswd42_closure.rst``).
 
-The clock slew limit is read from the mode's constraints, and the check fails if they set none. Every pin
+The clock slew limit is read from the mode's constraints, and the check fails if they set none. It holds
+every pin 12% inside that limit, at 52.8 ps, because sign-off's parasitics read clock slews up to 11.4%
+higher than the flow's extraction (Clock slew and insertion margin). Every pin
 that the timer counts in the clock network is read at its worst rise or fall slew: the root and divider
 cells, the tree buffers and clock gates, ``rec_clk_driver``, the register and SRAM clock pins and the clock
 ports. The log gives the worst pin of each kind and the count of cells that drive the clock network.

@@ -34,7 +34,14 @@ if {![regexp -line {^\s*set_max_transition\s+([0-9.]+)\s+-clock_path\M} $sdc_tex
     puts "check_clocks: FAIL, constraints/$mode.sdc sets no set_max_transition -clock_path"
     exit 1
 }
-puts "check_clocks: clock slew limit $slew_limit ps from constraints/$mode.sdc"
+# Hold every clock pin 12% inside that limit: this check reads the flow's
+# extraction, which reads the slews of the clock network up to 11.4% under
+# sign-off's parasitics (release 4.1's sswd_compact at SS: its worst tree
+# buffer input 59.5 ps here, 61.7 ps on sign-off's)
+set slew_share 0.12
+set sdc_slew_limit $slew_limit
+set slew_limit [expr {$sdc_slew_limit * (1 - $slew_share)}]
+puts [format "check_clocks: clock slew limit %.1f ps from constraints/%s, held at %.1f ps" $sdc_slew_limit $mode $slew_limit]
 
 # Read the corner's Liberty, cells first so that times are in ps
 set kit [dict get {slow SS typical TT fast FF} $corner]
