@@ -60,7 +60,7 @@
       "+test=rst_read"
     ],
     "defines": [
-      "SSWD_REVISION=49"
+      "SSWD_REVISION=50"
     ]
   },
   "spec": "doc/plan.rst",
@@ -81,6 +81,6 @@
     "documents": []
   },
   "defines": [
-    "SSWD_REVISION=49"
+    "SSWD_REVISION=50"
   ]
 }

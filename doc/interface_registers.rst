@@ -353,10 +353,10 @@ reads normally while the core is in reset. A write to it ends with
      - 8
      - 0x0008_2A22
    * - ``sswd_compact``
-     - 0x31
+     - 0x32
      - 21 (0x15)
      - 4
-     - 0x0004_1531
+     - 0x0004_1532
    * - ``sswd_lp``
      - 0x41
      - 21 (0x15)
@@ -370,7 +370,8 @@ build's layout first took its form: 2 for ``sswd`` and ``sswd42``, whose
 outline) and 4 for ``sswd_lp`` (release 4.0, the correlator's datapath behind
 a clock gate). The minor number counts the layouts of that form, so each build
 of release 4.1, laid out again with the APB unit's mends, reads one more than
-before (0x21 for the release 2.1 ECO layouts, 0x30 and 0x40). The revision is
+before (0x21 for the release 2.1 ECO layouts, 0x30 and 0x40), and
+``sswd_compact``, laid out again in release 4.2, reads one more again. The revision is
 set by the RTL define ``SSWD_REVISION`` (0x22 unless the build's design
 description sets it) and cannot be written. Nothing that you can see at the
 ports of ``sswd_lp`` differs from ``sswd_compact``. Their ports, budgets and

@@ -76,9 +76,9 @@ The RTL patch and the bench patch take the layout revision from the define
 ``SSWD_REVISION``, and the model from the environment variable of that name,
 which make sets from the build's design description. Both default to 0x22,
 the revision of ``sswd`` and ``sswd42`` in release 4.1. The design description
-``designs/sswd_compact.json`` sets the revision to 0x31 (``SSWD_REVISION=49``)
-for the RTL, the bench and the model, so ``ID`` reads 0x0004_1531 (0x30 in
-release 3.0). The major field of the revision is 3 because release 3.0 laid
+``designs/sswd_compact.json`` sets the revision to 0x32 (``SSWD_REVISION=50``)
+for the RTL, the bench and the model, so ``ID`` reads 0x0004_1532 (0x30 in
+release 3.0, 0x31 in release 4.1). The major field of the revision is 3 because release 3.0 laid
 out the base layers again (interface specification, Register map). The
 build's bench reads its cases from ``build/id-source/compact/tests/cases``.
 ``make id-source`` writes that folder with the model at the build's revision,

@@ -8,7 +8,7 @@ APB unit, which takes the cap from it as the decoder's collector does. A read
 of word 6 is a bus read, as CONFIG_STATUS is; a write to it stays refused.
 
 The revision is read from the define SSWD_REVISION, 8'h22 unless the build's
-design description sets another (sswd_compact sets 0x31, sswd_lp 0x41).
+design description sets another (sswd_compact sets 0x32, sswd_lp 0x41).
 
 diff -ru a/rtl/sswd.v b/rtl/sswd.v
 --- a/rtl/sswd.v

@@ -4,7 +4,7 @@ design = "designs/sswd_compact.json"
 # The 21-lane function in an outline sized at 65% starting utilization
 # (release 3.0), laid out again in release 4.1. The design description reads
 # the patched copy of the RTL, the bench and the model (make id-source), with
-# the revision 0x31. A new layout: no [frozen] table.
+# the revision 0x32. A new layout: no [frozen] table.
 [vars]
 config = "sswd_compact"
 
@@ -26,4 +26,4 @@ top = "sswd_tb"
 files = ["build/id-source/compact/tb/sswd_tb.sv"]
 inc = ["build/id-source/compact/tb"]
 plusargs = ["+test=rst_core_40ns", "+test=rst_both_40ns +verilator+rand+reset+2 +verilator+seed+4"]
-defines = ["SSWD_REVISION=49"]
+defines = ["SSWD_REVISION=50"]
