@@ -86,19 +86,19 @@ sswd_compact,bench_ppdu_gap_ns,999
 sswd_compact,bench_record_latency_ns,943
 sswd_compact,bench_records_at_cap,1
 sswd_compact,bench_records_lost,0
-sswd_compact,cell_area_um2,10800.3
+sswd_compact,cell_area_um2,10784.2
 sswd_compact,core_area_um2,22717.9
 sswd_compact,die_area_um2,23387
 sswd_compact,excepted_endpoints,39206
 sswd_compact,exceptions,13
-sswd_compact,hold_slack_ns,0.007482
+sswd_compact,hold_slack_ns,0.007368
 sswd_compact,max_delays_ns,14.26
 sswd_compact,period_ns,0.852
-sswd_compact,power_mw,60.3331
-sswd_compact,setup_slack_ns,0.016332
-sswd_compact,synth_cells,54310
+sswd_compact,power_mw,60.396
+sswd_compact,setup_slack_ns,0.104941
+sswd_compact,synth_cells,54327
 sswd_compact,timed_endpoints,92529
-sswd_compact,wire_length_um,375888
+sswd_compact,wire_length_um,382772
 sswd_lp,bench_decode_cycles,539
 sswd_lp,bench_decode_cycles_at_cap,539
 sswd_lp,bench_iterations_run,4
