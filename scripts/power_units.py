@@ -22,10 +22,11 @@ UNITS = [
     ("u_resets", "Reset synchronizers"),
 ]
 
-# Cells of the clock trees that the tree builder and the tree script add,
-# by instance name. Clock gates count here too, by cell.
+# Cells of the clock trees that the tree builder, the tree script and the
+# ECO stage's clock repeaters add, by instance name. Clock gates count here
+# too, by cell.
 CLOCK_NAMES = ("clkbuf_*", "clk_samp_port*", "clk_samp_tree_root*", "clock_match*", "*_balance*", "slew_split*",
-               "macro_feed*", "macro_clock_buffer_*", "rec_clk_driver")
+               "macro_feed*", "macro_clock_buffer_*", "clock_slew*", "rec_clk_driver")
 CLOCK_GATE_CELLS = ("ICG*",)
 SRAM_CELLS = ("fake*",)
 PHYSICAL_CELLS = ("FILLER*", "TAPCELL*", "DECAP*")
