@@ -6,7 +6,9 @@ checkout with an empty build folder rebuilds the release's layouts to GDS and
 signs them off. Up to release 4.0 a later release rebuilt the layouts that it
 kept byte for byte, so a chip that stayed on an earlier layout kept its
 views. Release 4.1 mends the RTL that every layout shares and keeps none of
-the earlier layouts; they are rebuilt at their own commits.
+the earlier layouts; they are rebuilt at their own commits. Release 4.2 keeps
+release 4.1's layouts of ``sswd``, ``sswd42`` and ``sswd_lp``, which it
+rebuilds byte for byte, and lays out ``sswd_compact`` again.
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +49,10 @@ the earlier layouts; they are rebuilt at their own commits.
      - 43f936a
      - ``sswd``, ``sswd42``, ``sswd_compact`` and ``sswd_lp``, all laid out again
      - SIGNOFF PASS on all four (29 checks each), clean ``make signoff`` of 323737e, 82 minutes
+   * - 4.2
+     - 16ccbe9
+     - ``sswd_compact`` laid out again; 4.1's ``sswd``, ``sswd42`` and ``sswd_lp``
+     - SIGNOFF PASS on all four (28 checks each, the lock check run apart), clean ``make signoff`` of 16ccbe9, 135 minutes
 
 The run records named below are in ``runs/``, listed with every other run in
 *Runs*.
@@ -504,3 +510,82 @@ runs, coverage 99.8% of lines and 99.0% of branches, mutants 90% and 90%
 bench).
 
 Run record: *Release 4.1: the APB unit's mends and four new layouts*.
+
+Release 4.2
+-----------
+
+Release 4.2 lays out ``sswd_compact`` again. On release 4.1's layout one
+clock pin, ``clkbuf_leaf_1_u_decoder__13177_/A``, read 61.67 ps at SS on
+sign-off's parasitics, over the constraints' 60 ps clock-path limit, where
+the flow's extraction read 59.5 ps; sign-off's ``electrical`` check and the
+own clock check passed it. Sign-off's SS slews of that layout's clock pins
+were at most 1.114 times the flow's. The release changes:
+
+- the own clock check holds every clock pin 12% inside the limit, at
+  52.8 ps;
+- the ECO stage gives every clock net with loads over 52.8 ps a repeater for
+  those loads, placed and routed before the last timing repair
+  (specification, *Clock trees, routing and hand-off*, *Clock slew and
+  insertion margin*);
+- ``sswd_compact``'s revision is 0x32, so ``ID`` reads 0x0004_1532.
+
+On the other three builds the ECO stage finds no load over 52.8 ps, and
+their layouts are release 4.1's. ``sswd_compact`` was synthesized again at
+the new revision and laid out from its netlist with release 4.1's outline,
+pins and settings; its ECO stage gave one load a repeater
+(``clkbuf_2_0__f_clk_log_root_split/A``, 57.0 ps before it, 24.9 ps after
+it). Its abstract stays equal to ``sswd_lp``'s (``make compare-lef``).
+
+The release run is a clean ``make signoff`` of 16ccbe9 in a fresh clone with
+an empty build folder: 19 of 19 parts passed in 135 minutes, each sign-off
+run compared its figures with ``runs/signoff.csv`` and passed the record
+check, and the routed DEFs of ``sswd``, ``sswd42`` and ``sswd_lp`` are byte
+for byte release 4.1's (sha256 ``194babe6...``, ``0f605362...``,
+``6265ef80...``; ``sswd_compact`` ``61e6491b...``). Each run passed 28
+checks; the lock check was not applicable in that clone, which had no locked
+copy to compare with, and ``signoff run --only lock`` in the project's
+checkout passed 3 of 3 items for each build. ``sswd_compact``'s figures, release 4.1's and release 4.2's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 4.1
+     - 4.2
+   * - SIGNOFF PASS, checks passed
+     - 29
+     - 28 and lock
+   * - Setup at SS, functional / shift
+     - +16.3 ps / +4,450.4 ps
+     - +104.9 ps / +4,460.7 ps
+   * - Hold at FF
+     - +7.5 ps
+     - +7.4 ps
+   * - Power at the workload
+     - 60.3 mW
+     - 60.4 mW
+   * - Static IR, VDD / VSS
+     - 1.44 / 1.43%
+     - 1.44 / 1.43%
+   * - Worst clock slew at SS, flow's extraction / sign-off's
+     - 59.5 / 61.7 ps
+     - 50.5 / 51.1 ps
+   * - Insertion at SS, clk_samp / clk_dec / clk_log
+     - 332.6 / 368.0 / 358.0 ps
+     - 331.1 / 354.4 / 343.5 ps
+   * - Worst skew in a domain / at a crossing
+     - 35.3 / 40.3 ps
+     - 30.1 / 34.0 ps
+   * - Least record port slack, 10 to 100 fF on ``rec_clk``
+     - +13.8 ps
+     - +10.8 ps
+   * - Cells after synthesis
+     - 54,310
+     - 54,327
+
+Every build passes its function checks at its own revision: the 12 bench
+runs, coverage 99.8% of lines and 99.0% of branches, mutants 90% and 90%
+(survivors 7, 9, 11, 91 and 95, as before; mutant 29 caught by the test-mode
+bench).
+
+Run record: *Release 4.2: sswd_compact's clock slew on sign-off's parasitics*.

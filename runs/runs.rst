@@ -588,3 +588,31 @@ the clock tree it is with ideal clocks. Area is the cells, taps and macros.
      - 0
      - 0
      - 10,673, 11,387, 10,800, 10,675
+   * - ``release_4_2.rst``, pass 1
+     - release 4.1's ``sswd_compact`` through the ECO stage with the clock repeater: the pin over 60 ps
+       on sign-off's parasitics to 17.9 ps, own clock checks passing, sign-off ``electrical`` 13 of 13
+     - +10.1
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - n/a
+   * - ``release_4_2.rst``, pass 2
+     - ``sswd_compact`` at revision 0x32 from synthesis, one clock repeater; SIGNOFF PASS 28 (recording
+       run), worst clock pin 51.1 ps on sign-off's SS parasitics
+     - +104.9
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 10,784
+   * - ``release_4_2.rst``, pass 3
+     - release run, clean ``make signoff`` of 16ccbe9: 19 of 19 parts in 135 minutes, SIGNOFF PASS 28
+       on all four with the record check (lock not applicable in the clone, passed apart), every own
+       check passing, three DEFs byte for byte release 4.1's
+     - +72.6, +25.1, +104.9, +54.4
+     - 0
+     - +7.5, +7.6, +7.4, +7.4
+     - 0
+     - 0
+     - 10,673, 11,387, 10,784, 10,675

@@ -2,7 +2,7 @@ include = ["signoff/sswd_compact.limits.toml", "signoff/sswd_compact_power_sourc
 design = "designs/sswd_compact.json"
 
 # The 21-lane function in an outline sized at 65% starting utilization
-# (release 3.0), laid out again in release 4.1. The design description reads
+# (release 3.0), laid out again in releases 4.1 and 4.2. The design description reads
 # the patched copy of the RTL, the bench and the model (make id-source), with
 # the revision 0x32. A new layout: no [frozen] table.
 [vars]
