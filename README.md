@@ -84,7 +84,7 @@ requirements*).
 - The decoder spreads east between the log banks, and the congestion map is the project's own model of the guides (specification, *sswd_compact (release 3.0)*, *Reason*).
 - The field layout and the scrambler seed rest on a public decode, not the standard's text (run record *Release 1.0*, *What stays open*).
 - The macros' timing views are typical only and their power assumed, about 10 mW high, so timing into them, power and IR drop are estimates (integration notes, *Power*).
-- CI time on the CI host varies about the 20-minute aim: 1,614 seconds (27 minutes) on the landing of 323737e, 1,118 seconds (19 minutes) on the landing of ab5fe51, 1,233 seconds (21 minutes) on the landing of 9c35fb9; two dry runs of `.ci/run` on this machine, from a fresh clone of dede8d2 with an empty HOME, took 1,042 and 1,047 seconds.
+- CI time on the CI host varies about the 20-minute aim: 1,614 seconds (27 minutes) on the landing of 323737e, 1,118 seconds (19 minutes) on the landing of ab5fe51, 1,233 seconds (21 minutes) on the landing of 9c35fb9; two dry runs of `.ci/run` on this machine, from a fresh clone of dede8d2 with an empty HOME, took 1,042 and 1,047 seconds, and one of f1ba03a took 1,880 seconds (28 of 28 passed).
 - In the first of those dry runs, sign-off's `mutants` check of `sswd42` stopped with an error, `the bench did not start: prlimit: failed to execute .../mutants/bench1/test=functional.sh: Text file busy`: the sign-off command started a script that it had just written, in its own output folder, while it was still held open. The second dry run passed 28 of 28, as did CI on the last landing. When that race occurs, CI fails; no pending row lists it, since the check passed in every run that started its benches.
 - The run records of earlier layouts keep their text around tables that each release run writes again; each says which layout its tables now hold.
 
